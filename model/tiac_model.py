@@ -14,7 +14,10 @@ in cycle c, c-1 or c-2 (asynchronous assertion, two-flop release). With r the
 first cycle of ``rst_n`` high, the internal reset is low from cycle r+2.
 Sample n is valid when ``adc_valid`` and ``link_active`` are high in cycle n
 and the internal reset is low in cycle n. A sample is lost, and its output
-cycle shows 0, when the internal reset is high in any of cycles n+1 to n+10.
+cycle shows 0, when the internal reset is high in any of cycles n+1 to n+9
+(the tile registers the reset once more, so a reset first high in cycle n+10
+no longer reaches the sample). Sample n is not accepted when the internal
+reset is high in cycle n+2, where the time base decides it.
 The ring node is taken to be in reset from the fall of ``ring_rst_n`` until
 25 cycles after its rise.
 
@@ -301,7 +304,7 @@ def timebase(stim):
     # Samples in flight when the reset rises are lost
     running = np.concatenate([[0], np.cumsum(high)])
     index = np.arange(cycles)
-    ahead = running[np.minimum(index + LATENCY, cycles)]
+    ahead = running[np.minimum(index + LATENCY - 1, cycles)]
     lost = ahead - running[np.minimum(index + 1, cycles)] > 0
 
     port = np.asarray(stim.rst_n, dtype=bool)
@@ -330,6 +333,8 @@ def timebase(stim):
         if n + 1 >= cycles:
             continue
         if not (good_list[n - 1] and good_list[n] and good_list[n + 1]):
+            continue
+        if n + 2 < cycles and high[n + 2]:
             continue
         accepted[n] = True
         if count == 0:
@@ -686,6 +691,9 @@ class TiacModel:
                 push(op.cycle + self.timing.settle, EV_SETTINGS, (address, value))
                 return op.data & 0xFFFF
             return self.ring_regs[address]
+        # ID lives in the ring domain and answers during a compute reset
+        if address == ADDR_ID and not op.write:
+            return ID_VALUE
         if self._in_reset(t):
             return 0
         if op.write:

@@ -5,7 +5,7 @@
 module tiac_feed
   import tiac_pkg::*;
 #(
-  parameter int N_STAT = 4
+  parameter int N_STAT = STAT_UNITS
 ) (
   input  logic                               clk_free,
   input  logic                               clk_feed,

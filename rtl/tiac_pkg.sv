@@ -4,6 +4,9 @@
 
 package tiac_pkg;
 
+  // Statistics units per tile, set from the first synthesis (2 or 4)
+  localparam int STAT_UNITS   = 4;
+
   // Lanes and tiles
   localparam int LANES        = 32;
   localparam int TILES        = 8;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tiac_seq #(
-  parameter  int N_STAT = 4,
+  parameter  int N_STAT = tiac_pkg::STAT_UNITS,
   localparam int RD_W   = (N_STAT == 2) ? 101 : 73
 ) (
   input  logic                   clk,

@@ -5,7 +5,7 @@
 module tiac_stat
   import tiac_pkg::*;
 #(
-  parameter int N_STAT = 4,
+  parameter int N_STAT = STAT_UNITS,
   parameter int UNIT   = 0
 ) (
   input  logic                clk,

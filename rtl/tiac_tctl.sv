@@ -5,7 +5,7 @@
 module tiac_tctl
   import tiac_pkg::*;
 #(
-  parameter  int N_STAT = 4,
+  parameter  int N_STAT = STAT_UNITS,
   localparam int RD_W   = S1_W + S2_W + C_W + ((N_STAT == 2) ? C_W : 0)
 ) (
   input  logic                          clk,

@@ -5,7 +5,7 @@
 module tiac_top
   import tiac_pkg::*;
 #(
-  parameter  int N_STAT = 4,
+  parameter  int N_STAT = STAT_UNITS,
   localparam int RD_W   = S1_W + S2_W + C_W + ((N_STAT == 2) ? C_W : 0)
 ) (
   input  logic                    clk,
@@ -404,9 +404,7 @@ module tiac_top
 
   assign cor_valid = q_valid[4];
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_0 (
+  tiac_tile u_tile_0 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd0),
@@ -436,9 +434,7 @@ module tiac_top
     .scan_out   (scan_out[3:0])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_1 (
+  tiac_tile u_tile_1 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd1),
@@ -468,9 +464,7 @@ module tiac_top
     .scan_out   (scan_out[7:4])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_2 (
+  tiac_tile u_tile_2 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd2),
@@ -500,9 +494,7 @@ module tiac_top
     .scan_out   (scan_out[11:8])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_3 (
+  tiac_tile u_tile_3 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd3),
@@ -532,9 +524,7 @@ module tiac_top
     .scan_out   (scan_out[15:12])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_4 (
+  tiac_tile u_tile_4 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd4),
@@ -564,9 +554,7 @@ module tiac_top
     .scan_out   (scan_out[19:16])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_5 (
+  tiac_tile u_tile_5 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd5),
@@ -596,9 +584,7 @@ module tiac_top
     .scan_out   (scan_out[23:20])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_6 (
+  tiac_tile u_tile_6 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd6),
@@ -628,9 +614,7 @@ module tiac_top
     .scan_out   (scan_out[27:24])
   );
 
-  tiac_tile #(
-    .N_STAT (N_STAT)
-  ) u_tile_7 (
+  tiac_tile u_tile_7 (
     .clk        (clk),
     .rst_n      (rst_n_sync),
     .tile_id    (3'd7),

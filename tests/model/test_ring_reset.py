@@ -101,9 +101,11 @@ def test_lts_holding_register():
 def test_access_in_compute_reset():
     stim = workload(3000)
     stim.rst_n[1000:1300] = False
-    ops = [RingOp(1020, False, ADDR_ID), RingOp(1400, False, ADDR_ID)]
+    ops = [RingOp(1020, False, ADDR_COEF + 1),
+           RingOp(1320, False, ADDR_ID),
+           RingOp(1400, False, ADDR_COEF + 1)]
     result = TiacModel().run(stim, ops)
-    assert result.responses == [0, 0x7AC1]
+    assert result.responses == [0, 0x7AC1, 0x2000]
 
 
 def test_reset_clear():
@@ -122,8 +124,8 @@ def test_reset_clear():
     assert result.responses == [0x2000, 0, 0, 0]
 
     # Outputs stop the cycle after the fall and resume at the normal latency
-    assert result.cor_valid[fall]
-    assert not result.cor_valid[fall + 1:release + 2 + LATENCY].any()
+    assert result.cor_valid[fall + 1]
+    assert not result.cor_valid[fall + 2:release + 2 + LATENCY].any()
     assert result.cor_valid[release + 2 + LATENCY]
 
     # Accept and window numbers restart
