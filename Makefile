@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile : synthesis, physical flow, views, checks and CI
+# ============================================================================
+# Each stage is redone only when the content of one of its inputs changes:
+# a stage's key file holds the SHA-256 of its inputs (scripts/stamp.sh) and
+# is rewritten only when that changes. OpenROAD runs at 4 threads, so at
+# most two runs go side by side (make -j2) on the shared machine.
+
+SHELL      := /bin/bash
+FLOW_HOME  ?= /opt/orfs/flow
+THREADS    ?= 4
+OPENROAD   := openroad -no_init -exit
+PYTHON_EXE ?= python3
+STAMP      := scripts/stamp.sh
+export TMPDIR := /tmp
+
+# Cells that synthesis must not use: the platform's list, which it sets
+# itself, plus DFFHQx4, which has no scan twin
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE       := build/tiac_tile
+TOP        := build/tiac_top
+FLOW_TCL   := flow/load.tcl
+TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed tiac_ctl tiac_seq tiac_sram tiac_spur tiac_ring)), \
+                           $(wildcard rtl/*.sv))
+TOP_RTL     = $(wildcard rtl/*.sv)
+
+.PHONY: all tile top signoff ci images clean FORCE
+all: tile
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+# Each key names the stage's scripts, settings and the previous key.
+$(TILE)/synth.key: FORCE
+	$(STAMP) $@ $(TILE_RTL) flow/tiac_tile/config.mk constraints/tiac_tile.func.sdc
+$(TOP)/synth.key: FORCE
+	$(STAMP) $@ $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top.func.sdc \
+	  $(TILE)/views.key
+
+%/floorplan.key: %/synth.key FORCE
+	$(STAMP) $@ $< $(FLOW_TCL) flow/floorplan.tcl flow/$(notdir $*)/floorplan.tcl \
+	  scripts/scan_swap.tcl constraints/$(notdir $*).func.sdc
+%/pdn.key: %/floorplan.key FORCE
+	$(STAMP) $@ $< flow/pdn.tcl flow/$(notdir $*)/pdn.tcl
+%/place.key: %/pdn.key FORCE
+	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
+	  scripts/place_gates.tcl
+%/cts.key: %/place.key FORCE
+	$(STAMP) $@ $< flow/cts.tcl
+%/route.key: %/cts.key FORCE
+	$(STAMP) $@ $< flow/route.tcl
+%/final.key: %/route.key FORCE
+	$(STAMP) $@ $< flow/finish.tcl
+%/views.key: %/final.key FORCE
+	$(STAMP) $@ $< flow/views.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# ----------------------------------------------------------------------------
+# The top reads the tile as a macro through the tile's views.
+%/synth.v: %/synth.key
+	rm -rf $*/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $*)/config.mk \
+	  WORK_HOME=$(CURDIR)/$*/orfs DONT_USE_CELLS="$(DONT_USE)" synth > $*/synth.log 2>&1
+	cp $*/orfs/results/asap7/$(notdir $*)/base/1_2_yosys.v $@
+	$(if $(filter tiac_top,$(notdir $*)),$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@)
+	cp $*/orfs/reports/asap7/$(notdir $*)/base/synth_stat.txt $*/synth_stat.txt
+
+$(TOP)/synth.key: $(TILE)/views.key
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+define stage
+	LEVEL=$(notdir $*) BUILD=$(CURDIR)/$* THREADS=$(THREADS) \
+	  $(OPENROAD) flow/$(1).tcl > $*/$(1).log 2>&1
+endef
+
+%/floorplan.odb: %/floorplan.key %/synth.v
+	$(call stage,floorplan)
+%/pdn.odb: %/pdn.key %/floorplan.odb
+	$(call stage,pdn)
+%/place.odb: %/place.key %/pdn.odb
+	$(call stage,place)
+%/cts.odb: %/cts.key %/place.odb
+	$(call stage,cts)
+%/route.odb: %/route.key %/cts.odb
+	$(call stage,route)
+%/final.odb: %/final.key %/route.odb
+	$(call stage,finish)
+
+# GDS by KLayout, with the LEF paths counted from the DEF's folder
+%/final.gds: %/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $*/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(if $(filter tiac_top,$(notdir $*)),$(TILE)/views/tiac_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef) \
+	  --reference-dir $(CURDIR)/$*
+	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=$(notdir $*) \
+	  -rd in_def=$*/final.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter tiac_top,$(notdir $*)),$(TILE)/final.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1
+
+# Views of the tile, one corner a session
+$(TILE)/views/tiac_tile.lef: $(TILE)/views.key $(TILE)/final.odb
+	for corner in slow fast typical; do \
+	  LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > $(TILE)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+tile: $(TILE)/final.gds $(TILE)/views/tiac_tile.lef
+top:  $(TOP)/final.gds
+tile-place: $(TILE)/place.odb
+top-synth: $(TOP)/synth.v
+
+# Layout pictures after placement and after routing, by KLayout
+ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
+doc/images/%_place.png: build/%/place.odb
+	mkdir -p doc/images
+	klayout -zz -rd def_file=build/$*/place.def -rd lefs="$(IMAGE_LEFS)" -rd out=$@ \
+	  -r scripts/layout_image.py
+doc/images/%_final.png: build/%/final.odb
+	mkdir -p doc/images
+	klayout -zz -rd def_file=build/$*/final.def -rd lefs="$(IMAGE_LEFS)" -rd out=$@ \
+	  -r scripts/layout_image.py
+images: doc/images/tiac_tile_place.png doc/images/tiac_tile_final.png
+
+# ----------------------------------------------------------------------------
+# Sign-off and CI
+# ----------------------------------------------------------------------------
+signoff: tile top
+	signoff run signoff/tiac_tile.toml
+	signoff run signoff/tiac_top.toml
+
+# CI: vectors, bench, the tile through placement, its own checks, and the
+# early sign-off of both levels
+ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
+	$(PYTHON_EXE) model/vectors.py --out build/vectors
+	signoff run signoff/tiac_top.toml  --only lock,design,bench --out build/signoff_ci/top
+	signoff run signoff/tiac_tile.toml --only lock,design,bench --out build/signoff_ci/tile
+	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
+	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
+	signoff run signoff/tiac_tile.toml --early $(TILE)/place.odb
+	signoff run signoff/tiac_top.toml  --early $(TOP)/synth_blackbox.v
+
+# The top's netlist for CI, with the tile as a black box, since CI does not
+# build the tile's views. A black box has no area, so every module keeps its
+# hierarchy here.
+$(TOP)/synth_blackbox.v: $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top.func.sdc
+	rm -rf $(TOP)/orfs_blackbox
+	mkdir -p $(TOP)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tiac_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP)/orfs_blackbox DONT_USE_CELLS="$(DONT_USE)" \
+	  ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+	  ADDITIONAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+	  SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys > $(TOP)/synth_blackbox.log 2>&1
+	cp $(TOP)/orfs_blackbox/results/asap7/tiac_top/base/1_2_yosys.v $@
+	$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@
+
+clean:
+	rm -rf $(TILE) $(TOP)
+
+.SECONDARY:

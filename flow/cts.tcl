@@ -1,0 +1,48 @@
+# ============================================================================
+# cts.tcl : clock tree, constraints again, timing repair
+# ============================================================================
+source [file dirname [info script]]/load.tcl
+load_stage place
+file mkdir $build/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
+# 51 ohm/um, which the tree builder would otherwise oversize for.
+set_wire_rc -clock -layer M5
+
+# Tree of LVT BUFx12, no non-default rule (repair after the tree stops with
+# ODB-0445 when the tree carries one)
+clock_tree_synthesis \
+  -root_buf    BUFx12f_ASAP7_75t_L \
+  -buf_list    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -apply_ndr   none
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree: the constraints are read again so that
+# at_mean_arrival names a reference register
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair, then legal placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold  -hold_margin  10
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -digits 1 > $build/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 \
+  -digits 1 > $build/reports/cts_hold.rpt
+report_cell_mix
+save_stage cts

@@ -1,0 +1,118 @@
+# ============================================================================
+# load.tcl : libraries, corners and design loading for every stage
+# ============================================================================
+# Environment: LEVEL (tiac_tile or tiac_top), BUILD (build/LEVEL), THREADS.
+
+set level   $::env(LEVEL)
+set build   $::env(BUILD)
+set threads $::env(THREADS)
+set project [file normalize [file dirname [info script]]/..]
+set asap7   $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $threads
+
+# Corners and threshold flavours
+set flavours {L LVT R RVT SL SLVT}
+set corner_libs {
+  slow    {SS 211120 220122 220123}
+  fast    {FF 211120 220122 220123}
+  typical {TT 211120 220122 220123}
+}
+
+# Corners loaded in this session: slow and fast, or one named by CORNER
+proc session_corners {} {
+  if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    return [list $::env(CORNER)]
+  }
+  return {slow fast}
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+proc read_physical {} {
+  global asap7 level build
+  read_lef $asap7/lef/asap7_tech_1x_201209.lef
+  foreach tag {L R SL} {
+    read_lef $asap7/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  if {$level eq "tiac_top"} {
+    read_lef $asap7/lef/fakeregfile_32x46.lef
+    read_lef $build/../tiac_tile/views/tiac_tile.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views, one set a corner
+# ----------------------------------------------------------------------------
+proc read_timing {} {
+  global asap7 level build corner_libs flavours
+  set corners [session_corners]
+  define_corners {*}$corners
+
+  # The kit's Liberty files give output-port timing groups (STA-1212), and
+  # the fast corner's XOR and half-adder cells carry arcs of another kind
+  # than the slow corner's (STA-1111). Both are known faults of the kit.
+  source $asap7/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach corner $corners {
+    lassign [dict get $corner_libs $corner] code ao_date buf_date seq_date
+    foreach {tag vt} $flavours {
+      set dir $asap7/lib/NLDM
+      read_liberty -corner $corner $dir/asap7sc7p5t_AO_${vt}_${code}_nldm_${ao_date}.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_OA_${vt}_${code}_nldm_${ao_date}.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_${ao_date}.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_${buf_date}.lib.gz
+      read_liberty -corner $corner $dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_${seq_date}.lib
+    }
+    if {$level eq "tiac_top"} {
+      # The register file has one typical view; the SDC derates it by 10%.
+      read_liberty -corner $corner $asap7/lib/NLDM/fakeregfile_32x46.lib
+      read_liberty -corner $corner $build/../tiac_tile/views/tiac_tile_${corner}.lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics estimate
+# ----------------------------------------------------------------------------
+# The flow leaves the scan enable free, so repair sees the shift paths too.
+proc read_constraints {} {
+  global project level
+  set ::tiac_scan_free 1
+  read_sdc $project/constraints/$level.func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+# Design from a stage's database
+proc load_stage {stage} {
+  global build
+  read_timing
+  read_db $build/$stage.odb
+  read_constraints
+}
+
+# Database and a copy of the constraints as the flow read them
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_sdc -no_timestamp $build/$stage.sdc
+}
+
+# Cell counts by threshold flavour, physical-only cells left out
+proc report_cell_mix {} {
+  set counts [dict create L 0 R 0 SL 0 other 0]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set name [$master getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> tag]} { set tag other }
+    dict incr counts $tag
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  puts [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%)  area %.1f um2" \
+    $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / max(1, $total)}] $area]
+  return $area
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair, legal placement
+# ============================================================================
+source [file dirname [info script]]/load.tcl
+load_stage pdn
+file mkdir $build/reports
+
+# Cells the flow must not add: the platform's list and DFFHQx4, which has
+# no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Global placement, timing-driven
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# Scan chains by location, on the global placement
+source $project/flow/$level/scan.tcl
+source $project/scripts/scan_stitch.tcl
+
+# Clock gates move to the centre of their loads
+source $project/scripts/place_gates.tcl
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+report_cell_mix
+
+# Timing at the slow corner, OCV and uncertainty in, clocks ideal
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 \
+  -digits 1 > $build/reports/place_hold.rpt
+report_design_area
+save_stage place
+write_def $build/place.def

@@ -1,0 +1,31 @@
+# ============================================================================
+# route.tcl : global and detailed routing
+# ============================================================================
+source [file dirname [info script]]/load.tcl
+load_stage cts
+file mkdir $build/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_wire_rc -clock -layer M5
+
+# Layers: the tile routes on M1 to M5, the top on M1 to M7
+if {$level eq "tiac_tile"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Global route, repair on its parasitics
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin  5
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+save_stage route

@@ -1,0 +1,214 @@
+# ============================================================================
+# floorplan.tcl : tile outline, pins and lane columns
+# ============================================================================
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core holds the scan netlist's cells at 58% utilization. Repair, taps
+# and the clock tree added 3% to the cell area in the first run. The outline is
+# 1:2 (width to height). The margin of 1.08 um (4 rows, 20 sites) leaves room
+# for the pins outside the core rows.
+set utilization 0.58
+set growth      1.00
+set margin      1.08
+set site_width  0.054
+set row_height  0.270
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core_area   [expr {$cell_area * $growth / $utilization}]
+set core_width  [expr {sqrt($core_area / 2.0)}]
+
+# Die width on the M5 pin pitch and the site grid (0.432 um), height on rows
+# and the M4 pitch (2.16 um)
+set die_width   [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
+set die_height  [expr {ceil((2 * $die_width) / 2.16) * 2.16}]
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+  $cell_area $die_width $die_height $core_width $core_height]
+
+initialize_floorplan \
+  -site      asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $asap7/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# South and north pins stand on M5 (vertical), west and east pins on M4
+# (horizontal), every third track at least.
+set m5_offset 0.012
+set m5_pitch  0.048
+set m4_offset 0.012
+set m4_pitch  0.048
+set pin_depth 0.3
+set slot_step [expr {3 * $m5_pitch}]
+
+proc bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc on_track {x offset pitch} {
+  return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+}
+
+proc put_pin {name layer x y} {
+  global pin_depth
+  if {$layer eq "M5"} {
+    set size [list 0.024 $pin_depth]
+  } else {
+    set size [list $pin_depth 0.024]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size $size -force_to_die_boundary -placed_status
+}
+
+# South edge slots, every third M5 track across the core
+set slots {}
+set x [on_track [expr {$margin + 0.5}] $m5_offset $m5_pitch]
+while {$x < $die_width - $margin - 0.5} {
+  lappend slots $x
+  set x [expr {$x + $slot_step}]
+}
+set slot_count [llength $slots]
+set middle     [expr {$slot_count / 2}]
+set taken      [dict create $middle clk]
+
+# Samples in lane order across the whole edge (lane 4t-4 west), each own
+# lane's overload flag beside its sample
+set lane_ordered {}
+for {set sample 0} {$sample < 12} {incr sample} {
+  for {set b 0} {$b < 8} {incr b} {
+    lappend lane_ordered "fd_data\[[expr {8 * $sample + $b}]\]"
+  }
+  if {$sample >= 4 && $sample < 8} {
+    lappend lane_ordered "fd_ovr\[[expr {$sample - 4}]\]"
+  }
+}
+set count [llength $lane_ordered]
+for {set i 0} {$i < $count} {incr i} {
+  set slot [expr {round(($i + 0.5) * $slot_count / double($count))}]
+  while {[dict exists $taken $slot]} { incr slot }
+  dict set taken $slot [lindex $lane_ordered $i]
+}
+
+# Control, broadcast and read-out nearest the middle, where tiac_tctl and
+# tiac_coef sit; clk takes the middle slot itself
+set central [concat rst_n [bits tile_id*] fd_valid fd_accept [bits ctl_*] \
+  scan_en [bits scan_in*] [bits scan_out*] cb_valid [bits cb_tile*] \
+  [bits cb_lane*] [bits cb_data*] [bits rd_lane*] [bits rd_data*]]
+set free {}
+for {set slot 0} {$slot < $slot_count} {incr slot} {
+  if {![dict exists $taken $slot]} { lappend free [list $slot [expr {abs($slot - $middle)}]] }
+}
+set free [lsort -integer -index 1 $free]
+if {[llength $central] > [llength $free]} {
+  error "floorplan: [llength $central] south pins for [llength $free] free slots"
+}
+foreach name $central entry [lrange $free 0 [expr {[llength $central] - 1}]] {
+  dict set taken [lindex $entry 0] $name
+}
+dict for {slot name} $taken {
+  put_pin $name M5 [lindex $slots $slot] 0
+}
+
+# North edge: each lane's corrected sample and overload flag over its column
+set column_width [expr {$core_width / 4.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set names {}
+  for {set b 0} {$b < 10} {incr b} { lappend names "q_data\[[expr {10 * $lane + $b}]\]" }
+  lappend names "q_ovr\[$lane\]"
+  set center [expr {$margin + ($lane + 0.5) * $column_width}]
+  set first  [expr {$center - ([llength $names] - 1) / 2.0 * 2 * $slot_step}]
+  foreach name $names {
+    put_pin $name M5 [on_track $first $m5_offset $m5_pitch] $die_height
+    set first [expr {$first + 2 * $slot_step}]
+  }
+}
+put_pin q_valid M5 [on_track [expr {$die_width / 2.0}] $m5_offset $m5_pitch] $die_height
+
+# West and east edges near the top: neighbour exchange on M4
+set y_top [expr {$die_height - $margin - 1.0}]
+foreach {edge x groups} [list west 0 {nb_q0_out* nb_q3_in*} east $die_width {nb_q0_in* nb_q3_out*}] {
+  set y $y_top
+  foreach pattern $groups {
+    foreach name [bits $pattern] {
+      put_pin $name M4 $x [on_track $y $m4_offset $m4_pitch]
+      set y [expr {$y - 4 * $m4_pitch}]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Lane columns
+# ----------------------------------------------------------------------------
+# Data flows south to north, so each lane, and the statistics unit that sums
+# it, is held to its own column of the core (lane 0 west). Other cells may
+# use any column.
+proc leaves {module} {
+  set found [$module getInsts]
+  foreach child [$module getChildren] {
+    set found [concat $found [leaves [$child getMaster]]]
+  }
+  return $found
+}
+
+set stat_units {}
+set lane_units {}
+foreach modinst [[$block getTopModule] getChildren] {
+  set module_name [[$modinst getMaster] getName]
+  if {[string match tiac_lane* $module_name]} { lappend lane_units $modinst }
+  if {[string match tiac_stat* $module_name]} { lappend stat_units $modinst }
+}
+if {[llength $lane_units] != 4} {
+  error "floorplan: found [llength $lane_units] lane instances, expected 4"
+}
+
+# Instance index: the first number in the instance name
+proc unit_index {modinst} {
+  regexp {(\d+)} [$modinst getName] -> index
+  return $index
+}
+
+proc column_region {name first last} {
+  global block margin column_width core_height dbu
+  set region [odb::dbRegion_create $block $name]
+  set x0 [expr {round(($margin + $first * $column_width) * $dbu)}]
+  set x1 [expr {round(($margin + ($last + 1) * $column_width) * $dbu)}]
+  set y0 [expr {round($margin * $dbu)}]
+  set y1 [expr {round(($margin + $core_height) * $dbu)}]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  return $region
+}
+
+foreach modinst $lane_units {
+  set lane   [unit_index $modinst]
+  set region [column_region "lane_$lane" $lane $lane]
+  set insts  [leaves [$modinst getMaster]]
+  foreach inst $insts { $region addInst $inst }
+  puts "floorplan: lane $lane ([$modinst getName]) holds [llength $insts] cells in column $lane"
+}
+
+# N_STAT = 4: unit u serves lane u. N_STAT = 2: unit u serves lanes 2u and 2u+1.
+set span [expr {[llength $stat_units] ? 4 / [llength $stat_units] : 0}]
+foreach modinst $stat_units {
+  set unit   [unit_index $modinst]
+  set first  [expr {$unit * $span}]
+  set last   [expr {$first + $span - 1}]
+  set region [column_region "stat_$unit" $first $last]
+  set insts  [leaves [$modinst getMaster]]
+  foreach inst $insts { $region addInst $inst }
+  puts "floorplan: statistics unit $unit holds [llength $insts] cells in columns $first to $last"
+}

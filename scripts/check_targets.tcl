@@ -1,0 +1,171 @@
+# ============================================================================
+# check_targets.tcl : placed design against floorplan and scan targets
+# ============================================================================
+# Checks utilization, outline, keep-outs, pin sides and layers, macro
+# orientation, scan chains and the routing layers that the flow sets.
+source [file dirname [info script]]/../flow/load.tcl
+read_db $build/place.odb
+set block  [ord::get_db_block]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set faults {}
+
+# Targets of the level
+if {$level eq "tiac_tile"} {
+  set aspect       2.0
+  set utilization  {0.55 0.64}
+  set top_layer    M5
+  set chain_count  4
+  set pin_sides {
+    south {clk rst_n tile_id* fd_* ctl_* cb_* rd_* scan_*}
+    north {q_*}
+    west  {nb_q0_out* nb_q3_in*}
+    east  {nb_q0_in* nb_q3_out*}
+  }
+} else {
+  set aspect       [expr {1.0 / 3.0}]
+  set utilization  {0.20 0.62}
+  set top_layer    M7
+  set chain_count  8
+  set pin_sides {
+    south {clk rst_n adc_*}
+    north {cor_*}
+    west  {ring_* link_active}
+    east  {scan_* test_mode}
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dy]) / [$die dx]}]
+if {abs($ratio - $aspect) > 0.05 * $aspect} {
+  lappend faults [format "outline height to width %.3f, target %.3f" $ratio $aspect]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set used [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+puts [format "check_targets: utilization %.1f%%" [expr {100 * $used}]]
+lassign $utilization low high
+if {$used < $low || $used > $high} {
+  lappend faults [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $used}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins: side and layer
+# ----------------------------------------------------------------------------
+proc side_of {bterm die} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMin] <= [$die yMin]} { return [list south $layer] }
+      if {[$box yMax] >= [$die yMax]} { return [list north $layer] }
+      if {[$box xMin] <= [$die xMin]} { return [list west  $layer] }
+      if {[$box xMax] >= [$die xMax]} { return [list east  $layer] }
+      return [list inside $layer]
+    }
+  }
+  return {none none}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [side_of $bterm $die] side layer
+  set wanted ""
+  dict for {edge patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
+    }
+  }
+  if {$wanted ne "" && $side ne $wanted} { lappend faults "pin $name on $side, wanted $wanted" }
+  if {$layer ni {M4 M5 M6 M7}} { lappend faults "pin $name on $layer" }
+}
+
+# ----------------------------------------------------------------------------
+# Macros: keep-out and orientation
+# ----------------------------------------------------------------------------
+# Each macro keeps a halo free of rows, and SRAMs face their pin edge (west
+# in the LEF) toward the logic: R0 or MY only.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[string match fakeregfile* [$master getName]] && [$inst getOrient] ni {R0 MY}} {
+    lappend faults "[$inst getName] orientation [$inst getOrient]"
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] &&
+        [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      lappend faults "row [$row getName] under macro [$inst getName]"
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chains 0
+set on_chain 0
+set file [open $build/scan_chains.txt]
+set last ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) (\d+) (\S+)} $line]} {
+    if {$last ne "" && [regexp {sync[^/]*[./]meta} $last]} { lappend faults "a chain ends on $last" }
+    incr chains
+    set last ""
+  } elseif {[regexp {^\s+(\S+)$} $line -> last]} {
+    incr on_chain
+  }
+}
+if {$last ne "" && [regexp {sync[^/]*[./]meta} $last]} { lappend faults "a chain ends on $last" }
+close $file
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] eq "NULL"} { lappend faults "[$inst getName] has an open SI" }
+  }
+  if {[string match DFFHQN* $name]} { incr plain_flops }
+}
+puts "check_targets: $chains chains, $on_chain flops on chains, $scan_flops scan flops, $plain_flops plain flops"
+if {$chains != $chain_count} { lappend faults "$chains chains, wanted $chain_count" }
+if {$on_chain != $scan_flops} { lappend faults "$on_chain flops on chains of $scan_flops scan flops" }
+if {$plain_flops} { lappend faults "$plain_flops flops without scan" }
+
+# ----------------------------------------------------------------------------
+# Routing layers set by the flow
+# ----------------------------------------------------------------------------
+set route_script [open $project/flow/route.tcl]
+set text [read $route_script]
+close $route_script
+if {![regexp "set top_layer $top_layer" $text]} { lappend faults "route.tcl does not route $level up to $top_layer" }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireShapeItr]
+  $decoder begin $wire
+  while {[$decoder next shape]} {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+      lappend faults "net [$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+foreach fault $faults { puts "check_targets: FAIL $fault" }
+if {[llength $faults]} { exit 1 }
+puts "check_targets: PASS"
