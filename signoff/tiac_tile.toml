@@ -33,3 +33,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement by the project's own script; the RTL ties the scan outputs low"
+
+# Port budgets of the tile, derived from the top's register-to-pin paths
+# (the derivation is in the tile's functional SDC). The first entry that
+# names a port and has the key binds; shift comes first.
+[[timing.port]]
+name     = ["*"]
+modes    = ["shift"]
+input_ns = [0.020, 4.500]
+output_ns = [0.0, 4.500]
+
+[[timing.port]]
+name     = ["clk"]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["fd_*", "ctl_*"]
+input_ns = [0.020, 0.150]
+
+[[timing.port]]
+name      = ["q_*"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.020, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
