@@ -37,8 +37,8 @@ set_case_analysis 1 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+# In scan shift every port, cor_* included, carries the 10 fF load
 set_load 10 [all_outputs]
-set_load 5  [get_ports cor_*]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

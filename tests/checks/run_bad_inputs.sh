@@ -1,0 +1,83 @@
+#!/bin/sh
+# ============================================================================
+# run_bad_inputs.sh : every check must fail on its bad input
+# ============================================================================
+# Usage: tests/checks/run_bad_inputs.sh   (from the project's root)
+# A check passes this test when it exits non-zero and its CHECK line says
+# FAIL with a measured figure; a check that could not run does not count.
+
+cases=tests/cases/checks
+work=build/checks/bad
+mkdir -p "$work" || exit 1
+missed=0
+
+# Runs one check, given its name and command, on a bad input
+expect_failure() {
+  name=$1
+  shift
+  log=$work/$name.log
+  "$@" > "$log" 2>&1
+  status=$?
+  line=$(grep "^CHECK " "$log" | tail -1)
+  case "$line" in
+    *"no figure"*)
+      echo "BAD $name: could not judge its input: $line"
+      missed=$((missed + 1))
+      ;;
+    "CHECK "*" FAIL "*)
+      if [ $status -ne 0 ]; then
+        echo "BAD $name: failed as expected: $line"
+      else
+        echo "BAD $name: printed FAIL but exited 0"
+        missed=$((missed + 1))
+      fi
+      ;;
+    *)
+      echo "BAD $name: did not fail: ${line:-no CHECK line}; see $log"
+      missed=$((missed + 1))
+      ;;
+  esac
+}
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+# Output toggle that reset never reaches
+expect_failure xprop env WORK=$work/xprop sh checks/xprop.sh $cases/xprop_top_unreset.json
+
+# 40 inverters placed at 30% utilization, against the tile's 58%
+NETLIST=$cases/util_chain.v TOP=util_chain UTILIZATION=30 OUT=$work/util_chain_30.odb \
+  openroad -no_init -exit tests/checks/make_placed_case.tcl > $work/util_case.log 2>&1
+expect_failure utilization env ODB=$work/util_chain_30.odb \
+  openroad -no_init -exit checks/utilization.tcl
+
+# 4 SLVT cells of 7 in a netlist, 2 of 4 in a DEF
+expect_failure slvt_share_netlist python3 checks/slvt_share.py $cases/slvt_heavy.v
+expect_failure slvt_share_def python3 checks/slvt_share.py $cases/slvt_heavy.def
+
+# Two blocks whose second flop sits behind 12 clock buffers
+expect_failure flat_timing env TOP=flat_top BLOCK=flat_tile \
+  TOP_NETLIST=$cases/flat_top.v BLOCK_NETLIST=$cases/flat_tile.v \
+  TOP_SPEF=$cases/flat_top.spef BLOCK_SPEF=$cases/flat_tile.spef \
+  SDC=$cases/flat_top.sdc WORK=$work/flat_timing \
+  sta -no_init -exit checks/flat_timing.tcl
+
+# Registers that keep running with the link down
+expect_failure idle_ratio env TOP_NETLIST=$cases/idle_top_ungated.v BLOCK_NETLIST= \
+  CYCLES=3000 WORK=$work/idle_ratio sh checks/idle_ratio.sh
+
+# Chain 3 cut at the scan output
+expect_failure scan_flush env SCAN_CYCLES=512 WORK=$work/scan_flush \
+  sh checks/scan_flush.sh tiac_tile $cases/scan_broken_tile.v
+
+# Tile drop of 1.8%, over its 1.5% share
+expect_failure ir_split python3 checks/ir_split.py $cases/ir_tile_over.json $cases/ir_top_within.json
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if [ $missed -ne 0 ]; then
+  echo "BAD INPUTS FAIL: $missed checks did not fail on their bad input"
+  exit 1
+fi
+echo "BAD INPUTS PASS: every check failed on its bad input"
