@@ -143,15 +143,18 @@ signoff: tile top
 # CI: vectors, bench, the tile through placement, its own checks, and the
 # early sign-off of both levels
 ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
-	$(PYTHON_EXE) model/vectors.py --out build/vectors
-	signoff run signoff/tiac_top.toml  --only lock,design,bench --out build/signoff_ci/top
-	signoff run signoff/tiac_tile.toml --only lock,design,bench --out build/signoff_ci/tile
+	python3 -m pytest -q tests/model
+	python3 model/vectors.py --out build/vectors
+	signoff run signoff/tiac_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff_ci/top
+	signoff run signoff/tiac_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tile
+	sh tests/checks/run_bad_inputs.sh
+	sh checks/xprop.sh
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
-	signoff run signoff/tiac_tile.toml --early $(TILE)/place.odb
-	signoff run signoff/tiac_top.toml  --early $(TOP)/synth_blackbox.v
+	signoff run signoff/tiac_tile.toml --early $(TILE)/place.odb --out build/signoff_ci/tile_early
+	signoff run signoff/tiac_top.toml  --early $(TOP)/synth_blackbox.v --out build/signoff_ci/top_early
 
 # The top's netlist for CI, with the tile as a black box, since CI does not
 # build the tile's views. A black box has no area, so every module keeps its
