@@ -109,6 +109,9 @@ RD_W is 73 with ``N_STAT`` = 4: {C[27:0], S2[26:0], S1[17:0]}. With
   cycle c'+16 of the next ``ctl_wend`` (at c'), ``rd_data`` gives the closed
   window's sums of lane ``rd_lane``, one cycle after ``rd_lane`` selects it.
   With ``N_STAT`` = 2, the sums of a lane that was not measured are 0.
+- Shadow writes need the root gate open, and a write in the same cycle as
+  ``ctl_commit`` is not in the committed set. Two commits are at least 4
+  cycles apart.
 - ``fd_accept``, ``ctl_wend`` and ``ctl_wnum`` travel with the sample they
   refer to; the tile aligns them internally.
 - ``rst_n`` low, sampled at an edge, resets the tile from the next edge; the

@@ -91,3 +91,15 @@ commit_spread_samples      lanes whose switch to the new set differs from
 hold_spread_samples        lanes whose long-term sums differ from the
                            model after the overload and gap runs
 =========================  =================================================
+
+5. Bench timing
+===============
+
+Cycle 0 runs from time 0 to the first rising edge of ``clk``. Stimulus word
+n is applied at the falling edge in cycle n and outputs are compared a
+quarter period later. A ring request starts at the first ``ring_clk`` rising
+edge after its named cycle ends, each word set up 2.5 ns after its edge. A
+response must come within 1,000 ``ring_clk`` cycles. A request for another
+node must come back unchanged. The model places every ring access where its
+exact landing cycle, 20 to 160 cycles after the start, cannot change an
+output or a compared value.

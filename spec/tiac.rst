@@ -175,10 +175,15 @@ accepted. The commit latency figure is 120 cycles against the limit of 128.
 4.4 Reset
 ---------
 
-Let r be the first cycle at whose closing edge ``rst_n`` is high after an
-assertion. From that edge the compute domain clears both banks of all six
-SRAMs in 32 cycles. No sample before r + 48 is accepted. Samples presented in
-cycles r and later are processed with the reset coefficients.
+The internal compute reset is high in every cycle c in which ``rst_n`` is
+low in cycle c, c-1 or c-2 (asynchronous assertion, release through two
+flops). Let r be the first cycle with ``rst_n`` high after an assertion; the
+internal reset is low from cycle r+2, and sample r+2 is the first that can be
+valid. A sample n already in flight is lost, and its output cycle shows 0,
+when the internal reset is high in any of cycles n+1 to n+9. Sample n is not
+accepted when the internal reset is high in cycle n+2. From the release the
+compute domain clears both banks of all six SRAMs in 32 cycles, and no sample
+before r + 48 is accepted.
 
 5. Adaptation
 =============

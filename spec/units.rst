@@ -145,7 +145,8 @@ acc_write, acc_addr    in      12-bit address
 acc_wdata[15:0]        in
 acc_ack                out     one-cycle pulse
 acc_rdata[15:0]        out     valid with ``acc_ack``
-spur_start             out     pulse, from a CMD write
+spur_start             out     level from a CMD write until the pass
+                               is seen busy; waits while an update runs
 spur_busy              in      a pass is running
 spur_hold, spur_bank   in      the pass holds bank ``spur_bank``
 newest_bank            out     bank holding the newest long-term sums
@@ -153,8 +154,9 @@ sp_rd_req              in      spur SRAM read request
 sp_rd_q[1:0]           in      quantity
 sp_rd_addr[4:0]        in      lane
 sp_rd_gnt              out     grant, same cycle
-sp_rd_data[45:0]       out     the cycle after the grant
-sp_res_addr[5:0]       out     spur result select {q, b}
+sp_rd_data[23:0]       out     bits 45:22 of the word, the cycle after
+                               the grant
+sp_res_addr[5:0]       out     spur result select, 16q + b
 sp_res_data[15:0]      in      the cycle after the select
 cnt_window, cnt_commit in      counter pulses from tiac_ctl
 cnt_ovr                in
@@ -180,7 +182,7 @@ same edge read the old word. The wrapper drives both macro clocks from
 port                   dir     function
 =====================  ======  ===========================================
 rst                    in      compute reset
-spur_start             in      pulse; ignored during a pass
+spur_start             in      level; ignored during a pass
 newest_bank            in      latched as ``spur_bank`` at the start
 spur_busy              out     a pass is running
 spur_pending           out     busy, or a start is waiting
@@ -221,3 +223,20 @@ four-phase request and acknowledge handshake, each through a two-flop
 synchronizer; the request's fields are held stable while the request is
 high. The compute side acts only on a request that it has seen low since
 its own reset ended.
+
+8. Rules settled during integration
+===================================
+
+- ``seq_busy`` also covers a waiting commit request, so the sequencer's gate
+  stays open until the request is served.
+- COEF and LTS accesses are held while an update or ring commit runs (to
+  s+101) and during the SRAM clear. Other addresses are served at once.
+- The feed gate is also held open by a pending ring access, so that a ring
+  commit's broadcast reaches the tiles. The spur gate opens for a ring access
+  and for a spur pass.
+- ``ctl_clk_en`` equals the feed gate's enable in the same cycle.
+- The counter pulses come in cycle W+3 (window), with ``ctl_commit``
+  (commit) and for valid samples only (overload).
+- A ring response waits for a cycle with ``ring_in_valid`` low. When the ring
+  domain is reset in mid-access, the compute side finishes the withdrawn
+  access without acknowledging it.
