@@ -94,6 +94,9 @@ LTS_W           = 46
 SPUR_BINS       = 16
 
 ID_VALUE        = 0x7AC1
+
+# Statistics units per tile, as the RTL package sets it
+STAT_UNITS      = 2
 CTRL_RESET      = 0x0007
 STEP_RESET      = 0x0444
 AVG_RESET       = 0x0004
@@ -497,7 +500,9 @@ class Result:
 class TiacModel:
     """Whole engine at its ports; run() plays one stimulus with its ring operations."""
 
-    def __init__(self, n_stat=4, node_id=0, timing=None):
+    def __init__(self, n_stat=None, node_id=0, timing=None):
+        if n_stat is None:
+            n_stat = STAT_UNITS
         if n_stat not in (2, 4):
             raise ValueError("N_STAT must be 2 or 4")
         self.n_stat = n_stat

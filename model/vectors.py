@@ -24,7 +24,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from stimulus import quiet_stimulus, sample_stream, tone_set  # noqa: E402
-from tiac_model import (ADDR_AVG, ADDR_CTRL, ADDR_LTS, ADDR_SPUR,  # noqa: E402
+from tiac_model import (STAT_UNITS, ADDR_AVG, ADDR_CTRL, ADDR_LTS, ADDR_SPUR,  # noqa: E402
                         ADDR_STEP, CLEAR_CYCLES, COMMIT_DELAY, LANES, UPDATE_START, RingOp,
                         RingTiming, TiacModel, ring_reset_spans,
                         timebase)
@@ -364,7 +364,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="build/vectors")
     parser.add_argument("--run", action="append", choices=RUNS)
-    parser.add_argument("--n-stat", type=int, default=4, choices=(2, 4))
+    parser.add_argument("--n-stat", type=int, default=STAT_UNITS, choices=(2, 4))
     parser.add_argument("--windows", action="store_true",
                         help="print the window ends of each run and stop")
     args = parser.parse_args()

@@ -5,7 +5,7 @@
 package tiac_pkg;
 
   // Statistics units per tile, set from the first synthesis (2 or 4)
-  localparam int STAT_UNITS   = 4;
+  localparam int STAT_UNITS   = 2;
 
   // Lanes and tiles
   localparam int LANES        = 32;

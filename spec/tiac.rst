@@ -23,6 +23,11 @@ adaptation sequencer, six two-port SRAMs, the spur-bin monitor and the
 register ring node. The ports and registers are specified in the interface
 document (Puppis-TIAC interface).
 
+``N_STAT`` is 2. The first synthesis of the tile (ORFS, ASAP7) gave 25,334
+cells with four statistics units and 23,228 with two, so two units bring the
+tile nearest its planned 24,000 cells. Every lane is then measured in one
+window out of two, which doubles the convergence time.
+
 Subconverter k is carried by lane k. Tile t serves lanes 4t to 4t+3. A
 sample index n counts the cycles at the ADC ports: sample n is the set of 32
 samples presented in cycle n.

@@ -21,7 +21,7 @@ def workload(cycles):
 
 def test_lts_leaky_sum():
     stim = workload(4000)
-    result = TiacModel().run(stim)
+    result = TiacModel(n_stat=4).run(stim)
     previous = [[0] * 32 for _ in range(3)]
     for record in result.updates:
         for q in range(3):
@@ -34,7 +34,7 @@ def test_lts_leaky_sum():
 def test_lts_depth_zero_holds_window():
     stim = workload(3000)
     ops = [RingOp(100, True, ADDR_AVG, 0)]
-    result = TiacModel().run(stim, ops)
+    result = TiacModel(n_stat=4).run(stim, ops)
     for record in result.updates:
         assert record["lts"] == list(record["sums"])
 

@@ -119,7 +119,7 @@ def test_reset_clear():
            RingOp(release + 30, False, ADDR_WINDOWS),
            RingOp(release + 60, False, ADDR_OVERLOADS),
            RingOp(release + 90, False, ADDR_LTS + 4)]
-    result = TiacModel().run(stim, ops)
+    result = TiacModel(n_stat=4).run(stim, ops)
     tb = result.timebase
     assert result.responses == [0x2000, 0, 0, 0]
 
