@@ -197,9 +197,13 @@ module tiac_tile
   // Statistics units
   // ==========================================================================
 
+  // tile_id is a static strap. Registering the decode keeps the strap's
+  // port budget off the pair-product path of the statistics units.
   logic first_tile;
 
-  assign first_tile = (tile_id == 3'd0);
+  always_ff @(posedge clk_root) begin
+    first_tile <= (tile_id == 3'd0);
+  end
 
   for (genvar u = 0; u < N_STAT; u++) begin : g_stat
     tiac_stat #(

@@ -1,0 +1,80 @@
+# Puppis-TIAC
+
+Puppis-TIAC is the background mismatch calibration engine of one 32-way
+time-interleaved ADC. Every cycle of a 1.125 GHz clock it takes 32 signed
+8-bit samples, removes each subconverter's offset, gain and sample-time skew,
+and keeps estimating the three from its own corrected output. It is built on
+ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
+with six two-port SRAMs.
+
+![Placed tile](doc/images/tiac_tile_place.png)
+
+The design is **not signed off**. No whole `signoff run` has been made at
+either level yet; the table says which run gave each figure.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | 32 samples per cycle | 32 | bench, workload (signoff `--only bench`) |
+| latency, ADC port to output port | at most 14 cycles | 11 | bench, workload |
+| commit after window end | at most 128 cycles | 120 | bench, workload |
+| commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
+| estimator hold spread | 0 samples | 0 | bench, overload |
+| compute clock | 888.9 ps, SS 0.63 V 100 C, OCV 5% | tile +114.2 ps at placement, +79.5 ps after the tree (N_STAT 4) | tile_1 |
+| top timing | 888.9 ps | not placed yet | - |
+| tile cells | 24,000 planned | 23,228 (N_STAT 2) | nstat |
+| top cells (own logic) | 16,000 planned | 45,795 (N_STAT 4) | top synthesis, flow round 1 |
+| tile utilization | 58% | 50.9% (sized before the allowance fix) | tile_1 |
+| SLVT share | at most 25% of cells | tile 22.6% placed, 29.7% at synthesis | tile_1, CI synthesis |
+| clock skew through both levels | 100 ps | not measured on a final top | - |
+| insertion delay through both levels | 595 ps | not measured on a final top | - |
+| idle standard-cell power | at most 15% of full load | not measured | - |
+| static IR drop | 3% per rail, 1.5% per level | not measured | - |
+| RTL line and branch coverage | 90% | 97.4% lines, 95.9% branches (N_STAT 4) | signoff `--only coverage,mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 (N_STAT 4) | signoff `--only coverage,mutants` |
+
+## Tools
+
+The project needs these installed tools:
+
+| tool | use |
+|---|---|
+| `signoff` | the project's sign-off; only SIGNOFF PASS signs a level off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis |
+| OpenROAD | the project's floorplan, grid, placement, tree, routing and finishing stages |
+| Yosys with read_slang, Verilator, Icarus Verilog | synthesis, bench, four-state check |
+| KLayout | GDS and layout pictures |
+| Python 3 with numpy and pytest | reference model, vectors and model tests |
+
+## Use
+
+| command | result |
+|---|---|
+| `bash .ci/run` | the test command: model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
+| `make tile` | the tile to GDS, LEF and Liberty views |
+| `make top` | the top to GDS |
+| `make signoff` | both levels from a clean checkout, then `signoff run` on each |
+
+`build/` is a link to a folder under `/var/cache`, made by hand and never
+committed, so that every release run starts empty.
+
+## Contents
+
+| folder | content |
+|---|---|
+| `spec/` | the specification and the unit interfaces inside the top |
+| `doc/` | interface, floorplan and clocking plan, integration notes, verification plan, design review |
+| `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds simulation models of the kit's clock gate and SRAM |
+| `model/` | the bit-exact reference model and the vector generator |
+| `tb/` | the top-level bench |
+| `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `scripts/` | synthesis settings and the OpenROAD stages, scan insertion |
+| `checks/` | the project's own checks for what `signoff` does not measure |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | the run table and the run records |
+
+## Open items
+
+The open items are listed in `signoff/pending` with their figures.
