@@ -40,7 +40,8 @@
       "+test=ring",
       "+test=reset",
       "+test=saturation",
-      "+test=scan"
+      "+test=scan",
+      "+test=smallsignal"
     ]
   },
   "spec": "spec/tiac.rst",

@@ -39,7 +39,8 @@
       "+test=ring",
       "+test=reset",
       "+test=saturation",
-      "+test=scan"
+      "+test=scan",
+      "+test=smallsignal"
     ]
   },
   "spec": "spec/tiac.rst",

@@ -39,6 +39,8 @@ reset           ``rst_n`` in mid-window and mid-update, ``ring_rst_n`` alone
 saturation      coefficients and samples at their limits
 scan            scan shift at 100 MHz with ``scan_en`` and ``test_mode``
                 high, then reset and return to function
+smallsignal     4 LSB rms with the smallest gain and skew step shifts, so
+                the lowest bits of the correlation sums reach the masters
 ==============  ============================================================
 
 3. Vector files
