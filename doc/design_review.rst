@@ -12,8 +12,12 @@ Puppis-TIAC design review
 The plan was reviewed twice by reading. The first review found DR-1 to
 DR-10 (the design review record). The second review raised cases R2-1 to
 R2-6. The table below gives each finding, its severity, the fix and the test
-or run that covers it. The state column says whether that test has run and
-passed on the current design.
+or run that covers it. Every model test named below passes
+(``python3 -m pytest tests/model``, 52 tests), and every bench run named
+passes at both levels (``signoff run --only bench``). The constraints of
+DR-8 pass the early sign-off of both levels. The scan flush of DR-9 passed
+on the placed tile of run tile_1; the top's chains are not built yet. The IR
+drop of R2-5 has not been analysed yet.
 
 .. list-table::
    :header-rows: 1
