@@ -4,3 +4,4 @@ tile_1_cts,cts,79.5,0,10.1,,,3847
 tile_1_route,route,,,,not reported,0,3847
 tile_1_final,final (fill and extraction; no GDS yet),195.4,0,14.5,,0,3847
 nstat_synth,synthesis (N_STAT 4 and 2),,,,,,3336 / 3060
+tile_3_place,place (N_STAT 2; first-tile decode registered),139.2,0,10.0,,,3239
