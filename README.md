@@ -21,12 +21,12 @@ either level yet; the table says which run gave each figure.
 | commit after window end | at most 128 cycles | 120 | bench, workload |
 | commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
 | estimator hold spread | 0 samples | 0 | bench, overload |
-| compute clock | 888.9 ps, SS 0.63 V 100 C, OCV 5% | tile +114.2 ps at placement, +79.5 ps after the tree (N_STAT 4) | tile_1 |
+| compute clock, tile | 888.9 ps, SS 0.63 V 100 C, OCV 5% | +139.2 ps setup, +10.0 ps hold at placement (N_STAT 2) | tile_3 |
 | top timing | 888.9 ps | not placed yet | - |
-| tile cells | 24,000 planned | 23,228 (N_STAT 2) | nstat |
+| tile cells | 24,000 planned | 23,230 at synthesis, 22,237 placed (N_STAT 2) | tile_3 |
 | top cells (own logic) | 16,000 planned | 45,795 (N_STAT 4) | top synthesis, flow round 1 |
-| tile utilization | 58% | 50.9% (sized before the allowance fix) | tile_1 |
-| SLVT share | at most 25% of cells | tile 22.6% placed, 29.7% at synthesis | tile_1, CI synthesis |
+| tile utilization | 58% | 56% of the core at placement | tile_3 |
+| SLVT share | at most 25% of cells | tile 22.6% placed (29.7% at synthesis, before repair) | tile_3 |
 | clock skew through both levels | 100 ps | not measured on a final top | - |
 | insertion delay through both levels | 595 ps | not measured on a final top | - |
 | idle standard-cell power | at most 15% of full load | not measured | - |
