@@ -31,8 +31,8 @@ either level yet; the table says which run gave each figure.
 | insertion delay through both levels | 595 ps | not measured on a final top | - |
 | idle standard-cell power | at most 15% of full load | not measured | - |
 | static IR drop | 3% per rail, 1.5% per level | not measured | - |
-| RTL line and branch coverage | 90% | 97.4% lines, 95.9% branches (N_STAT 4) | signoff `--only coverage,mutants` |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 (N_STAT 4) | signoff `--only coverage,mutants` |
+| RTL line and branch coverage | 90% | top 97.5% lines, 96.2% branches; tile 100%, 100% | CI, `signoff run --only coverage,mutants` |
+| mutants caught | 85% of 30, 70% of 20 control | top 90%, 85%; tile 96.7%, 90% | CI, `signoff run --only coverage,mutants` |
 
 ## Tools
 
@@ -74,6 +74,19 @@ committed, so that every release run starts empty.
 | `checks/` | the project's own checks for what `signoff` does not measure |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | the run table and the run records |
+
+## Surviving mutants
+
+| level | mutant | why no test catches it |
+|---|---|---|
+| top | `spur_start` stuck at 1 in `spur_pending` | holds the spur gate open; no output changes |
+| top | `sram_ren[2]` stuck at 1 | an idle SRAM read; no output reads it |
+| top | `total_power[4]` stuck at 0 | moves the skew normaliser only where lead1 changes with that bit |
+| top | `names_node` stuck at 1 in the request address register | the address is used only for requests that name the node |
+| top | `drain_seq[1]` stuck at 1 | changes the drain count of the gates; outputs are 0 during the drain |
+| top | `tick >= T_BCAST_ROUND` stuck at 1 | the rounding flag is used only inside the broadcast window |
+| tile | `rd_data[73]` stuck at 0 (lowest bit of Cp) | one fine unit of a skew master; rounding to the broadcast format hides it in short runs, also in the small-signal run |
+| tile | reset of the statistics units' accept and window-end delay lines | the minimum reset length flushes both lines with zeros |
 
 ## Open items
 
