@@ -58,11 +58,13 @@ $(TOP)/synth.key: FORCE
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
 # ----------------------------------------------------------------------------
-# The top reads the tile as a macro through the tile's views.
+# Yosys alone: ORFS's own database step reads the netlist before
+# strip_parameters.py has removed the tile's parameters, and stops.
 %/synth.v: %/synth.key
 	rm -rf $*/orfs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $*)/config.mk \
-	  WORK_HOME=$(CURDIR)/$*/orfs DONT_USE_CELLS="$(DONT_USE)" synth > $*/synth.log 2>&1
+	  WORK_HOME=$(CURDIR)/$*/orfs DONT_USE_CELLS="$(DONT_USE)" \
+	  do-yosys-canonicalize do-yosys > $*/synth.log 2>&1
 	cp $*/orfs/results/asap7/$(notdir $*)/base/1_2_yosys.v $@
 	$(if $(filter tiac_top,$(notdir $*)),$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@)
 	cp $*/orfs/reports/asap7/$(notdir $*)/base/synth_stat.txt $*/synth_stat.txt
@@ -122,7 +124,8 @@ top-synth: $(TOP)/synth.v
 
 # Layout pictures after placement and after routing, by KLayout
 ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
+IMAGE_LEFS  = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(if $(filter tiac_top,$*),$(TILE)/views/tiac_tile.lef $(ASAP7_LEF)/fakeregfile_32x46.lef)
 doc/images/%_place.png: build/%/place.odb
 	mkdir -p doc/images
 	klayout -zz -rd def_file=build/$*/place.def -rd lefs="$(IMAGE_LEFS)" -rd out=$@ \

@@ -2,6 +2,10 @@
 # route.tcl : global and detailed routing
 # ============================================================================
 source [file dirname [info script]]/load.tcl
+
+# The tree is built: the constraints propagate the clocks and count port
+# budgets from the registers' mean clock arrival
+set ::clock_tree_built 1
 load_stage cts
 file mkdir $build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

@@ -5,3 +5,8 @@ tile_1_route,route,,,,not reported,0,3847
 tile_1_final,final (fill and extraction; no GDS yet),195.4,0,14.5,,0,3847
 nstat_synth,synthesis (N_STAT 4 and 2),,,,,,3336 / 3060
 tile_3_place,place (N_STAT 2; first-tile decode registered),139.2,0,10.0,,,3239
+tile_2_place,place,107.5,0,10.3,,,3184
+tile_2_cts,cts,71.1,0,9.7,,,3318
+tile_2_route,route,,,,not reported,0,3318
+tile_2_final,final (GDS; LEF and Liberty at slow fast typical),192.0,0,0.8,,0,3318
+top_1_pdn,pdn (placement legalization not finished),,,,,,6594

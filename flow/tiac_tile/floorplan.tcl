@@ -7,12 +7,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the scan netlist's cells at 58% utilization. Repair, taps
-# and the clock tree added 3% to the cell area in the first run. The outline is
-# 1:2 (width to height). The margin of 1.08 um (4 rows, 20 sites) leaves room
-# for the pins outside the core rows.
+# The core holds the scan netlist's cells at 58% utilization. Placement
+# removes about as much buffering as taps add, so no allowance is made. The
+# outline is 1:2 (width to height) at the die. The margin of 1.08 um (4 rows,
+# 20 sites) leaves room for the pins outside the core rows.
 set utilization 0.58
-set growth      1.00
 set margin      1.08
 set site_width  0.054
 set row_height  0.270
@@ -22,12 +21,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area   [expr {$cell_area * $growth / $utilization}]
-set core_width  [expr {sqrt($core_area / 2.0)}]
+set core_area [expr {$cell_area / $utilization}]
 
-# Die width on the M5 pin pitch and the site grid (0.432 um), height on rows
-# and the M4 pitch (2.16 um)
-set die_width   [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
+# Die width W from (W - 2m)(2W - 2m) = core area, rounded to the nearest M5
+# pin pitch and site grid (0.432 um); height on rows and the M4 pitch (2.16 um)
+set root        [expr {sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))}]
+set die_width   [expr {(6 * $margin + $root) / 4.0}]
+set die_width   [expr {round($die_width / 0.432) * 0.432}]
 set die_height  [expr {ceil((2 * $die_width) / 2.16) * 2.16}]
 set core_width  [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]

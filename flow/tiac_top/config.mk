@@ -21,8 +21,10 @@ export SYNTH_BLACKBOXES   = tiac_tile
 PLATFORM_ASAP7 := $(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS = $(BUILD_DIR)/tiac_tile/views/tiac_tile.lef \
                          $(PLATFORM_ASAP7)/lef/fakeregfile_32x46.lef
-export ADDITIONAL_LIBS = $(BUILD_DIR)/tiac_tile/views/tiac_tile_slow.lib \
-                         $(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_32x46.lib
+# The tile's Liberty is left out: read beside the RTL black box, whose
+# instances carry the tile's parameters, it stops Yosys's hierarchy pass
+# ("does not have a parameter"). The floorplan reads the tile's views.
+export ADDITIONAL_LIBS = $(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_32x46.lib
 
 # Corner: synthesis maps at the slow corner
 export CORNER                 = WC
@@ -34,9 +36,10 @@ export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 export ASAP7_USE_VT   = LVT RVT SLVT
 
-# Hierarchy: units keep their names for the floorplan's queries
+# Hierarchy: every unit keeps its name for the floorplan's queries, the
+# time base (about 300 cells) too
 export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The fakeregfile has no layout: the GDS merge must accept an empty cell.
 export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -71,19 +71,25 @@ set band_y0     $margin
 set sram_y      [expr {round(($band_y0 + ($band_height - $sram_height) / 2.0) / 0.27) * 0.27}]
 
 # Each SRAM leaves 12 um of channel at its pin edge for about five hold
-# buffers a pin; the sequencer keeps 30 um around the centre line.
+# buffers a pin. The innermost pin edges stand 15 um either side of the
+# centre line, where the sequencer's read and write ports sit.
 set sram_pitch [expr {$sram_width + 12.0}]
 for {set i 0} {$i < 6} {incr i} {
   set inst [lindex $srams $i]
   if {$i < 3} {
-    set x [expr {$center - 15.0 - ($i + 1) * $sram_pitch + 12.0}]
+    set x [expr {$center - 15.0 - $i * $sram_pitch - $sram_width}]
     set orient MY
   } else {
-    set x [expr {$center + 15.0 + ($i - 3) * $sram_pitch + 12.0}]
+    set x [expr {$center + 15.0 + ($i - 3) * $sram_pitch}]
     set orient R0
   }
   set x [expr {round($x / 0.432) * 0.432}]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
+}
+
+# Global placement must not move a macro
+foreach inst [concat $tiles $srams] {
+  $inst setPlacementStatus FIRM
 }
 
 # Rows stop 2 um short of every macro
@@ -107,26 +113,32 @@ proc unit_region {name module_pattern x0 y0 x1 y1} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  # The global placer reads a region's members from its group, the
+  # detailed placer from the region itself: both are filled.
+  set group [odb::dbGroup_create $region $name]
   set count 0
   foreach modinst [[$block getTopModule] getChildren] {
     if {![string match $module_pattern [[$modinst getMaster] getName]]} continue
     foreach inst [leaves [$modinst getMaster]] {
       $region addInst $inst
+      $group addInst $inst
       incr count
     }
   }
   puts "floorplan: region $name holds $count cells"
 }
 
+# Regions do not overlap. The sequencer spans the SRAMs, the spur monitor
+# lies east of it and the time base west of it, all above the feeders.
 set core_x0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set feed_y1 [expr {$band_y0 + 16.0}]
 set band_y1 [expr {$band_y0 + $band_height - 2.0}]
-unit_region feed   tiac_feed* $core_x0 $band_y0 $core_x1 $feed_y1
-unit_region ring   tiac_ring* $core_x0 $feed_y1 [expr {$core_x0 + 40.0}] $band_y1
-unit_region middle tiac_seq*  [expr {$center - 160.0}] $feed_y1 [expr {$center + 160.0}] $band_y1
-unit_region spur   tiac_spur* [expr {$center + 40.0}] $feed_y1 [expr {$center + 200.0}] $band_y1
-unit_region ctl    tiac_ctl*  [expr {$center - 60.0}] $band_y0 [expr {$center + 60.0}] $band_y1
+unit_region feed tiac_feed* $core_x0 $band_y0 $core_x1 $feed_y1
+unit_region ring tiac_ring* $core_x0 $feed_y1 [expr {$core_x0 + 40.0}] $band_y1
+unit_region ctl  tiac_ctl*  [expr {$center - 150.0}] $feed_y1 [expr {$center - 100.0}] $band_y1
+unit_region seq  tiac_seq*  [expr {$center - 100.0}] $feed_y1 [expr {$center + 100.0}] $band_y1
+unit_region spur tiac_spur* [expr {$center + 100.0}] $feed_y1 [expr {$center + 220.0}] $band_y1
 
 # ----------------------------------------------------------------------------
 # Pins
