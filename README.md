@@ -7,10 +7,14 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Placed tile](doc/images/tiac_tile_place.png)
+![Routed tile, cells coloured by unit (run tile_2)](doc/images/tiac_tile_final.png)
+
+![Top floorplan, tiles and SRAMs (run top_1)](doc/images/tiac_top_floorplan.png)
 
 The design is **not signed off**. No whole `signoff run` has been made at
-either level yet; the table says which run gave each figure.
+either level yet; the table says which run gave each figure. The tile is
+built to GDS, LEF and Liberty by `make tile` (run tile_2). The top has a
+floorplan and a power grid (run top_1); its placement is open.
 
 ## Targets and results
 
@@ -21,14 +25,14 @@ either level yet; the table says which run gave each figure.
 | commit after window end | at most 128 cycles | 120 | bench, workload |
 | commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
 | estimator hold spread | 0 samples | 0 | bench, overload |
-| compute clock, tile | 888.9 ps, SS 0.63 V 100 C, OCV 5% | +139.2 ps setup, +10.0 ps hold at placement (N_STAT 2) | tile_3 |
-| top timing | 888.9 ps | not placed yet | - |
-| tile cells | 24,000 planned | 23,230 at synthesis, 22,237 placed (N_STAT 2) | tile_3 |
-| top cells (own logic) | 16,000 planned | 45,795 (N_STAT 4) | top synthesis, flow round 1 |
-| tile utilization | 58% | 56% of the core at placement | tile_3 |
-| SLVT share | at most 25% of cells | tile 22.6% placed (29.7% at synthesis, before repair) | tile_3 |
-| clock skew through both levels | 100 ps | not measured on a final top | - |
-| insertion delay through both levels | 595 ps | not measured on a final top | - |
+| compute clock, tile | 888.9 ps, SS 0.63 V 100 C, OCV 5% | placement +107.5 ps; after extraction +192.0 ps setup, +0.8 ps hold (flow's own timing, not sign-off) | tile_2 |
+| compute clock, top | 888.9 ps | not placed: scan flops leave their unit's region and repair inserts 105,436 buffers | top_1 |
+| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2) | nstat, tile_2 |
+| top cells (own logic) | 16,000 planned | 47,928 (tiac_seq 27,273, tiac_spur 15,822) | top_1 |
+| tile utilization | 58% | 56.5% at placement, 58.9% after the tree | tile_2 |
+| SLVT share | at most 25% of cells | tile 21.9% final (29.7% at synthesis, before repair) | tile_2 |
+| clock skew through both levels | 100 ps | tile alone 44.9 ps setup skew; not measured through the top | tile_2 |
+| insertion delay through both levels | 595 ps | tile alone 122 to 258 ps; not measured through the top | tile_2 |
 | idle standard-cell power | at most 15% of full load | not measured | - |
 | static IR drop | 3% per rail, 1.5% per level | not measured | - |
 | RTL line and branch coverage | 90% | top 97.5% lines, 96.2% branches; tile 100%, 100% | CI, `signoff run --only coverage,mutants` |
