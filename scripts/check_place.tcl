@@ -52,8 +52,17 @@ check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
 foreach line [split $text "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+  # An endpoint is a register pin or an output port
+  set target [get_pins -quiet $endpoint]
+  if {[llength $target] == 0} {
+    set target [get_ports -quiet $endpoint]
+  }
+  if {[llength $target] == 0} {
+    lappend faults "unconstrained endpoint that matches no pin or port: $endpoint"
+    continue
+  }
   set starts {}
-  foreach start [get_fanin -to [get_pins $endpoint] -startpoints_only -only_cells -flat] {
+  foreach start [get_fanin -to $target -startpoints_only -only_cells -flat] {
     lappend starts [get_full_name $start]
   }
   set excused [expr {[llength $starts] > 0}]
