@@ -55,7 +55,7 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command (about 16 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views |
 | `make top` | the top to GDS |
 | `make signoff` | both levels from a clean checkout, then `signoff run` on each |
