@@ -1,6 +1,27 @@
 # ============================================================================
 # scan_stitch.tcl : stitch scan chains by placed location
 # ============================================================================
+
+# A net with no loads loses its driver, and so on up the chain, as long as
+# each driver is a tie cell or a buffer that drives nothing else.
+proc sweep_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq ""} return
+    if {![regexp {^(TIELO|TIEHI|BUF)} [[$driver getMaster] getName]]} return
+    set upstream NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set upstream [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
 # Input: scan_groups, a list of {first_chain chain_count clock_port}. The
 # flops of one clock port form chain_count chains, numbered from
 # first_chain. Each chain takes a vertical strip of the placement with an
@@ -101,16 +122,28 @@ foreach group $scan_groups {
     set out [$block findBTerm "scan_out\[$chain\]"]
     if {$out eq "NULL"} { error "scan_stitch: no port scan_out\[$chain\]" }
     set tied [$out getNet]
-    $out disconnect
-    $out connect $net
 
-    # The port was tied low in RTL: drop the tie cell once nothing else uses it
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIELO* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
+    # The port was tied low in RTL, through a tie cell and a port buffer.
+    # The chain's end takes the buffer's input, so the port keeps its
+    # buffer, and each driver left without loads is dropped.
+    set port_buffer ""
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set port_buffer [$iterm getInst]
+        }
       }
+    }
+    if {$port_buffer ne ""} {
+      set buffer_input [$port_buffer findITerm A]
+      set old_input [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      sweep_dead_driver $old_input
+    } else {
+      $out disconnect
+      $out connect $net
+      sweep_dead_driver $tied
     }
 
     puts $report "chain $chain [llength $order] $clock"

@@ -5,7 +5,8 @@
 # connections, and its SE pin on scan_en. SI stays open until the chains are
 # stitched after global placement. The flow's scan_replace fails on this kit,
 # and dbInst swapMaster refuses masters with more pins, so each flop is
-# destroyed and created again.
+# destroyed and created again. The new flop joins the old one's module, so
+# that placement regions filled by module keep their flops.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -33,6 +34,7 @@ foreach inst [$block getInsts] {
 foreach entry $plain {
   lassign $entry inst scan_master_name
   set name        [$inst getName]
+  set module      [$inst getModule]
   set scan_master [$db findMaster $scan_master_name]
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -43,6 +45,9 @@ foreach entry $plain {
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $scan_flop
+  }
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
   }
