@@ -25,7 +25,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff ci images clean FORCE
+.PHONY: all tile top signoff ci images clean vectors FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ $(TOP)/synth.key: FORCE
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
 	  scripts/place_gates.tcl
 %/cts.key: %/place.key FORCE
-	$(STAMP) $@ $< flow/cts.tcl
+	$(STAMP) $@ $< flow/cts.tcl scripts/balance_clock.tcl
 %/route.key: %/cts.key FORCE
 	$(STAMP) $@ $< flow/route.tcl
 %/final.key: %/route.key FORCE
@@ -139,7 +139,11 @@ images: doc/images/tiac_tile_place.png doc/images/tiac_tile_final.png
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
-signoff: tile top
+# The bench reads the model's vectors from build/vectors
+vectors: FORCE
+	python3 model/vectors.py --out build/vectors
+
+signoff: tile top vectors
 	signoff run signoff/tiac_tile.toml
 	signoff run signoff/tiac_top.toml
 
@@ -156,6 +160,16 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
+	# Both placement checks must fail on a tile with lane 0 out of its
+	# column and one open supply pin
+	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) OUT=$(CURDIR)/build/checks/bad_place \
+	  $(OPENROAD) tests/checks/make_bad_place.tcl > build/checks/bad_place.log 2>&1
+	! LEVEL=tiac_tile BUILD=$(CURDIR)/build/checks/bad_place THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_place.tcl > build/checks/bad_place/check_place.log 2>&1
+	grep -q "check_place: FAIL 1 supply pins unconnected" build/checks/bad_place/check_place.log
+	! LEVEL=tiac_tile BUILD=$(CURDIR)/build/checks/bad_place THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_targets.tcl > build/checks/bad_place/check_targets.log 2>&1
+	grep -q "check_targets: FAIL lane 0 placed in column 3" build/checks/bad_place/check_targets.log
 	signoff run signoff/tiac_tile.toml --early $(TILE)/place.odb --out build/signoff_ci/tile_early
 	signoff run signoff/tiac_top.toml  --early $(TOP)/synth_blackbox.v --out build/signoff_ci/top_early
 

@@ -10,6 +10,11 @@ if {![info exists ::tiac_views]} { set ::tiac_views 0 }
 # Clock
 # ----------------------------------------------------------------------------
 create_clock -name clk -period 10000 [get_ports clk]
+
+# Propagated clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

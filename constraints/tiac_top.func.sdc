@@ -14,6 +14,11 @@ if {![info exists ::tiac_scan_free]} { set ::tiac_scan_free 0 }
 # ----------------------------------------------------------------------------
 create_clock -name clk      -period 888.9 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Propagated clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 

@@ -26,9 +26,32 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Branch balance behind the clock gates. At the top, a tile's registers
+# arrive later than its clock pin by the tile's own insertion, read from
+# the clock tree arcs of its slow view (mean of rise minimum and maximum).
+set balance_clock clk
+if {$level eq "tiac_top"} {
+  set view [open $build/../tiac_tile/views/tiac_tile_slow.lib]
+  set text [read $view]
+  close $view
+  set insertion {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)[^v]*values\("([0-9.]+)"\)} $text -> value]} {
+      error "cts: no $kind in the tile's slow view"
+    }
+    lappend insertion $value
+  }
+  set block_insertion [dict create tiac_tile [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]]
+  set block_registers [dict create tiac_tile 2904]
+  puts "cts: tile insertion [dict get $block_insertion tiac_tile] ps"
+}
+source $project/scripts/balance_clock.tcl
+
 # Repair, then legal placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold  -hold_margin  10
+repair_timing -hold  -hold_margin  15
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

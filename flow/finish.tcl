@@ -9,7 +9,11 @@ set ::clock_tree_built 1
 load_stage route
 file mkdir $build/reports
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+
+# extract_parasitics drops the router's patches from the database, so the
+# database, DEF and netlist are written before any extraction. The threshold
+# swap below reads slack on the placement estimate.
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Threshold mix
@@ -60,8 +64,13 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-# Timing on extracted parasitics (the kit has one set of extraction rules),
-# extracted again after the swaps
+# Database with the router's patches, DEF for the stream, netlist
+save_stage final
+write_def     $build/final.def
+write_verilog $build/final.v
+lift_gate_ties
+
+# Timing on extracted parasitics (the kit has one set of extraction rules)
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -72,8 +81,3 @@ report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 \
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 \
   > $build/reports/final_hold.rpt
 report_cell_mix
-
-# Database before extraction patches, DEF for the stream, netlist
-save_stage final
-write_def     $build/final.def
-write_verilog $build/final.v

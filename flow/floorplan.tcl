@@ -21,5 +21,15 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_L
 
 read_constraints
+
+# Every data input meets a buffer first (sign-off's port rule); the clock
+# ports are left to the tree. buffer_ports puts each buffer on its pin,
+# outside the rows, so the new buffers are left to the global placer.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} { $inst setPlacementStatus NONE }
+}
 report_cell_mix
 save_stage floorplan

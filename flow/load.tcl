@@ -79,8 +79,45 @@ proc read_timing {} {
 proc read_constraints {} {
   global project level
   set ::tiac_scan_free 1
+  lift_gate_ties
   read_sdc $project/constraints/$level.func.sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+# OpenSTA disables the clock arc of an ICG whose ENA is tied high (its
+# report_disabled_edges gives "CLK GCLK constant ENA=1"), so the registers
+# behind a free gate would be untimed in the flow; sign-off times them.
+# While the flow works on timing, each such ENA is moved to an undriven net.
+# The tie is restored before routing and before every save.
+set ::lifted_ties {}
+proc lift_gate_ties {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} continue
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} continue
+    $enable disconnect
+    $enable connect [odb::dbNet_create $block "[$inst getName]_lifted_enable"]
+    lappend ::lifted_ties [list $inst $net]
+  }
+  if {[llength $::lifted_ties]} { puts "load: [llength $::lifted_ties] tied gate enables lifted for timing" }
+}
+proc restore_gate_ties {} {
+  foreach entry $::lifted_ties {
+    lassign $entry inst net
+    set enable [$inst findITerm ENA]
+    set lifted [$enable getNet]
+    $enable disconnect
+    $enable connect $net
+    if {$lifted ne "NULL"} { odb::dbNet_destroy $lifted }
+  }
+  set ::lifted_ties {}
 }
 
 # Design from a stage's database
@@ -94,6 +131,7 @@ proc load_stage {stage} {
 # Database and a copy of the constraints as the flow read them
 proc save_stage {stage} {
   global build
+  restore_gate_ties
   write_db $build/$stage.odb
   write_sdc -no_timestamp $build/$stage.sdc
 }
@@ -115,4 +153,32 @@ proc report_cell_mix {} {
     $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] \
     [expr {100.0 * [dict get $counts SL] / max(1, $total)}] $area]
   return $area
+}
+
+# Cells that repair or the tree adds join no region, and the detailed placer
+# keeps every region's area for its members, so a new cell inside a region
+# could not be legalized. Each one joins the region it was placed in.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  if {![llength $regions]} return
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $regions {
+      foreach bound [$region getBoundaries] {
+        if {$x >= [$bound xMin] && $x < [$bound xMax] && $y >= [$bound yMin] && $y < [$bound yMax]} {
+          $region addInst $inst
+          incr adopted
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} break
+    }
+  }
+  puts "load: $adopted new cells joined their regions"
 }

@@ -22,6 +22,7 @@ source $project/scripts/place_gates.tcl
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,9 +24,11 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold  -hold_margin  5
+repair_timing -hold  -hold_margin  15
+adopt_region_cells
 detailed_placement
 check_placement -verbose
+restore_gate_ties
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 

@@ -1,0 +1,206 @@
+# ============================================================================
+# balance_clock.tcl : equal register arrival behind every clock gate
+# ============================================================================
+# Sourced after clock_tree_synthesis, with the constraints read again and the
+# parasitics estimated. The tree builder balances a gate's branch against the
+# others from its own delay model, which put the tile's two-flop free branch
+# 200 ps late behind 16 delay buffers. Every flop sits behind one gate, so
+# each gate's branch is measured here at the slow corner and moved to the
+# target arrival: delay buffers on a late branch are removed, and buffers are
+# added in front of an early gate. A hardened block counts as one branch,
+# its registers late by its own insertion delay (block_insertion, in ps).
+#
+# Globals read:
+#   balance_clock      clock name (clk)
+#   block_insertion    dict of block master to internal insertion, ps
+#   block_registers    dict of block master to its register count
+# Globals written:
+#   balance_report     one line a branch, after the last round
+
+set balance_step_cell BUFx12f_ASAP7_75t_L
+set balance_sample    40
+set balance_rounds    3
+if {![info exists block_insertion]} { set block_insertion {} }
+if {![info exists block_registers]} { set block_registers {} }
+
+# ----------------------------------------------------------------------------
+# Tree walk
+# ----------------------------------------------------------------------------
+# A tree cell is a buffer or inverter of the kit; anything else ends the walk.
+proc balance_is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc balance_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Sinks of a net through tree cells: register clock pins and block pins
+proc balance_sinks {net} {
+  set found {}
+  if {$net eq "NULL"} { return $found }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[balance_is_tree_cell $inst]} {
+      set found [concat $found [balance_sinks [balance_output_net $inst]]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Arrival of a branch
+# ----------------------------------------------------------------------------
+# The clock arrival at a register is read as the capture clock delay of a
+# path that ends at its data pin. A block pin's arrival is read the same way
+# at the block's data inputs, plus the block's own insertion.
+proc balance_capture_delay {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set mterm [[$iterm getMTerm] getName]
+    if {$mterm in {CLK SE SI}} continue
+    set pin [get_pins -quiet "[$inst getName]/$mterm"]
+    if {$pin eq ""} continue
+    set ends [find_timing_paths -to $pin -path_delay max -corner slow]
+    if {[llength $ends] == 0} continue
+    set delay [[lindex $ends 0] target_clk_delay]
+    if {$delay ne ""} { return [expr {$delay * 1e12}] }
+  }
+  return ""
+}
+
+proc balance_branch_arrival {sinks} {
+  global balance_sample block_insertion
+  set total 0.0
+  set count 0
+  set weight 0
+  foreach iterm [lrange $sinks 0 [expr {$balance_sample - 1}]] {
+    set inst [$iterm getInst]
+    set delay [balance_capture_delay $inst]
+    if {$delay eq ""} continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $block_insertion $master]} {
+      set delay [expr {$delay + [dict get $block_insertion $master]}]
+    }
+    set total [expr {$total + $delay}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$total / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Branches: one a clock gate, and one a block
+# ----------------------------------------------------------------------------
+proc balance_branches {} {
+  global block_registers
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set sinks [balance_sinks [balance_output_net $inst]]
+      if {[llength $sinks]} { lappend branches [list $inst $sinks [llength $sinks]] }
+    } elseif {[$inst isBlock]} {
+      set master [[$inst getMaster] getName]
+      set count 1
+      if {[dict exists $block_registers $master]} { set count [dict get $block_registers $master] }
+      lappend branches [list $inst [list [$inst findITerm clk]] $count]
+    }
+  }
+  return $branches
+}
+
+# The clock pin of a branch's head: a gate's CLK or a block's clk
+proc balance_head_pin {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# Delay buffers that feed only this head, nearest first
+proc balance_own_delay_buffers {head_iterm} {
+  set chain {}
+  set net [$head_iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match delaybuf* [$driver getName]]} break
+    if {[llength [$net getITerms]] != 2} break
+    lappend chain $driver
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set balance_index 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set branches [balance_branches]
+
+  # Target: the arrival of the registers, weighted by their count
+  set sum 0.0
+  set weight 0
+  set measured {}
+  foreach branch $branches {
+    lassign $branch inst sinks count
+    set arrival [balance_branch_arrival $sinks]
+    if {$arrival eq ""} continue
+    lappend measured [list $inst $arrival $count]
+    set sum [expr {$sum + $arrival * $count}]
+    incr weight $count
+  }
+  if {$weight == 0} { error "balance_clock: no branch could be measured" }
+  set target [expr {$sum / $weight}]
+
+  # One buffer of the step cell, measured on the first chain found
+  set step 17.0
+  set moved 0
+  set balance_report {}
+  foreach entry $measured {
+    lassign $entry inst arrival count
+    set offset [expr {$arrival - $target}]
+    lappend balance_report [format "%-40s %5d sinks  %7.1f ps  %+7.1f ps" [$inst getName] $count $arrival $offset]
+    set head [balance_head_pin $inst]
+    if {$offset > $step} {
+      set chain [balance_own_delay_buffers $head]
+      set count_off [expr {min([llength $chain], int(round($offset / $step)))}]
+      if {$count_off > 0} {
+        remove_buffers {*}[lmap buffer [lrange $chain 0 [expr {$count_off - 1}]] {$buffer getName}]
+        incr moved $count_off
+      }
+    } elseif {$offset < -$step && ![$inst isBlock]} {
+      set count_on [expr {int(round(-$offset / $step))}]
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      for {set n 0} {$n < $count_on} {incr n} {
+        incr balance_index
+        set pin [get_pins "[$inst getName]/[[$head getMTerm] getName]"]
+        insert_buffer -buffer_cell $balance_step_cell -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name balancebuf_$balance_index -net_name balancenet_$balance_index
+      }
+      incr moved $count_on
+    }
+  }
+  puts [format "balance_clock: round %d, target %.1f ps, %d buffers moved" $round $target $moved]
+  foreach line $balance_report { puts "balance_clock:   $line" }
+  if {$moved == 0} break
+}
