@@ -28,25 +28,13 @@ foreach query $::unmatched { lappend faults "constraint matches nothing: $query"
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
-# OpenSTA passes no edge through an ICG whose enable is tied high, so the
-# flops behind such a gate, and what only they drive, show as unconstrained
-# here while sign-off times them. Those endpoints are named and excused.
-proc tied_high {gate} {
-  set net [[$gate findITerm ENA] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
+# The constraints are read through the flow's loader, which lifts the tied
+# enables of the free clock gates, so the registers behind them are timed.
+# The lifted enable pins themselves are the only endpoints excused.
+set lifted_enables {}
+foreach entry $::lifted_ties {
+  lappend lifted_enables "[[lindex $entry 0] getName]/ENA"
 }
-set behind_free {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![tied_high $inst]} continue
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} { lappend behind_free [[$iterm getInst] getName] }
-  }
-}
-
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
@@ -61,19 +49,11 @@ foreach line [split $text "\n"] {
     lappend faults "unconstrained endpoint that matches no pin or port: $endpoint"
     continue
   }
-  set starts {}
-  foreach start [get_fanin -to $target -startpoints_only -only_cells -flat] {
-    lappend starts [get_full_name $start]
+  if {$endpoint in $lifted_enables} {
+    puts "check_place: $endpoint is a lifted tie of a free clock gate"
+    continue
   }
-  set excused [expr {[llength $starts] > 0}]
-  foreach start $starts {
-    if {$start ni $behind_free} { set excused 0 }
-  }
-  if {$excused} {
-    puts "check_place: $endpoint is driven only from behind a tied-high clock gate"
-  } else {
-    lappend faults "unconstrained endpoint: $endpoint"
-  }
+  lappend faults "unconstrained endpoint: $endpoint"
 }
 
 # ----------------------------------------------------------------------------

@@ -142,6 +142,39 @@ if {$on_chain != $scan_flops} { lappend faults "$on_chain flops on chains of $sc
 if {$plain_flops} { lappend faults "$plain_flops flops without scan" }
 
 # ----------------------------------------------------------------------------
+# Lane columns (tile)
+# ----------------------------------------------------------------------------
+# The median x of each lane's cells must lie in its quarter of the core,
+# lane 0 west.
+proc leaves {module} {
+  set found [$module getInsts]
+  foreach child [$module getChildren] {
+    set found [concat $found [leaves [$child getMaster]]]
+  }
+  return $found
+}
+if {$level eq "tiac_tile"} {
+  set column_width [expr {[$core dx] / 4.0}]
+  set lanes_found 0
+  foreach modinst [[$block getTopModule] getChildren] {
+    if {![string match tiac_lane* [[$modinst getMaster] getName]]} continue
+    incr lanes_found
+    regexp {(\d+)} [$modinst getName] -> lane
+    set xs {}
+    foreach inst [leaves [$modinst getMaster]] {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+    }
+    set xs [lsort -integer $xs]
+    set median [lindex $xs [expr {[llength $xs] / 2}]]
+    set column [expr {int(($median - [$core xMin]) / $column_width)}]
+    puts [format "check_targets: lane %d median x %.1f um, column %d" $lane [expr {double($median) / $dbu}] $column]
+    if {$column != $lane} { lappend faults "lane $lane placed in column $column" }
+  }
+  if {$lanes_found != 4} { lappend faults "$lanes_found lane instances, wanted 4" }
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers set by the flow
 # ----------------------------------------------------------------------------
 set route_script [open $project/flow/route.tcl]

@@ -154,61 +154,8 @@ foreach {edge x groups} [list west 0 {nb_q0_out* nb_q3_in*} east $die_width {nb_
 # ----------------------------------------------------------------------------
 # Lane columns
 # ----------------------------------------------------------------------------
-# Data flows south to north, so each lane, and the statistics unit that sums
-# it, is held to its own column of the core (lane 0 west). Other cells may
-# use any column.
-proc leaves {module} {
-  set found [$module getInsts]
-  foreach child [$module getChildren] {
-    set found [concat $found [leaves [$child getMaster]]]
-  }
-  return $found
-}
-
-set stat_units {}
-set lane_units {}
-foreach modinst [[$block getTopModule] getChildren] {
-  set module_name [[$modinst getMaster] getName]
-  if {[string match tiac_lane* $module_name]} { lappend lane_units $modinst }
-  if {[string match tiac_stat* $module_name]} { lappend stat_units $modinst }
-}
-if {[llength $lane_units] != 4} {
-  error "floorplan: found [llength $lane_units] lane instances, expected 4"
-}
-
-# Instance index: the first number in the instance name
-proc unit_index {modinst} {
-  regexp {(\d+)} [$modinst getName] -> index
-  return $index
-}
-
-proc column_region {name first last} {
-  global block margin column_width core_height dbu
-  set region [odb::dbRegion_create $block $name]
-  set x0 [expr {round(($margin + $first * $column_width) * $dbu)}]
-  set x1 [expr {round(($margin + ($last + 1) * $column_width) * $dbu)}]
-  set y0 [expr {round($margin * $dbu)}]
-  set y1 [expr {round(($margin + $core_height) * $dbu)}]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  return $region
-}
-
-foreach modinst $lane_units {
-  set lane   [unit_index $modinst]
-  set region [column_region "lane_$lane" $lane $lane]
-  set insts  [leaves [$modinst getMaster]]
-  foreach inst $insts { $region addInst $inst }
-  puts "floorplan: lane $lane ([$modinst getName]) holds [llength $insts] cells in column $lane"
-}
-
-# N_STAT = 4: unit u serves lane u. N_STAT = 2: unit u serves lanes 2u and 2u+1.
-set span [expr {[llength $stat_units] ? 4 / [llength $stat_units] : 0}]
-foreach modinst $stat_units {
-  set unit   [unit_index $modinst]
-  set first  [expr {$unit * $span}]
-  set last   [expr {$first + $span - 1}]
-  set region [column_region "stat_$unit" $first $last]
-  set insts  [leaves [$modinst getMaster]]
-  foreach inst $insts { $region addInst $inst }
-  puts "floorplan: statistics unit $unit holds [llength $insts] cells in columns $first to $last"
-}
+# Each lane's inputs (fd_*) and outputs (q_*) sit under and over its own
+# quarter of the core, so the placer puts each lane in its column from the
+# connectivity. No region holds them: four lane regions cover the core, and
+# the global placer then has no room left for the other cells (GPL-0301).
+# check_targets.tcl measures each lane's column after placement.
