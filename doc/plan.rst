@@ -62,6 +62,25 @@ core is about 500 um wide and 167 um high. The band below the tiles, about
 Long nets (the wrap paths, ``cb_*``, ``rd_*``) cross the band or fly over the
 tiles on M6 and M7.
 
+3.1 Size
+--------
+
+The top's own logic was planned at 16,000 cells. The first synthesis gave
+47,928 cells (run top_1), so the plan is corrected to 48,000 cells. The
+largest units are listed below.
+
+==============  =======  =====================================================
+unit            cells    main content
+==============  =======  =====================================================
+``tiac_seq``    27,273   32 master sets of 60 bits with their 32-way read
+                         multiplexers, the lane pass and the register access
+``tiac_spur``   15,822   the complex multiply-accumulate and its results
+``tiac_feed``   3,465    input registers and the feeders' two stages
+==============  =======  =====================================================
+
+The specification's ceiling for the top is 32,000 cells, twice the first
+estimate. The top is over it, and the miss is listed as open.
+
 4. Clocking
 ===========
 

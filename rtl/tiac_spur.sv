@@ -238,17 +238,28 @@ module tiac_spur (
   end
 
   // --------------------------------------------------------------------------
-  // Multipliers, stage 1: partial products of the low and high halves of b
+  // Multipliers, stage 1: partial products of the four 6-bit slices of b
   // --------------------------------------------------------------------------
 
-  logic signed [OP_W+12:0] part_low0;
-  logic signed [OP_W+11:0] part_high0;
-  logic signed [OP_W+12:0] part_low1;
-  logic signed [OP_W+11:0] part_high1;
-  logic                    part_valid;
-  logic                    part_first;
-  logic                    part_last;
-  logic                    part_square;
+  // A whole 24 x 12 product missed the period at placement, so b is cut into
+  // four slices: three unsigned, the top one signed.
+  localparam int PART_W = OP_W + 7;
+
+  logic signed [PART_W-1:0] part0 [4];
+  logic signed [PART_W-1:0] part1 [4];
+  logic                     part_valid;
+  logic                     part_first;
+  logic                     part_last;
+  logic                     part_square;
+
+  function automatic logic signed [6:0] slice(input logic signed [OP_W-1:0] value,
+                                              input int                    index);
+    if (index == 3) begin
+      slice = 7'(signed'(value[OP_W-1:18]));
+    end else begin
+      slice = signed'({1'b0, value[6*index +: 6]});
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,10 +271,10 @@ module tiac_spur (
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
-      part_low0   <= op_a0 * signed'({1'b0, op_b0[11:0]});
-      part_high0  <= op_a0 * signed'(op_b0[23:12]);
-      part_low1   <= op_a1 * signed'({1'b0, op_b1[11:0]});
-      part_high1  <= op_a1 * signed'(op_b1[23:12]);
+      for (int index = 0; index < 4; index++) begin
+        part0[index] <= PART_W'(op_a0 * slice(op_b0, index));
+        part1[index] <= PART_W'(op_a1 * slice(op_b1, index));
+      end
       part_first  <= op_first;
       part_last   <= op_last;
       part_square <= op_square;
@@ -288,8 +299,10 @@ module tiac_spur (
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      prod0       <= PROD_W'(part_low0) + (PROD_W'(part_high0) <<< 12);
-      prod1       <= PROD_W'(part_low1) + (PROD_W'(part_high1) <<< 12);
+      prod0       <= PROD_W'(part0[0]) + (PROD_W'(part0[1]) <<< 6)
+                   + (PROD_W'(part0[2]) <<< 12) + (PROD_W'(part0[3]) <<< 18);
+      prod1       <= PROD_W'(part1[0]) + (PROD_W'(part1[1]) <<< 6)
+                   + (PROD_W'(part1[2]) <<< 12) + (PROD_W'(part1[3]) <<< 18);
       prod_first  <= part_first;
       prod_last   <= part_last;
       prod_square <= part_square;
