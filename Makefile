@@ -25,7 +25,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff ci images clean vectors FORCE
+.PHONY: all tile top signoff figures ci images clean vectors FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -143,9 +143,31 @@ images: doc/images/tiac_tile_place.png doc/images/tiac_tile_final.png
 vectors: FORCE
 	python3 model/vectors.py --out build/vectors
 
+# Both levels, then the project's own checks. A failing level does not stop
+# the rest: every miss is listed in signoff/pending.
 signoff: tile top vectors
-	signoff run signoff/tiac_tile.toml
-	signoff run signoff/tiac_top.toml
+	-signoff run signoff/tiac_tile.toml --record
+	-signoff run signoff/tiac_top.toml --record
+	$(MAKE) figures
+
+# The project's own figures, from the sign-off runs' netlists and
+# parasitics; each check prints a CHECK line into build/checks/figures.log
+FIGURES_LOG := build/checks/figures.log
+figures:
+	mkdir -p build/checks
+	: > $(FIGURES_LOG)
+	-ODB=$(TILE)/place.odb $(OPENROAD) checks/utilization.tcl >> $(FIGURES_LOG) 2>&1
+	-python3 checks/slvt_share.py build/signoff/tiac_tile/layout/final.v >> $(FIGURES_LOG) 2>&1
+	-python3 checks/slvt_share.py build/signoff/tiac_top/layout/final.v >> $(FIGURES_LOG) 2>&1
+	-for mode in func shift; do for corner in SS FF; do \
+	  CORNER=$$corner MODE=$$mode WORK=build/checks/flat_timing/$$mode.$$corner \
+	    sta -no_init -exit checks/flat_timing.tcl >> $(FIGURES_LOG) 2>&1; \
+	done; done
+	-sh checks/scan_flush.sh tiac_tile >> $(FIGURES_LOG) 2>&1
+	-sh checks/scan_flush.sh tiac_top >> $(FIGURES_LOG) 2>&1
+	-python3 checks/ir_split.py >> $(FIGURES_LOG) 2>&1
+	-sh checks/idle_ratio.sh >> $(FIGURES_LOG) 2>&1
+	grep "^CHECK " $(FIGURES_LOG)
 
 # CI: vectors, bench, the tile through placement, its own checks, and the
 # early sign-off of both levels

@@ -9,8 +9,16 @@ file mkdir $build/reports
 # no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# Global placement, timing-driven
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# Global placement, timing-driven. Buffers that the timing-driven passes
+# add join no region, and the global placer puts them outside every region,
+# far from their logic (the top's first try then needed 65,213 buffers). In a
+# level with regions those passes only weight the nets, and repair follows
+# the stitching.
+set keep_resize {}
+if {[llength [[ord::get_db_block] getRegions]]} {
+  set keep_resize {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 {*}$keep_resize
 
 # Scan chains by location, on the global placement
 source $project/flow/$level/scan.tcl
@@ -22,6 +30,14 @@ source $project/scripts/place_gates.tcl
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design
+
+# Paths before timing repair, for the RTL's sake
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields {fanout} -digits 1 > $build/reports/place_before_repair.rpt
+repair_timing -setup -setup_margin 0
 adopt_region_cells
 detailed_placement
 check_placement -verbose

@@ -28,8 +28,9 @@ repair_timing -hold  -hold_margin  15
 adopt_region_cells
 detailed_placement
 check_placement -verbose
-restore_gate_ties
+# The tie is restored inside the incremental pass, so that its pin is routed
 global_route -start_incremental
+restore_gate_ties
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
 # Detailed route
