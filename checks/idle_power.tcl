@@ -1,7 +1,8 @@
 # ============================================================================
-# idle_power.tcl : standard-cell power of a netlist from SAIF
+# idle_power.tcl : standard-cell power of a netlist from VCD
 # ============================================================================
-# Usage: TOP_NETLIST=... BLOCK_NETLIST=... SAIF=... sta -no_init -exit checks/idle_power.tcl
+# Usage: TOP_NETLIST=... BLOCK_NETLIST=... VCD=... SCOPE=... SDC=... \
+#          sta -no_init -exit checks/idle_power.tcl
 # Called by checks/idle_ratio.sh; prints one POWER line, or POWER FAIL.
 
 proc cannot_run {message} {
@@ -10,7 +11,7 @@ proc cannot_run {message} {
 }
 
 set asap7 $::env(FLOW_HOME)/platforms/asap7
-foreach name {TOP_NETLIST SAIF SCOPE} {
+foreach name {TOP_NETLIST VCD SCOPE SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
 }
 
@@ -41,12 +42,15 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Activity and power
 # ----------------------------------------------------------------------------
-# The reader reports a fault in the file but goes on, so the share of pins
-# with activity is checked: signoff's power check asks for 95%.
-read_saif -scope $::env(SCOPE) $::env(SAIF)
+# The SAIF reader is not used: its names cannot hold '/', which every
+# instance of a flattened netlist carries. The VCD holds only the measured
+# window, so its first and last times bound the rates. The reader goes on
+# past names it cannot find, so the share of pins with activity is checked:
+# signoff's power check asks for 95%.
+read_vcd -scope $::env(SCOPE) $::env(VCD)
 sta::with_output_to_variable annotation { report_activity_annotation }
 puts $annotation
-if {![regexp {saif\s+(\d+)} $annotation -> annotated]
+if {![regexp {vcd\s+(\d+)} $annotation -> annotated]
     || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
   cannot_run "unparsed activity annotation: $annotation"
 }

@@ -7,17 +7,22 @@
 #   STIM                        stimulus (default: build/vectors/workload/stim.hex,
 #                               else random samples of the bench's own)
 #   CYCLES, LINK_DOWN, WINDOW   run length, link drop and start of the
-#                               measured window, in cycles (6000, 2000, 2200)
+#                               measured window, in cycles (2950, 2000, 2200)
 #   WORK                        build folder (build/checks/idle_ratio)
+#   CELLS                       cell models folder (build/checks/cells)
 
 top_netlist=${TOP_NETLIST:-build/signoff/tiac_top/layout/final.v}
 block_netlist=${BLOCK_NETLIST-build/signoff/tiac_tile/layout/final.v}
 stim=${STIM-build/vectors/workload/stim.hex}
-cycles=${CYCLES:-6000}
+cycles=${CYCLES:-2950}
 link_down=${LINK_DOWN:-2000}
 window=${WINDOW:-2200}
 work=${WORK:-build/checks/idle_ratio}
+cells=${CELLS:-build/checks/cells}
 sdc=constraints/tiac_top.func.sdc
+
+# Verilator's build and verilation jobs
+jobs=4
 
 # The specification's limit on idle standard-cell power, in % of full load
 limit=15
@@ -28,6 +33,14 @@ fail() {
   exit 1
 }
 
+# Prints the time taken by a step since the previous call
+step_start=$(date +%s)
+step_done() {
+  now=$(date +%s)
+  echo "idle_ratio: $1 took $((now - step_start)) s"
+  step_start=$now
+}
+
 for file in $top_netlist $block_netlist $sdc tests/checks/idle_ratio_tb.sv; do
   [ -f "$file" ] || fail "no $file" "cannot run"
 done
@@ -36,9 +49,15 @@ mkdir -p "$work" || fail "cannot make $work" "cannot run"
 # Both runs share the stimulus; the link-down run holds link_active low
 # from LINK_DOWN on, with the ADC inputs still toggling. The window opens
 # 200 cycles after the drop, so the 16-cycle drain and an update of at most
-# 128 cycles have ended and the gates are closed.
+# 128 cycles have ended and the gates are closed. The default window of 750
+# cycles holds two statistics windows of 375 cycles (256 accepted samples
+# and the 119-sample blackout), each with its update and commit.
+[ "$window" -lt "$cycles" ] || fail "WINDOW $window is not below CYCLES $cycles" "cannot run"
 stim_arg=""
 if [ -n "$stim" ] && [ -f "$stim" ]; then
+  # A short file would leave the later cycles undriven.
+  words=$(grep -c '^[0-9a-fA-F]' "$stim")
+  [ "$words" -ge "$cycles" ] || fail "$stim holds $words cycles, below CYCLES $cycles" "cannot run"
   stim_arg="+stim=$stim"
   echo "idle_ratio: stimulus $stim"
 else
@@ -46,57 +65,41 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Build the netlist simulation with SAIF output
+# Build the netlist simulation with VCD output
 # ----------------------------------------------------------------------------
-sh checks/cell_models.sh build/checks/cells || fail "no cell models" "cannot run"
+# Signals and instances whose names begin with '_' are traced too: Yosys
+# names most cells that way, and Verilator leaves them out by default.
+# C++ is compiled at -O0: the build time dominates the check, not the run.
+sh checks/cell_models.sh "$cells" || fail "no cell models" "cannot run"
+step_done "cell models"
 
 rm -rf "$work/obj"
-verilator --binary --timing --trace-saif -j 2 -Wno-fatal -Wno-lint -Wno-style -fno-inline \
+verilator --binary --timing --trace --trace-underscore -j $jobs \
+  -Wno-fatal -Wno-lint -Wno-style \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module idle_ratio_tb -Mdir "$work/obj" \
-  build/checks/cells/cells.v rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
+  "$cells/cells.v" rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
   $top_netlist $block_netlist tests/checks/idle_ratio_tb.sv \
   > "$work/build.log" 2>&1
 [ -x "$work/obj/Vidle_ratio_tb" ] || fail "Verilator failed; see $work/build.log" "cannot run"
+step_done "Verilator build"
 
 # ----------------------------------------------------------------------------
 # Two runs and their power
 # ----------------------------------------------------------------------------
+# The VCD holds the window only, from $dumpvars to the end of the run, so
+# OpenSTA's rates need no correction.
 for run in workload linkdown; do
   drop=-1
   [ "$run" = "linkdown" ] && drop=$link_down
-  rm -f "$work/$run.saif"
+  rm -f "$work/$run.vcd"
   "$work/obj/Vidle_ratio_tb" $stim_arg +cycles=$cycles +link_down=$drop +window=$window \
-    +saif="$work/$run.saif" > "$work/$run.sim.log" 2>&1
+    +vcd="$work/$run.vcd" > "$work/$run.sim.log" 2>&1
   grep -q "IDLE RATIO RUN" "$work/$run.sim.log" || fail "the $run run did not finish; see $work/$run.sim.log" "cannot run"
-  [ -s "$work/$run.saif" ] || fail "the $run run wrote no SAIF" "cannot run"
+  [ -s "$work/$run.vcd" ] || fail "the $run run wrote no VCD" "cannot run"
+  step_done "$run run"
 
-  # Verilator counts toggles from $dumpvars on, but its DURATION and T0
-  # run from time 0. Both are set to the window, or every rate reads low.
-  python3 - "$work/$run.saif" "$work/$run.window.saif" $((cycles - window)) <<'EOF_SAIF' \
-    || fail "cannot rewrite the $run SAIF" "cannot run"
-import re
-import sys
-
-source, target, window_cycles = sys.argv[1], sys.argv[2], int(sys.argv[3])
-text = open(source).read()
-scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(fs|ps|ns)\)", text)
-units_ps = int(scale.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[scale.group(2)]
-duration = round(window_cycles * 888.9 / units_ps)
-
-
-def window_net(found):
-    high, tz, tx = int(found.group(2)), int(found.group(3)), int(found.group(4))
-    return f"(T0 {max(0, duration - high - tz - tx)}) (T1 {high}) (TZ {tz}) (TX {tx})"
-
-
-text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {duration})", text)
-if count != 1:
-    sys.exit(1)
-text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)", window_net, text)
-open(target, "w").write(text)
-EOF_SAIF
-
-  TOP_NETLIST=$top_netlist BLOCK_NETLIST=$block_netlist SAIF=$work/$run.window.saif \
+  TOP_NETLIST=$top_netlist BLOCK_NETLIST=$block_netlist VCD=$work/$run.vcd \
     SCOPE=idle_ratio_tb/dut SDC=$sdc \
     sta -no_init -exit checks/idle_power.tcl > "$work/$run.power.log" 2>&1
   line=$(grep "^POWER" "$work/$run.power.log")
@@ -107,6 +110,10 @@ EOF_SAIF
   esac
   echo "$line" | sed -n 's/.*cells=\([^ ]*\).*/\1/p' > "$work/$run.watts"
   echo "idle_ratio: $run: $line"
+  step_done "$run power"
+
+  # The VCD is hundreds of MB; the power log keeps what the check needs.
+  rm -f "$work/$run.vcd"
 done
 
 # ----------------------------------------------------------------------------

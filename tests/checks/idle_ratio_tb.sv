@@ -6,8 +6,8 @@
 
 module idle_ratio_tb;
 
-  // The package stays out of this bench: the SAIF then has one top
-  // instance, as OpenSTA's reader needs.
+  // The package stays out of this bench: the VCD then has one top
+  // scope, as OpenSTA's reader needs.
   localparam int LANES       = 32;
   localparam int X_W         = 8;
   localparam int Y_W         = 10;
@@ -85,10 +85,10 @@ module idle_ratio_tb;
   // +cycles=N         cycles to run
   // +link_down=C      link_active held low from cycle C on (-1: never)
   // +window=C         activity recorded from cycle C to the end
-  // +saif=FILE        activity file
+  // +vcd=FILE         activity file
 
   string stim_name;
-  string saif_name;
+  string vcd_name;
   int    cycles;
   int    link_down;
   int    window;
@@ -96,10 +96,10 @@ module idle_ratio_tb;
 
   initial begin
     from_file = $value$plusargs("stim=%s", stim_name);
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 2950;
     if (!$value$plusargs("link_down=%d", link_down)) link_down = -1;
     if (!$value$plusargs("window=%d", window)) window = 2200;
-    if (!$value$plusargs("saif=%s", saif_name)) saif_name = "activity.saif";
+    if (!$value$plusargs("vcd=%s", vcd_name)) vcd_name = "activity.vcd";
     if (from_file) begin
       $readmemh(stim_name, stim);
     end
@@ -135,7 +135,7 @@ module idle_ratio_tb;
       end
 
       if (cycle == window) begin
-        $dumpfile(saif_name);
+        $dumpfile(vcd_name);
         $dumpvars(0, dut);
       end
       @(posedge clk);
