@@ -129,12 +129,16 @@ proc unit_region {name module_pattern x0 y0 x1 y1} {
 }
 
 # Regions do not overlap. The sequencer spans the SRAMs, the spur monitor
-# lies east of it and the time base west of it, all above the feeders.
+# lies east of it and the time base west of it, all above an 8 um strip
+# along the south edge. The strip has no region: the feeders (about
+# 600 um2) and the ports' buffers are held there by the ADC pins below and
+# the tiles' fd_* pins above, and the global placer keeps every cell
+# without a region out of the regions' area (a feeder region on the south
+# edge pushed the ADC port buffers 30 um away, DPL-0036).
 set core_x0 $margin
 set core_x1 [expr {$die_width - $margin}]
-set feed_y1 [expr {$band_y0 + 16.0}]
+set feed_y1 [expr {$band_y0 + 8.0}]
 set band_y1 [expr {$band_y0 + $band_height - 2.0}]
-unit_region feed tiac_feed* $core_x0 $band_y0 $core_x1 $feed_y1
 unit_region ring tiac_ring* $core_x0 $feed_y1 [expr {$core_x0 + 40.0}] $band_y1
 unit_region ctl  tiac_ctl*  [expr {$center - 150.0}] $feed_y1 [expr {$center - 100.0}] $band_y1
 unit_region seq  tiac_seq*  [expr {$center - 100.0}] $feed_y1 [expr {$center + 100.0}] $band_y1
@@ -210,3 +214,35 @@ set west [concat ring_clk ring_rst_n [bits ring_node_id*] ring_in_valid [bits ri
 put_column $west 0 [expr {$band_y0 + 4.0}] [expr {$band_y1 - 4.0}]
 set east [concat scan_en test_mode [bits scan_in*] [bits scan_out*]]
 put_column $east $die_width [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}]
+
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+# Every output leaves through a buffer (sign-off's port rule). The corrected
+# outputs have theirs from the RTL; the scan outputs come straight from the
+# tiles, so each output driven by anything else gets a buffer here, left to
+# the global placer.
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+  incr added
+
+  # The port keeps its net, now driven by the buffer; the old driver and
+  # any other loads move to a new net ahead of the buffer
+  set inner  [odb::dbNet_create $block "port_out_net_$added"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_out_buf_$added"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+}
+puts "floorplan: $added output ports buffered"
