@@ -360,16 +360,33 @@ module tiac_seq #(
   logic        [4:0]          shift_gain;
   logic        [4:0]          shift_skew;
 
+  // Four tiles' sums arrive from up to 250 um away, so each group of four is
+  // compressed to two rows by two carry-save levels before the one add.
+  function automatic logic [P_W+1:0] add_four(input logic [P_W+1:0] first,
+                                              input logic [P_W+1:0] second,
+                                              input logic [P_W+1:0] third,
+                                              input logic [P_W+1:0] fourth);
+    logic [P_W+1:0] sum_one;
+    logic [P_W+1:0] carry_one;
+    logic [P_W+1:0] sum_two;
+    logic [P_W+1:0] carry_two;
+    sum_one   = first ^ second ^ third;
+    carry_one = ((first & second) | (first & third) | (second & third)) << 1;
+    sum_two   = sum_one ^ carry_one ^ fourth;
+    carry_two = ((sum_one & carry_one) | (sum_one & fourth) | (carry_one & fourth)) << 1;
+    add_four  = sum_two + carry_two;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
-      part_power[half] <= (P_W+1)'(tile_s2[4*half])
-                        + (P_W+1)'(tile_s2[4*half+1])
-                        + (P_W+1)'(tile_s2[4*half+2])
-                        + (P_W+1)'(tile_s2[4*half+3]);
-      part_corr[half]  <= (P_W+2)'(tile_c[4*half])
-                        + (P_W+2)'(tile_c[4*half+1])
-                        + (P_W+2)'(tile_c[4*half+2])
-                        + (P_W+2)'(tile_c[4*half+3]);
+      part_power[half] <= (P_W+1)'(add_four((P_W+2)'(tile_s2[4*half]),
+                                            (P_W+2)'(tile_s2[4*half+1]),
+                                            (P_W+2)'(tile_s2[4*half+2]),
+                                            (P_W+2)'(tile_s2[4*half+3])));
+      part_corr[half]  <= add_four((P_W+2)'(tile_c[4*half]),
+                                   (P_W+2)'(tile_c[4*half+1]),
+                                   (P_W+2)'(tile_c[4*half+2]),
+                                   (P_W+2)'(tile_c[4*half+3]));
     end
   end
 

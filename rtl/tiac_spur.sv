@@ -238,28 +238,92 @@ module tiac_spur (
   end
 
   // --------------------------------------------------------------------------
-  // Multipliers, stage 1: partial products of the four 6-bit slices of b
+  // Multipliers, stage 1: partial products in carry-save form
   // --------------------------------------------------------------------------
 
-  // A whole 24 x 12 product missed the period at placement, so b is cut into
-  // four slices: three unsigned, the top one signed.
-  localparam int PART_W = OP_W + 7;
+  // One row per bit of b, a sign-extended to the product's width. The row
+  // of b's sign bit has negative weight: it is added inverted, with a 1 in
+  // the last row. A carry-save tree leaves two rows; stage 2 adds them.
+  localparam int ROWS = OP_W + 1;
 
-  logic signed [PART_W-1:0] part0 [4];
-  logic signed [PART_W-1:0] part1 [4];
-  logic                     part_valid;
-  logic                     part_first;
-  logic                     part_last;
-  logic                     part_square;
-
-  function automatic logic signed [6:0] slice(input logic signed [OP_W-1:0] value,
-                                              input int                    index);
-    if (index == 3) begin
-      slice = 7'(signed'(value[OP_W-1:18]));
-    end else begin
-      slice = signed'({1'b0, value[6*index +: 6]});
+  function automatic int tree_rows(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int i = 0; i < level; i++) begin
+      count = 2 * (count / 3) + count % 3;
     end
+    return count;
   endfunction
+
+  function automatic int tree_depth(input int rows);
+    int count;
+    int depth;
+    count = rows;
+    depth = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      depth++;
+    end
+    return depth;
+  endfunction
+
+  localparam int DEPTH = tree_depth(ROWS);
+
+  logic [PROD_W-1:0] part_sum   [2];
+  logic [PROD_W-1:0] part_carry [2];
+  logic              part_valid;
+  logic              part_first;
+  logic              part_last;
+  logic              part_square;
+
+  for (genvar m = 0; m < 2; m++) begin : g_mult
+    logic signed [OP_W-1:0] a;
+    logic        [OP_W-1:0] b;
+    logic [PROD_W-1:0]      a_ext;
+    logic [PROD_W-1:0]      rows [ROWS];
+
+    assign a     = (m == 0) ? op_a0 : op_a1;
+    assign b     = (m == 0) ? op_b0 : op_b1;
+    assign a_ext = PROD_W'(a);
+
+    for (genvar i = 0; i < OP_W - 1; i++) begin : g_row
+      assign rows[i] = b[i] ? (a_ext << i) : '0;
+    end
+    assign rows[OP_W-1] = b[OP_W-1] ? ~(a_ext << (OP_W - 1)) : '0;
+    assign rows[OP_W]   = PROD_W'(b[OP_W-1]);
+
+    for (genvar level = 0; level < DEPTH; level++) begin : g_level
+      localparam int COUNT  = tree_rows(ROWS, level);
+      localparam int GROUPS = COUNT / 3;
+      logic [PROD_W-1:0] rows_in  [COUNT];
+      logic [PROD_W-1:0] rows_out [COUNT-GROUPS];
+      if (level == 0) begin : g_first
+        assign rows_in = rows;
+      end else begin : g_next
+        assign rows_in = g_level[level-1].rows_out;
+      end
+      for (genvar j = 0; j < GROUPS; j++) begin : g_compress
+        logic [PROD_W-1:0] first;
+        logic [PROD_W-1:0] second;
+        logic [PROD_W-1:0] third;
+        assign first           = rows_in[3*j];
+        assign second          = rows_in[3*j+1];
+        assign third           = rows_in[3*j+2];
+        assign rows_out[2*j]   = first ^ second ^ third;
+        assign rows_out[2*j+1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+      for (genvar j = 3 * GROUPS; j < COUNT; j++) begin : g_pass
+        assign rows_out[j-GROUPS] = rows_in[j];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (op_valid) begin
+        part_sum[m]   <= g_level[DEPTH-1].rows_out[0];
+        part_carry[m] <= g_level[DEPTH-1].rows_out[1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,10 +335,6 @@ module tiac_spur (
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
-      for (int index = 0; index < 4; index++) begin
-        part0[index] <= PART_W'(op_a0 * slice(op_b0, index));
-        part1[index] <= PART_W'(op_a1 * slice(op_b1, index));
-      end
       part_first  <= op_first;
       part_last   <= op_last;
       part_square <= op_square;
@@ -299,10 +359,8 @@ module tiac_spur (
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      prod0       <= PROD_W'(part0[0]) + (PROD_W'(part0[1]) <<< 6)
-                   + (PROD_W'(part0[2]) <<< 12) + (PROD_W'(part0[3]) <<< 18);
-      prod1       <= PROD_W'(part1[0]) + (PROD_W'(part1[1]) <<< 6)
-                   + (PROD_W'(part1[2]) <<< 12) + (PROD_W'(part1[3]) <<< 18);
+      prod0       <= part_sum[0] + part_carry[0];
+      prod1       <= part_sum[1] + part_carry[1];
       prod_first  <= part_first;
       prod_last   <= part_last;
       prod_square <= part_square;

@@ -82,16 +82,29 @@ module tiac_top
   // Reset synchronizers
   // ==========================================================================
 
-  logic rst_n_sync;
-  logic ring_rst_n_sync;
-  logic rst;
-  logic ring_rst;
+  logic       rst_n_sync;
+  logic       ring_rst_n_sync;
+  logic       rst;
+  logic       ring_rst;
+  logic [3:0] rst_n_copies;
+  logic       rst_feed;
+  logic       rst_seq;
+  logic       rst_spur;
 
-  tiac_rst_sync u_rst_sync (
+  // Copies of the compute reset: tiles, time base and ring node; feeders;
+  // sequencer; spur monitor
+  tiac_rst_sync #(
+    .COPIES (4)
+  ) u_rst_sync (
     .clk    (clk_free),
     .arst_n (rst_n),
-    .rst_n  (rst_n_sync)
+    .rst_n  (rst_n_copies)
   );
+
+  assign rst_n_sync = rst_n_copies[0];
+  assign rst_feed   = !rst_n_copies[1];
+  assign rst_seq    = !rst_n_copies[2];
+  assign rst_spur   = !rst_n_copies[3];
 
   tiac_rst_sync u_ring_rst_sync (
     .clk    (ring_clk_free),
@@ -123,7 +136,7 @@ module tiac_top
   ) u_feed (
     .clk_free    (clk_free),
     .clk_feed    (clk_feed),
-    .rst         (rst),
+    .rst         (rst_feed),
     .adc_data    (adc_data),
     .adc_valid   (adc_valid),
     .adc_ovr     (adc_ovr),
@@ -263,7 +276,7 @@ module tiac_top
     .N_STAT (N_STAT)
   ) u_seq (
     .clk            (clk_seq),
-    .rst            (rst),
+    .rst            (rst_seq),
     .seq_start      (seq_start),
     .seq_wnum       (seq_wnum),
     .link_idle      (link_idle),
@@ -378,7 +391,7 @@ module tiac_top
 
   tiac_spur u_spur (
     .clk          (clk_spur),
-    .rst          (rst),
+    .rst          (rst_spur),
     .spur_start   (spur_start),
     .newest_bank  (newest_bank),
     .spur_busy    (spur_busy),
