@@ -59,15 +59,22 @@ core is about 500 um wide and 167 um high. The band below the tiles, about
   the SRAMs' pin edge facing ``tiac_seq``;
 - ``tiac_ring`` at the west end, next to the ring ports.
 
+The SRAMs are fixed in the band's middle and the pins by edge. The units
+have no placement regions: their connections to the SRAMs, the pins and the
+tiles hold them. Regions were tried in run top_2 and failed twice. A cell
+that repair adds joins no region, so the placer moved it away from its
+logic, and the global placer diverged inside a region.
+
 Long nets (the wrap paths, ``cb_*``, ``rd_*``) cross the band or fly over the
-tiles on M6 and M7.
+tiles on M6 and M7. Every input and output port has a buffer beside its pin.
 
 3.1 Size
 --------
 
 The top's own logic was planned at 16,000 cells. The first synthesis gave
-47,928 cells (run top_1), so the plan is corrected to 48,000 cells. The
-largest units are listed below.
+47,928 cells (run top_1), so the plan is corrected to 48,000 cells. After the
+spur multiplier was cut into four slices the count is 49,030 (run top_2).
+The largest units are listed below, with their counts from run top_1.
 
 ==============  =======  =====================================================
 unit            cells    main content
@@ -92,6 +99,14 @@ clock pin and to the top's clock gates. The tile's tree starts at its root
 gate. Through both levels the targets are a skew of 100 ps and an insertion
 delay of 595 ps, split as about 300 ps at the top and 250 ps in the tile.
 ``ring_clk`` has its own tree at the west end.
+
+Every register sits behind one clock gate, and the tree builder balances
+the gates' branches from its own delay model. In the tile it put the free
+gate's two registers 200 ps late. After the tree, scripts/balance_clock.tcl
+measures the mean register arrival behind each gate at the slow corner,
+removes delay buffers from a late branch and adds buffers ahead of an early
+gate. At the top a tile counts as one branch, its registers late by the
+tile's own insertion, read from the tile's slow view.
 
 4.2 Port budgets
 ----------------

@@ -10,3 +10,9 @@ tile_2_cts,cts,71.1,0,9.7,,,3318
 tile_2_route,route,,,,not reported,0,3318
 tile_2_final,final (GDS; LEF and Liberty at slow fast typical),192.0,0,0.8,,0,3318
 top_1_pdn,pdn (placement legalization not finished),,,,,,6594
+tile_4_place,place,57.3,0,11.5,,,
+tile_4_cts,cts,20.1,0,14.8,,,
+tile_4_final,final (GDS; LEF and Liberty; SIGNOFF PASS),45.6,0,12.3,,0,3377
+top_2a_place,place (repair_design inserted 65,213 buffers; stopped),,,,,,
+top_2b_place,place (DPL-0036 on 779 cells; feeder region on the south edge),-436.2,-46413,,,,
+top_2c_place,place (DPL-0036 on 119 cells; placer diverged in a region at 19.5% overflow),-224.4,-51105,,,,

@@ -10,7 +10,7 @@ export DESIGN_NAME     = tiac_tile
 export DESIGN_NICKNAME = tiac_tile
 
 # Sources: the package and every unit except those of the top
-TOP_UNITS := tiac_top tiac_feed tiac_ctl tiac_seq tiac_sram tiac_spur tiac_ring
+TOP_UNITS := tiac_top tiac_feed tiac_ctl tiac_seq tiac_sram tiac_spur tiac_ring tiac_rst_sync tiac_sync
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/tiac_pkg.sv \
                        $(filter-out $(PROJECT_DIR)/rtl/tiac_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv), \
                                     $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))

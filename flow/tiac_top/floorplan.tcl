@@ -96,53 +96,16 @@ foreach inst [concat $tiles $srams] {
 cut_rows -halo_width_x 2 -halo_width_y 2
 
 # ----------------------------------------------------------------------------
-# Unit regions
+# Unit placement
 # ----------------------------------------------------------------------------
-# Feeders along the south edge, each lane under its tile; the ring node at
-# the west end; the time base, sequencer and spur monitor in the middle.
-proc leaves {module} {
-  set found [$module getInsts]
-  foreach child [$module getChildren] {
-    set found [concat $found [leaves [$child getMaster]]]
-  }
-  return $found
-}
-
-proc unit_region {name module_pattern x0 y0 x1 y1} {
-  global block dbu
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  # The global placer reads a region's members from its group, the
-  # detailed placer from the region itself: both are filled.
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach modinst [[$block getTopModule] getChildren] {
-    if {![string match $module_pattern [[$modinst getMaster] getName]]} continue
-    foreach inst [leaves [$modinst getMaster]] {
-      $region addInst $inst
-      $group addInst $inst
-      incr count
-    }
-  }
-  puts "floorplan: region $name holds $count cells"
-}
-
-# Regions do not overlap. The sequencer spans the SRAMs, the spur monitor
-# lies east of it and the time base west of it, all above an 8 um strip
-# along the south edge. The strip has no region: the feeders (about
-# 600 um2) and the ports' buffers are held there by the ADC pins below and
-# the tiles' fd_* pins above, and the global placer keeps every cell
-# without a region out of the regions' area (a feeder region on the south
-# edge pushed the ADC port buffers 30 um away, DPL-0036).
-set core_x0 $margin
-set core_x1 [expr {$die_width - $margin}]
-set feed_y1 [expr {$band_y0 + 8.0}]
-set band_y1 [expr {$band_y0 + $band_height - 2.0}]
-unit_region ring tiac_ring* $core_x0 $feed_y1 [expr {$core_x0 + 40.0}] $band_y1
-unit_region ctl  tiac_ctl*  [expr {$center - 150.0}] $feed_y1 [expr {$center - 100.0}] $band_y1
-unit_region seq  tiac_seq*  [expr {$center - 100.0}] $feed_y1 [expr {$center + 100.0}] $band_y1
-unit_region spur tiac_spur* [expr {$center + 100.0}] $feed_y1 [expr {$center + 220.0}] $band_y1
+# The units have no regions. With a region for each of the ring node, time
+# base, sequencer and spur monitor, the global placer diverged in a region
+# and stopped at 19.5% overflow, and legalization then failed on 119 cells
+# (run top_2). The fixed SRAMs in the band's middle, the ADC pins along the
+# south edge, the ring pins on the west edge and the tiles' pins hold each
+# unit by its connections; scripts/unit_spread.tcl reports where each unit
+# lies.
+set band_y1 [expr {$margin + $band_height - 2.0}]
 
 # ----------------------------------------------------------------------------
 # Pins
