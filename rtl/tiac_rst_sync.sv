@@ -12,22 +12,27 @@ module tiac_rst_sync #(
 
   logic meta;
 
-  // The second stage is replicated, one copy for each group of loads, so
-  // that no single flop drives the whole die. Every copy samples the same
-  // first stage, and keep stops synthesis from merging them.
-  (* keep *)
-  logic [COPIES-1:0] release_q;
-
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      meta      <= 1'b0;
-      release_q <= '0;
+      meta <= 1'b0;
     end else begin
-      meta      <= 1'b1;
-      release_q <= {COPIES{meta}};
+      meta <= 1'b1;
     end
   end
 
-  assign rst_n = release_q;
+  // The second stage is replicated, one copy for each group of loads, so
+  // that no single flop drives the whole die. Every copy samples the same
+  // first stage, and keep on each register stops synthesis from merging
+  // them.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        rst_n[copy] <= 1'b0;
+      end else begin
+        rst_n[copy] <= meta;
+      end
+    end
+  end
 
 endmodule

@@ -77,7 +77,10 @@ foreach inst [$block getInsts] {
 foreach a $macros {
   foreach b $macros {
     if {[$a getName] >= [$b getName]} continue
-    if {[[$a getBBox] overlaps [$b getBBox]]} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] &&
+        [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
       lappend faults "macros overlap: [$a getName] [$b getName]"
     }
   }

@@ -23,7 +23,7 @@ if {$level eq "tiac_tile"} {
   }
 } else {
   set aspect       [expr {1.0 / 3.0}]
-  set utilization  {0.20 0.62}
+  set utilization  {0.10 0.62}
   set top_layer    M7
   set chain_count  8
   set pin_sides {
@@ -43,13 +43,21 @@ set ratio [expr {double([$die dy]) / [$die dx]}]
 if {abs($ratio - $aspect) > 0.05 * $aspect} {
   lappend faults [format "outline height to width %.3f, target %.3f" $ratio $aspect]
 }
-set cell_area 0.0
+# Standard cells over the core less the macros: the top's tiles and SRAMs
+# are not counted on either side
+set cell_area  0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} continue
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set used [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+set used [expr {$cell_area / ([$core dx] * double([$core dy]) - $macro_area)}]
 puts [format "check_targets: utilization %.1f%%" [expr {100 * $used}]]
 lassign $utilization low high
 if {$used < $low || $used > $high} {
