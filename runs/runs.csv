@@ -16,3 +16,6 @@ tile_4_final,final (GDS; LEF and Liberty; SIGNOFF PASS),45.6,0,12.3,,0,3377
 top_2a_place,place (repair_design inserted 65,213 buffers; stopped),,,,,,
 top_2b_place,place (DPL-0036 on 779 cells; feeder region on the south edge),-436.2,-46413,,,,
 top_2c_place,place (DPL-0036 on 119 cells; placer diverged in a region at 19.5% overflow),-224.4,-51105,,,,
+top_2d_place,place (no unit regions),-161.8,-108193,-25.2,,,7244
+top_2e_place,place (carry-save spur and four-tile sums; reset copies merged by synthesis),-40.7,-126.4,-25.2,,,6784
+top_2f_place,place (reset copies kept),-56.8,-177.4,-25.2,,,6799

@@ -45,3 +45,51 @@ monitor's ``prod_valid`` fan-out (-339 ps in attempt b) and the update
 counter's decode to the master enables (``u_seq/tick`` to ``master_gain``,
 -312 ps in attempt b). Repair brought attempt c to -224.4 ps, with the
 reset paths still worst.
+
+3. Attempts d to f
+==================
+
+Attempt d placed and legalized the top without unit regions: -161.8 ps
+after repair, from the spur multiplier's slices (a full product with its
+carry chain in one stage) and the sequencer's four-tile sums. Both were
+rewritten in carry-save form (stage 1 keeps the 25 partial-product rows'
+carry-save pair; two carry-save levels precede the four-tile add). Attempt
+e reached -40.7 ps. It showed that synthesis had merged the four reset
+copies into one flop with three buffers, because keep stood on the wire;
+each copy now has a kept register. Attempt f, on that netlist, is the
+placement of record.
+
+======================  ==========  ==========  ==========
+figure                  d           e           f
+======================  ==========  ==========  ==========
+WNS before repair       -256.1 ps   -          -
+WNS after repair        -161.8 ps   -40.7 ps    -56.8 ps
+TNS                     -108.2 ns   -126.4 ps   -177.4 ps
+hold (ideal clocks)     -25.2 ps    -25.2 ps    -25.2 ps
+cells after placement   54,335      48,774      48,836
+SLVT                    11.5%       12.9%       12.9%
+======================  ==========  ==========  ==========
+
+In attempt f one path group misses: tile 0's ``rd_data`` into
+``u_seq/part_power`` (-56.8 ps), the farthest tile's read-out across about
+230 um into the four-tile sum. The next worst paths are at -6.0 ps.
+``check_targets`` passes (21.8% of the core outside the macros, 8 chains of
+7,042 flops); ``check_place`` passes.
+
+Where the units lie after placement (``scripts/unit_spread.tcl``, um):
+
+.. code-block:: text
+
+   unit               cells    x (um)    y (um)           x 5% to 95%           y 5% to 95%
+   u_ctl                343     178.6      22.1       93.0      404.6       19.2       53.7
+   u_feed              3667     249.6      53.2       59.5      439.8        5.7      162.5
+   u_ring               877     129.2      24.3       99.4      178.1       21.6       26.7
+   u_seq              27778     220.6      37.0      121.8      336.8        7.8       52.9
+   u_spur             14708     330.9      14.0      127.9      392.5        4.0       28.4
+   u_sram_2              47     256.9      27.8      236.7      261.7       25.6       29.7
+
+The sequencer surrounds the SRAMs and the spur monitor lies in two lobes
+beside it. The ring node sits at about 130 um, between its west-edge pins
+and the sequencer that answers its accesses. Clocks are ideal here; the
+tree, routing and sign-off were not run on this placement at the time of
+writing.

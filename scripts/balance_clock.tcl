@@ -107,10 +107,9 @@ proc balance_branches {} {
     if {[string match ICG* $master]} {
       set sinks [balance_sinks [balance_output_net $inst]]
       if {[llength $sinks]} { lappend branches [list $inst $sinks [llength $sinks]] }
-    } elseif {[$inst isBlock]} {
-      set master [[$inst getMaster] getName]
-      set count 1
-      if {[dict exists $block_registers $master]} { set count [dict get $block_registers $master] }
+    } elseif {[$inst isBlock] && [dict exists $block_registers [[$inst getMaster] getName]]} {
+      # A hardened block; the SRAMs are sinks of their gate's branch
+      set count [dict get $block_registers [[$inst getMaster] getName]]
       lappend branches [list $inst [list [$inst findITerm clk]] $count]
     }
   }

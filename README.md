@@ -7,36 +7,36 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed tile, cells coloured by unit (run tile_2)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit (run tile_4)](doc/images/tiac_tile_final.png)
 
-![Top floorplan, tiles and SRAMs (run top_1)](doc/images/tiac_top_floorplan.png)
+![Placed top, cells coloured by unit (run top_2f)](doc/images/tiac_top_place.png)
 
-The design is **not signed off**. No whole `signoff run` has been made at
-either level yet; the table says which run gave each figure. The tile is
-built to GDS, LEF and Liberty by `make tile` (run tile_2). The top has a
-floorplan and a power grid (run top_1); its placement is open.
+The tile signs off: `signoff run signoff/tiac_tile.toml` gives SIGNOFF PASS
+(run tile_4). The design as a whole is **not signed off**. The top is placed (run
+top_2f) at 6.4% of the period short of timing, and its clock tree, routing
+and sign-off run are open. The table says which run gave each figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 32 samples per cycle | 32 | bench, workload (signoff `--only bench`) |
+| throughput | 32 samples per cycle | 32 | bench, workload (`signoff --only bench`) |
 | latency, ADC port to output port | at most 14 cycles | 11 | bench, workload |
 | commit after window end | at most 128 cycles | 120 | bench, workload |
 | commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
 | estimator hold spread | 0 samples | 0 | bench, overload |
-| compute clock, tile | 888.9 ps, SS 0.63 V 100 C, OCV 5% | placement +107.5 ps; after extraction +192.0 ps setup, +0.8 ps hold (flow's own timing, not sign-off) | tile_2 |
-| compute clock, top | 888.9 ps | not placed: scan flops leave their unit's region and repair inserts 105,436 buffers | top_1 |
-| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2) | nstat, tile_2 |
-| top cells (own logic) | 16,000 planned | 47,928 (tiac_seq 27,273, tiac_spur 15,822) | top_1 |
-| tile utilization | 58% | 56.5% at placement, 58.9% after the tree | tile_2 |
-| SLVT share | at most 25% of cells | tile 21.9% final (29.7% at synthesis, before repair) | tile_2 |
-| clock skew through both levels | 100 ps | tile alone 44.9 ps setup skew; not measured through the top | tile_2 |
-| insertion delay through both levels | 595 ps | tile alone 122 to 258 ps; not measured through the top | tile_2 |
-| idle standard-cell power | at most 15% of full load | not measured | - |
-| static IR drop | 3% per rail, 1.5% per level | not measured | - |
-| RTL line and branch coverage | 90% | top 97.5% lines, 96.2% branches; tile 100%, 100% | CI, `signoff run --only coverage,mutants` |
-| mutants caught | 85% of 30, 70% of 20 control | top 90%, 85%; tile 96.7%, 90% | CI, `signoff run --only coverage,mutants` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +45.6 ps (SS), hold +12.3 ps, 26 checks passed | tile_4 |
+| compute clock, top | 888.9 ps at SS with OCV | placed, clocks ideal: -56.8 ps worst setup (6.4% of the period), -177.4 ps TNS, one path group over (tile 0's read-out into the sequencer's four-tile sum) | top_2f |
+| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2) | nstat, tile_4 |
+| top cells (own logic) | 16,000 planned, ceiling 32,000 | 49,030 at synthesis (tiac_seq 27,340, tiac_spur 16,857) | top_2 |
+| tile utilization | 58% | 56.2% of the core after placement (checks/utilization.tcl) | tile_4 |
+| SLVT share | at most 25% of cells | tile 21.1% of 23,930 cells (checks/slvt_share.py); top 11.5% at placement | tile_4, top_2 |
+| clock skew through both levels | 100 ps | tile alone: sign-off's clock checks pass; not measured through the top | tile_4 |
+| insertion delay through both levels | 595 ps | tile alone 158 to 176 ps (slow view); not measured through the top | tile_4 |
+| idle standard-cell power | at most 15% of full load | estimate 3.8% on the synthesized netlists without clock tree; 7.9% with the routed tile | checks/idle_ratio.sh |
+| static IR drop | 3% per rail, 1.5% per level | tile: sign-off's ir passes; top not measured | tile_4 |
+| RTL line and branch coverage | 90% | tile: sign-off's coverage passes; top 97.5% lines, 96.2% branches (before the top's last RTL changes) | tile_4, CI |
+| mutants caught | 85% of 30, 70% of 20 control | tile: passes (3 survivors); top 90%, 85% (before the top's last RTL changes) | tile_4, CI |
 
 ## Tools
 
@@ -55,10 +55,10 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command (about 16 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command (about 13 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views |
 | `make top` | the top to GDS |
-| `make signoff` | both levels from a clean checkout, then `signoff run` on each |
+| `make signoff` | both levels from a clean checkout, `signoff run --record` on each, then the own checks (`make figures`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that every release run starts empty.
@@ -94,4 +94,20 @@ committed, so that every release run starts empty.
 
 ## Open items
 
-The open items are listed in `signoff/pending` with their figures.
+The open items are listed in `signoff/pending` with their figures. By class:
+
+| class | item |
+|---|---|
+| timing | the top's placed timing misses the period (see the table); the top's tree, routing and sign-off run are not made |
+| size | the top's own logic is 49,030 cells against the specification's ceiling of 32,000 |
+| clock | skew and insertion through both levels need a routed top (`checks/flat_timing.tcl`) |
+| power | the idle ratio is an estimate on synthesized netlists; the IR split needs the top's sign-off run |
+| code | the carry-save tree is written out three times (lane, statistics unit, spur monitor) |
+
+## Weaknesses known
+
+- The flow lifts the tie of a free clock gate's enable while it works on
+  timing, because OpenSTA disables the gate's clock arc when ENA is tied
+  high. Sign-off reads the restored netlist and times those registers.
+- The top's units have no placement regions; `scripts/unit_spread.tcl`
+  reports where each unit lies after placement.
