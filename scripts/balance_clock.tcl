@@ -98,12 +98,34 @@ proc balance_branch_arrival {sinks} {
 # ----------------------------------------------------------------------------
 # Branches: one a clock gate, and one a block
 # ----------------------------------------------------------------------------
+# The clock port that feeds a gate or block, traced back through tree cells
+proc balance_source_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![balance_is_tree_cell $driver]} { return "" }
+    set net NULL
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} { set net [$candidate getNet] }
+    }
+  }
+  return ""
+}
+
 proc balance_branches {} {
-  global block_registers
+  global block_registers balance_clock
   set block [ord::get_db_block]
   set branches {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [balance_source_port [$inst findITerm CLK]] ne $balance_clock} {
+      # A gate of another clock is not balanced against this one
+      continue
+    }
     if {[string match ICG* $master]} {
       set sinks [balance_sinks [balance_output_net $inst]]
       if {[llength $sinks]} { lappend branches [list $inst $sinks [llength $sinks]] }
