@@ -19,3 +19,4 @@ top_2c_place,place (DPL-0036 on 119 cells; placer diverged in a region at 19.5% 
 top_2d_place,place (no unit regions),-161.8,-108193,-25.2,,,7244
 top_2e_place,place (carry-save spur and four-tile sums; reset copies merged by synthesis),-40.7,-126.4,-25.2,,,6784
 top_2f_place,place (reset copies kept),-56.8,-177.4,-25.2,,,6799
+top_2f_cts,cts (balance_clock moved 32 buffers; ring gate wrongly balanced to clk; flow SDC timed scan_in into the ring chain),-293.8,-1215.0,11.3,,,7350

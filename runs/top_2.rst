@@ -90,6 +90,38 @@ Where the units lie after placement (``scripts/unit_spread.tcl``, um):
 
 The sequencer surrounds the SRAMs and the spur monitor lies in two lobes
 beside it. The ring node sits at about 130 um, between its west-edge pins
-and the sequencer that answers its accesses. Clocks are ideal here; the
-tree, routing and sign-off were not run on this placement at the time of
-writing.
+and the sequencer that answers its accesses. Clocks are ideal here.
+
+4. Clock tree of attempt f
+==========================
+
+flow/cts.tcl built the tree on attempt f's placement (12 threads). The
+branch balance took three rounds and moved 32 buffers; the tiles' clock pins
+read as a branch each, their registers late by the tile's insertion (175.6
+ps from its slow view).
+
+==========================  ==========  ==============================
+branch                      round 1     after round 3
+==========================  ==========  ==============================
+top gates (feed, free,      -70.7 to    -22.5 to -9.0 ps
+seq, spur)                  -28.3 ps
+tiles 0 to 7                -48.1 to    unchanged: a tile's pin takes
+                            +70.7 ps    no buffer from the script
+==========================  ==========  ==============================
+
+The target arrival was 455.3 ps. After the tree's repair the worst setup
+paths are:
+
+- ``scan_in`` into the ring_clk chain, -293.8 ps. The flow's SDC left
+  scan_in under the 888.9 ps crossing bound; sign-off's functional mode holds
+  scan_en at 0 and does not time it. The flow SDC now binds it by the shift
+  period.
+- ``scan_in`` into tile 0, -120.1 ps: 45% of the clock in, then about 450 um
+  from the east edge to tile 0's south edge.
+- tile 4 and tile 2 read-outs into ``u_seq/part_power``, -65.9 and -60.7 ps,
+  from the 118 ps spread of the tiles' clock pins.
+
+The script also balanced the ring_clk gate against clk's target (13
+buffers); it now balances only the gates of the named clock. TNS is
+-1,215 ps and hold +11.3 ps. Routing of this tree was started; its result is
+not part of this record.

@@ -35,8 +35,8 @@ and sign-off run are open. The table says which run gave each figure.
 | insertion delay through both levels | 595 ps | tile alone 158 to 176 ps (slow view); not measured through the top | tile_4 |
 | idle standard-cell power | at most 15% of full load | estimate 3.8% on the synthesized netlists without clock tree; 7.9% with the routed tile | checks/idle_ratio.sh |
 | static IR drop | 3% per rail, 1.5% per level | tile: sign-off's ir passes; top not measured | tile_4 |
-| RTL line and branch coverage | 90% | tile: sign-off's coverage passes; top 97.5% lines, 96.2% branches (before the top's last RTL changes) | tile_4, CI |
-| mutants caught | 85% of 30, 70% of 20 control | tile: passes (3 survivors); top 90%, 85% (before the top's last RTL changes) | tile_4, CI |
+| RTL line and branch coverage | 90% | tile: sign-off's coverage passes; top 97.8% lines, 96.5% branches | tile_4, CI (`--only coverage,mutants`) |
+| mutants caught | 85% of 30, 70% of 20 control | tile: passes (3 survivors); top 90%, 85% | tile_4, CI (`--only coverage,mutants`) |
 
 ## Tools
 
