@@ -111,3 +111,8 @@ The open items are listed in `signoff/pending` with their figures. By class:
   high. Sign-off reads the restored netlist and times those registers.
 - The top's units have no placement regions; `scripts/unit_spread.tcl`
   reports where each unit lies after placement.
+- `make top` redoes the top's floorplan, power grid and placement on every
+  call, although their content keys are unchanged; the cause is not found.
+  The results are the same, at about 12 minutes of run time.
+- The tiles' clock pins arrive over a spread of 118 ps after the top's tree
+  (run top_2f); the balance script adds no buffer ahead of a tile's pin yet.
