@@ -20,3 +20,5 @@ top_2d_place,place (no unit regions),-161.8,-108193,-25.2,,,7244
 top_2e_place,place (carry-save spur and four-tile sums; reset copies merged by synthesis),-40.7,-126.4,-25.2,,,6784
 top_2f_place,place (reset copies kept),-56.8,-177.4,-25.2,,,6799
 top_2f_cts,cts (balance_clock moved 32 buffers; ring gate wrongly balanced to clk; flow SDC timed scan_in into the ring chain),-293.8,-1215.0,11.3,,,7350
+top_2f_route,route (0 router violations; 548,780 um of wire),,,,0,0,
+top_2f_final,final (GDS; flow's own timing on extracted parasitics),-204.0,-1638.9,-157.5,,0,7480

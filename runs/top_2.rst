@@ -123,5 +123,35 @@ paths are:
 
 The script also balanced the ring_clk gate against clk's target (13
 buffers); it now balances only the gates of the named clock. TNS is
--1,215 ps and hold +11.3 ps. Routing of this tree was started; its result is
-not part of this record.
+-1,215 ps and hold +11.3 ps.
+
+5. Routing and finish of attempt f
+==================================
+
+flow/route.tcl and flow/finish.tcl ran on this tree at 12 threads, by hand
+in the make recipe's command lines, and the GDS was streamed with the
+Makefile's KLayout command. Global routing reported no overflow; repair at
+global route left -148.7 ps (``u_tile_0/scan_in[1]``) and repaired hold on
+930 endpoints. Detailed routing ended with 0 violations after six
+iterations and 548,780 um of wire (91,623 um on M6, 3,260 um on M7). The
+flow's own timing on extracted parasitics:
+
+========================================  ==========
+figure                                    finish
+========================================  ==========
+worst setup, SS                           -204.0 ps
+setup TNS                                 -1,638.9 ps
+worst hold, FF                            -157.5 ps
+cells                                     56,034
+SLVT                                      13.6%
+cell area                                 7,480 um2
+========================================  ==========
+
+The worst setup paths are ``scan_in`` into tiles 0 to 2 (-204.0, -71.4 and
+-36.3 ps): the port's 45% budget and about 450 um from the east edge to
+tile 0. The read-outs of tiles 4 and 2 into ``u_seq/part_power`` follow at
+-34.5 and -27.3 ps. The worst hold paths run from the tiles' neighbour
+outputs into the feeders' exchange registers (``u_feed/q0_stage``, -157.5
+ps), where the tiles' clock pins arrive early by design and their fast
+views give short clock-to-output arcs; hold repair did not close them.
+The top's whole sign-off run was not made.

@@ -9,12 +9,13 @@ with six two-port SRAMs.
 
 ![Routed tile, cells coloured by unit (run tile_4)](doc/images/tiac_tile_final.png)
 
-![Placed top, cells coloured by unit (run top_2f)](doc/images/tiac_top_place.png)
+![Routed top, cells coloured by unit (run top_2f)](doc/images/tiac_top_final.png)
 
 The tile signs off: `signoff run signoff/tiac_tile.toml` gives SIGNOFF PASS
-(run tile_4). The design as a whole is **not signed off**. The top is placed (run
-top_2f) at 6.4% of the period short of timing, and its clock tree, routing
-and sign-off run are open. The table says which run gave each figure.
+(run tile_4). The design as a whole is **not signed off**. The top is placed, clocked,
+routed with 0 router violations and streamed to GDS (run top_2f), by the
+project's stages run by hand; its timing misses (setup -204.0 ps, hold
+-157.5 ps, the flow's own figures) and its sign-off run is not made. The table says which run gave each figure.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ and sign-off run are open. The table says which run gave each figure.
 | commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
 | estimator hold spread | 0 samples | 0 | bench, overload |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +45.6 ps (SS), hold +12.3 ps, 26 checks passed | tile_4 |
-| compute clock, top | 888.9 ps at SS with OCV | placed, clocks ideal: -56.8 ps worst setup (6.4% of the period), -177.4 ps TNS, one path group over (tile 0's read-out into the sequencer's four-tile sum) | top_2f |
+| compute clock, top | 888.9 ps at SS with OCV | placed, clocks ideal: -56.8 ps (6.4% of the period), one path group over; routed, extracted: setup -204.0 ps (scan_in into tile 0), hold -157.5 ps (tiles' neighbour outputs into the feeders), the flow's own timing | top_2f |
 | tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2) | nstat, tile_4 |
 | top cells (own logic) | 16,000 planned, ceiling 32,000 | 49,030 at synthesis (tiac_seq 27,340, tiac_spur 16,857) | top_2 |
 | tile utilization | 58% | 56.2% of the core after placement (checks/utilization.tcl) | tile_4 |
@@ -98,7 +99,7 @@ The open items are listed in `signoff/pending` with their figures. By class:
 
 | class | item |
 |---|---|
-| timing | the top's placed timing misses the period (see the table); the top's tree, routing and sign-off run are not made |
+| timing | the routed top misses setup and hold (see the table); the top's sign-off run is not made |
 | size | the top's own logic is 49,030 cells against the specification's ceiling of 32,000 |
 | clock | skew and insertion through both levels need a routed top (`checks/flat_timing.tcl`) |
 | power | the idle ratio is an estimate on synthesized netlists; the IR split needs the top's sign-off run |
