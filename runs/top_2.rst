@@ -154,4 +154,31 @@ tile 0. The read-outs of tiles 4 and 2 into ``u_seq/part_power`` follow at
 outputs into the feeders' exchange registers (``u_feed/q0_stage``, -157.5
 ps), where the tiles' clock pins arrive early by design and their fast
 views give short clock-to-output arcs; hold repair did not close them.
-The top's whole sign-off run was not made.
+
+6. Partial sign-off of attempt f
+================================
+
+``signoff run signoff/tiac_top.toml --only
+slack,clocks,electrical,placement,routing,size -j 8`` read the routed top
+(7 minutes). Size, placement and routing pass. The failing items:
+
+=====================  ====================================================
+group                  sign-off's line, shortened
+=====================  ====================================================
+slack                  ``setup/func/SS: -0.26667 ns``, ``scan_in[39]`` to
+                       ``u_ring/req_wdata[1]/SI``, 170 of 15,840 endpoints;
+                       ``hold/func/FF: -0.002257 ns`` on 25 SI endpoints;
+                       shift mode: removal at the reset copies (-66 ps),
+                       port hold into the input registers (-61 ps), and
+                       the ring chain's scan_in and scan_out (-4.37 ns)
+clocks                 ``slew/func/TT: 81.742 ps (at most 60)`` at
+                       ``u_spur/spur_bank/CLK``
+electrical             ``slew/func/SS``: 98 pins, worst the free gate's ENA
+                       (0.81 ns): the tie, lifted while the flow placed,
+                       stands far from the gate
+=====================  ====================================================
+
+Sign-off times the SI paths in the functional mode, so the flow SDC's
+shift-period bound on scan_in into the ring chain hid a real miss. The
+whole sign-off run of the top (bench, equivalence, crossings, DRC, LVS, IR)
+was not made.
