@@ -48,9 +48,9 @@ if {!$::tiac_scan_free} {
   # clock is 10 ns, so their paths get eleven clk periods for setup.
   set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold  10 -from [get_ports {scan_en test_mode}]
-  # Their budget, and scan_in's, is counted on clk, so the crossing bound to
-  # ring_clk would take them too: the shift clock's period binds them there.
-  set_max_delay 10000 -from [get_ports {scan_en test_mode scan_in*}] -to [get_clocks ring_clk]
+  # Their budget is counted on clk, so the crossing bound to ring_clk would
+  # take them too: the shift clock's period binds them there.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------

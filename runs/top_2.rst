@@ -114,8 +114,9 @@ paths are:
 
 - ``scan_in`` into the ring_clk chain, -293.8 ps. The flow's SDC left
   scan_in under the 888.9 ps crossing bound; sign-off's functional mode holds
-  scan_en at 0 and does not time it. The flow SDC now binds it by the shift
-  period.
+  scan_en at 0 and does not time it. The flow SDC bound it by the shift
+  period for the routing of this attempt; sign-off times it in the
+  functional mode (section 6), so that bound was taken out again.
 - ``scan_in`` into tile 0, -120.1 ps: 45% of the clock in, then about 450 um
   from the east edge to tile 0's south edge.
 - tile 4 and tile 2 read-outs into ``u_seq/part_power``, -65.9 and -60.7 ps,
