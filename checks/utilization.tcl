@@ -18,7 +18,7 @@ if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
   finish FAIL "no figure (cannot run)"
 }
 set target    58.0
-set tolerance 2.0
+set tolerance 1.0
 if {[info exists ::env(UTIL_TARGET_PCT)]} { set target $::env(UTIL_TARGET_PCT) }
 if {[info exists ::env(UTIL_TOLERANCE_PCT)]} { set tolerance $::env(UTIL_TOLERANCE_PCT) }
 

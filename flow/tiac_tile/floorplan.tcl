@@ -7,21 +7,24 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the scan netlist's cells at 58% utilization. Placement
-# removes about as much buffering as taps add, so no allowance is made. The
-# outline is 1:2 (width to height) at the die. The margin of 1.08 um (4 rows,
-# 20 sites) leaves room for the pins outside the core rows.
-set utilization 0.58
-set margin      1.08
-set site_width  0.054
-set row_height  0.270
+# The core holds the placed cells at 58% utilization. Placement changes the
+# scan netlist's cell area: run tile_7 placed 3,197.9 um2 of standard cells
+# from 3,273.7 um2 at the floorplan (factor 0.977; repair removed more
+# buffering than the taps added). The outline is 1:2 (width to height) at
+# the die. The margin of 1.08 um (4 rows, 20 sites) leaves room for the
+# pins outside the core rows.
+set utilization  0.58
+set place_factor 0.977
+set margin       1.08
+set site_width   0.054
+set row_height   0.270
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
+set core_area [expr {$cell_area * $place_factor / $utilization}]
 
 # Die width W from (W - 2m)(2W - 2m) = core area, rounded to the nearest M5
 # pin pitch and site grid (0.432 um); height on rows and the M4 pitch (2.16 um)
