@@ -255,31 +255,45 @@ module tiac_seq #(
   assign engine_free   = ~active & ~clear_busy;
   assign commit_launch = commit_pending & link_idle & engine_free & (acc_stage == 3'd0) & ~seq_start;
 
+  logic       active_next;
+  logic       commit_mode_next;
+  logic [6:0] tick_next;
+
+  always_comb begin
+    active_next      = active;
+    commit_mode_next = commit_mode;
+    tick_next        = tick;
+    if (seq_start) begin
+      active_next      = 1'b1;
+      commit_mode_next = 1'b0;
+      tick_next        = 7'd1;
+    end else if (commit_launch) begin
+      active_next      = 1'b1;
+      commit_mode_next = 1'b1;
+      tick_next        = T_BCAST_SEL;
+    end else if (active) begin
+      tick_next = tick + 7'd1;
+      if ((commit_mode && tick == T_BUSY_LAST) || tick == T_UPDATE_LAST) begin
+        active_next = 1'b0;
+        tick_next   = 7'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
       commit_mode <= 1'b0;
       tick        <= 7'd0;
-    end else if (seq_start) begin
-      active      <= 1'b1;
-      commit_mode <= 1'b0;
-      tick        <= 7'd1;
-    end else if (commit_launch) begin
-      active      <= 1'b1;
-      commit_mode <= 1'b1;
-      tick        <= T_BCAST_SEL;
-    end else if (active) begin
-      tick <= tick + 7'd1;
-      if ((commit_mode && tick == T_BUSY_LAST) || tick == T_UPDATE_LAST) begin
-        active <= 1'b0;
-        tick   <= 7'd0;
-      end
+    end else begin
+      active      <= active_next;
+      commit_mode <= commit_mode_next;
+      tick        <= tick_next;
     end
   end
 
   // Update phases, decoded from the counter
   logic update_on;
-  logic total_add;
   logic lts_read;
   logic step_diff;
   logic step_shift_on;
@@ -290,7 +304,6 @@ module tiac_seq #(
   logic bcast_round;
 
   assign update_on     = active & ~commit_mode;
-  assign total_add     = update_on & (tick >= T_TOTAL_FIRST) & (tick <= T_TOTAL_LAST + 7'd1);
   assign lts_read      = update_on & (tick >= T_LTS_READ) & (tick < T_LTS_READ + 7'd32);
   assign step_diff     = update_on & (tick >= T_STEP_DIFF) & (tick < T_STEP_DIFF + 7'd32);
   assign step_shift_on = update_on & (tick >= T_STEP_SHIFT) & (tick < T_STEP_SHIFT + 7'd32);
@@ -301,6 +314,43 @@ module tiac_seq #(
   assign bcast_round   = active & (tick >= T_BCAST_ROUND) & (tick < T_BCAST_ROUND + 7'd32);
 
   assign rd_lane  = tick[1:0];
+
+  // Totals pass, decoded one cycle ahead
+  // Each flop takes its decode of the counter's next state, so it equals the
+  // same decode of tick in every cycle. The totals' enables and first-row
+  // selects reach about 66 registers; decoded from tick they missed setup by
+  // 49 ps at SS (run top_5). total_ref serves two statistics units only,
+  // total_last four.
+  logic       update_next;
+  logic       total_add;
+  logic       total_first;
+  logic       total_last;
+  logic       total_mean;
+  logic       total_ref;
+  logic       total_lead;
+  logic       total_shift;
+
+  assign update_next = active_next & ~commit_mode_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_add   <= 1'b0;
+      total_first <= 1'b0;
+      total_last  <= 1'b0;
+      total_mean  <= 1'b0;
+      total_ref   <= 1'b0;
+      total_lead  <= 1'b0;
+      total_shift <= 1'b0;
+    end else begin
+      total_add   <= update_next & (tick_next >= T_TOTAL_FIRST) & (tick_next <= T_TOTAL_LAST + 7'd1);
+      total_first <= (tick_next == T_TOTAL_FIRST);
+      total_last  <= update_next & (tick_next == T_TOTAL_LAST);
+      total_mean  <= update_next & (tick_next == T_TOTAL_Q);
+      total_ref   <= update_next & (tick_next == T_TOTAL_REF);
+      total_lead  <= update_next & (tick_next == T_TOTAL_LEAD);
+      total_shift <= update_next & (tick_next == T_TOTAL_SHIFT);
+    end
+  end
 
   // A waiting ring commit keeps the sequencer's clock gate open
   assign seq_busy = (active & (tick <= T_BUSY_LAST)) | commit_pending;
@@ -417,10 +467,10 @@ module tiac_seq #(
   logic [32:0] power_next;
   logic [32:0] corr_next;
 
-  assign power_rows = save_five((tick == T_TOTAL_FIRST) ? 33'd0 : 33'(total_power),
+  assign power_rows = save_five(total_first ? 33'd0 : 33'(total_power),
                                 33'(pair_power[0]), 33'(pair_power[1]),
                                 33'(pair_power[2]), 33'(pair_power[3]));
-  assign corr_rows  = save_five((tick == T_TOTAL_FIRST) ? 33'd0 : 33'(total_corr),
+  assign corr_rows  = save_five(total_first ? 33'd0 : 33'(total_corr),
                                 33'(pair_corr[0]), 33'(pair_corr[1]),
                                 33'(pair_corr[2]), 33'(pair_corr[3]));
 
@@ -448,7 +498,7 @@ module tiac_seq #(
   assign total_diff = signed'({2'b00, total_power}) - 34'(total_corr);
 
   always_ff @(posedge clk) begin
-    if (update_on && tick == T_TOTAL_Q) begin
+    if (total_mean) begin
       mean_power <= P_W'(total_power >> LANE_SHIFT);
       mean_diff  <= Q_W'(total_diff >>> LANE_SHIFT);
     end
@@ -469,13 +519,13 @@ module tiac_seq #(
       always_ff @(posedge clk) begin
         if (rst) begin
           seen <= 2'b00;
-        end else if (update_on && tick == T_TOTAL_REF) begin
+        end else if (total_ref) begin
           seen[parity] <= 1'b1;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (update_on && tick == T_TOTAL_REF) begin
+        if (total_ref) begin
           last_power[parity] <= mean_power;
           last_diff[parity]  <= mean_diff;
           ref_power          <= P_W'(((P_W+1)'(mean_power) + (P_W+1)'(other_power)) >> 1);
@@ -490,14 +540,14 @@ module tiac_seq #(
 
   // Step normalisation
   always_ff @(posedge clk) begin
-    if (update_on && tick == T_TOTAL_LEAD) begin
+    if (total_lead) begin
       lead_power <= lead_one(Q_W'(ref_power));
       lead_diff  <= lead_one(ref_diff);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_on && tick == T_TOTAL_SHIFT) begin
+    if (total_shift) begin
       shift_gain <= step_shift(lead_power, mu_g, 5'd20);
       shift_skew <= step_shift(lead_diff, mu_s, 5'd17);
     end
@@ -549,7 +599,7 @@ module tiac_seq #(
       logic signed [27:0] c_last;
 
       always_ff @(posedge clk) begin
-        if (update_on && tick == T_TOTAL_LAST) begin
+        if (total_last) begin
           c_last <= tile_c[7];
         end else if (step_diff) begin
           c_last <= lane_c;

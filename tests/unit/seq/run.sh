@@ -2,11 +2,12 @@
 # ============================================================================
 # run.sh : sequencer unit tests, both statistics-unit counts
 # ============================================================================
-# Usage, from the repository root: sh tests/unit/seq/run.sh
+# Usage, from the repository root: sh tests/unit/seq/run.sh [OUT]
+# OUT defaults to build/seq.
 
 set -e
 
-out=build/seq
+out=${1:-build/seq}
 status=0
 
 for n_stat in 4 2; do
@@ -19,7 +20,7 @@ for n_stat in 4 2; do
     tests/unit/seq/tb_seq.sv > $dir/build.log 2>&1
 
   $dir/obj/Vtb_seq +dir=$dir > $dir/run.log 2>&1 || true
-  grep -E "ERROR|BENCH|cycles, N_STAT" $dir/run.log | tail -n 12
+  grep -E "ERROR|BENCH|cycles, N_STAT|decode check" $dir/run.log | tail -n 12
   if grep -q "BENCH FAIL" $dir/run.log || ! grep -q "BENCH PASS" $dir/run.log; then
     status=1
   fi

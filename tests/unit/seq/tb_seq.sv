@@ -19,6 +19,8 @@ module tb_seq;
   localparam int OP_EXPECT_BCST = 9;
   localparam int OP_BACKDOOR    = 10;
 
+  localparam logic [11:0] ADDR_CMD = 12'h004;
+
   localparam int MAX_OPS        = 4096;
   localparam int MAX_WINDOWS    = 64;
 
@@ -233,6 +235,81 @@ module tb_seq;
       if (sram_wen == 6'b111111 && sram_wdata == '0 && int'(sram_waddr) == clear_cycles) begin
         clear_writes <= clear_writes + 1;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Registered decodes against the decodes of tick
+  // --------------------------------------------------------------------------
+
+  // The update schedule, in ticks after seq_start
+  localparam logic [6:0] T_TOTAL_FIRST = 7'd2;
+  localparam logic [6:0] T_TOTAL_LAST  = 7'd4;
+  localparam logic [6:0] T_TOTAL_Q     = 7'd6;
+  localparam logic [6:0] T_TOTAL_REF   = 7'd7;
+  localparam logic [6:0] T_TOTAL_LEAD  = 7'd8;
+  localparam logic [6:0] T_TOTAL_SHIFT = 7'd9;
+  localparam logic [6:0] T_BUSY_LAST   = 7'd80;
+  localparam logic [6:0] T_UPDATE_LAST = 7'd101;
+
+  logic       update_on;
+  logic [6:0] tick;
+  logic [6:0] decoded;
+  logic [6:0] registered;
+  int         decode_errors  = 0;
+  int         restarts       = 0;
+  int         resets_in_pass = 0;
+  logic [9:1] reset_ticks    = '0;
+  logic [9:1] restart_ticks  = '0;
+  int         launches       = 0;
+  int         update_ends    = 0;
+  int         commit_ends    = 0;
+
+  assign update_on = dut.active & ~dut.commit_mode;
+  assign tick      = dut.tick;
+
+  assign decoded = {update_on & (tick >= T_TOTAL_FIRST) & (tick <= T_TOTAL_LAST + 7'd1),
+                    tick == T_TOTAL_FIRST,
+                    update_on & (tick == T_TOTAL_LAST),
+                    update_on & (tick == T_TOTAL_Q),
+                    update_on & (tick == T_TOTAL_REF),
+                    update_on & (tick == T_TOTAL_LEAD),
+                    update_on & (tick == T_TOTAL_SHIFT)};
+
+  assign registered = {dut.total_add, dut.total_first, dut.total_last, dut.total_mean,
+                       dut.total_ref, dut.total_lead, dut.total_shift};
+
+  // Checked in every cycle after the first clock edge, reset included
+  always_ff @(posedge clk) begin
+    if (now > 0 && registered !== decoded) begin
+      decode_errors <= decode_errors + 1;
+      if (decode_errors < 10) begin
+        $display("ERROR at cycle %0d: registered decodes %07b, decodes of tick %0d give %07b",
+                 now, registered, tick, decoded);
+      end
+    end
+  end
+
+  // Jumps of the counter seen by the check
+  always_ff @(posedge clk) begin
+    if (rst && update_on && tick >= 7'd1 && tick <= T_TOTAL_SHIFT) begin
+      resets_in_pass    <= resets_in_pass + 1;
+      reset_ticks[tick] <= 1'b1;
+    end
+    if (!rst && seq_start && dut.active) begin
+      restarts <= restarts + 1;
+      if (update_on && tick >= 7'd1 && tick <= T_TOTAL_SHIFT) begin
+        restart_ticks[tick] <= 1'b1;
+      end
+    end
+    if (!rst && dut.commit_launch) begin
+      launches <= launches + 1;
+    end
+    if (!rst && !seq_start && update_on && tick == T_UPDATE_LAST) begin
+      update_ends <= update_ends + 1;
+    end
+    if (!rst && !seq_start && dut.active && dut.commit_mode && tick == T_BUSY_LAST) begin
+      commit_ends <= commit_ends + 1;
     end
   end
 
@@ -530,6 +607,61 @@ module tb_seq;
     endcase
   endtask
 
+  // Random inputs after the script: starts during an update, resets at any
+  // tick, ring commits and link changes. Only the decode check applies.
+  // A sweep first puts a reset, and a second start, at each tick of the
+  // totals pass.
+  task automatic random_phase(input int length);
+    for (int k = 1; k <= int'(T_TOTAL_SHIFT); k++) begin
+      seq_start = 1'b1;
+      @(negedge clk);
+      seq_start = 1'b0;
+      cycles(k - 1);
+      rst = 1'b1;
+      cycles(2);
+      rst = 1'b0;
+      cycles(40);
+      seq_start = 1'b1;
+      @(negedge clk);
+      seq_start = 1'b0;
+      cycles(k - 1);
+      seq_start = 1'b1;
+      @(negedge clk);
+      seq_start = 1'b0;
+      cycles(120);
+    end
+
+    link_idle  = 1'b1;
+    acc_write  = 1'b1;
+    acc_addr   = ADDR_CMD;
+    acc_wdata  = 16'd1;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      rst       = ($urandom_range(0, 199) == 0);
+      seq_start = ($urandom_range(0, 79) == 0);
+      acc_req   = ($urandom_range(0, 3) == 0);
+      if ($urandom_range(0, 99) == 0) begin
+        link_idle = ~link_idle;
+      end
+    end
+    @(negedge clk);
+    rst       = 1'b0;
+    seq_start = 1'b0;
+    acc_req   = 1'b0;
+    cycles(2);
+    $display("decode check: %0d restarts, %0d resets in the totals pass, %0d ring commits, %0d update ends, %0d commit ends",
+             restarts, resets_in_pass, launches, update_ends, commit_ends);
+    if (restarts == 0 || launches == 0 || update_ends == 0 || commit_ends == 0) begin
+      fail("random phase missed a jump of the counter");
+    end
+    if (reset_ticks != '1 || restart_ticks != '1) begin
+      fail($sformatf("totals pass ticks with a reset %09b, with a second start %09b", reset_ticks, restart_ticks));
+    end
+    if (decode_errors != 0) begin
+      fail($sformatf("%0d cycles with a registered decode unequal to the decode of tick", decode_errors));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Script
   // --------------------------------------------------------------------------
@@ -576,6 +708,7 @@ module tb_seq;
         break;
       end
     end
+    random_phase(20000);
     $display("%0d operations, %0d cycles, N_STAT %0d", op_count, now, N_STAT);
     if (errors == 0) begin
       $display("BENCH PASS");
