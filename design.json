@@ -43,7 +43,10 @@
       "+test=saturation",
       "+test=scan",
       "+test=smallsignal",
-      "+test=anticorr"
+      "+test=anticorr",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "spec/tiac.rst",

@@ -41,7 +41,10 @@
       "+test=reset",
       "+test=saturation",
       "+test=scan",
-      "+test=smallsignal"
+      "+test=smallsignal",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "spec/tiac.rst",

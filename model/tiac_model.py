@@ -123,6 +123,12 @@ RING_RESETS     = {ADDR_CTRL: CTRL_RESET, ADDR_STEP: STEP_RESET,
                    ADDR_AVG: AVG_RESET}
 RING_RESET_TAIL = 25
 
+# Ring operations that a reset meets (RingOp.meets)
+MEETS_NONE       = 0
+MEETS_RST        = 1
+MEETS_RING_RESET = 2
+MEETS_RING_HELD  = 3
+
 # Spur bin coefficients, round(16384 cos) and round(16384 sin)
 SPUR_COS = [math.floor(16384 * math.cos(2 * math.pi * m / 32) + 0.5)
             for m in range(32)]
@@ -246,6 +252,9 @@ class RingOp:
     data: int = 0
     node: int = 0
     compare: bool = True
+    # 0: normal; 1: a compute reset meets the transfer; 2: a ring reset
+    # meets the transfer; 3: sent while the ring node is in reset
+    meets: int = 0
 
 
 @dataclass
@@ -693,7 +702,12 @@ class TiacModel:
     def _ring(self, t, op, push):
         if op.node != self.node_id:
             return op.data & 0xFFFF
+        # The node ignores a packet that arrives while it is in reset
+        if op.meets == MEETS_RING_HELD:
+            return 0
         for fall, rise in self.ring_spans:
+            if op.meets == MEETS_RING_RESET:
+                break
             if fall <= t <= rise + RING_RESET_TAIL:
                 raise RuntimeError(f"ring operation at {op.cycle} meets a ring reset")
         address = op.address

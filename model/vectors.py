@@ -25,14 +25,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from stimulus import quiet_stimulus, sample_stream, tone_set  # noqa: E402
 from tiac_model import (STAT_UNITS, ADDR_AVG, ADDR_CTRL, ADDR_LTS, ADDR_SPUR,  # noqa: E402
-                        ADDR_STEP, CLEAR_CYCLES, COMMIT_DELAY, LANES, RESET_SYNC,
+                        ADDR_STEP, CLEAR_CYCLES, COMMIT_DELAY, LANES, MEETS_NONE,
+                        MEETS_RING_HELD, MEETS_RING_RESET, MEETS_RST, RESET_SYNC,
                         UPDATE_START, RingOp, RingTiming, TiacModel, ring_reset_spans,
                         timebase)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 RUNS = ["workload", "linkdown", "overload", "ring", "reset", "saturation",
-        "scan", "smallsignal", "anticorr"]
+        "scan", "smallsignal", "anticorr", "resets"]
 
 # Ring timing spans, in clk cycles after the start of an operation
 LAND_EARLY      = 20
@@ -56,6 +57,9 @@ TIMINGS = {
 }
 
 SETTINGS_ADDRESSES = (ADDR_CTRL, ADDR_STEP, ADDR_AVG)
+
+MEETS = {"rst_n": MEETS_RST, "ring_rst_n": MEETS_RING_RESET,
+         "ring_reset_held": MEETS_RING_HELD}
 
 
 class PlacementError(Exception):
@@ -113,11 +117,53 @@ def build_stimulus(case):
     return stim
 
 
+# ----------------------------------------------------------------------------
+# Reset sweeps
+# ----------------------------------------------------------------------------
+# A sweep asserts one reset at every offset of a ring transfer: event i
+# starts a read in cycle X_i and pulls the reset low from X_i + offset + i.
+# A compute sweep is placed on absolute cycles, because its resets move the
+# window ends. A ring sweep is placed after window ends (a ring reset leaves
+# them where they are), one event every second window, with a settings write
+# in the window between, so that each ring reset also returns a changed
+# setting to its reset value.
+
+def compute_sweep(sweep, stim):
+    entries = []
+    for i in range(sweep["count"]):
+        start = sweep["start"] + i * sweep["spacing"]
+        fall = start + sweep.get("offset", 0) + i
+        stim.rst_n[fall:fall + sweep["length"]] = False
+        entries.append({"cycle": start, "address": sweep["address"],
+                        "expect": sweep["expect"], "meets": "rst_n"})
+    return entries
+
+
+def ring_sweep(sweep, tb, stim):
+    entries = []
+    windows = [w.last for w in tb.windows]
+    first = next(i for i, w in enumerate(windows) if w > sweep["from_cycle"])
+    for i in range(sweep["count"]):
+        index = first + 2 * i
+        if index + 1 >= len(windows):
+            raise PlacementError(f"ring sweep event {i} needs window {index + 1}")
+        setting = sweep["setting"]
+        entries.append({"cycle": windows[index] + setting["after"],
+                        "write": True, "address": setting["address"],
+                        "data": setting["data"]})
+        start = windows[index + 1] + sweep["after"]
+        fall = start + sweep.get("offset", 0) + i * sweep.get("step", 1)
+        stim.ring_rst_n[fall:fall + sweep["length"]] = False
+        entries.append({"cycle": start, "address": sweep["address"],
+                        "meets": "ring_rst_n"})
+    return entries
+
+
 def resolve_ops(case, tb, node_id):
     ops = []
     notes = []
     windows = tb.windows
-    for entry in case.get("ring", []):
+    for entry in case.get("ring", []) + case.get("swept", []):
         if "window" in entry:
             index = entry["window"]
             if index >= len(windows):
@@ -131,7 +177,12 @@ def resolve_ops(case, tb, node_id):
                           address=entry["address"],
                           data=entry.get("data", 0),
                           node=entry.get("node", node_id),
-                          compare=bool(entry.get("compare", True))))
+                          compare=bool(entry.get("compare", True)),
+                          meets=MEETS[entry.get("meets", "none")]
+                          if "meets" in entry else MEETS_NONE))
+        if ops[-1].meets in (MEETS_RST, MEETS_RING_RESET) and ops[-1].write:
+            raise PlacementError(f"ring op at {ops[-1].cycle}: only a read "
+                                 "may meet a reset")
         notes.append(entry)
 
     # The bench plays the operations in cycle order
@@ -156,6 +207,9 @@ def check_placement(ops, notes, tb, stim, node_id):
     previous = None
     for op, note in zip(ops, notes):
         where = f"ring op at cycle {op.cycle} (address {op.address:#05x})"
+        # A packet sent into a ring reset ends with the reset
+        if op.meets == MEETS_RING_HELD:
+            continue
         if previous is not None and op.cycle - previous < OP_SPACING:
             raise PlacementError(f"{where}: less than {OP_SPACING} cycles "
                                  "after the previous operation")
@@ -164,6 +218,11 @@ def check_placement(ops, notes, tb, stim, node_id):
         high = op.cycle + LAND_LATE
         if high >= stim.cycles:
             raise PlacementError(f"{where}: lands after the end of the run")
+
+        # An operation that a reset meets on purpose is checked by its own
+        # rule in the bench
+        if op.meets != MEETS_NONE:
+            continue
 
         # Ring node out of reset for the whole transaction
         for fall, rise in ring_spans:
@@ -250,7 +309,15 @@ def compare_from(case, tb):
 def run_case(case, n_stat):
     node_id = case.get("node_id", 0)
     stim = build_stimulus(case)
+    swept = []
+    for sweep in case.get("sweep", []):
+        if sweep["reset"] == "rst_n":
+            swept += compute_sweep(sweep, stim)
     tb = timebase(stim)
+    for sweep in case.get("sweep", []):
+        if sweep["reset"] == "ring_rst_n":
+            swept += ring_sweep(sweep, tb, stim)
+    case = dict(case, swept=swept)
     ops, notes = resolve_ops(case, tb, node_id)
     check_placement(ops, notes, tb, stim, node_id)
     start = compare_from(case, tb)
@@ -274,14 +341,21 @@ def run_case(case, n_stat):
             raise PlacementError(f"outputs depend on ring timing ({name}), "
                                  f"first at cycle {cycle}")
         for op, a, b in zip(ops, nominal.responses, other.responses):
-            if op.compare and a != b:
+            if op.compare and op.meets == MEETS_NONE and a != b:
                 raise PlacementError(f"response of ring op at {op.cycle} "
                                      f"depends on ring timing ({name})")
         if [w.last for w in nominal.windows] != [w.last for w in other.windows]:
             raise PlacementError(f"commits depend on ring timing ({name})")
 
-    # Stated expectations in the case file
-    for op, note, value in zip(ops, notes, nominal.responses):
+    # Stated expectations in the case file. A compute reset that meets a read
+    # leaves two answers, the stated value and 0; the bench takes either.
+    for number, (op, note, value) in enumerate(zip(ops, notes, nominal.responses)):
+        if op.meets == MEETS_RST:
+            if value not in (note["expect"], 0):
+                raise PlacementError(f"ring op at {op.cycle}: model gives "
+                                     f"{value:#06x}, case states {note['expect']:#06x} or 0")
+            nominal.responses[number] = note["expect"]
+            continue
         if "expect" in note and note["expect"] != value:
             raise PlacementError(f"ring op at {op.cycle}: model gives "
                                  f"{value:#06x}, case states {note['expect']:#06x}")
@@ -315,7 +389,8 @@ def expect_word(result, n):
 
 
 def ring_word(op, response):
-    word = (op.cycle & 0xFFFFFFFF) << 48
+    word = (op.meets & 3) << 80
+    word |= (op.cycle & 0xFFFFFFFF) << 48
     word |= int(op.write) << 47
     word |= int(op.compare) << 46
     word |= (op.node & 3) << 44
@@ -349,10 +424,14 @@ def write_run(name, case, stim, ops, result, folder):
               (expect_word(result, n) for n in range(cycles)), 89, source)
     write_hex(folder / "ring.hex",
               (ring_word(op, r) for op, r in zip(ops, result.responses)),
-              20, source)
+              21, source)
     windows = [(w.last << 32) | (w.last + COMMIT_DELAY) for w in result.windows
                if w.last + COMMIT_DELAY < cycles]
     write_hex(folder / "windows.hex", windows, 16, source)
+
+    # Every window end whose update starts, committed or ended by a reset
+    updates = [w.last for w in result.timebase.windows if w.last < cycles]
+    write_hex(folder / "updates.hex", updates, 8, source)
 
 
 def load_case(name):

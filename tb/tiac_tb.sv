@@ -12,7 +12,7 @@ module tiac_tb;
   // Word widths of the vector files
   localparam int STIM_W       = 292;
   localparam int EXPECT_W     = 356;
-  localparam int RING_W       = 80;
+  localparam int RING_W       = 82;
   localparam int WINDOW_W     = 64;
 
   // Clocks, in ns
@@ -28,6 +28,12 @@ module tiac_tb;
 
   // Lanes
   localparam int LANES        = 32;
+
+  // Resets that meet a ring operation (ring.hex bits 81:80)
+  localparam logic [1:0] MEETS_NONE       = 2'd0;
+  localparam logic [1:0] MEETS_RST        = 2'd1;
+  localparam logic [1:0] MEETS_RING_RESET = 2'd2;
+  localparam logic [1:0] MEETS_RING_HELD  = 2'd3;
 
   // ==========================================================================
   // Ports of the design
@@ -86,6 +92,7 @@ module tiac_tb;
   logic [EXPECT_W-1:0]  expect_mem  [0:MAX_CYCLES-1];
   logic [RING_W-1:0]    ring_mem    [0:MAX_RING-1];
   logic [WINDOW_W-1:0]  window_mem  [0:MAX_WINDOWS-1];
+  logic [31:0]          update_mem  [0:MAX_WINDOWS-1];
 
   // Per-cycle record of cor_valid
   bit                   seen_valid  [0:MAX_CYCLES-1];
@@ -226,6 +233,12 @@ module tiac_tb;
   logic [15:0] ring_got_header;
   logic [15:0] ring_got_data;
   bit          ring_done        = 1'b0;
+  int unsigned ring_last_end    = 0;
+  bit          ring_reset_mark  = 1'b0;
+  int          meets_zero       = 0;
+  int          meets_data       = 0;
+  int          meets_dropped    = 0;
+  int          meets_answered   = 0;
   int          lts_reads [0:LANES-1];
 
   task automatic ring_operation(input int index);
@@ -241,9 +254,13 @@ module tiac_tb;
     logic [15:0]       want_header;
     bit                taken;
     int                waited;
+    logic [1:0]        meets;
+    bit                reset_seen;
+    int                reset_over;
     string             reason;
 
     op         = ring_mem[index];
+    meets      = op[81:80];
     start      = op[79:48];
     write      = op[47];
     check      = op[46];
@@ -262,7 +279,11 @@ module tiac_tb;
     @(posedge ring_clk);
     #(RING_PERIOD / 4.0);
     ring_got         = 1'b0;
+    ring_reset_mark  = 1'b0;
     ring_outstanding = 1'b1;
+    if (taken && write && address == 12'h004 && write_data[1]) begin
+      spur_last_start = start;
+    end
     ring_in_valid    = 1'b1;
     ring_in_data     = header;
     @(posedge ring_clk);
@@ -273,11 +294,43 @@ module tiac_tb;
     ring_in_valid    = 1'b0;
     ring_in_data     = 16'h0000;
 
-    // Response
-    waited = 0;
+    // Response. A ring reset that meets the operation may drop it, so the
+    // wait then also ends three ring_clk edges after the reset ends.
+    waited     = 0;
+    reset_seen = 1'b0;
+    reset_over = 0;
     while (!ring_got && waited < RING_TIMEOUT) begin
       @(posedge ring_clk);
       waited = waited + 1;
+      if (meets == MEETS_RING_RESET || meets == MEETS_RING_HELD) begin
+        reset_seen = reset_seen || ring_reset_mark;
+        if (!ring_rst_n) begin
+          reset_over = 0;
+        end else if (reset_seen) begin
+          reset_over = reset_over + 1;
+        end
+        if (reset_over >= 3) begin
+          break;
+        end
+      end
+    end
+    if (meets == MEETS_RING_HELD && ring_got) begin
+      reason = $sformatf("ring operation %0d (clk cycle %0d, header %04h): answered although sent while ring_rst_n was low",
+                         index, start, header);
+      fail(reason);
+    end
+    if (meets == MEETS_RING_RESET || meets == MEETS_RING_HELD) begin
+      if (!reset_seen && !ring_got) begin
+        reason = $sformatf("ring operation %0d (clk cycle %0d): no ring reset met it", index, start);
+        fail(reason);
+      end
+      if (!ring_got) begin
+        ring_outstanding = 1'b0;
+        ring_last_end    = cycles_done;
+        meets_dropped    = meets_dropped + 1;
+        return;
+      end
+      meets_answered = meets_answered + 1;
     end
     if (!ring_got) begin
       reason = $sformatf("ring operation %0d (clk cycle %0d, header %04h): no response within %0d ring_clk cycles",
@@ -285,6 +338,15 @@ module tiac_tb;
       fail(reason);
     end
     ring_outstanding = 1'b0;
+    ring_last_end    = cycles_done;
+
+    // A compute reset that meets a read lets it answer 0
+    if (meets == MEETS_RST && ring_got_data === 16'h0000) begin
+      want_data  = 16'h0000;
+      meets_zero = meets_zero + 1;
+    end else if (meets == MEETS_RST) begin
+      meets_data = meets_data + 1;
+    end
 
     // A request for another node comes back unchanged
     if (taken) begin
@@ -332,6 +394,9 @@ module tiac_tb;
       @(negedge ring_clk);
 
       // The node is held idle from the second edge of its reset
+      if (!ring_rst_n) begin
+        ring_reset_mark = 1'b1;
+      end
       if (function_phase && !ring_rst_n) begin
         ring_armed = 1'b1;
         reset_age  = reset_age + 1;
@@ -342,7 +407,8 @@ module tiac_tb;
         fail("ring_out_valid high while ring_rst_n is low");
       end
 
-      if (!ring_armed || shift_phase) begin
+      // A ring reset may cut a packet after its first word
+      if (!ring_armed || shift_phase || !ring_rst_n) begin
         second = 1'b0;
       end else if (second) begin
         if (!ring_out_valid) begin
@@ -361,6 +427,148 @@ module tiac_tb;
         header = ring_out_data;
         second = 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Clock gating rules
+  // ==========================================================================
+  // The checkers of tests/unit/top/gate_check.sh, bound into every clock
+  // gate and every SRAM, read these flags in the low phase of clk. The
+  // sign-off bench does not reach inside the design, so it sets the flags
+  // and nothing reads them there. Flags
+  // for cycle m are set at the rising edge that starts it, from the
+  // stimulus, the model's window ends and the ring master's state.
+  //
+  // Open: every gated gate while rst_n has been low for two cycles; the
+  // feed, sequencer and tile root gates while the link was up in one of
+  // cycles m-14 to m-4 (capture, enable and drain registers) and during an
+  // update (W+5 to W+110).
+  // Closed: the feed, sequencer and tile root gates once the link has been
+  // down for 40 cycles, with no reset for 100 cycles, no update from W-5 to
+  // W+170, no ring operation for 200 cycles and no spur pass started in
+  // 4,000 cycles; the spur gate under the same conditions, link up or down.
+  // SRAM reads: none under the spur gate's conditions. The margins are
+  // wide on purpose: a gate held open or shut for good shows at once.
+
+  localparam int KIND_FEED    = 0;
+  localparam int KIND_SEQ     = 1;
+  localparam int KIND_SPUR    = 2;
+  localparam int KIND_ROOT    = 3;
+  localparam int LINK_CAPTURE = 4;
+  localparam int LINK_DRAIN   = 14;
+  localparam int LINK_QUIET   = 40;
+  localparam int RESET_QUIET  = 100;
+  localparam int RING_QUIET   = 200;
+  localparam int SPUR_QUIET   = 4000;
+  localparam int UPDATE_OPEN_FIRST = 5;
+  localparam int UPDATE_OPEN_LAST  = 110;
+  localparam int UPDATE_NEAR_FIRST = -5;
+  localparam int UPDATE_NEAR_LAST  = 170;
+
+  bit          gate_rules_on   = 1'b0;
+  int          gate_cycle      = 0;
+  int          cycle_now       = -1;
+  int          check_from      = 0;
+  int          spur_last_start = -SPUR_QUIET;
+  bit          gate_open [0:3];
+  bit          gate_shut [0:3];
+  bit          sram_idle       = 1'b0;
+  int          open_checked [0:3];
+  int          shut_checked [0:3];
+  bit          update_run  [0:MAX_CYCLES-1];
+  bit          update_near [0:MAX_CYCLES-1];
+
+  function automatic bit stim_link(input int n);
+    return (n >= 0) && stim_mem[n][289];
+  endfunction
+
+  function automatic bit stim_reset(input int n);
+    return (n >= 0) && !stim_mem[n][290];
+  endfunction
+
+  // Cycles of every window's update, from updates.hex; an update that a
+  // reset ends counts as well. Unused words keep all ones.
+  task automatic mark_updates();
+    int w;
+    for (int n = 0; n < MAX_CYCLES; n++) begin
+      update_run[n]  = 1'b0;
+      update_near[n] = 1'b0;
+    end
+    for (int m = 0; m < MAX_WINDOWS && update_mem[m] != '1; m++) begin
+      w = update_mem[m];
+      for (int n = w + UPDATE_NEAR_FIRST; n <= w + UPDATE_NEAR_LAST; n++) begin
+        if (n >= 0 && n < MAX_CYCLES) begin
+          update_near[n] = 1'b1;
+        end
+      end
+      for (int n = w + UPDATE_OPEN_FIRST; n <= w + UPDATE_OPEN_LAST; n++) begin
+        if (n >= 0 && n < MAX_CYCLES) begin
+          update_run[n] = 1'b1;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      open_checked[k] = 0;
+      shut_checked[k] = 0;
+    end
+  endtask
+
+  // Counts the cycles in which each rule was applied to a gate
+  function automatic void gate_seen(input int kind);
+    if (gate_open[kind]) begin
+      open_checked[kind] += 1;
+    end
+    if (gate_shut[kind]) begin
+      shut_checked[kind] += 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int  m;
+    bit  in_reset;
+    bit  link_recent;
+    bit  link_quiet;
+    bit  reset_quiet;
+    bit  ring_quiet;
+    bit  spur_quiet;
+    bit  idle;
+    m = cycle_now + 1;
+    gate_cycle    = m;
+    gate_rules_on = function_phase && !shift_phase && !scan_en && m < cycles;
+    if (gate_rules_on) begin
+      in_reset    = stim_reset(m - 1) && stim_reset(m - 2);
+      link_recent = 1'b0;
+      for (int n = m - LINK_DRAIN; n <= m - LINK_CAPTURE; n++) begin
+        link_recent |= stim_link(n);
+      end
+      link_quiet = (m >= LINK_QUIET);
+      for (int n = m - LINK_QUIET; n <= m; n++) begin
+        link_quiet &= !stim_link(n);
+      end
+      reset_quiet = (m >= check_from + RESET_QUIET);
+      for (int n = m - RESET_QUIET; n <= m; n++) begin
+        reset_quiet &= !stim_reset(n);
+      end
+      ring_quiet = !ring_outstanding && (cycles_done > ring_last_end + RING_QUIET);
+      spur_quiet = (m > spur_last_start + SPUR_QUIET);
+      idle       = reset_quiet && ring_quiet && spur_quiet && !update_near[m];
+
+      gate_open[KIND_FEED] = in_reset || link_recent || update_run[m];
+      gate_open[KIND_SEQ]  = gate_open[KIND_FEED];
+      gate_open[KIND_ROOT] = gate_open[KIND_FEED];
+      gate_open[KIND_SPUR] = in_reset;
+      gate_shut[KIND_FEED] = idle && link_quiet;
+      gate_shut[KIND_SEQ]  = gate_shut[KIND_FEED];
+      gate_shut[KIND_ROOT] = gate_shut[KIND_FEED];
+      gate_shut[KIND_SPUR] = idle;
+      sram_idle            = idle;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        gate_open[k] = 1'b0;
+        gate_shut[k] = 1'b0;
+      end
+      sram_idle = 1'b0;
     end
   end
 
@@ -625,11 +833,28 @@ module tiac_tb;
     if (window_count > 0) begin
       $readmemh({folder, "windows.hex"}, window_mem);
     end
+    for (int m = 0; m < MAX_WINDOWS; m++) begin
+      update_mem[m] = '1;
+    end
+    $readmemh({folder, "updates.hex"}, update_mem);
+    if (window_count > 0 && update_mem[0] == '1) begin
+      fail($sformatf("updates.hex of %s is missing or empty", test_name));
+    end
     if (expect_mem[cycles-1][355:354] != 2'b00 || stim_mem[cycles-1] == '1) begin
       fail($sformatf("stim.hex or expect.hex of %s holds fewer than %0d words", test_name, cycles));
     end
     $display("run %s: %0d cycles, %0d ring operations, %0d windows, clk period %0.4f ns",
              test_name, cycles, ring_count, window_count, clk_period);
+
+    // Gating rules: the closed-gate rules apply from the first compared
+    // cycle, the state before it being unknown
+    mark_updates();
+    check_from = cycles;
+    for (int n = cycles - 1; n >= 0; n--) begin
+      if (expect_mem[n][353]) begin
+        check_from = n;
+      end
+    end
 
     // Static inputs
     ring_node_id = params[3][1:0];
@@ -655,6 +880,7 @@ module tiac_tb;
         @(negedge clk);
       end
       apply_stimulus(n);
+      cycle_now = n;
       scan_in = {$urandom, $urandom};
       #(clk_period / 4.0);
       compare_outputs(n);
@@ -675,6 +901,15 @@ module tiac_tb;
       print_hold_figure(latency);
     end
 
+    if (meets_zero + meets_data + meets_dropped + meets_answered > 0) begin
+      $display("transfers met by a reset: rst_n %0d answered 0, %0d answered data; ring_rst_n %0d dropped, %0d answered",
+               meets_zero, meets_data, meets_dropped, meets_answered);
+    end
+    if (open_checked[KIND_FEED] > 0) begin
+      $display("gate rules applied (cycles open, closed): feed %0d %0d, sequencer %0d %0d, spur %0d %0d, tile roots %0d %0d",
+               open_checked[KIND_FEED], shut_checked[KIND_FEED], open_checked[KIND_SEQ], shut_checked[KIND_SEQ],
+               open_checked[KIND_SPUR], shut_checked[KIND_SPUR], open_checked[KIND_ROOT] / 8, shut_checked[KIND_ROOT] / 8);
+    end
     $display("BENCH PASS");
     $finish;
   end
