@@ -9,11 +9,154 @@ Puppis-TIAC integration notes
 1. Hand-off views
 =================
 
-``make signoff`` builds both levels from a clean checkout. The hand-off views
-of each level are written under ``build/tiac_tile/`` and ``build/tiac_top/``:
-GDS, LEF, Liberty per corner, the final netlist, SPEF per corner and the SDC
-of each mode. None of them is committed. The README names the run that made
-each figure and the open items.
+``make views`` builds both levels to GDS and writes the hand-off views of
+each level into ``build/tiac_tile/views/`` and ``build/tiac_top/views/``.
+None of them is committed. The views of the release come from the release
+run. The figures in this section were read from views written on the
+layouts of run tile_8 and run top_5.
+
+The views of each level (``LEVEL`` is ``tiac_tile`` or ``tiac_top``) are
+listed below.
+
+=============================  ===========================================  ===========
+file                           content                                      run
+=============================  ===========================================  ===========
+``LEVEL.gds``                  layout, copy of the finishing stage's GDS    release run
+``LEVEL.lef``                  abstract: outline, pins, blockages over      release run
+                               the used layers (written at the slow corner)
+``LEVEL_slow.lib``,            timing model, one corner each                release run
+``LEVEL_typical.lib``,
+``LEVEL_fast.lib``
+``LEVEL.v``                    final netlist, copy of the finishing         release run
+                               stage's netlist
+``LEVEL_slow.spef``,           parasitics of the final layout, one file a   release run
+``LEVEL_typical.spef``,        corner
+``LEVEL_fast.spef``
+``LEVEL.func.sdc``,            constraints of each mode, in ps and fF       release run
+``LEVEL.shift.sdc``
+=============================  ===========================================  ===========
+
+The corners are those of the kit's libraries:
+
+=========  ==========  =======  ===========
+corner     libraries   supply   temperature
+=========  ==========  =======  ===========
+slow       SS          0.63 V   100 C
+typical    TT          0.70 V   25 C
+fast       FF          0.77 V   0 C
+=========  ==========  =======  ===========
+
+The modes are functional (``func``, ``scan_en`` held at 0, and at the top
+``test_mode`` at 0) and scan shift (``shift``, every clock at 100 MHz,
+``scan_en`` at 1).
+
+1.1 Liberty
+-----------
+
+Each corner's model is written in an OpenROAD session that loads that corner
+alone. With several corners loaded, every corner's model takes the slow
+corner's clock-to-output, which hides hold misses at the next level. The
+model is timed on the level's SPEF and its functional SDC with ``scan_en``
+left free, so it keeps the setup and hold arcs of the scan ports for shift
+mode. The clock ports carry no driving cell while the model is written,
+because ``write_timing_model`` counts a clock port's driving cell into every
+arc. On the tile at the slow corner the BUFx4 driver of the sign-off SDC
+would add 21 ps to the clock-pin latency.
+
+The latency from each clock pin to the registers, as the models carry it
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rise and fall, with
+the SDC's 5% early and late derates), is given below.
+
+============  ========  ============  =======================  =======================
+level         pin       corner        minimum, rise / fall     maximum, rise / fall
+============  ========  ============  =======================  =======================
+tiac_tile     clk       slow          187.4 / 194.6 ps         212.9 / 222.5 ps
+tiac_tile     clk       typical       140.3 / 142.4 ps         158.6 / 161.3 ps
+tiac_tile     clk       fast          113.6 / 114.4 ps         128.2 / 130.3 ps
+tiac_top      clk       slow          397.5 / 412.6 ps         586.0 / 605.5 ps
+tiac_top      clk       typical       314.0 / 333.3 ps         473.5 / 509.1 ps
+tiac_top      clk       fast          267.1 / 287.3 ps         412.3 / 453.7 ps
+tiac_top      ring_clk  slow          106.0 / 103.1 ps         125.8 / 122.5 ps
+tiac_top      ring_clk  typical       79.5 / 79.3 ps           94.2 / 95.3 ps
+tiac_top      ring_clk  fast          64.0 / 65.1 ps           76.7 / 79.4 ps
+============  ========  ============  =======================  =======================
+
+The top's ``clk`` figures include the tiles' registers through the tiles'
+models.
+
+1.2 SDC
+-------
+
+The SDC of each mode is read from the files that the level's sign-off
+configuration lists (the top's functional mode adds the scan inputs' false
+paths), and is written again by ``write_sdc`` on the final layout at the slow
+corner. Each port budget then names the register whose clock arrival it
+counts from (``-reference_pin``), so the files need neither the project's
+scripts nor the sign-off tool. Every port delay equals the one that sign-off
+applied in runs tile_8 and top_5 (698 port delays in each mode of the tile,
+763 at the top). The register named differs from sign-off's own choice by at
+most 1.0 ps of clock arrival at the slow corner.
+
+The clock ports carry no driving cell in these files, as in the Liberty
+views. Sign-off timed both levels with a BUFx4 on ``clk`` (and on
+``ring_clk`` at the top). The chip's own clock driver takes its place.
+
+OpenSTA passes no clock edge through an ICG cell whose ENA or SE pin is held
+at 1. In shift mode ``scan_en`` holds every SE pin at 1, so OpenSTA leaves
+every gated register untimed with these files unless the SE pins are freed
+for the analysis. The session that writes the SDC frees them, so that the
+reference registers are chosen among all registers.
+
+1.3 SPEF
+--------
+
+The SPEF is extracted from the final database before any timing change to
+the netlist, so its nets are those of ``LEVEL.v``. The kit has one set of
+extraction rules, so the three corners' files are equal. The
+Liberty of a corner is timed on a second extraction, in which the tied
+enables of the free clock gates are moved to nets of their own
+(``build/LEVEL/views_CORNER.spef``, not handed off).
+
+1.4 Use of the tile's views at the top
+--------------------------------------
+
+The top reads the tile's views from ``build/tiac_tile/views/``:
+
+* The floorplan and every later stage read ``tiac_tile.lef`` for the
+  tile's outline, pins and blockages.
+* Each timing session reads ``tiac_tile_CORNER.lib`` for its corner. The
+  top's stage keys hold the content of the LEF and the three models, so a
+  tile run that leaves them unchanged does not redo the top.
+* The clock balance counts each tile as one branch whose registers are late
+  by the mean of the slow model's rise minimum and maximum, 200.2 ps.
+* The top's GDS merges a copy of the tile's GDS whose via cells carry the
+  prefix ``tiac_tile_``, so that they cannot clash with the top's own.
+* The top's sign-off names the tile as a macro with its LEF, its GDS and its
+  three models.
+* Flat timing through both levels reads the two netlists and the two
+  levels' SPEF files, the tile's once for each of the eight instances.
+
+The top's own views contain the tile as a cell. Its Liberty folds the
+tiles' models into its arcs. An integrator who times the top flat needs
+``tiac_tile.v`` and ``tiac_tile_CORNER.spef`` next to ``tiac_top.v`` and
+``tiac_top_CORNER.spef``.
+
+1.5 Estimates
+-------------
+
+The six SRAMs (``fakeregfile_32x46``) have a typical view only. The top's
+slow and fast sessions load it with a 10% early and late derate. The
+following figures rest on that view and are estimates:
+
+* in ``tiac_top_slow.lib`` and ``tiac_top_fast.lib``, any arc whose path
+  passes an SRAM, and the load of the SRAMs' clock pins on the top's
+  clock tree at every corner;
+* the top's setup and hold slack on paths into and out of the SRAMs;
+* the top's power at the typical corner, and its static IR drop, in which
+  each SRAM is taken at 1.5 mW.
+
+The tile contains no SRAM, so no figure of the tile's views rests on that
+view.
 
 2. Placement in the chip
 ========================
