@@ -54,15 +54,17 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
 	  scripts/place_gates.tcl
 %/cts.key: %/place.key FORCE
-	$(STAMP) $@ $< flow/cts.tcl scripts/balance_clock.tcl
+	$(STAMP) $@ $< flow/cts.tcl flow/$(notdir $*)/cts.tcl scripts/balance_clock.tcl \
+	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl)
 %/route.key: %/cts.key FORCE
-	$(STAMP) $@ $< flow/route.tcl scripts/balance_clock.tcl
+	$(STAMP) $@ $< flow/route.tcl scripts/balance_clock.tcl scripts/pull_into_rows.tcl \
+	  $(if $(filter tiac_top,$(notdir $*)),scripts/balance_leaves.tcl)
 %/eco.key: %/route.key FORCE
 	$(STAMP) $@ $< flow/eco.tcl flow/load.tcl
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE
-	$(STAMP) $@ $< flow/views.tcl
+	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -136,14 +138,53 @@ gds_key = $*/$(if $(filter tiac_top,$(notdir $*)),gds,final).key
 	  -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 && \
 	cp $(gds_key) $*/gds.done; }
 
-# Views of the tile, one corner a session
-$(TILE)/views/tiac_tile.lef: $(TILE)/views.key $(TILE)/final.odb
-	$(KEPT) $(TILE)/views.key $(TILE)/views.done $@ && exit 0; \
-	for corner in slow fast typical; do \
-	  LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) CORNER=$$corner \
-	    $(OPENROAD) flow/views.tcl > $(TILE)/views_$$corner.log 2>&1 || exit 1; \
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's views in build/LEVEL/views/: GDS, LEF, the final netlist,
+# SPEF and Liberty at the slow, typical and fast corners, and the SDC of
+# each mode. flow/views.tcl writes each corner's SPEF and Liberty in a
+# session of its own, the LEF with the slow corner, and each mode's SDC on
+# the slow corner's SPEF. The top's flow reads the tile's LEF and Liberty
+# from here.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+
+# $(1) is the level's build folder
+define views
+	$(KEPT) $(1)/views.key $(1)/views.done $@ && exit 0; \
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(notdir $(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || exit 1; \
 	done; \
-	cp $(TILE)/views.key $(TILE)/views.done
+	for mode in $(VIEW_MODES); do \
+	  LEVEL=$(notdir $(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=slow MODE=$$mode \
+	    $(OPENROAD) flow/views.tcl > $(1)/views_$$mode.log 2>&1 || exit 1; \
+	done; \
+	cp $(1)/views.key $(1)/views.done
+endef
+
+$(TILE)/views/tiac_tile.lef: $(TILE)/views.key $(TILE)/final.odb
+	$(call views,$(TILE))
+$(TOP)/views/tiac_top.lef: $(TOP)/views.key $(TOP)/final.odb
+	$(call views,$(TOP))
+
+# GDS and netlist as the finishing stages wrote them
+$(TILE)/views/tiac_tile.gds: $(TILE)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/tiac_top.gds: $(TOP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(TILE)/views/tiac_tile.v: $(TILE)/final.odb
+	mkdir -p $(@D)
+	cp $(TILE)/final.v $@
+$(TOP)/views/tiac_top.v: $(TOP)/final.odb
+	mkdir -p $(@D)
+	cp $(TOP)/final.v $@
+
+.PHONY: views
+views: $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/views/$(notdir $(level)),.lef .gds .v))
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -226,6 +267,7 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	signoff run signoff/tiac_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tile
 	sh tests/checks/run_bad_inputs.sh
 	sh checks/xprop.sh
+	sh tests/unit/top/gate_check.sh
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \

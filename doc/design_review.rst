@@ -126,3 +126,244 @@ drop of R2-5 has not been analysed yet.
      - The update always reads the newest bank and writes in place only
        when the other bank is held (specification 5.3).
      - seq unit test; model test ``test_spur_hold_keeps_windows``
+
+2. Clock distribution and scan ports at closure
+===============================================
+
+The top's clock trunk (scripts/clock_trunk.tcl), the branch balance, the
+new top floorplan and the moved scan ports were reviewed by reading, and the
+cases were worked through the trial of the trunk on run top_5's placement.
+The trial's database was read again at SS and at FF on its global route,
+after one balance on the placement estimate and without the trunk's
+non-default rule. Nothing in this section was detailed-routed or extracted,
+so every trial figure is an estimate. Arrivals are late-derated clock pin
+arrivals (``arrival_max_rise``), as checks/flat_timing.tcl measures them,
+unless a row says otherwise. The fixes below are proposals, and no script
+carries them yet. Each row names the run or test that shows the fault or
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Behind ``u_icg_seq`` the tree builder builds one tree for the 12
+       SRAM clock pins and another for the 3,834 registers
+       (``clk_seq_regs``). With ``-delay_buffer_derate 0`` it does not
+       balance them. On the trial's global route the SRAM pins arrive at
+       358.8 to 399.7 ps and the registers at 475.6 to 514.9 ps (FF: 202.4
+       to 252.7 ps against 287.4 to 316.2 ps). The SRAMs are about 115 ps
+       early, which is most of the branch's 156 ps spread. Flat timing
+       counts each SRAM as a register, and setup into the SRAMs loses the
+       same 115 ps. The balance script sees one branch and cannot move it.
+     - high
+     - Balance the SRAM tree as a branch of its own in
+       scripts/balance_clock.tcl, with delay buffers ahead of its root
+       buffer (about seven 17 ps steps). Turning the builder's balance back
+       on (``-delay_buffer_derate 1``) would also serve. It was turned off
+       for delay buffers on the builder's trunk in run top_4, and the
+       script now builds that trunk.
+     - tree stage report with the SRAM pins and the registers of
+       ``u_icg_seq`` apart; run top_6 flat timing (``u_sram_*`` against
+       ``u_seq``)
+   * - R3-2
+     - scripts/balance_clock.tcl measures a branch by its first 40 sinks in
+       walk order. These sinks lie in two or three leaf clusters in one
+       corner of the H-tree. On the trial's global route the sample of
+       ``u_icg_feed`` reads 531.3 ps, and the mean of its 1,131 registers
+       is 479.7 ps (51.6 ps high). The other samples are off by -7.1 ps
+       (``u_icg_free``), +10.2 ps (``u_icg_seq``) and -3.8 ps
+       (``u_icg_spur``). The latest branch with no delay buffer sets the
+       target, so one high sample delays every other branch and the tiles
+       by its error.
+     - high
+     - Measure every sink of a branch, or every leaf buffer's output, and
+       print each branch's minimum, mean and maximum.
+     - run top_6 balance reports at the tree and route stages against the
+       flat timing groups
+   * - R3-3
+     - The balance and the budget table do not use the frame that the
+       limits use. The balance reads the capture delay of a setup path,
+       which carries the early derate. On the trial's global route it reads
+       12 to 15% below the late arrival (``u_icg_seq`` sample 434.8 against
+       507.4 ps, tile 0's clock pin 268.9 against 306.6 ps). The table's
+       trial column (383 to 397 ps) is in that early frame and on the
+       placement estimate. The tile enters as the mean of its slow view's
+       early minimum and late maximum (187.4 and 212.9 ps, mean 200.2 ps).
+       In the late frame its registers sit up to 212.9 ps behind the pin.
+     - high
+     - Balance and budget on late arrivals at the clock pins, as
+       checks/flat_timing.tcl measures them, with the tile at its
+       ``max_clock_tree_path``. Restate the table's trial column in that
+       frame.
+     - run top_6 tree and route stage reports against flat timing at SS
+   * - R3-4
+     - The table does not add up. 120 ps to the gates and 290 ps behind
+       them give 410 ps, not 405 ps. No row gives the 150 ps insertion
+       margin (595 - 405 = 190 ps, and 595 - 397 - 50 = 148 ps counts a
+       whole branch spread above a mean). In the late frame on the trial's
+       global route the latest register is at 583.1 ps (``u_feed``), and
+       tile 3's registers reach about 343.3 + 212.9 = 556.2 ps. That leaves
+       12 ps to 595 ps before detailed routing and extraction. In run top_5
+       the route stage balanced at 480 ps, and the extracted insertion was
+       643.6 ps.
+     - high
+     - Restate the budget in the late frame with each segment's minimum
+       and maximum. Take the margin from the latest register, not from a
+       branch mean.
+     - run top_6 flat timing at SS (insertion)
+   * - R3-5
+     - The tree behind a gate is the segment at risk (290 ps budget). On
+       the trial's global route it takes about 280 to 460 ps from the
+       gate's clock pin. The register tree of ``u_icg_seq`` is 12 buffer
+       stages deep. At four of its five H-tree levels a fanout-one buffer
+       stands ahead of the branching buffer, placed by
+       ``-branching_point_buffers_distance 10`` (``clkbuf_5_13_0`` into
+       ``clkbuf_5_13_1``, 20.8 and 25.7 ps at SS). With the split buffer
+       ``clkbuf_regs_0_`` the path holds five buffers that do not
+       branch.
+     - high
+     - Drop the branching-point buffers, or raise their distance to the
+       60 um repeater step, and compare the tree's depth and insertion
+       with the 290 ps segment at the tree stage.
+     - run top_6 tree stage latency report (``cts_latency.rpt``); flat
+       timing at SS
+   * - R3-6
+     - Nothing in the scripts bounds the spread inside a branch. The
+       builder's balance is off, the balance script moves whole branches,
+       and no stage checks a branch's spread against the 50 ps budget. On
+       the trial's global route the registers spread 160.1 ps behind
+       ``u_icg_feed`` (423.0 to 583.1 ps), 79.0 ps behind ``u_icg_free``,
+       39.3 ps behind ``u_icg_seq`` and 54.7 ps behind ``u_icg_spur``.
+       The 1,131 sinks of ``u_icg_feed`` cover about 410 x 129 um (the
+       whole band and the channels between the tiles) from one gate. After
+       the tree, 88 cells were moved into the rows
+       (scripts/pull_into_rows.tcl), and each move of a tree cell changes
+       the wires of a built branch.
+     - high
+     - Check each branch's spread at the tree and route stages against the
+       50 ps budget and stop the run on a miss. Balance one level down,
+       with delay buffers ahead of the early level or leaf buffers of a
+       branch. Keep the tree's cells off the tiles and halos when the tree
+       is built.
+     - run top_6 tree and route stage reports; flat timing groups at SS
+       and FF
+   * - R3-7
+     - After the balance on the placement estimate, tile 7's clock pin
+       arrives at 275.6 ps and tile 3's at 343.3 ps on the trial's global
+       route. Without balance buffers and with the trunk's rule the eight
+       pins were 215.4 to 226.6 ps. In the capture path at SS, tile 3
+       loses 12.6 ps against its mirror, tile 4, on the wire from the
+       centre to the west repeater, 8.1 ps at the west half-row node and
+       26.6 ps on the wire into its balance buffer.
+       The west pair node's net carries 31.4 fF, the east one's 20.8 fF. The
+       trunk line runs 4 um under the tiles' south edge, in the strip that
+       run top_5 showed over 80% congested, where the routes detour. The
+       route stage balances again in 17 ps steps, on a global route that
+       detailed routing changes (run top_5: 13 ps on the global route,
+       93 ps between the tiles once routed).
+     - high
+     - Route the trunk on M6 and M7, above the tiles' pin layer, or
+       pre-route it before the tree builder and keep its wires. Report the
+       tiles' pin arrivals after detailed routing.
+     - run top_6 route stage report of the eight tile pins; flat timing
+       (``u_tile_*`` groups)
+   * - R3-8
+     - At FF the plan takes the clock at about 0.6 of SS. Only the tile's
+       own tree scales that way (fast view 113.1 to 127.5 ps against 187.4
+       to 212.9 ps). On the trial's global route the spreads stay nearly
+       as wide at FF, because they come from wire and routing. The
+       ``u_icg_feed`` spread is 147.3 ps against 160.1 ps at SS,
+       ``u_icg_free`` 83.9 against 79.0 ps, and tiles 3 and 7 are 72.8 ps
+       apart against 67.7 ps. Flat skew at FF is 0.96 to 0.98 of SS (0.80
+       in run top_5), and insertion about 0.72 (0.69). Hold between trees
+       at FF therefore sees almost the whole SS spread.
+     - medium
+     - Budget skew at FF as at SS and insertion at 0.72 of SS. Size the
+       hold margin of the paths between top and tiles (``fd_*``, ``cb_*``,
+       ``ctl_*``, ``rd_*``, ``nb_*``) and of the top's chains from the FF
+       spread.
+     - run top_6 flat timing at FF (skew, hold); sign-off hold at FF
+   * - R3-9
+     - Sign-off's port skew holds the registers on port paths within
+       44.4 ps (5% of the period) of the mean at every corner. The ADC
+       input registers are behind ``u_icg_free``, whose registers spread
+       79.0 ps at SS and 83.9 ps at FF on the trial's global route. The
+       tiles' ``q_*`` registers move with the tile pins (R3-7). Run top_5
+       failed this check at 54.9 ps.
+     - medium
+     - Bound the spread of ``u_icg_free`` to the port limit less the
+       branch's offset from the mean (R3-6). Balance the port registers'
+       branch on the registers that drive or capture ports.
+     - run top_6 sign-off clocks (port skew at SS, TT and FF)
+   * - R3-10
+     - Section 4.1 of the plan names scan chains that cross from the band
+       into the tiles as a hold case. There are none. Chains 0 to 31 run
+       from port to tile to port (``scan_in[4t+3:4t]`` bind straight to
+       tile t), chains 32 to 38 hold only the top's ``clk`` flops, and
+       chain 39 the ``ring_clk`` flops. The moved ports carry no hold case.
+       In shift every scan port has 4,500 ps of minimum delay from the
+       mean arrival. In func mode ``scan_in`` is false and ``scan_out``
+       has a 400 ps output delay. The hold cases between trees are the
+       functional paths between top and tiles, and the hops of chains 32
+       to 38 between gate branches (run top_5: -4.7 ps at FF on 3 scan
+       inputs of ``u_seq`` after the ECO).
+     - medium
+     - Correct section 4.1. Name the functional paths between the top and
+       the tiles and the branch hops of the top's chains as the hold cases
+       at FF.
+     - run top_6 sign-off hold at FF (func and shift); flat timing hold at
+       FF
+   * - R3-11
+     - The ports of chains 0 to 31 now stand on the south edge, which the
+       ADC back end abuts (Puppis-TIAC requirements). The back end must
+       carry 64 scan nets, and doc/integration.rst does not say so.
+       doc/integration.rst, section 2, and doc/interface.rst still place
+       ``scan_in`` and ``scan_out`` on the east edge. The top's pin table
+       in scripts/check_targets.tcl wants ``scan_*`` on the east edge and
+       would report 64 faults on the top (CI runs it on the tile only).
+     - medium
+     - State the south-edge scan ports and what the back end must pass in
+       doc/integration.rst and doc/interface.rst. Give chains 0 to 31 the
+       south edge in the top's pin table of scripts/check_targets.tcl.
+     - scripts/check_targets.tcl on run top_6's placement
+   * - R3-12
+     - Each tile's origin is rounded to the 0.432 um grid on its own
+       (2.160, 66.528, 130.464, 194.400, 258.336, 322.272, 386.208 and
+       450.576 um). The channels between tiles 0 and 1 and between tiles 6
+       and 7 are then 10.368 um wide, over the 10 um that the requirements
+       allow. The other five are 9.936 um wide.
+     - medium
+     - Round the channel down to the grid (9.936 um) and step every
+       origin by the same 63.936 um pitch (row 501.552 um).
+     - run top_6 floorplan log (tile origins); a channel width check in
+       scripts/check_targets.tcl
+   * - R3-13
+     - scripts/clock_trunk.tcl moves every sink of the ``clk`` port that
+       is not a tile or a gate to ``trunk_ungated``. scripts/balance_clock.tcl
+       balances only gates and blocks, so such a register would stay about
+       300 ps early without any message. The trial had none. The trunk's
+       rule is assigned in flow/route.tcl by net name, and a stage that
+       renames a trunk net drops the rule without a message. Line 112
+       assigns ``box``, and line 113 assigns it again.
+     - low
+     - Stop the tree stage when ``clk`` has a sink other than a tile or a
+       gate. Stop the route stage when the ruled nets are not the 11 trunk
+       nets. Remove line 112.
+     - tree and route stage logs of run top_6 (``clock_trunk:`` and
+       ``route:`` lines)
+
+Cases checked with no fault found: the tile's clock pin sits in the middle
+slot of its south edge at x = 26.94 um in every copy, so the pins keep one
+pitch within 0.31 um (the script allows 0.5 um). The pair nodes reach 32.18
+or 31.97 um along the trunk line and 4 um up. The half-row node stands
+0.14 um from the midpoint of its pair nodes. The trunk line lies on a row
+boundary about 2 um under the rows that the tiles' halos cut, clear of the
+SRAMs' halos. Every tile pin is reached through five BUFx12f stages. The
+moved scan outputs run about 60 um from the tile pin to the port, where run
+top_5's tile-0 chains ran 490 um.

@@ -94,23 +94,82 @@ estimate. The top is over it, and the miss is listed as open.
 4.1 Trees
 ---------
 
-The top's ``clk`` trunk runs from the middle of the south edge to each tile's
-clock pin and to the top's clock gates. The tile's tree starts at its root
-gate. Through both levels the targets are a skew of 100 ps and an insertion
-delay of 595 ps, split as about 300 ps at the top and 250 ps in the tile.
-``ring_clk`` has its own tree at the west end.
+Through both levels the specification's limits are a skew of 100 ps and an
+insertion delay of 595 ps at SS with the late derate. ``ring_clk`` has its
+own tree at the west end (10 ns period; its skew is not part of the limit).
 
-Every register sits behind one clock gate, and the tree builder balances
-the gates' branches from its own delay model. In the tile it put the free
-gate's two registers 200 ps late. After the tree, scripts/balance_clock.tcl
-measures the mean register arrival behind each gate at the slow corner,
-removes delay buffers from a late branch and adds buffers ahead of an early
-gate or tile. At the top a tile counts as one branch, its registers late by
-the tile's own insertion, read from the tile's slow view. The first round
-aims at the registers' weighted mean; from the second on, the target is the
-latest branch that has no delay buffer left to remove, since no buffer can
-make it earlier. In run top_3 that took the branches from a spread of 118 ps
-(run top_2f) to 29 ps on the placement estimate, at a target of 474 ps.
+**Tile.** The tile's tree starts at its clock pin in the middle of its south
+edge. Every register sits behind one clock gate; the tree builder makes the
+tree and scripts/balance_clock.tcl balances the gates' branches. The tile's
+slow view carries its insertion: 187 to 213 ps (run tile_7); its registers
+lie within 11 ps of each other in flat timing.
+
+**Top trunk.** The trunk is built by scripts/clock_trunk.tcl before the tree
+builder runs. It finds the port and the sinks by query and builds:
+
+===================  ==========================================  ===========
+stage                from, to                                    wire
+===================  ==========================================  ===========
+root                 the clk port, middle of the south edge      3 um
+centre               root to the trunk line, 4 um under the      about 57 um
+                     tiles' south edge
+repeater (2)         centre to 2 tile pitches east and west,     64 um each
+                     halfway
+half-row node (2)    the middle of four tiles                    64 um each
+pair node (4)        the middle of two tiles                     64 um
+                                                                 (2 x 32)
+tile clock pins (8)  from their pair node                        32 um and
+                                                                 4 um up
+gate feeder          root to the centre of the top's clk gates   about 30 um
+===================  ==========================================  ===========
+
+Each tile pin is reached through the same five BUFx12f stages and the same
+wire length, since the nodes stand at the midpoints of equal spans (the
+script stops if the tiles' clock pins are not on one pitch). The trunk's
+nets carry a non-default rule of double width and spacing. The tree builder
+then builds only the trees behind the gates and ``ring_clk``'s, with a
+buffer at every branching point more than 10 um from its parent, a buffer
+every 60 um of wire and leaf clusters of at most 25 um. The tree builder's
+own H-tree in runs top_4 and top_5 left levels of bare wire, one buffer
+driving 16 buffers over 100 um, which the router wired as one Steiner tree:
+the registers behind one gate spread 72 to 140 ps there.
+
+**Balance.** The gates' branches and the tiles are balanced by
+scripts/balance_clock.tcl at the tree stage (placement estimate) and again
+on the global route, by delay buffers in front of an early gate or tile
+pin. A tile counts as one branch, late by its own insertion from its slow
+view.
+
+**Budget** at SS with the late derate, from the trial of the trunk on run
+top_5's placement (placement estimate) and the limits:
+
+==================================  ==========  ==============================
+segment                             budget      trial
+==================================  ==========  ==============================
+clk port to tile clock pins         180 ps      about 175 ps, the eight pins
+                                                within 2 ps
+tile pin to tile registers          225 ps      213 ps view, 5% derate
+tile registers                      405 ps      383 ps, within 2 ps
+clk port to gate CLK pins           115 ps
+gate, tree behind it                290 ps
+top registers (branch means)        405 ps      373 to 397 ps
+spread inside a gate's branch       50 ps       (measured on the global
+                                                route, section 4.3)
+insertion limit                     595 ps      margin 150 ps
+skew limit                          100 ps      branch means 24 ps + spread
+                                                inside a branch 50 ps + tile
+                                                11 ps = 85 ps
+==================================  ==========  ==============================
+
+The trial figures are on the placement estimate and, for the balance,
+read as the capture clock (early derate); the limits read the late
+arrival, 12 to 15% higher (design review, section 2). The balance now
+reads the late arrival at every sink. At FF only the tile's own tree
+scales with the cells' delay (about 0.6 of SS); the spreads inside the
+top's branches barely shrink, so hold between the trees at FF sees nearly
+the SS spread. Hold between the trees (top registers to the tiles' inputs
+and back, and the top's chains, which hop between gate branches) is timed
+by the flow at FF and by flat timing through both levels.
 
 4.2 Port budgets
 ----------------

@@ -10,25 +10,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # 51 ohm/um, which the tree builder would otherwise oversize for.
 set_wire_rc -clock -layer M5
 
-# Tree of LVT BUFx12, no non-default rule (repair after the tree stops with
-# ODB-0445 when the tree carries one). Long tree wires get buffers: on the
-# top's first tree one level buffer drove leaf buffers 110 um away, which
-# read 235 ps at the fast corner on the placement estimate, and one register
-# hung 110 um from its leaf buffer (81.7 ps of clock slew at TT in sign-off).
-# At the top, the tree builder's own latency balance is off
-# (-delay_buffer_derate 0): in run top_4 it put 18 delay buffers on the
-# trunk, four of them in series ahead of tiles 4 and 5 with two loads each,
-# which the branch balance below could not take out; routed, those tiles'
-# registers came 67 ps after tile 0's. The branch balance adds every delay
-# instead. The trunk's wires get a buffer every 60 um
-# (-distance_between_buffers): in run top_4 the net from the trunk buffer
-# clkbuf_1_1_1_clk to the free gate's branch carried 54.5 fF, and its first
-# buffer read 88.9 ps routed where the estimate had read about 20. The tile
-# keeps the builder's defaults (run tile_7).
+# Tree of LVT BUFx12, no non-default rule from the builder (repair after the
+# tree stops with ODB-0445 when the tree carries one). The level's own
+# settings (flow/LEVEL/cts.tcl) set tree_options, and at the top build the
+# trunk first.
 set tree_options {}
-if {$level eq "tiac_top"} {
-  set tree_options {-delay_buffer_derate 0 -distance_between_buffers 60}
-}
+source $project/flow/$level/cts.tcl
 clock_tree_synthesis \
   -root_buf    BUFx12f_ASAP7_75t_L \
   -buf_list    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -54,6 +41,8 @@ source $project/scripts/balance_clock.tcl
 repair_timing -setup -setup_margin 10
 repair_timing -hold  -hold_margin  15
 adopt_region_cells
+source $project/scripts/pull_into_rows.tcl
+pull_into_rows
 detailed_placement
 check_placement -verbose
 global_connect

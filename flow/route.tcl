@@ -20,6 +20,24 @@ if {$level eq "tiac_tile"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# The top's clock trunk (scripts/clock_trunk.tcl) routes with double width
+# and spacing. The rule is set here rather than at the tree stage: repair
+# after a tree that carries a rule stops with ODB-0445.
+if {$level eq "tiac_top"} {
+  create_ndr -name trunk_2w2s -width { *2 } -spacing { *2 }
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match trunk_*_net [$net getName]] && [$net getName] ne "trunk_ungated_net"} {
+      assign_ndr -ndr trunk_2w2s -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "route: $ruled trunk nets on the double width and spacing rule"
+  # The trunk has 11 nets (scripts/clock_trunk.tcl); a net renamed since
+  # would lose the rule without a message
+  if {$ruled != 11} { error "route: $ruled trunk nets found, 11 expected" }
+}
+
 # Global route, repair on its parasitics. Slew and capacitance first: the
 # placement estimate left 98 pins over the slow corner's 320 ps slew limit
 # in the top's first sign-off.
@@ -38,12 +56,16 @@ if {$level eq "tiac_top"} {
   set balance_clock clk
   set balance_parasitics -global_routing
   source $project/scripts/balance_clock.tcl
+  source $project/scripts/balance_leaves.tcl
   estimate_parasitics -global_routing
 }
 # Long wires are buffered at placement only: on the global route, buffers
 # for wires over 100 um fell along routes over the tiles, and 17 of them
 # could not be legalized.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired to 20% under the limit: run top_5's extraction read 12
+# pins over the 320 ps limit at SS where the global route had read them
+# within 10% of it (u_seq's adder nets at 321 to 331 ps).
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  15
 # The ties are restored inside the incremental pass, so that their pins are
@@ -52,6 +74,10 @@ global_route -start_incremental
 localize_gate_ties
 restore_gate_ties
 adopt_region_cells
+# A repair buffer placed over a tile moves to the channel or band beside it
+# (in run top_5, 17 such buffers could not be legalized)
+source $project/scripts/pull_into_rows.tcl
+pull_into_rows
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -31,7 +31,6 @@
 #   balance_report     one line a branch, after the last round
 
 set balance_step_cell BUFx12f_ASAP7_75t_L
-set balance_sample    40
 set balance_rounds    4
 if {![info exists balance_parasitics]} { set balance_parasitics -placement }
 set block_insertion {}
@@ -40,15 +39,14 @@ if {$level eq "tiac_top"} {
   set view [open $build/../tiac_tile/views/tiac_tile_slow.lib]
   set text [read $view]
   close $view
-  set insertion {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)[^v]*values\("([0-9.]+)"\)} $text -> value]} {
-      error "balance_clock: no $kind in the tile's slow view"
-    }
-    lappend insertion $value
+  # The registers' late arrival is what the limits judge: the tile counts
+  # with the rise value of its slow view's max_clock_tree_path (the mean of
+  # the early minimum and the late maximum read 12 ps low).
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)[^v]*values\("([0-9.]+)"\)} $text -> value]} {
+    error "balance_clock: no max_clock_tree_path in the tile's slow view"
   }
-  set block_insertion [dict create tiac_tile [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]]
+  set block_insertion [dict create tiac_tile $value]
   set block_registers [dict create tiac_tile 2904]
   puts "balance_clock: tile insertion [dict get $block_insertion tiac_tile] ps"
 }
@@ -87,34 +85,27 @@ proc balance_sinks {net} {
 # ----------------------------------------------------------------------------
 # Arrival of a branch
 # ----------------------------------------------------------------------------
-# The clock arrival at a register is read as the capture clock delay of a
-# path that ends at its data pin. A block pin's arrival is read the same way
-# at the block's data inputs, plus the block's own insertion.
-proc balance_capture_delay {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set mterm [[$iterm getMTerm] getName]
-    if {$mterm in {CLK SE SI}} continue
-    set pin [get_pins -quiet "[$inst getName]/$mterm"]
-    if {$pin eq ""} continue
-    set ends [find_timing_paths -to $pin -path_delay max -corner slow]
-    if {[llength $ends] == 0} continue
-    set delay [[lindex $ends 0] target_clk_delay]
-    if {$delay ne ""} { return [expr {$delay * 1e12}] }
-  }
-  return ""
+# The late clock arrival at every sink's clock pin, at the slow corner, as
+# the limits and flat timing read it. A block pin's arrival adds the block's
+# own insertion. Every sink counts: the first 40 sinks in walk order, which
+# the first version read, lie in two or three clusters of one corner of the
+# tree, and read u_icg_feed 52 ps late on the trunk's trial.
+proc balance_sink_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} { return "" }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} { return "" }
+  return $value
 }
 
 proc balance_branch_arrival {sinks} {
-  global balance_sample block_insertion
+  global block_insertion
   set total 0.0
   set count 0
-  set weight 0
-  foreach iterm [lrange $sinks 0 [expr {$balance_sample - 1}]] {
-    set inst [$iterm getInst]
-    set delay [balance_capture_delay $inst]
+  foreach iterm $sinks {
+    set delay [balance_sink_arrival $iterm]
     if {$delay eq ""} continue
-    set master [[$inst getMaster] getName]
+    set master [[[$iterm getInst] getMaster] getName]
     if {[dict exists $block_insertion $master]} {
       set delay [expr {$delay + [dict get $block_insertion $master]}]
     }
@@ -157,7 +148,30 @@ proc balance_branches {} {
       continue
     }
     if {[string match ICG* $master]} {
-      set sinks [balance_sinks [balance_output_net $inst]]
+      # A gate whose output feeds several trees (the tree builder makes one
+      # for the SRAMs' clock pins and one for the registers behind u_seq's
+      # gate) gives one branch a tree, headed by the tree's first buffer:
+      # on the trunk's trial the SRAMs' tree reached its pins 117 ps before
+      # the registers' tree.
+      set gated [balance_output_net $inst]
+      set heads {}
+      set direct 0
+      foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[balance_is_tree_cell [$iterm getInst]]} {
+          lappend heads [$iterm getInst]
+        } else {
+          incr direct
+        }
+      }
+      if {[llength $heads] > 1 && $direct == 0} {
+        foreach head $heads {
+          set sinks [balance_sinks [balance_output_net $head]]
+          if {[llength $sinks]} { lappend branches [list $head $sinks [llength $sinks]] }
+        }
+        continue
+      }
+      set sinks [balance_sinks $gated]
       if {[llength $sinks]} { lappend branches [list $inst $sinks [llength $sinks]] }
     } elseif {[$inst isBlock] && [dict exists $block_registers [[$inst getMaster] getName]]} {
       # A hardened block; the SRAMs are sinks of their gate's branch
@@ -165,12 +179,35 @@ proc balance_branches {} {
       lappend branches [list $inst [list [$inst findITerm clk]] $count]
     }
   }
+  # Behind the top's trunk (scripts/clock_trunk.tcl) the tiles are one
+  # branch headed by the trunk's centre buffer, so that delay goes in front
+  # of the whole H-tree and the tiles stay equal: on the trunk's trial,
+  # buffers put beside each tile's pin took the pins from within 11 ps to
+  # 68 ps apart on the global route.
+  set centre [$block findInst trunk_centre]
+  if {$centre ne "NULL"} {
+    set kept {}
+    set pins {}
+    set count 0
+    foreach branch $branches {
+      lassign $branch inst sinks weight
+      if {[$inst isBlock]} {
+        set pins [concat $pins $sinks]
+        incr count $weight
+      } else {
+        lappend kept $branch
+      }
+    }
+    lappend kept [list $centre $pins $count]
+    set branches $kept
+  }
   return $branches
 }
 
-# The clock pin of a branch's head: a gate's CLK or a block's clk
+# The clock pin of a branch's head: a gate's CLK, a block's clk or a tree
+# buffer's A
 proc balance_head_pin {inst} {
-  foreach name {CLK clk} {
+  foreach name {CLK clk A} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL"} { return $iterm }
   }
@@ -242,7 +279,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       lassign $entry inst arrival count
       # A branch that this script delayed does not set the target
       set head [balance_head_pin $inst]
-      set fixed [expr {[llength [balance_own_delay_buffers $head]] == 0 && ![balance_is_delayed $head]}]
+      set fixed [expr {[llength [balance_own_delay_buffers $head]] == 0 && ![balance_is_delayed $head] && ![string match *balancebuf* [$inst getName]]}]
       if {$fixed && $arrival > $target} { set target $arrival }
     }
   }
@@ -256,14 +293,17 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set offset [expr {$arrival - $target}]
     lappend balance_report [format "%-40s %5d sinks  %7.1f ps  %+7.1f ps" [$inst getName] $count $arrival $offset]
     set head [balance_head_pin $inst]
-    if {$offset > $step} {
+    # A branch moves when it is more than half a buffer step off: the
+    # trunk's trial on run top_5's placement left the tiles 13 ps early,
+    # inside a whole step, and never moved them.
+    if {$offset > $step / 2.0} {
       set chain [balance_own_delay_buffers $head]
       set count_off [expr {min([llength $chain], int(round($offset / $step)))}]
       if {$count_off > 0} {
         remove_buffers {*}[lmap buffer [lrange $chain 0 [expr {$count_off - 1}]] {$buffer getName}]
         incr moved $count_off
       }
-    } elseif {$offset < -$step} {
+    } elseif {$offset < -$step / 2.0} {
       set count_on [expr {int(round(-$offset / $step))}]
       # A gate's buffers go on the gate; a block's just outside its clock
       # pin, which sits on the block's south edge.
@@ -295,3 +335,5 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach line $balance_report { puts "balance_clock:   $line" }
   if {$moved == 0} break
 }
+# The last round's target, for scripts/balance_leaves.tcl
+set balance_target $target

@@ -26,6 +26,9 @@ if {$level eq "tiac_tile"} {
   set utilization  {0.10 0.62}
   set top_layer    M7
   set chain_count  8
+  # The tiles' chains (0 to 31) have their scan ports on the south edge
+  # under their tile (below); the top's own chains (32 to 39) and the test
+  # controls on the east edge
   set pin_sides {
     south {clk rst_n adc_*}
     north {cor_*}
@@ -89,6 +92,9 @@ foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
       if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
     }
+  }
+  if {$level eq "tiac_top" && [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind chain] && $chain < 32} {
+    set wanted south
   }
   if {$wanted ne "" && $side ne $wanted} { lappend faults "pin $name on $side, wanted $wanted" }
   if {$layer ni {M4 M5 M6 M7}} { lappend faults "pin $name on $layer" }

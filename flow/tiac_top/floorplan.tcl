@@ -8,10 +8,15 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 # Eight tiles stand in one row along the north core edge, tile 0 west, with
-# 8 um channels (the specification allows 10). The outline is 3:1, and the
-# band below the tiles takes the rest of the height.
+# channels of 9.936 um (23 sites of 0.432 um), under the specification's
+# 10 um: every tile steps by the same pitch on the 0.432 um grid (tile
+# origins rounded one by one gave channels of 10.368 um). The channels
+# carry the repair buffers of nets that cross the row (run top_5 could not
+# legalize 17 of them over the tiles). The outline is 3:1, and the band
+# below the tiles takes the rest of the height: 505.872 x 170.64 um
+# (86,322 um2, under the 86,500 um2 goal) with tiles of 54.0 x 108.0 um.
 set margin  2.16
-set channel 8.0
+set channel 9.936
 
 set tiles {}
 for {set t 0} {$t < 8} {incr t} {
@@ -41,12 +46,12 @@ source $asap7/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Tile origins on the M5 pitch and the site grid (0.432 um) so that the
 # tiles' pins and straps stay on the top's tracks.
-set x0       [expr {($die_width - $row_width) / 2.0}]
+set x0       [expr {round((($die_width - $row_width) / 2.0) / 0.432) * 0.432}]
 set tile_top [expr {$die_height - $margin}]
 set tile_y   [expr {floor(($tile_top - $tile_height) / 0.27) * 0.27}]
 set tile_x   {}
 for {set t 0} {$t < 8} {incr t} {
-  set x [expr {round(($x0 + $t * ($tile_width + $channel)) / 0.432) * 0.432}]
+  set x [expr {$x0 + $t * ($tile_width + $channel)}]
   lappend tile_x $x
   place_macro -macro_name "u_tile_$t" -location [list $x $tile_y] -orientation R0
 }
@@ -148,10 +153,18 @@ for {set lane 0} {$lane < 32} {incr lane} {
   set column_x0 [expr {[lindex $tile_x [expr {$lane / 4}]] + ($lane % 4) * $lane_width}]
   set column_x1 [expr {$column_x0 + $lane_width}]
 
+  # Tile t's scan ports stand in the middle of its south strip, under its
+  # scan pins (the middle of the tile's south edge): run top_5's chains ran
+  # 490 um to the east edge and missed output setup by 90.4 ps. Lanes 4t+1
+  # and 4t+2 leave 1.5 um each beside the tile's middle for them.
   set south {}
   for {set b 0} {$b < 8} {incr b} { lappend south "adc_data\[[expr {8 * $lane + $b}]\]" }
   lappend south "adc_ovr\[$lane\]"
-  put_row $south M5 [expr {$column_x0 + 0.3}] [expr {$column_x1 - 0.3}] 0
+  set row_x0 [expr {$column_x0 + 0.3}]
+  set row_x1 [expr {$column_x1 - 0.3}]
+  if {$lane % 4 == 1} { set row_x1 [expr {$column_x1 - 1.5}] }
+  if {$lane % 4 == 2} { set row_x0 [expr {$column_x0 + 1.5}] }
+  put_row $south M5 $row_x0 $row_x1 0
 
   set north {}
   for {set b 0} {$b < 10} {incr b} { lappend north "cor_data\[[expr {10 * $lane + $b}]\]" }
@@ -175,7 +188,21 @@ proc put_column {names x y0 y1} {
 set west [concat ring_clk ring_rst_n [bits ring_node_id*] ring_in_valid [bits ring_in_data*] \
   ring_out_valid [bits ring_out_data*] link_active]
 put_column $west 0 [expr {$band_y0 + 4.0}] [expr {$band_y1 - 4.0}]
-set east [concat scan_en test_mode [bits scan_in*] [bits scan_out*]]
+# The tiles' chains: scan_in and scan_out 4t to 4t+3 under tile t's middle,
+# every third M5 track (0.144 um), inputs west of the middle, outputs east
+for {set t 0} {$t < 8} {incr t} {
+  set middle [expr {[lindex $tile_x $t] + $tile_width / 2.0}]
+  for {set c 0} {$c < 4} {incr c} {
+    set chain [expr {4 * $t + $c}]
+    put_pin "scan_in\[$chain\]"  M5 [expr {$middle - 0.216 - (3 - $c) * 0.144}] 0
+    put_pin "scan_out\[$chain\]" M5 [expr {$middle + 0.216 + $c * 0.144}] 0
+  }
+}
+# The top's own chains (32 to 39) and the test controls on the east edge
+set east [list scan_en test_mode]
+foreach name [concat [bits scan_in*] [bits scan_out*]] {
+  if {[regexp {\[([0-9]+)\]} $name -> chain] && $chain >= 32} { lappend east $name }
+}
 put_column $east $die_width [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}]
 
 # ----------------------------------------------------------------------------
