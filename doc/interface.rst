@@ -34,11 +34,14 @@ port                   width  dir   edge     timing                             
 ``link_active``        1      in    west     45% of ``clk``                      -
 ``scan_en``            1      in    east     45% of the shift clock              -
 ``test_mode``          1      in    east     static in each mode                 -
-``scan_in``            40     in    east     45% of the shift clock              -
-``scan_out``           40     out   east     45% of the shift clock              chain
+``scan_in``            40     in    S, E     45% of the shift clock              -
+``scan_out``           40     out   S, E     45% of the shift clock              chain
 =====================  =====  ====  =======  ==================================  ========
 
-The south and north buses are in lane order, lane 0 at the west end.
+The south and north buses are in lane order, lane 0 at the west end. The
+tiles' chains (``scan_in`` and ``scan_out`` 0 to 31) have their ports on
+the south edge (S) under the middle of their tile, chains 4t to 4t+3 under
+tile t; the top's own chains (32 to 39) on the east edge (E).
 
 ``cor_data``, ``cor_valid`` and ``cor_ovr`` come from the tiles' q registers.
 They are 0 from the second rising edge of ``clk`` after ``rst_n`` falls,
