@@ -41,3 +41,4 @@ top_5_route,route (branches balanced again on the global route: within 13 ps at 
 top_5_eco,eco (37 hold swaps at FF: -12.9 to -4.7 ps; 784 setup swaps at SS; SLVT 12.4%),-91.0,,-4.7,,0,
 top_5_final,final (GDS with the tile's via cells renamed; sign-off OPEN: 26 pass; slack; clocks; electrical open),-59.9,-746.4,-4.7,,0,7613
 tile_8_final,final (the tile rebuilt by make from committed files: final DEF and views equal to tile_7's; a new GDS file; SIGNOFF PASS at +37.3 ps setup and +12.3 ps hold),36.6,0,12.7,,0,3377
+tile_9_final,final (outline 54.0 x 108.0 um at 58.2%; SIGNOFF PASS at +53.7 ps setup and +13.2 ps hold; 0.243% drop),54.8,0,12.2,,0,3372

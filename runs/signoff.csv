@@ -4,18 +4,18 @@ tiac_tile,bench_commit_spread_samples,0
 tiac_tile,bench_hold_spread_samples,0
 tiac_tile,bench_latency_cycles,11
 tiac_tile,bench_samples_per_cycle,32
-tiac_tile,cell_area_um2,3377.53
-tiac_tile,core_area_um2,5692.03
-tiac_tile,die_area_um2,6043.82
+tiac_tile,cell_area_um2,3372.5
+tiac_tile,core_area_um2,5486.75
+tiac_tile,die_area_um2,5832
 tiac_tile,excepted_endpoints,0
 tiac_tile,exceptions,2
-tiac_tile,hold_slack_ns,0.012265
+tiac_tile,hold_slack_ns,0.013196
 tiac_tile,period_ns,0.8889
-tiac_tile,power_mw,16.2272
-tiac_tile,setup_slack_ns,0.037319
+tiac_tile,power_mw,16.1457
+tiac_tile,setup_slack_ns,0.053738
 tiac_tile,synth_cells,23230
 tiac_tile,timed_endpoints,11942
-tiac_tile,wire_length_um,86293.7
+tiac_tile,wire_length_um,85056.4
 tiac_top,bench_commit_cycles,120
 tiac_top,bench_commit_spread_samples,0
 tiac_top,bench_hold_spread_samples,0
