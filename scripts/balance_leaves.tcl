@@ -5,47 +5,47 @@
 # global route's parasitics. The branch balance equalizes each gate's mean
 # arrival; inside a branch, the tree builder's last levels (one buffer
 # driving up to 13 leaf buffers over 100 um) still spread the leaves. On the
-# trunk's trial on run top_5's placement, u_icg_feed's registers spread from
-# 423 to 583 ps on the global route, while the inputs of the buffers two
-# levels above them lay within 19 ps.
+# trunk's trial on run top_5's placement, after the branch balance on the
+# global route, the top's registers spread from 352 to 495 ps and the
+# tiles' from 424 to 436 ps.
 #
-# Each leaf buffer (a tree buffer that drives registers or macro clock pins
-# only) is measured by the mean clock arrival at its sinks, at the slow
-# corner with the late derate, and moved toward the branch target
-# (balance_target, set by scripts/balance_clock.tcl):
-#   - a leaf more than half a buffer step early gets delay buffers at its
-#     input, one per step;
-#   - a leaf more than half a step late moves up one level: its input leaves
-#     its parent's net for the net that feeds the parent, which takes one
-#     buffer stage and part of the parent's wire out of its path. A leaf
-#     moves up only inside its branch: never onto a gate's input or a trunk
-#     net.
-# Rounds repeat on new parasitics until nothing moves.
+# Each leaf (a tree buffer that drives registers or macro clock pins only,
+# or the sinks that hang straight on a net that also feeds tree buffers) is
+# measured by the mean late clock arrival at its sinks, at the slow corner. Leaves cannot be made earlier here, so the target is the
+# latest leaf: every earlier leaf gets delay buffers at its input, one a
+# step, and the tiles get them in front of the trunk's centre. Every leaf
+# is measured before any is changed. A first version also moved late
+# leaves up a level by reconnecting them and removed emptied parents; the
+# next estimate then stopped with EST-0104 (inconsistent parasitics), so
+# the script only inserts.
 #
-# Globals read: balance_target (ps), balance_step_cell, balance_clock; the
-# procedures of scripts/balance_clock.tcl
-# Globals written: leaf_report (one line a round)
+# Globals read: balance_step_cell, block_insertion; the procedures of
+# scripts/balance_clock.tcl
+# Globals written: leaf_report
 
-set leaf_rounds    4
 set leaf_step      17.0
-set leaf_max_delay 6
+set leaf_max_delay 9
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Leaf buffers under a net, with their parent (the tree cell that drives
-# the net they hang on, or "" for the branch head)
-proc leaf_walk {net parent} {
+# Leaves under a net: a tree buffer that drives sinks only ({buffer INST}),
+# and the sinks that hang straight on a net that also feeds tree buffers
+# ({group NET ITERMS}): the tree builder leaves some registers on the
+# gate's own net or a node's, a level or more above the leaves.
+proc leaf_walk {net} {
   set found {}
   if {$net eq "NULL"} { return $found }
-  set direct 0
   set children {}
+  set direct {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[balance_is_tree_cell $inst]} {
-      lappend children $inst
+    if {[balance_is_tree_cell [$iterm getInst]]} {
+      lappend children [$iterm getInst]
     } else {
-      incr direct
+      lappend direct $iterm
     }
+  }
+  if {[llength $children] && [llength $direct]} {
+    lappend found [list group $net $direct]
   }
   foreach child $children {
     set out [balance_output_net $child]
@@ -55,115 +55,99 @@ proc leaf_walk {net parent} {
       if {[$iterm isInputSignal] && [balance_is_tree_cell [$iterm getInst]]} { set grand 1 }
     }
     if {$grand} {
-      set found [concat $found [leaf_walk $out $child]]
+      set found [concat $found [leaf_walk $out]]
     } else {
-      lappend found [list $child $parent]
+      lappend found [list buffer $child]
     }
   }
   return $found
 }
 
-proc leaf_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
 set leaf_report {}
 set leaf_index 0
-for {set round 1} {$round <= $leaf_rounds} {incr round} {
-  # The caller's parasitics serve the first round. Later rounds estimate
-  # again; on the trunk's trial a fresh estimate on an unchanged global
-  # route stopped with EST-0104, so a failed estimate ends the rounds.
-  if {$round > 1 && [catch {estimate_parasitics -global_routing} message]} {
-    puts "balance_leaves: no new estimate after round [expr {$round - 1}] ($message)"
-    break
+
+# Measure: every leaf behind the top's gates, and the tiles' registers
+set measured {}
+set tiles_head ""
+set tiles_mean ""
+foreach branch [balance_branches] {
+  lassign $branch head sinks
+  if {[string match trunk_* [$head getName]]} {
+    set tiles_head $head
+    set tiles_mean [balance_branch_arrival $sinks]
+    continue
   }
-  set delayed 0
-  set raised  0
-  set late    0
-  set early   0
-  set worst_late  0.0
-  set worst_early 0.0
-  # Every leaf is measured before any is moved, so that the timer updates
-  # once a round
-  set measured {}
-  foreach branch [balance_branches] {
-    lassign $branch head
-    # Tiles are balanced as one branch behind the trunk, never leaf by leaf
-    if {[$head isBlock] || [string match trunk_* [$head getName]]} continue
-    set net [balance_output_net $head]
-    foreach entry [leaf_walk $net ""] {
-      lassign $entry leaf parent
-      set sum 0.0
-      set count 0
-      foreach iterm [balance_sinks [balance_output_net $leaf]] {
-        set value [balance_sink_arrival $iterm]
-        if {$value eq ""} continue
-        set sum [expr {$sum + $value}]
-        incr count
-      }
-      if {$count == 0} continue
-      lappend measured [list $leaf $parent [expr {$sum / $count - $balance_target}]]
+  if {[$head isBlock]} continue
+  foreach entry [leaf_walk [balance_output_net $head]] {
+    if {[lindex $entry 0] eq "buffer"} {
+      set leaf [lindex $entry 1]
+      set sinks [balance_sinks [balance_output_net $leaf]]
+    } else {
+      set sinks [lindex $entry 2]
     }
+    set mean [balance_branch_arrival $sinks]
+    if {$mean ne ""} { lappend measured [list $entry $mean] }
   }
-  foreach entry $measured {
-    lassign $entry leaf parent offset
-    # A parent removed earlier in this round leaves its other leaves for
-    # the next round
-    if {$parent ne "" && [lsearch -exact $gone $parent] >= 0} continue
-    if {$offset > $leaf_step / 2.0} {
-      incr late
-      set worst_late [expr {max($worst_late, $offset)}]
-      # A leaf behind a delay buffer of this script loses that buffer
-      if {$parent ne "" && [string match leafbuf_* [$parent getName]]} {
-        lappend gone $parent
-        remove_buffers [$parent getName]
-        incr raised
-        continue
-      }
-      # Up one level, inside the branch and off the trunk
-      if {$parent eq ""} continue
-      set upper [leaf_input_net $parent]
-      if {$upper eq "NULL" || [string match trunk_* [$upper getName]]} continue
-      set driver ""
-      foreach iterm [$upper getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![balance_is_tree_cell $driver]} continue
-      set input [$leaf findITerm A]
-      set lower [$input getNet]
-      $input disconnect
-      $input connect $upper
-      incr raised
-      # A parent left without loads goes
-      set loads 0
-      foreach iterm [$lower getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-      }
-      if {$loads == 0} {
-        lappend gone $parent
-        odb::dbInst_destroy $parent
-        odb::dbNet_destroy $lower
-      }
-    } elseif {$offset < -$leaf_step / 2.0} {
-      incr early
-      set worst_early [expr {min($worst_early, $offset)}]
-      set count_on [expr {min($leaf_max_delay, int(round(-$offset / $leaf_step)))}]
-      lassign [$leaf getLocation] x y
-      for {set n 0} {$n < $count_on} {incr n} {
-        incr leaf_index
-        insert_buffer -buffer_cell $balance_step_cell -load_pins [get_pins "[$leaf getName]/A"] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name leafbuf_$leaf_index -net_name leafnet_$leaf_index
-      }
-      incr delayed $count_on
-    }
-  }
-  set line [format "round %d, target %.1f ps: %d leaves early (worst %.1f ps), %d late (worst %+.1f ps); %d delay buffers, %d leaves up a level" \
-    $round $balance_target $early $worst_early $late $worst_late $delayed $raised]
-  lappend leaf_report $line
-  puts "balance_leaves: $line"
-  if {$delayed == 0 && $raised == 0} break
 }
+if {![llength $measured]} { error "balance_leaves: no leaf buffer measured" }
+
+set means [lsort -real [lmap entry $measured {lindex $entry 1}]]
+set target [lindex $means end]
+if {$tiles_mean ne "" && $tiles_mean > $target} { set target $tiles_mean }
+
+# Delay: every leaf more than half a step early
+set delayed 0
+set moved 0
+foreach entry $measured {
+  lassign $entry leaf mean
+  set count_on [expr {min($leaf_max_delay, int(round(($target - $mean) / $leaf_step)))}]
+  if {$count_on < 1} continue
+  incr moved
+  if {[lindex $leaf 0] eq "buffer"} {
+    # Buffers at the leaf buffer's input
+    set inst [lindex $leaf 1]
+    set pins [get_pins "[$inst getName]/A"]
+    lassign [$inst getLocation] x y
+  } else {
+    # Buffers in front of the group's sinks, at their centre; the first
+    # becomes the group's own leaf buffer
+    set iterms [lindex $leaf 2]
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+  }
+  for {set n 0} {$n < $count_on} {incr n} {
+    incr leaf_index
+    insert_buffer -buffer_cell $balance_step_cell -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name leafbuf_$leaf_index -net_name leafnet_$leaf_index
+  }
+  incr delayed $count_on
+}
+
+# The tiles: buffers in front of the trunk's centre
+set tile_buffers 0
+if {$tiles_head ne "" && $tiles_mean ne ""} {
+  set tile_buffers [expr {int(round(($target - $tiles_mean) / $leaf_step))}]
+  lassign [$tiles_head getLocation] x y
+  for {set n 0} {$n < $tile_buffers} {incr n} {
+    incr leaf_index
+    insert_buffer -buffer_cell $balance_step_cell -load_pins [get_pins "[$tiles_head getName]/A"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name leafbuf_$leaf_index -net_name leafnet_$leaf_index
+  }
+}
+
+set line [format "%d leaves from %.1f to %.1f ps (median %.1f), target %.1f ps; %d delay buffers on %d leaves; tiles at %s ps, %d buffers ahead of the trunk" \
+  [llength $measured] [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]] \
+  $target $delayed $moved [expr {$tiles_mean eq "" ? "none" : [format %.1f $tiles_mean]}] $tile_buffers]
+lappend leaf_report $line
+puts "balance_leaves: $line"
