@@ -95,11 +95,11 @@ committed, so that every release run starts empty.
 
 | level | mutant | why no test catches it |
 |---|---|---|
-| top | `spur_start` stuck at 1 in `spur_pending` | holds the spur gate open; no output changes |
-| top | `sram_ren[2]` stuck at 1 | an idle SRAM read; no output reads it |
+| top | `spur_start` stuck at 1 in `spur_pending` | holds the spur gate open; no port changes, and sign-off's bench may not reach inside the design; `tests/unit/top/gate_check.sh` catches it (spur gate open in cycle 202) |
+| top | `sram_ren[2]` stuck at 1 | an idle SRAM read; no port changes; `gate_check.sh` catches it (SRAM 2 read in cycle 202) |
 | top | `total_power[4]` stuck at 0 | moves the skew normaliser only where lead1 changes with that bit |
 | top | `names_node` stuck at 1 in the request address register | the address is used only for requests that name the node |
-| top | `drain_seq[1]` stuck at 1 | changes the drain count of the gates; outputs are 0 during the drain |
+| top | `drain_seq[1]` stuck at 1 | the sequencer's gate never closes after the link drops; outputs are 0 during the drain; `gate_check.sh` catches it (run linkdown, cycle 1284) |
 | top | `tick >= T_BCAST_ROUND` stuck at 1 | the rounding flag is used only inside the broadcast window |
 | tile | `rd_data[73]` stuck at 0 (lowest bit of Cp) | one fine unit of a skew master; rounding to the broadcast format hides it in short runs, also in the small-signal run |
 | tile | reset of the statistics units' accept and window-end delay lines | the minimum reset length flushes both lines with zeros |
@@ -141,3 +141,17 @@ Each of these was seen in run top_5; the table in section 1 of
 - The tile's synthesis reads `rtl/tiac_tree_add.sv`, which only the top
   uses; the tile's file list was left as it was so that the tile's recorded
   run stands.
+- doc/interface.rst, section 6, lists five places where the RTL has no
+  defined outcome or differs from the specification, found by reading the
+  RTL (one confirmed in a ring-node simulation): the node's own response
+  word takes priority over a forwarded header (F-1), the LTS holding
+  register has no reset (F-2), a ring commit is dropped without a count
+  when the link returns during its broadcast (F-3), spur reads stall only
+  during the update's SRAM reads (F-4), and a data word in the first cycle
+  after ring reset is taken as a header (F-5). None is fixed; the RTL is
+  frozen and none breaks a bench run.
+- The clock-gate and SRAM read checks run outside sign-off
+  (`tests/unit/top/gate_check.sh`, in CI): sign-off's bench may not reach
+  inside the design, so the three gate-only mutants stay survivors there.
+  The SRAM read rule is the bench's own; the specification does not say
+  when an SRAM may be read.
