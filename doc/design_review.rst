@@ -138,9 +138,9 @@ after one balance on the placement estimate and without the trunk's
 non-default rule. Nothing in this section was detailed-routed or extracted,
 so every trial figure is an estimate. Arrivals are late-derated clock pin
 arrivals (``arrival_max_rise``), as checks/flat_timing.tcl measures them,
-unless a row says otherwise. The fixes below are proposals, and no script
-carries them yet. Each row names the run or test that shows the fault or
-its fix.
+unless a row says otherwise. The fixes below were proposals when the review
+was written; the table at the end of this section says what changed before
+run top_6. Each row names the run or test that shows the fault or its fix.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +367,44 @@ boundary about 2 um under the rows that the tiles' halos cut, clear of the
 SRAMs' halos. Every tile pin is reached through five BUFx12f stages. The
 moved scan outputs run about 60 um from the tile pin to the port, where run
 top_5's tile-0 chains ran 490 um.
+
+Actions taken before run top_6, finding by finding:
+
+======  ======================================================================
+id      action (commit of the flow scripts for run top_6)
+======  ======================================================================
+R3-1    scripts/balance_clock.tcl takes each tree behind a gate as a branch
+        of its own when the gate's net feeds several trees; in run top_6's
+        tree stage the SRAMs' tree (12 sinks) and the registers' tree behind
+        u_icg_seq were balanced within 5 ps of the target.
+R3-2    The balance reads every sink, not the first 40.
+R3-3    The balance and the leaf balance read the late arrival
+        (``arrival_max_rise``); the tile counts with the rise value of its
+        slow view's ``max_clock_tree_path`` (213.1 ps).
+R3-4    The budget in doc/plan.rst section 4.1 is restated with run top_6's
+        figures when they are known; the trial figures were estimates.
+R3-5    ``-branching_point_buffers_distance`` is 60 um: on run top_5's
+        placement, u_icg_feed's registers came 40 to 100 ps earlier on the
+        global route than at 10 um.
+R3-6    scripts/balance_leaves.tcl balances every leaf at the route stage,
+        and the ECO stage's clock pass trims the earliest and latest leaves
+        by threshold swaps on the extraction. No stage stops on a spread
+        miss; the flat timing check judges it.
+R3-7    The tiles are one branch headed by the trunk's centre buffer, so
+        delay goes in front of the whole H-tree. The trunk's nets keep the
+        double width and spacing rule; no layer is forced.
+R3-8    Open: flat timing at FF in run top_6 measures it.
+R3-9    Open: sign-off's clocks check in run top_6 measures it.
+R3-10   doc/plan.rst section 4.1 names the real hold cases (paths between
+        the top's registers and the tiles, and the top's chains across gate
+        branches).
+R3-11   doc/integration.rst and doc/interface.rst put the tiles' scan ports
+        on the south edge; scripts/check_targets.tcl wants chains 0 to 31
+        on the south edge at the top.
+R3-12   The floorplan steps every tile by 63.936 um from one origin
+        (channels 9.936 um, die 505.872 x 170.64 um).
+R3-13   The route stage stops unless exactly 11 trunk nets get the rule.
+        The dead line is removed. A ``clk`` sink other than a tile or a gate
+        goes to ``trunk_ungated``, whose tree the builder makes; no stop was
+        added (run top_6 has none: ``clock_trunk: ... 0 other sinks``).
+======  ======================================================================
