@@ -9,15 +9,35 @@ Puppis-TIAC design review
 1. Findings
 ===========
 
-The plan was reviewed twice by reading. The first review found DR-1 to
-DR-10 (the design review record). The second review raised cases R2-1 to
-R2-6. The table below gives each finding, its severity, the fix and the test
-or run that covers it. Every model test named below passes
-(``python3 -m pytest tests/model``, 52 tests), and every bench run named
-passes at both levels (``signoff run --only bench``). The constraints of
-DR-8 pass the early sign-off of both levels. The scan flush of DR-9 passed
-on the placed tile of run tile_1; the top's chains are not built yet. The IR
-drop of R2-5 has not been analysed yet.
+The plan was reviewed three times by reading. The first review found DR-1
+to DR-10 (the design review record). The second review raised cases R2-1 to
+R2-6. The table below gives each finding, its severity, the fix and the
+test or run that covers it. The third review, of the top's clock
+distribution and scan ports, raised R3-1 to R3-13 (section 2).
+
+The coverage was checked again on the committed RTL, model and bench. The
+54 model tests pass (``python3 -m pytest tests/model``). Every bench run
+named passes at both levels (``signoff run --only bench``). The tile's
+bench has 11 runs and the top's 12, the runs listed in the levels' design
+files: ``workload``, ``linkdown``, ``overload``, ``ring``, ``reset``,
+``saturation``, ``scan``, ``smallsignal``, ``anticorr`` (top only) and
+``resets`` with three seeds of a random start. The constraints of DR-8 pass
+the early sign-off of both levels. The scan flush of DR-9 passes on the
+final netlists of runs tile_8 and top_5 (checks/scan_flush.sh). The tile
+has 4 chains of 2,904 flops. The top has 40 chains of 30,452 flops, the
+longest of 1,016 flops. Chains 0 to 31 run through the tiles, chains 32 to
+38 hold the top's ``clk`` flops and chain 39 its ``ring_clk`` flops. The
+IR drop of R2-5 is analysed against 1.5% per level, the split that the
+locked limits of both levels now hold. The tile drops 0.243% (run
+tile_9). The top dropped 1.608% on VDD in run top_5, which sign-off judged
+against 3% then, and checks/ir_split.py fails it against 1.5%. Run top_6's
+figure will follow.
+
+For this record the model tests, both levels' bench runs and the early
+sign-off of both levels (on the placed databases of runs tile_9 and top_6)
+were run. The scan flush and IR drop figures are read from the run records
+(runs/top_5.rst, runs/tile_9.rst), the run table and signoff/pending. The
+unit benches named in the table were not run again.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,28 @@ the top ``tiac_top``. The tile is one macro with one set of views, so the top
 gives every copy identical relative timing at its pins (Puppis-TIAC
 specification, section 3).
 
+The two levels have the outlines below (tile from run tile_9, top from the
+floorplan stage of run top_6).
+
+============  ====================  ====================
+quantity      ``tiac_tile``         ``tiac_top``
+============  ====================  ====================
+die           54.0 x 108.0 um       505.872 x 170.64 um
+ratio         1:2                   3:1
+die area      5,832 um2             86,322 um2
+margin        1.08 um               2.16 um
+core          51.84 x 105.84 um     501.552 x 166.32 um
+routing       M1 to M5              M1 to M7
+signal pins   350                   765
+supply pins   10 M5 straps a rail   93 M7 straps a rail
+============  ====================  ====================
+
+Both outlines are set on grids that keep pins and straps on the routing
+tracks. Widths and x positions step by 0.432 um, the common multiple of the
+site width (0.054 um) and the M5 pitch (0.048 um). Heights step by 2.16 um,
+the common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um).
+
 2. Tile floorplan
 =================
 
@@ -21,37 +43,190 @@ specification, section 3).
 -----------
 
 The outline is 1:2 (width to height), routed on M1 to M5, at 58% utilization
-of the placed standard cells. The core area follows from the synthesized cell
-area A as A / 0.58. At the planned 24,000 cells and an average ASAP7 cell of
-about 0.12 um2 the core is about 5,000 um2, or about 50 x 100 um.
+of the placed standard cells. flow/tiac_tile/floorplan.tcl sums the cell
+area of the scan netlist and scales it by the ratio of placed to netlist
+area in run tile_7 (3,197.9 against 3,273.7 um2, factor 0.977), because
+repair at placement removed more buffering than the tap cells added. The
+core is that area divided by 0.58. With the margin m, the die width W solves
+(W - 2m)(2W - 2m) = core area. W is rounded to the nearest 0.432 um step and
+the height, twice the width, up to the next 2.16 um step. The margin of
+1.08 um (4 rows, 20 sites) leaves room for the pins outside the core rows.
+
+The derivation gives these figures in run tile_9.
+
+============================  =================  ==================================
+quantity                      value              from
+============================  =================  ==================================
+cell area at the floorplan    3,273.7 um2        scan netlist, 23,230 cells
+                                                 (floorplan log)
+placement factor              0.977              run tile_7
+placed cell area, estimate    3,198.5 um2        3,273.7 x 0.977
+core area at 58%              5,514.6 um2        3,198.5 / 0.58
+die width, solved             54.13 um           (W - 2.16)(2W - 2.16) = 5,514.6
+die width                     54.0 um            125 steps of 0.432 um
+die height                    108.0 um           2 x 54.0 um, 50 steps of 2.16 um
+die area                      5,832.0 um2        goal at most 5,900 um2 (the
+                                                 tile's locked limits)
+margin                        1.08 um            each side
+core                          51.84 x 105.84 um  5,486.7 um2
+utilization at the floorplan  59.7%              3,273.7 / 5,486.7 um2, netlist
+                                                 area
+utilization after placement   58.2%              run tile_9 (58.3% by the
+                                                 estimate)
+cells after routing           23,879             run tile_9
+============================  =================  ==================================
+
+The width rounds down from 54.13 to 54.0 um, so the core is 0.5% smaller
+than the estimate asks for and the placed utilization ends 0.2 points over
+58%.
 
 2.2 Pins
 --------
 
 Pins are placed by edge from the data flow. Samples enter at the south edge
 and corrected samples leave at the north edge, so data flows from south to
-north through four lane columns, lane 0 at the west.
+north through four lane columns, lane 0 at the west. South and north pins
+stand on M5 and west and east pins on M4, each 0.024 um wide and 0.3 um
+deep. The tile has 350 signal pins, counted by edge in the LEF view of run
+tile_9 below.
 
-=======  ======================================================  ==========
-edge     pins                                                    count
-=======  ======================================================  ==========
-south    ``fd_*``, ``cb_*``, ``ctl_*``, ``rd_*``, ``tile_id``,   about 235
-         ``rst_n``, ``scan_*``, ``clk`` (middle)
-north    ``q_*``, over each lane's column                        45
-west     ``nb_q0_out``, ``nb_q3_in``, near the north end         20
-east     ``nb_q0_in``, ``nb_q3_out``, near the north end         20
-=======  ======================================================  ==========
+=======  ==============================================  =====  ======================
+edge     pins                                            count  layer and pitch
+=======  ==============================================  =====  ======================
+south    ``fd_data`` (96), ``fd_ovr`` (4), in lane       100    M5, one every 3.53
+         order across the edge                                  slots (about 0.51 um)
+south    ``clk`` (middle slot), ``rst_n``, ``tile_id``   165    M5, free slots nearest
+         (3), ``fd_valid``, ``fd_accept``, ``ctl_*``            the middle (0.144 um)
+         (4), ``scan_en``, ``scan_in`` (4),
+         ``scan_out`` (4), ``cb_*`` (42), ``rd_*``
+         (103)
+north    ``q_data`` (40), ``q_ovr`` (4), 11 over each    45     M5, 0.288 um within a
+         lane's column; ``q_valid`` at the middle               lane
+west     ``nb_q0_out`` (10), ``nb_q3_in`` (10)           20     M4, 0.192 um
+east     ``nb_q0_in`` (10), ``nb_q3_out`` (10)           20     M4, 0.192 um
+=======  ==============================================  =====  ======================
 
-About 235 south pins on a 52 um edge use one M4 or M5 track in four.
+The south edge has 353 slots, one every third M5 track (0.144 um) from
+x = 1.60 to 52.28 um, 0.5 um inside the core edges. Its 265 pins take 75%
+of the slots, one M5 track in four along the edge. ``clk`` takes the middle
+slot (x = 26.94 um). The 100 sample pins carry lanes 4t-4 to 4t+7, the
+tile's own four lanes in the middle, and are spread over the whole edge
+(x = 1.88 to 52.14 um). The other 164 pins fill the free slots nearest the
+middle (x = 10.38 to 43.36 um), where ``tiac_tctl`` and ``tiac_coef`` sit.
+The neighbour-exchange pins stand near the north end of the west and east
+edges (y = 102.25 to 105.90 um), where the corrected samples leave.
+``VDD`` and ``VSS`` are the M5 straps of section 5.
+
+2.3 Lane columns
+----------------
+
+The core is divided into four lane columns of 12.96 um (51.84 / 4), lane 0
+at the west. Each lane's 11 north pins are centred over its column.
+
+======  =================  ===================  ===================
+lane    column x           north pins centre    north pins
+======  =================  ===================  ===================
+0       1.08 to 14.04 um   7.56 um              6.11 to 8.99 um
+1       14.04 to 27.00 um  20.52 um             19.07 to 21.95 um
+2       27.00 to 39.96 um  33.48 um             32.03 to 34.91 um
+3       39.96 to 52.92 um  46.44 um             44.99 to 47.87 um
+======  =================  ===================  ===================
+
+No region holds a lane. Four lane regions cover the core, and the global
+placer then has no room left for the other cells (GPL-0301). The placer
+puts each lane in its column from its connections, and
+scripts/check_targets.tcl measures each lane's column after placement.
 
 3. Top floorplan
 ================
 
 The outline is 3:1, routed on M1 to M7. The eight tiles stand in one row
-along the north core edge, tile 0 at the west, with channels of at most
-10 um. Eight tiles of 52 um and seven channels of 10 um take 486 um, so the
-core is about 500 um wide and 167 um high. The band below the tiles, about
-58 um high, holds:
+along the north core edge, tile 0 at the west, with channels of 9.936 um.
+The band below the tiles holds the top's own logic and the six SRAMs. The
+figures of this section are those of flow/tiac_top/floorplan.tcl in the
+floorplan stage of run top_6.
+
+3.1 Size
+--------
+
+The top's own logic was planned at 16,000 cells. The first synthesis gave
+47,928 cells (run top_1), so the plan is corrected to 48,000 cells, the
+setting of the top's locked limits. After the spur multiplier was cut into
+four slices the count was 49,030 (run top_2). Run top_6's synthesis gives
+47,660 cells, with the eight tiles and the six SRAMs counted as one cell
+each (47,646 standard cells). The largest units are listed below.
+
+==============  ============  ============  =============================================
+unit            run top_1     run top_6     main content
+==============  ============  ============  =============================================
+``tiac_seq``    27,273        25,395        32 master sets of 60 bits with their 32-way
+                                            read multiplexers, the lane pass and the
+                                            register access
+``tiac_spur``   15,822        15,189        the complex multiply-accumulate and its
+                                            results
+``tiac_feed``   3,465         3,465         input registers and the feeders' two stages
+==============  ============  ============  =============================================
+
+The specification's ceiling for the top is 32,000 cells, twice the first
+estimate. The top is 49% over it. The miss is stated in the README's table
+of targets. It is not a sign-off fault, because the locked limits hold the
+corrected plan of 48,000 cells and sign-off's size check allows 1.5 times
+the plan.
+
+3.2 Outline
+-----------
+
+The row of tiles sets the width and the 3:1 ratio the height. The channel
+is the widest step of the 0.432 um grid under the specification's 10 um.
+Every tile steps by the same pitch from one origin. Rounding each tile's
+origin to the grid on its own gave two channels of 10.368 um (design
+review, R3-12). The derivation gives these figures.
+
+=====================  =====================  ===========================================
+quantity               value                  from
+=====================  =====================  ===========================================
+tile                   54.0 x 108.0 um        the tile's LEF view (run tile_9)
+channel                9.936 um               23 steps of 0.432 um (184 sites)
+tile pitch             63.936 um              54.0 + 9.936 um
+tile row               501.552 um             8 x 54.0 + 7 x 9.936 um
+margin                 2.16 um                each side (8 rows)
+die width              505.872 um             501.552 + 2 x 2.16 um, 1,171 steps of
+                                              0.432 um
+die height             170.64 um              505.872 / 3 = 168.62 um, up to 79 steps
+                                              of 2.16 um
+die area               86,322 um2             goal at most 86,500 um2 (the top's locked
+                                              limits)
+core                   501.552 x 166.32 um    83,418 um2; the tile row fills its width
+band                   501.552 x 58.32 um     166.32 - 108.0 um, y 2.16 to 60.48 um
+standard cells         6,666 um2              floorplan log, less the tiles and SRAMs;
+                                              18.4% of the core outside the macros
+=====================  =====================  ===========================================
+
+3.3 Tiles and channels
+----------------------
+
+The tiles stand R0 at y = 60.48 um, so their north edges meet the north
+core edge at 168.48 um. Their origins lie on the 0.432 um grid, so the
+tiles' M5 pins and straps stay on the top's tracks. The tiles are placed at
+these positions.
+
+======  =====================  ======  =====================
+tile    x                      tile    x
+======  =====================  ======  =====================
+0       2.160 to 56.160 um     4       257.904 to 311.904 um
+1       66.096 to 120.096 um   5       321.840 to 375.840 um
+2       130.032 to 184.032 um  6       385.776 to 439.776 um
+3       193.968 to 247.968 um  7       449.712 to 503.712 um
+======  =====================  ======  =====================
+
+Rows stop 2 um short of every macro, so each channel keeps 5.936 um of
+rows. The channels carry the repair buffers of nets that cross the row.
+Run top_5 could not legalize 17 such buffers over the tiles.
+
+3.4 Band and SRAMs
+------------------
+
+The band below the tiles holds:
 
 - the input registers and feeders along the south edge, each lane under its
   own tile;
@@ -59,34 +234,82 @@ core is about 500 um wide and 167 um high. The band below the tiles, about
   the SRAMs' pin edge facing ``tiac_seq``;
 - ``tiac_ring`` at the west end, next to the ring ports.
 
-The SRAMs are fixed in the band's middle and the pins by edge. The units
-have no placement regions: their connections to the SRAMs, the pins and the
-tiles hold them. Regions were tried in run top_2 and failed twice. A cell
-that repair adds joins no region, so the placer moved it away from its
-logic, and the global placer diverged inside a region.
+The SRAMs (``fakeregfile_32x46``, 6.08 x 16.8 um) stand in two groups of
+three either side of the centre line (x = 252.936 um), all at y = 22.992 to
+39.792 um, centred in the band's height. Their pins are on the LEF's west
+edge. The west group stands MY and the east group R0, so both pin edges
+face the sequencer between the groups. Each SRAM leaves 12 um at its pin
+edge for about five hold buffers a pin, so the SRAM pitch is 18.144 um
+(6.08 + 12 um on the 0.432 um grid). The innermost pin edges stand 14.87
+and 14.90 um from the centre line.
 
-Long nets (the wrap paths, ``cb_*``, ``rd_*``) cross the band or fly over the
-tiles on M6 and M7. Every input and output port has a buffer beside its pin.
+==================  ===========  =====================  =========
+SRAM                orientation  x                      pin edge
+==================  ===========  =====================  =========
+``u_sram_2``        MY           195.696 to 201.776 um  east
+``u_sram_1``        MY           213.840 to 219.920 um  east
+``u_sram_0``        MY           231.984 to 238.064 um  east
+``u_sram_3``        R0           267.840 to 273.920 um  west
+``u_sram_4``        R0           285.984 to 292.064 um  west
+``u_sram_5``        R0           304.128 to 310.208 um  west
+==================  ===========  =====================  =========
 
-3.1 Size
+The SRAMs and the tiles are fixed before global placement, and the pins
+are placed by edge. The units have no placement regions: their connections
+to the SRAMs, the pins and the tiles hold them. Regions were tried in run
+top_2 and failed twice. A cell that repair adds joins no region, so the
+placer moved it away from its logic, and the global placer diverged inside
+a region. scripts/unit_spread.tcl reports where each unit lies after
+placement.
+
+Long nets (the wrap paths, ``cb_*``, ``rd_*``) cross the band or fly over
+the tiles on M6 and M7. Every input and output port has a buffer beside its
+pin. The floorplan gives each output port that no buffer drives a buffer
+of its own (402 in run top_6).
+
+3.5 Pins
 --------
 
-The top's own logic was planned at 16,000 cells. The first synthesis gave
-47,928 cells (run top_1), so the plan is corrected to 48,000 cells. After the
-spur multiplier was cut into four slices the count is 49,030 (run top_2).
-The largest units are listed below, with their counts from run top_1.
+South and north pins stand on M5 and west and east pins on M4, each on a
+routing track. ADC inputs and corrected outputs are in lane order under and
+over their tile's lane column (13.5 um, a quarter of the tile), lane 0 at
+the west. The top has 765 signal pins, counted by edge in run top_6's
+floorplan database below.
 
-==============  =======  =====================================================
-unit            cells    main content
-==============  =======  =====================================================
-``tiac_seq``    27,273   32 master sets of 60 bits with their 32-way read
-                         multiplexers, the lane pass and the register access
-``tiac_spur``   15,822   the complex multiply-accumulate and its results
-``tiac_feed``   3,465    input registers and the feeders' two stages
-==============  =======  =====================================================
+=======  ========================================  =====  ========================
+edge     pins                                      count  layer and pitch
+=======  ========================================  =====  ========================
+south    ``adc_data`` (256), ``adc_ovr`` (32),     288    M5, about 1.43 um
+         nine under each lane's column                    (1.30 um in lanes 4t+1
+                                                          and 4t+2)
+south    ``scan_in`` and ``scan_out`` of chains    64     M5, 0.144 um
+         0 to 31, eight under the middle of
+         their tile
+south    ``adc_valid``, ``rst_n``, ``clk``, at     3      M5, 2.0 um
+         the middle (x = 250.96 to 254.94 um)
+north    ``cor_data`` (320), ``cor_ovr`` (32),     352    M5, about 1.17 um
+         eleven over each lane's column
+north    ``cor_valid``, at the middle              1      M5
+west     ``ring_clk``, ``ring_rst_n``,             39     M4, about 1.24 um
+         ``ring_node_id`` (2), ``ring_in_valid``,         (y = 6.78 to 53.87 um)
+         ``ring_in_data`` (16),
+         ``ring_out_valid``, ``ring_out_data``
+         (16), ``link_active``
+east     ``scan_en``, ``test_mode``, ``scan_in``   18     M4, about 2.9 um
+         and ``scan_out`` of chains 32 to 39              (y = 5.63 to 55.02 um)
+=======  ========================================  =====  ========================
 
-The specification's ceiling for the top is 32,000 cells, twice the first
-estimate. The top is over it, and the miss is listed as open.
+The tiles' chains bind straight to the ports (``scan_in[4t+3:4t]`` and
+``scan_out[4t+3:4t]`` to tile t). Their ports stand in the middle of the
+tile's south strip, under the tile's scan pins, which lie 24.9 to 28.7 um
+from the tile's west edge. The inputs stand west of the tile's middle and
+the outputs east of it, one every third M5 track (tile 0: inputs at 28.52 to
+28.96 um, outputs at 29.39 to 29.83 um). Lanes 4t+1 and 4t+2 leave 1.5 um
+each beside the middle for them. In run top_5 these ports stood on the east
+edge, 490 um from tile 0, and output setup missed by 90.4 ps. The ADC back
+end abuts the south edge and passes these 64 scan nets (integration notes,
+section 2). The top's own chains (32 to 38 on ``clk``, 39 on ``ring_clk``)
+and the test controls stand on the east edge, in the band.
 
 4. Clocking
 ===========
@@ -183,7 +406,103 @@ the top's.
 5. Power
 ========
 
+5.1 IR-drop budget
+------------------
+
 The static IR-drop limit of 3% per rail is shared between the levels because
-their drops add. The tile is allotted 1.5% and the top 1.5%. The locked limit
-of each level is 3%, and a configuration cannot tighten a locked value, so the
-split is held by the project's own drop script.
+their drops add. The tile is allotted 1.5% and the top 1.5%. The locked
+limits of both levels hold the split (``ir_drop_pct = 1.5``), so sign-off
+judges each level against its own 1.5%. checks/ir_split.py reads the two
+sign-off reports and holds each level to 1.5% as well. Sign-off solves the
+drop statically with ideal supplies at the level's supply pins. At the
+0.7 V supply 1.5% is 10.5 mV. Each SRAM is taken at 1.5 mW, as the
+specification assumes, so the top's figures rest on that assumption and are
+estimates.
+
+5.2 Grid
+--------
+
+flow/pdn.tcl connects every cell's ``VDD`` and ``VSS`` pins to the nets of
+one domain, builds the level's grid from flow/tiac_tile/pdn.tcl or
+flow/tiac_top/pdn.tcl, and checks that every shape of both nets is
+connected (check_power_grid). Rails, straps and pins of both levels are listed below, with
+the offset from the core edge. A strap entry gives the width of each
+rail's strap, the spacing between the VDD and the VSS strap of a pair, and
+the pitch of the pairs.
+
+The tile's grid is:
+
+=====  ==========  ========  ========  ======  ======  ==========================
+layer  direction   width     spacing   pitch   offset  use
+=====  ==========  ========  ========  ======  ======  ==========================
+M1     along rows  0.018 um                    0       rails on the row
+                                                       boundaries, on the cells'
+                                                       supply pins
+M2     along rows  0.018 um                    0       rails over M1, vias M1 to
+                                                       M2
+M5     vertical    0.12 um   0.072 um  5.4 um  0.3 um  10 pairs, vias M2 to M5;
+                                                       the tile's supply pins
+=====  ==========  ========  ========  ======  ======  ==========================
+
+A pair every 5.4 um keeps each row's M2 rail within 2.7 um of a strap. The
+tile's LEF view carries the ten M5 straps of each rail as its ``VDD`` and
+``VSS`` pins.
+
+The top's grid is:
+
+=====  ==========  ========  ========  =======  ========  ==========================
+layer  direction   width     spacing   pitch    offset    use
+=====  ==========  ========  ========  =======  ========  ==========================
+M1     along rows  0.018 um                     0         rails on the rows of the
+                                                          band and the channels
+M2     along rows  0.018 um                     0         rails over M1, vias M1 to
+                                                          M2
+M5     vertical    0.216 um  0.072 um  2.7 um   0.3 um    band and channels, cut at
+                                                          the macros; vias M2 to M5
+M6     horizontal  0.288 um  0.096 um  2.7 um   0.513 um  whole core (62 pairs),
+                                                          vias M5 to M6 and to the
+                                                          tiles' M5 pins
+M7     vertical    0.544 um  0.128 um  5.4 um   1.0 um    whole core (93 pairs),
+                                                          vias M6 to M7; the top's
+                                                          supply pins
+M5     vertical    0.12 um   0.072 um  1.08 um  0.46 um   over each SRAM and its
+                                                          2 um halo, vias M4 to M5
+                                                          to the SRAM's pins and M5
+                                                          to M6
+=====  ==========  ========  ========  =======  ========  ==========================
+
+The M6 to M7 vias keep the cut pitch of 0.34 x 0.08 um, because the default
+arrays break the deck's V6 spacing. Run top_4's grid (M5 0.12 um wide at
+5.4 um, M6 at 5.4 um, M7 at 10.8 um, SRAM straps at 2.16 um) dropped 3.946%
+on VDD, worst at the SRAMs' two clock leaf buffers. The pitches above came
+from a trial outside the flow on run top_4's routed layout, in which the
+grid was rebuilt and solved by OpenROAD's analyze_power_grid with the
+sources and cell powers of that sign-off run (not kept). There the drop
+fell from 3.95% to 1.53%.
+
+5.3 Results
+-----------
+
+The last figures of the sign-off's IR check are listed below. Run top_5's
+floorplan held the tiles of run tile_8 (54.864 x 110.16 um). Its grid
+scripts are those of run top_6.
+
+======  ======  ================  ================  ==========================
+level   run     VDD               VSS               worst point
+======  ======  ================  ================  ==========================
+tile    tile_9  0.227% (1.59 mV)  0.243% (1.70 mV)  VSS, clock buffer
+                                                    ``clkbuf_5_15__f_clk_root``
+top     top_5   1.608% (11.3 mV)  1.161% (8.12 mV)  VDD, the SRAMs' two clock
+                                                    leaf buffers between SRAMs
+                                                    3 and 4
+                                                    (``clkbuf_leaf_0_clk_seq``);
+                                                    VSS, ``u_tile_7``
+top     top_6   to follow         to follow
+======  ======  ================  ================  ==========================
+
+The tile passes its 1.5% with a margin of 1.26 points. Run top_5's sign-off
+judged the top against 3% and passed. Its 1.608% on VDD is 0.108 points over
+the top's 1.5% share, so checks/ir_split.py fails on it, and the item stands
+in signoff/pending. The two levels' worst points (runs tile_9 and top_5) sum
+to 1.84% on VDD (0.227 + 1.608) and 1.40% on VSS (0.243 + 1.161), within the
+3% per rail. Run top_6's figure follows when its sign-off has run.
