@@ -66,9 +66,10 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command (about 13 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, own checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command (about 15 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
 | `make top` | the top to GDS: floorplan, grid, placement, tree, routing, threshold-swap ECO, finish (about 2 hours at 8 threads in run top_5, an hour of it in detailed routing) |
+| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each (the top's took 17 minutes in run top_5), then the own checks (`make -j4 figures`, one log a check in `build/checks/`) |
 
