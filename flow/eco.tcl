@@ -14,7 +14,9 @@
 #
 #   pass    corner  reads                         writes
 #   slack   slow    route.odb                     eco.spef, setup slack of each cell
-#   hold    fast    route.odb, eco.spef           hold swaps, hold slack of each cell
+#   clock   slow    route.odb, eco.spef           clock swaps (top only)
+#   hold    fast    route.odb, eco.spef, clock    hold swaps, hold slack of each cell
+#                   swaps
 #   setup   slow    route.odb, eco.spef, swaps    setup swaps, eco.odb
 #   check   fast    eco.odb, eco.spef             worst hold
 #   final   slow    eco.odb, eco.spef             worst setup
@@ -177,7 +179,7 @@ proc load_with_spef {stage} {
 proc run_passes {} {
   global build
   set script [file normalize [info script]]
-  foreach {pass corner} {slack slow hold fast setup slow check fast final slow} {
+  foreach {pass corner} {slack slow clock slow hold fast setup slow check fast final slow} {
     set ::env(PASS) $pass
     set ::env(CORNER) $corner
     set log $build/eco_$pass.log
@@ -192,6 +194,87 @@ proc run_passes {} {
     }
     close $stream
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance on the extraction (top)
+# ----------------------------------------------------------------------------
+# The route stage balanced the clock on the global route; routed and
+# extracted, the arrivals move. The clock pass swaps the threshold flavour
+# of clock buffers, which changes no wire. Each round it finds clk's
+# latest and earliest registers: a leaf buffer that drives a register
+# within clock_window of the latest gets faster twins (itself and the delay
+# buffers in front of it that feed nothing else), one flavour a round; a
+# leaf within clock_window of the earliest gets slower ones. The tiles'
+# registers count at their clock pin's arrival plus the tile's insertion
+# from its slow view; the trunk is left as built.
+set clock_window 5.0
+set clock_rounds 8
+
+# The clock port behind a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} { return "" }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Leaf drivers of clk: a buffer or inverter whose net reaches clock pins
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} continue
+      # A clock gate is a node of the tree, not a sink
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $iterm
+    }
+    if {![llength $sinks] || [clock_root $out] ne "clk"} continue
+    lappend leaves [list $inst $sinks]
+  }
+  return $leaves
+}
+
+proc clock_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} { return "" }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} { return "" }
+  return $value
+}
+
+# The leaf and the buffers in front of it that feed nothing else
+proc clock_chain {inst} {
+  set chain [list $inst]
+  while {1} {
+    set input [[lindex $chain end] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    if {[string match trunk_* [$driver getName]]} break
+    lappend chain $driver
+  }
+  return $chain
 }
 
 if {![info exists ::env(PASS)] || $::env(PASS) eq ""} {
@@ -214,8 +297,72 @@ switch $pass {
     write_cell_slacks max $build/eco_setup_slack.txt
   }
 
+  clock {
+    set swaps {}
+    if {$level eq "tiac_top"} {
+      load_with_spef route
+      # The tile's late insertion, as scripts/balance_clock.tcl reads it
+      set view [open $build/../tiac_tile/views/tiac_tile_slow.lib]
+      set text [read $view]
+      close $view
+      set start [string first "timing_type : max_clock_tree_path;" $text]
+      if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)[^v]*values\("([0-9.]+)"\)} $text -> insertion]} {
+        error "eco: no max_clock_tree_path in the tile's slow view"
+      }
+      set leaves [clock_leaves]
+      for {set round 1} {$round <= $clock_rounds} {incr round} {
+        # Each leaf's earliest and latest register, and clk's extremes
+        set entries {}
+        set low ""
+        set high ""
+        foreach leaf $leaves {
+          lassign $leaf inst sinks
+          set first ""
+          set last ""
+          foreach iterm $sinks {
+            set value [clock_arrival $iterm]
+            if {$value eq ""} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "tiac_tile"} {
+              set value [expr {$value + $insertion}]
+            }
+            if {$first eq "" || $value < $first} { set first $value }
+            if {$last eq "" || $value > $last} { set last $value }
+          }
+          if {$first eq ""} continue
+          lappend entries [list $inst $first $last]
+          if {$low eq "" || $first < $low} { set low $first }
+          if {$high eq "" || $last > $high} { set high $last }
+        }
+        set moved 0
+        foreach entry $entries {
+          lassign $entry inst first last
+          if {[string match trunk_* [$inst getName]]} continue
+          if {$last > $high - $clock_window} {
+            set direction faster
+          } elseif {$first < $low + $clock_window} {
+            set direction slower
+          } else {
+            continue
+          }
+          foreach cell [clock_chain $inst] {
+            set master [twin [[$cell getMaster] getName] $direction]
+            if {$master eq ""} continue
+            $cell swapMaster $master
+            lappend swaps [$cell getName] [$master getName]
+            incr moved
+          }
+        }
+        puts [format "eco: clock round %d, clk registers %.1f to %.1f ps, %d swaps" $round $low $high $moved]
+        if {$moved == 0} break
+      }
+    }
+    write_swaps $swaps $build/eco_clock_swaps.txt
+    puts "eco: clock swaps [expr {[llength $swaps] / 2}]"
+  }
+
   hold {
     load_with_spef route
+    puts "eco: [apply_swaps $build/eco_clock_swaps.txt] clock swaps applied"
     set setup_slack [read_cell_slacks $build/eco_setup_slack.txt]
     lassign [worst min] slack end
     puts [format "eco: before, FF worst hold %.1f ps at %s" $slack $end]
@@ -257,6 +404,7 @@ switch $pass {
 
   setup {
     load_with_spef route
+    puts "eco: [apply_swaps $build/eco_clock_swaps.txt] clock swaps applied"
     puts "eco: [apply_swaps $build/eco_hold_swaps.txt] hold swaps applied"
     set hold_slack [read_cell_slacks $build/eco_hold_slack.txt]
     lassign [worst max] slack end
