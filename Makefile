@@ -268,6 +268,7 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	sh tests/checks/run_bad_inputs.sh
 	sh checks/xprop.sh
 	sh tests/unit/top/gate_check.sh
+	sh tests/unit/top/alignment.sh
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \

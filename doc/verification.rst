@@ -232,3 +232,171 @@ answer in reset 0x1234     resets       ring operation at cycle 2240: data
                                         0000 expected, 1234 received
                                         (tiac_ring)
 =========================  ===========  ==========================================
+
+8. Commit and hold alignment
+============================
+
+A coefficient commit and an estimator hold must act on the same sample at
+all 32 subconverters. The bench's figures ``commit_spread_samples`` and
+``hold_spread_samples`` rest on its compare, which passes only when every
+output matches the model. The script ``tests/unit/top/alignment.sh`` measures
+the same property per commit, per hold and per lane, from the ports alone.
+It binds ``alignment_rec.sv`` into the bench, plays the runs ``workload`` and
+``overload`` on vectors that it writes into its own build folder, records
+``cor_valid``, ``cor_ovr`` and ``cor_data`` of every cycle at the bench's
+compare point, and hands the record to ``alignment.py``. The option
+``--netlist TOP BLOCK`` plays the same runs on the final netlists over the
+kit's cell models (``checks/cell_models.sh``), and ``--rtl FOLDER`` plays a
+copy of the RTL. The script ends with ``CHECK alignment PASS`` or ``FAIL``.
+
+8.1 Method
+----------
+
+The output of sample n is read in cycle n + 11. For each commit the model
+gives every lane's output under the old and under the new coefficient set,
+for the samples halfway back to the previous commit and halfway on to the
+next one. A lane's first new-set sample is the sample s for which every
+earlier recorded output equals the old set's and every later one the new
+set's. Where both sets give the same output, s can only be bounded, so a
+lane is counted as fixed at a commit only when exactly one s fits. A commit
+passes when every lane has a fitting s, every fitting interval holds the
+model's sample W + 120, and the fixed lanes agree.
+
+A hold is not visible at a port by itself. It decides which samples enter a
+lane's window sums, and these decide the next coefficient set through the
+update law (specification, section 5.4). For every edge of acceptance (the
+first and last accepted sample around a hold) and every lane measured in
+that window, ``alignment.py`` forms the lane's S1, S2, C and Cp again with
+the edge moved by -2, -1, +1 and +2 samples, runs the update, and compares
+the outputs of the resulting set with the record up to the next commit. A
+lane's edge is fixed when all four moved edges give outputs that differ from
+the record. When the record differs from the model itself, the window is
+reported as failed, with the single-lane moves (one edge, or the whole
+window) that would explain it.
+
+8.2 Results
+-----------
+
+The runs were played on the RTL and on the final netlists, the top's of run
+top_5 with the tile's of run tile_9, both with ``BENCH PASS``. The two
+records of ``cor_valid``, ``cor_ovr`` and ``cor_data`` are identical in
+every cycle of both runs, so every figure below holds for both levels. The
+netlist bench took 26 minutes to build (4 jobs) and 7 and 4 minutes to run.
+
+The table below gives the commits of the run ``workload``. W is the last
+accepted sample of the window. "Fixed" counts the lanes whose first new-set
+sample is a single sample, and min, max and spread are taken over those
+lanes.
+
+======  ======  =============  =====  =====  ======  ======  ======
+commit  W       first new-set  from   fixed  min     max     spread
+                sample         W      lanes
+======  ======  =============  =====  =====  ======  ======  ======
+0       363     483            120    7      483     483     0
+1       738     858            120    7      858     858     0
+2       1113    1233           120    11     1233    1233    0
+3       1488    1608           120    12     1608    1608    0
+4       1863    1983           120    8      1983    1983    0
+5       2238    2358           120    7      2358    2358    0
+6       2613    2733           120    10     2733    2733    0
+7       2988    3108           120    11     3108    3108    0
+8       3363    3483           120    10     3483    3483    0
+9       3738    3858           120    5      3858    3858    0
+10      4113    4233           120    5      4233    4233    0
+11      4488    4608           120    7      4608    4608    0
+12      4863    4983           120    10     4983    4983    0
+13      5238    5358           120    9      5358    5358    0
+14      5613    5733           120    9      5733    5733    0
+15      5988    6108           120    12     6108    6108    0
+16      6363    6483           120    10     6483    6483    0
+17      6738    6858           120    8      6858    6858    0
+18      7113    7233           120    12     7233    7233    0
+19      7488    7608           120    8      7608    7608    0
+20      7863    7983           120    11     7983    7983    0
+21      8238    8358           120    8      8358    8358    0
+22      8613    8733           120    12     8733    8733    0
+23      8988    9108           120    10     9108    9108    0
+24      9363    9483           120    13     9483    9483    0
+25      9738    9858           120    10     9858    9858    0
+26      10113   10233          120    10     10233   10233   0
+27      10488   10608          120    7      10608   10608   0
+28      10863   10983          120    7      10983   10983   0
+29      11238   11358          120    10     11358   11358   0
+30      11613   11733          120    12     11733   11733   0
+======  ======  =============  =====  =====  ======  ======  ======
+
+A lane late by a fixed number of cycles is late at every commit. Over the 31
+commits every one of the 32 lanes is fixed at two commits or more (at most
+13), always at W + 120, and no lane has a fitting interval without W + 120.
+
+The next table sums up the commits of both runs. A lane commit is one lane
+at one commit. Spread and the cycles from W are taken over the fixed lanes.
+
+========  =====  =======  ============  ===========  ======  ======  ======
+run       level  commits  lane commits  lanes fixed  spread  from W  result
+                          fixed         at least
+                                        once
+========  =====  =======  ============  ===========  ======  ======  ======
+workload  both   31       288 of 992    32 of 32     0       120     PASS
+overload  both   10       80 of 320     32 of 32     0       120     PASS
+========  =====  =======  ============  ===========  ======  ======  ======
+
+The holds are listed by cause in the next table. A lane edge is one edge of
+acceptance at one measured lane. The last two columns count the lanes with
+at least one fixed edge at the start and at the end of such a hold. A hold
+that starts at a window end and also meets an overload or a valid gap is
+counted under both causes together. Every fixed lane edge lies at the
+model's sample, so the spread over the fixed lanes is 0 in every row.
+
+========  ==================  =====  ============  =====  =====
+run       cause               edges  lane edges    start  end
+                                     fixed         lanes  lanes
+========  ==================  =====  ============  =====  =====
+workload  commit              61     584 of 976    32     32
+workload  reset               1      7 of 16       \-     7
+overload  commit              11     91 of 176     28     25
+overload  commit, overload    4      36 of 64      20     16
+overload  commit, valid gap   4      32 of 64      17     15
+overload  overload            16     140 of 256    32     29
+overload  valid gap           2      18 of 32      8      10
+overload  reset               1      7 of 16       \-     7
+========  ==================  =====  ============  =====  =====
+
+The commit of the run ``overload`` at W = 2288 falls inside the 40-cycle
+``adc_valid`` gap, so no lane is fixed at it, and every lane's interval
+holds W + 120.
+
+8.3 Failure on a bad input
+--------------------------
+
+The check was seen to fail on two broken copies of the RTL in the build
+folder, not in the repository. In both the bench itself stops at its first
+mismatch, and the script then records the run again with the compare bits
+of ``expect.hex`` and ``ring.hex`` cleared, so that the tables cover the
+whole run.
+
+==============================  =========  ===========================================
+broken copy                     run        alignment.py
+==============================  =========  ===========================================
+``tiac_coef``: lane 2 of tile   workload   commit 0: lane 14 switches at 484, model
+3 (lane 14) loads its active               483, spread 1; 11 of 31 commits fail, 7
+set one edge after the others              with lane 14 fixed one sample late and 4
+                                           with its interval after W + 120
+``tiac_tile``: accept and       workload   window W = 363: outputs after the commit
+window number of statistics                differ from the model from sample 563; the
+unit 1 of tile 5 one cycle                 record fits lane 22's window moved by +1
+late                                       (among 13 single-lane moves); every later
+                                           window fails
+==============================  =========  ===========================================
+
+8.4 Limits of the measure
+-------------------------
+
+A lane's switch is fixed only where its old and new sets give different
+outputs next to the switch. Most updates move a gain or skew by one unit,
+which changes a small share of the outputs, so about a third of the lane
+commits are fixed and the rest are bounded by intervals of up to 456
+samples that hold W + 120. A hold edge is fixed through the model's update
+law, so the hold measure holds only together with the bench's compare of
+the same outputs. Lanes not measured in a window (``N_STAT`` = 2 measures
+16 of 32) have no hold in it.
