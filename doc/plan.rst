@@ -376,8 +376,7 @@ tile registers                      405 ps      383 ps, within 2 ps
 clk port to gate CLK pins           115 ps
 gate, tree behind it                290 ps
 top registers (branch means)        405 ps      373 to 397 ps
-spread inside a gate's branch       50 ps       (measured on the global
-                                                route, section 4.3)
+spread inside a gate's branch       50 ps       (section 4.3)
 insertion limit                     595 ps      margin 150 ps
 skew limit                          100 ps      branch means 24 ps + spread
                                                 inside a branch 50 ps + tile
@@ -393,6 +392,33 @@ top's branches barely shrink, so hold between the trees at FF sees nearly
 the SS spread. Hold between the trees (top registers to the tiles' inputs
 and back, and the top's chains, which hop between gate branches) is timed
 by the flow at FF and by flat timing through both levels.
+
+4.3 Measured in run top_6
+-------------------------
+
+Through both levels at SS with the late derate (checks/flat_timing.tcl on
+run top_6's final netlists and SPEF, with the tile of runs tile_9 and
+tile_10):
+
+==================================  ==========  ==============================
+segment                             budget      run top_6
+==================================  ==========  ==============================
+tile registers                      405 ps      512.4 to 540.4 ps; each tile
+                                                within 11 ps; west half 12 ps
+                                                after the east half
+top registers                       405 ps      484.3 to 539.8 ps (u_feed);
+                                                u_seq 500.3 to 520.4 ps
+spread inside a gate's branch       50 ps       20 to 55 ps (u_feed 55 ps)
+insertion limit                     595 ps      540.4 ps (FF 348.3 ps)
+skew limit                          100 ps      56.2 ps (FF 61.1 ps)
+==================================  ==========  ==============================
+
+The registers arrive about 110 ps later than the budget's 405 ps: the leaf
+balance delays every leaf to the latest leaf (518.1 ps on the global
+route, 1,368 delay buffers), and the tree stage's hold repair added 3,609
+buffers. Both limits are met with 54.6 ps of insertion and 43.8 ps of skew
+to spare. Sign-off's own clock figures at the top's registers: skew 50.0
+ps, latency 473.5 ps, port skew 22.8 ps against 44.4 ps.
 
 4.2 Port budgets
 ----------------

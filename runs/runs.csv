@@ -42,3 +42,7 @@ top_5_eco,eco (37 hold swaps at FF: -12.9 to -4.7 ps; 784 setup swaps at SS; SLV
 top_5_final,final (GDS with the tile's via cells renamed; sign-off OPEN: 26 pass; slack; clocks; electrical open),-59.9,-746.4,-4.7,,0,7613
 tile_8_final,final (the tile rebuilt by make from committed files: final DEF and views equal to tile_7's; a new GDS file; SIGNOFF PASS at +37.3 ps setup and +12.3 ps hold),36.6,0,12.7,,0,3377
 tile_9_final,final (outline 54.0 x 108.0 um at 58.2%; SIGNOFF PASS at +53.7 ps setup and +13.2 ps hold; 0.243% drop),54.8,0,12.2,,0,3372
+tile_10_final,final (tile_9's layout and views; GDS written again by make after the ECO script changed; SIGNOFF PASS with tile_9's figures),54.8,0,12.2,,0,3372
+top_6_route,route (trunk H-tree; balance at 465.2 ps on the global route; 1368 leaf delay buffers; 15 Rect Only markers on M5 after 64 iterations),5.4,,7.4,,15,
+top_6_eco,eco (514 clock swaps: clk registers 462.4-536.9 to 484.2-532.3 ps; 7 hold swaps; 441 setup swaps; SLVT 11.4%),0.3,,3.0,,15,
+top_6_final,final (sign-off FAIL: routing and drc on the trunk's double-width wires; slack hold -2.5 ps; clock slew 78.1 ps at TT; 1 slew pin; flat skew 56.2 ps and insertion 540.4 ps),0.3,0,-2.5,,15,7765

@@ -78,3 +78,88 @@ M5) turns or meets a via: ASAP7's M5 takes rectangles only. The trunk's rule
 must leave M5 at the single width, or the trunk must stay on M6 and M7, as
 the issue asked; the next run does one of the two. Wire: 562,683 um, 664,798
 vias.
+
+ECO stage on the extraction (flow/eco.tcl): setup -87.0 ps at SS before any
+swap (u_seq/lane_c[3]). The new clock pass read clk's registers from 462.4
+to 536.9 ps and made 514 swaps in 8 rounds; its best round (the fourth)
+held them within 484.2 to 525.3 ps, and it ended at 484.2 to 532.3 ps: one
+leaf toggled between two flavours in the last four rounds. The pass should
+keep its best round; it does not yet. The hold pass made 7 swaps (FF worst
+-3.2 to +3.0 ps, one endpoint without a candidate), the setup pass 441
+(SS worst -71.6 to +0.3 ps, SLVT 11.4%). Finish: 55,856 cells, 7,764.5 um2.
+
+3. Sign-off
+===========
+
+``signoff run signoff/tiac_top.toml --record`` on run top_6's layout (first
+run): SIGNOFF FAIL, 23 checks pass; failed routing, drc and levels; open
+slack, clocks and electrical.
+
+===========  =====================================================================
+check        result
+===========  =====================================================================
+slack        46 of 48 items pass: setup func SS +0.3 ps; hold -2.5 ps at SS on
+             one endpoint (u_ctl/g_tile[4].accept_copy QN to
+             u_feed/fd_data[429] SI), func and shift
+clocks       14 of 16 pass: port skew 22.8 ps (limit 44.4), clock skew 50.0 ps
+             and latency 473.5 ps at the top's own registers; clock slew 78.1 ps
+             at TT on 25 leaf pins of u_icg_feed's tree (limit 60)
+electrical   1 pin over 320 ps at SS, u_feed/_2938_/Y 0.3226 ns
+ir           pass: 1.330% (9.31 mV), limit 1.5%
+routing      15 Rect Only markers on M5 on the trunk's nets
+drc          79 markers of M4/M5/M6/M7.W.3 and M5.AUX.3, all on the trunk's
+             double-width wires; stock blocks have none
+levels       failed: the tile's GDS had been written again by make (the ECO
+             script changed, so the tile's ECO, finish and GDS stages ran
+             again, with the same layout and views); run tile_10 judged the
+             new file (SIGNOFF PASS, the figures of run tile_9)
+power        79.00 mW, the tiles left out while levels failed
+lvs, equiv,  pass
+crossings,
+gatesim,
+mutants,
+coverage
+===========  =====================================================================
+
+4. Own checks
+=============
+
+On the flow's final netlists and SPEF of run top_6 and the tile's final
+netlist and SPEF (the layout of runs tile_9 and tile_10):
+
+=================  ===============================================================
+check              result
+=================  ===============================================================
+flat_timing        FAIL. func SS: setup -9.7 ps (u_seq/pair_corr[0][7], 3
+                   endpoints), hold -2.5 ps, clk skew 56.2 ps (limit 100),
+                   insertion 540.4 ps (limit 595); func FF: setup +227.0 ps,
+                   hold -5.7 ps (u_tile_3/next_tile_q[9], the neighbour
+                   exchange from tile 2), skew 61.1 ps, insertion 348.3 ps;
+                   shift SS hold -2.5 ps; shift FF hold -5.7 ps
+slvt_share         PASS, top 11.4% of 55,869 cells; tile 21.1% of 23,884 cells
+scan_flush         tile PASS (4 chains, 2,904 flops); the top's flush was still
+                   building its Verilator model when this record was written
+                   and is not counted
+idle_ratio         not run on run top_6's netlists
+=================  ===============================================================
+
+Register arrival at SS by group, late derate in (flat_timing's table):
+tiles 0 to 3 522.2 to 540.4 ps, tiles 4 to 7 512.4 to 526.0 ps (each tile
+within 11 ps), u_seq 500.3 to 520.4 ps, u_feed 484.3 to 539.8 ps, u_spur
+501.0 to 523.0 ps, u_ctl 496.0 to 518.4 ps, SRAMs 501.7 to 525.5 ps. In run
+top_5 the same table spread from 465.0 to 643.6 ps. The west half of the
+H-tree reaches its tiles about 12 ps after the east half; the neighbour
+exchange between tiles 2 and 3 misses hold at FF by 5.7 ps. The largest
+spread is left inside u_icg_feed's tree (55 ps), whose leaves stand in the
+channels between the tiles.
+
+5. Next
+=======
+
+- Trunk rule: odd width multiple or single width with double spacing, and
+  no M5 (routing, drc); route the trunk before the signal nets.
+- Trunk symmetry: measure the two halves on the extraction and trim the
+  late half by flavour, as the clock pass does for leaves.
+- Clock pass: keep the best round.
+- u_icg_feed's leaves in the channels: clock slew at TT and the 55 ps spread.
+- Hold: the one scan input at SS and the tile-to-tile exchange at FF.

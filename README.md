@@ -7,23 +7,28 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed tile, cells coloured by unit (run tile_8, the layout of run tile_7)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit (run tile_8, the layout of run tile_7; runs tile_9 and tile_10 have the same units in the 54.0 x 108.0 um outline)](doc/images/tiac_tile_final.png)
 
-![Routed top, cells coloured by unit (run top_5)](doc/images/tiac_top_final.png)
+![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, SRAMs and tiles grey (run top_6)](doc/images/tiac_top_final.png)
 
-![Top, global route congestion after the tree (run top_5); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree (run top_6); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
 The tile signs off: `signoff run signoff/tiac_tile.toml` gives SIGNOFF PASS
-(run tile_8, the layout of run tile_7 rebuilt by make). The design as a
-whole is **not signed off**. `make top` builds the top from synthesis to
-GDS (run top_5), and its whole sign-off run is recorded: SIGNOFF OPEN, 26
-checks pass (drc, lvs, equiv, rtl, gatesim, crossings, ir, routing, power
-and more); slack, clocks and electrical are open, each with a row in
-`signoff/pending`. The table says which run gave each figure.
+(run tile_10, the layout of run tile_9 in the 54.0 x 108.0 um outline). The
+design as a whole is **not signed off**. `make top` builds the top from
+synthesis to GDS (run top_6, about 3 hours at 8 threads, 2 h 18 min of it in
+detailed routing), and its whole sign-off run is recorded: the drc and
+routing checks fail on the clock trunk's double-width wires, and slack (one
+hold endpoint at -2.5 ps), clocks (clock slew at TT) and electrical (one
+slew pin) are open, each with a row in `signoff/pending`. Run top_6 is the
+first attempt of the designed clock distribution: through both levels the
+clk skew is 56.2 ps (limit 100 ps) and the insertion 540.4 ps (limit 595 ps),
+where run top_5 had 178.6 and 643.6 ps. The table says which run gave each
+figure.
 
-RTL freeze is declared at the RTL of run top_5. A later RTL change needs a
-reason from a report, a review or a failing test; run top_5's sign-off
-gives one for the sequencer's totals enable (below).
+RTL freeze is declared at the RTL of run top_5. One RTL change followed, with
+run top_5's sign-off as its reason: the sequencer's totals decodes are
+registered one cycle ahead.
 
 ## Targets and results
 
@@ -34,18 +39,18 @@ gives one for the sequencer's totals enable (below).
 | commit after window end | at most 128 cycles | 120 | bench, workload |
 | commit spread over the 32 lanes | 0 samples | 0 | bench, workload |
 | estimator hold spread | 0 samples | 0 | bench, overload |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +37.3 ps (SS), hold +12.3 ps, 16.23 mW, 26 checks passed | tile_8 (layout of tile_7) |
-| compute clock, top | 888.9 ps at SS with OCV | sign-off: setup func SS -49.3 ps on 25 endpoints (u_seq/tick into the totals' enables); output setup func SS -90.4 ps on 5 scan_out ports (tile 0's chains, TT -3.8 ps); hold FF -4.7 ps on 3 u_seq scan inputs; the other 43 slack items pass | top_5 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +53.7 ps (SS), hold +13.2 ps, 16.15 mW, 27 checks passed | tile_10 (layout of tile_9) |
+| compute clock, top | 888.9 ps at SS with OCV | sign-off: setup func SS +0.3 ps; hold -2.5 ps at SS on one scan input (u_feed/fd_data[429] SI from u_ctl), func and shift; the other 46 slack items pass. Flat through both levels: setup -9.7 ps at SS (u_seq/pair_corr[0][7]), hold -5.7 ps at FF (tile 2 to tile 3 neighbour exchange) | top_6 with tile_10 |
 | tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2) | nstat, tile_4 |
-| top cells (own logic) | 16,000 planned, ceiling 32,000; plan corrected to 48,000 | 47,645 at synthesis; sign-off's size check passes | top_5 |
-| tile utilization | 58% | 56.2% of the core after placement (checks/utilization.tcl) | tile_7 |
-| SLVT share | at most 25% of cells | tile 21.1% of 23,933 cells; top 12.4% of 55,958 cells (checks/slvt_share.py on the final netlists) | tile_8, top_5 |
-| clock skew through both levels | 100 ps | 178.6 ps over the 30,351 clk flops of the top and the eight tiles, func SS (checks/flat_timing.tcl); 143.0 ps at FF | top_5 with tile_8 (top_4: 143.4 ps) |
-| insertion delay through both levels | 595 ps | 643.6 ps, latest clk flop at SS with the late derate (checks/flat_timing.tcl); 442.7 ps at FF | top_5 with tile_8 (top_4: 622.7 ps) |
-| idle standard-cell power | at most 15% of full load | 8.0%: 9.580 mW link-down against 120.444 mW workload, standard cells of the final netlists (checks/idle_ratio.sh) | top_5 with tile_8 |
-| scan chain flush | every chain shifts | tile: 4 chains, 2,904 flops; top: 40 chains, 30,452 flops, longest 1,016 (checks/scan_flush.sh on the final netlists; the top's Verilator build took 55 minutes) | tile_8, top_5 with tile_8 |
-| static IR drop | 3% per rail, 1.5% per level | tile 0.257% (sign-off, VSS worst); top 1.608% on VDD, 1.161% on VSS (sign-off passes at 3%); checks/ir_split.py fails on the top's 1.5% share | tile_8, top_5 |
-| power, typical corner | (no limit) | top 202.38 mW with the eight tiles at 16.23 mW each (sign-off's power) | top_5 |
+| top cells (own logic) | 16,000 planned, ceiling 32,000; plan corrected to 48,000 | 47,646 at synthesis; sign-off's size check passes | top_6 |
+| tile utilization | 58% | 58.2% of the core after placement (checks/utilization.tcl), die 54.0 x 108.0 um, 5,832 um2 (goal 5,900) | tile_9 |
+| SLVT share | at most 25% of cells | tile 21.1% of 23,884 cells; top 11.4% of 55,869 cells (checks/slvt_share.py on the final netlists) | tile_9, top_6 |
+| clock skew through both levels | 100 ps | 56.2 ps over the 30,357 clk flops of the top and the eight tiles, func SS (checks/flat_timing.tcl); 61.1 ps at FF | top_6 with tile_10 (top_5: 178.6 ps) |
+| insertion delay through both levels | 595 ps | 540.4 ps, latest clk flop at SS with the late derate (checks/flat_timing.tcl); 348.3 ps at FF | top_6 with tile_10 (top_5: 643.6 ps) |
+| idle standard-cell power | at most 15% of full load | 8.0%: 9.580 mW link-down against 120.444 mW workload (checks/idle_ratio.sh); not run on run top_6's netlists in this session | top_5 with tile_8 |
+| scan chain flush | every chain shifts | tile: 4 chains, 2,904 flops (tile_9's netlist); top: 40 chains, 30,452 flops, longest 1,016 on run top_5's netlists; run top_6's top flush did not finish in this session | tile_9, top_5 with tile_8 |
+| static IR drop | 3% per rail, 1.5% per level | tile 0.243% (sign-off); top 1.330% (sign-off, limit 1.5%) | tile_9, top_6 |
+| power, typical corner | (no limit) | top 79.00 mW without the tiles in sign-off's first run of top_6 (its levels check had failed); tile 16.15 mW | top_6, tile_10 |
 | RTL line and branch coverage | 90% | tile: sign-off's coverage passes; top 97.9% lines, 96.6% branches | tile_8, top_5 |
 | mutants caught | 85% of 30, 70% of 20 control | tile: passes (3 survivors); top 90% (27 of 30), control 85% (17 of 20) | tile_8, top_5 |
 
@@ -68,7 +73,7 @@ The project needs these installed tools:
 |---|---|
 | `bash .ci/run` | the test command (about 15 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
-| `make top` | the top to GDS: floorplan, grid, placement, tree, routing, threshold-swap ECO, finish (about 2 hours at 8 threads in run top_5, an hour of it in detailed routing) |
+| `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (clock, hold and setup threshold swaps), finish (about 3 hours at 8 threads in run top_6, 2 h 18 min of it in detailed routing) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each (the top's took 17 minutes in run top_5), then the own checks (`make -j4 figures`, one log a check in `build/checks/`) |
@@ -112,14 +117,14 @@ By class:
 
 | class | item |
 |---|---|
-| timing | top sign-off (run top_5): setup -49.3 ps at SS on 25 endpoints from u_seq/tick into the totals' enables (a decode whose enable fans out over 66 registers; an RTL change that registers the enable one cycle ahead would take the decode out of the path); output setup -90.4 ps at SS on 5 scan_out ports (tile 0's chains run to ports on the east edge, 490 um away; ports beside each tile's chains would halve it); hold -4.7 ps at FF on 3 scan inputs of u_seq. Flat timing through both levels: setup -114.8 ps at SS (scan_out[3]), hold -5.1 ps at FF |
-| clock | port skew 54.9 ps at SS (limit 44.4) on 18 feeder input registers; clock slew 113.4 ps at TT at one feeder register; flat clk skew 178.6 ps (limit 100) and insertion 643.6 ps (limit 595), run top_5 with tile_8. The routed trees spread 100 ps inside the top's gate branches and 93 ps between the tiles, where the balance on the global route held the branch means within 13 ps; a post-route balance on the extraction, or the trunk on wider wires, is the next step |
-| electrical | 12 pins over the slew limit at SS (worst 0.366 ns) |
-| power | top static drop 1.608% on VDD: within the 3% rail limit, over the top's 1.5% share (checks/ir_split.py); the worst point is the SRAMs' two clock leaf buffers between SRAMs 3 and 4 |
+| routing, drc | the clock trunk's non-default rule doubles the width: ASAP7 forbids widths that are even multiples of the minimum (M4 to M7, 73 markers) and bends on M5 (6 markers); the router left 15 Rect Only markers on M5. The next run keeps the trunk's wires at an odd multiple or at single width with double spacing, and off M5 |
+| timing | sign-off: hold -2.5 ps at SS on one scan input across gate branches. Flat through both levels: setup -9.7 ps at SS on 3 endpoints of u_seq/pair_corr[0]; hold -5.7 ps at FF between tiles 2 and 3 (tiles 0 to 3 arrive about 12 ps after tiles 4 to 7) |
+| clock | clock slew 78.1 ps at TT (limit 60) on 25 leaf pins of u_icg_feed's tree in the channels between tiles |
+| electrical | 1 pin over the slew limit at SS (0.3226 ns; run top_5: 12 pins) |
+| own checks not run on run top_6 | idle ratio and the top's scan flush (the flat top netlist's Verilator build takes about an hour) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
-Each of these was seen in run top_5; the table in section 1 of
-`runs/top_5.rst` lists what run top_4 called for and what changed.
+runs/top_6.rst lists what changed against run top_5 and why.
 
 ## Weaknesses known
 
