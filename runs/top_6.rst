@@ -121,6 +121,11 @@ mutants,
 coverage
 ===========  =====================================================================
 
+The second run, after run tile_10 had judged the tile's new GDS, took 25.6
+minutes: SIGNOFF FAIL, 24 checks pass (levels now passes); failed routing
+and drc; open slack, clocks and electrical, with the figures above; power
+208.16 mW with the tiles. Excerpt: runs/tiac_top_signoff.txt.
+
 4. Own checks
 =============
 
@@ -137,9 +142,9 @@ flat_timing        FAIL. func SS: setup -9.7 ps (u_seq/pair_corr[0][7], 3
                    exchange from tile 2), skew 61.1 ps, insertion 348.3 ps;
                    shift SS hold -2.5 ps; shift FF hold -5.7 ps
 slvt_share         PASS, top 11.4% of 55,869 cells; tile 21.1% of 23,884 cells
-scan_flush         tile PASS (4 chains, 2,904 flops); the top's flush was still
-                   building its Verilator model when this record was written
-                   and is not counted
+scan_flush         PASS: tile 4 chains, 2,904 flops; top 40 chains, 30,458
+                   flops (every scan flop of the netlist), longest 1,017
+ir_split           PASS, tile 0.243%, top 1.330% (1.5% each)
 idle_ratio         not run on run top_6's netlists
 =================  ===============================================================
 

@@ -48,9 +48,9 @@ registered one cycle ahead.
 | clock skew through both levels | 100 ps | 56.2 ps over the 30,357 clk flops of the top and the eight tiles, func SS (checks/flat_timing.tcl); 61.1 ps at FF | top_6 with tile_10 (top_5: 178.6 ps) |
 | insertion delay through both levels | 595 ps | 540.4 ps, latest clk flop at SS with the late derate (checks/flat_timing.tcl); 348.3 ps at FF | top_6 with tile_10 (top_5: 643.6 ps) |
 | idle standard-cell power | at most 15% of full load | 8.0%: 9.580 mW link-down against 120.444 mW workload (checks/idle_ratio.sh); not run on run top_6's netlists in this session | top_5 with tile_8 |
-| scan chain flush | every chain shifts | tile: 4 chains, 2,904 flops (tile_9's netlist); top: 40 chains, 30,452 flops, longest 1,016 on run top_5's netlists; run top_6's top flush did not finish in this session | tile_9, top_5 with tile_8 |
-| static IR drop | 3% per rail, 1.5% per level | tile 0.243% (sign-off); top 1.330% (sign-off, limit 1.5%) | tile_9, top_6 |
-| power, typical corner | (no limit) | top 79.00 mW without the tiles in sign-off's first run of top_6 (its levels check had failed); tile 16.15 mW | top_6, tile_10 |
+| scan chain flush | every chain shifts | tile: 4 chains, 2,904 flops; top: 40 chains, 30,458 flops (every scan flop of the netlist), longest 1,017 (checks/scan_flush.sh on the final netlists) | tile_9, top_6 with tile_9 |
+| static IR drop | 3% per rail, 1.5% per level | tile 0.243%; top 1.330% (sign-off, limit 1.5% each); checks/ir_split.py passes | tile_9, top_6 |
+| power, typical corner | (no limit) | top 208.16 mW with the eight tiles at 16.15 mW each (sign-off's power, second run) | top_6, tile_10 |
 | RTL line and branch coverage | 90% | tile: sign-off's coverage passes; top 97.9% lines, 96.6% branches | tile_8, top_5 |
 | mutants caught | 85% of 30, 70% of 20 control | tile: passes (3 survivors); top 90% (27 of 30), control 85% (17 of 20) | tile_8, top_5 |
 
@@ -121,7 +121,7 @@ By class:
 | timing | sign-off: hold -2.5 ps at SS on one scan input across gate branches. Flat through both levels: setup -9.7 ps at SS on 3 endpoints of u_seq/pair_corr[0]; hold -5.7 ps at FF between tiles 2 and 3 (tiles 0 to 3 arrive about 12 ps after tiles 4 to 7) |
 | clock | clock slew 78.1 ps at TT (limit 60) on 25 leaf pins of u_icg_feed's tree in the channels between tiles |
 | electrical | 1 pin over the slew limit at SS (0.3226 ns; run top_5: 12 pins) |
-| own checks not run on run top_6 | idle ratio and the top's scan flush (the flat top netlist's Verilator build takes about an hour) |
+| own checks not run on run top_6 | idle ratio (the flat top netlist's Verilator build takes about an hour; it ran for the scan flush only) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
 runs/top_6.rst lists what changed against run top_5 and why.
