@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures ci images clean vectors FORCE
+.PHONY: all tile top signoff figures ci images clean vectors lane-columns FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -207,6 +207,9 @@ doc/images/%_final.png: build/%/final.odb
 	klayout -zz -rd def_file=build/$*/final.def -rd lefs="$(IMAGE_LEFS)" -rd out=$@ \
 	  -r scripts/layout_image.py
 images: doc/images/tiac_tile_place.png doc/images/tiac_tile_final.png
+# The fenced lane-column probe of run tile_10 (make lane-columns first)
+doc/images/tiac_tile_lane_fences.png: build/lane_columns/fenced/place.def
+	klayout -zz -rd def_file=$< -rd lefs="$(IMAGE_LEFS)" -rd out=$@ -r scripts/layout_image.py
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
@@ -257,6 +260,25 @@ build/checks/fig_flat_%.log: FORCE
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
 	grep "^CHECK " $(FIGURES_LOG)
+
+# Lane-column probe (runs/tile_10.rst): the tile's placement stage on its
+# grid database, with each lane fenced in its column during global
+# placement, against the flow's own placement. Each probe is NAME:BASE:HEIGHT
+# in um (fence south edge above the core's, fence height; 0 = no fence), and
+# writes build/lane_columns/NAME/ and its log beside it, with the wire of
+# each unit and port group (scripts/wire_by_unit.tcl).
+LANE_PROBES := flow:0:0 fenced:0:59.4 fenced_strip:8.64:59.4
+lane-columns: $(TILE)/pdn.odb
+	for probe in $(LANE_PROBES); do \
+	  name=$${probe%%:*}; rest=$${probe#*:}; dir=build/lane_columns/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp $(TILE)/pdn.odb $(TILE)/pdn.sdc $$dir/ && \
+	  LEVEL=tiac_tile BUILD=$(CURDIR)/$$dir THREADS=$(THREADS) \
+	    LANE_BASE=$${rest%%:*} LANE_HEIGHT=$${rest#*:} \
+	    $(OPENROAD) scripts/lane_columns.tcl > $$dir.log 2>&1 || exit 1; \
+	  ODB=$$dir/place.odb $(OPENROAD) scripts/wire_by_unit.tcl >> $$dir.log 2>&1 || exit 1; \
+	done
+	grep -H "lane_columns: g\|legalized HPWL\|^cells \|^worst slack max\|GRT-0018\|wire_by_unit" \
+	  build/lane_columns/*.log
 
 # CI: vectors, bench, the tile through placement, its own checks, and the
 # early sign-off of both levels

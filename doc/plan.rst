@@ -132,19 +132,25 @@ lane    column x           north pins centre    north pins
 3       39.96 to 52.92 um  46.44 um             44.99 to 47.87 um
 ======  =================  ===================  ===================
 
-No region holds a lane. Four lane regions cover the core, and the global
-placer then has no room left for the other cells (GPL-0301). The placer
-puts each lane in its column from its connections, and
-scripts/check_targets.tcl measures each lane's column after placement.
+No region holds a lane. The placer puts each lane by its connections, and
+scripts/check_targets.tcl checks that each lane's median x lies in its
+column. In run release_1_0 (the layout of run tile_9) the medians are 7.8,
+18.0, 39.5 and 43.7 um for lanes 0 to 3. The statistics units take the
+north half of the core, the tile control lies among them, and the
+coefficient unit lies in the middle of the core between the lanes. Lanes 0 and 3 lie along the west and east edges; lanes 1
+and 2 each lie in two clusters, one next to the south pins and one next to
+the statistics units (doc/images/tiac_tile_final.png).
 
-In run release_1_0 (the layout of run tile_9) each lane's median x lies in
-its column: 7.8, 18.0, 39.5 and 43.7 um for lanes 0 to 3. The statistics
-units take the north half of the core, and the lanes share the south half.
-Lanes 1 and 2 each lie in two clusters, one in the middle of the core and
-one at the south edge, with lane 2's middle cluster reaching east of its
-column (doc/images/tiac_tile_final.png). The tile signs off with this placement
-(setup +53.7 ps at SS). Column placement by regions was not tried beyond
-the full-height regions above, which stop the placer; it stays open.
+Run tile_10 measured column placement: each lane fenced in its column
+during global placement, 12.96 x 59.4 um, from the core's south edge or
+from 8.64 um above it (doc/images/tiac_tile_lane_fences.png). Against the
+flow's placement, the columns cost 14.5 to 26.4% more global-route wire
+and 3.5 to 4.4% more cell area, and put the placed utilization at 60.3 to
+60.8%, outside 58% +- 1 point. In a column of aspect 1:4.6 each lane's own
+nets are longer, and the nets of the coefficient unit and the tile
+control, which serve all four lanes, cross the columns. The tile keeps the
+placement by connectivity (runs/tile_10.rst). Fences over the whole core
+height stop the global placer (GPL-0301) and were not run again.
 
 3. Top floorplan
 ================

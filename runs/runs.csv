@@ -54,3 +54,6 @@ release_1_0_eco,eco (732 clock swaps to 498.4-550.2 ps; 81 FF and 1 SS hold swap
 release_1_0_final,final (top SIGNOFF PASS 28 checks; 208.91 mW; flat timing: hold -1.1 ps SS and -1.5 ps FF at tile edges; skew 73.2 ps; insertion 561.8 ps),10.5,0,11.8,,0,7809
 top_8_eco,eco (release build restarted at the ECO; hold ends at a tile pin mended to 26 ps: round 1 188 hold buffers on 144 ends; round 2 44 on 29; both routed clean),10.5,,12.1,,0,
 top_8_final,final (SIGNOFF PASS both levels; top 29 checks; 208.98 mW; flat timing PASS: hold +13.4 ps SS and +11.6 ps FF; skew 76.6 ps; insertion 561.7 ps),10.5,0,11.8,,0,7821
+tile_10_flow,place and global route (lane-column probe: the flow's placement; legalized HPWL 69320.6 um; global-route wire 117112 um; 58.2% utilization),74.3,0,11.1,0,,3196
+tile_10_fenced,place and global route (lanes fenced in columns from the south edge during global placement; HPWL 99063.7 um; global-route wire 148047 um; 60.8% utilization),105.3,0,9.9,0,,3336
+tile_10_fenced_strip,place and global route (lanes fenced in columns from 8.64 um above the south edge; HPWL 86062.7 um; global-route wire 134140 um; 60.3% utilization),81.7,0,11.6,0,,3309

@@ -73,6 +73,7 @@ The project needs these installed tools:
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
 | `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 49 min at 8 threads in run release_1_0: route 58 min, 29 of them in detailed routing; ECO 38 min) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
+| `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4.8 minutes, top 17.2 minutes in run release_1_0), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush and idle ratio take the longest) |
 
@@ -127,7 +128,7 @@ sign off; the misses are the project's own.
 | class | item |
 |---|---|
 | timing, flat | flat timing through both levels fails hold by 1.1 ps at SS (u_feed/q0_stage[48], from u_tile_5) and 1.5 ps at FF (u_tile_3/next_tile_q[2], [3], [0], from u_feed) in run release_1_0. Cause: the tile's Liberty view gives each pin a scalar hold arc written with an ideal clock pin, while flat timing applies the trunk's clock slew (44.8 ps) and the on-chip derate inside the tile, so the top's ECO, which times the tiles by their views, sees 13.6 ps (FF) to 14.9 ps (SS) more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst, section 6). Attempts: hold margin 6 ps (top_7: -5.9 and -2.1 ps), 12 ps (release_1_0: -1.1 and -1.5 ps), 14 ps more at a tile's pins (top_8: +13.4 and +11.6 ps, PASS; restarted from the ECO stage, not yet run from an empty build). The cause stays in the views: a view with slew-indexed hold arcs, or a flat hold pass in the ECO, would remove the margin |
-| floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run), and the statistics units take the north half. No column placement was tried: regions over the whole core stop the placer (GPL-0301) |
+| floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
 ## Weaknesses known
