@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures ci images clean vectors lane-columns FORCE
+.PHONY: all tile top signoff figures ci images clean vectors lane-columns view-probe FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -279,6 +279,23 @@ lane-columns: $(TILE)/pdn.odb
 	done
 	grep -H "lane_columns: g\|legalized HPWL\|^cells \|^worst slack max\|GRT-0018\|wire_by_unit" \
 	  build/lane_columns/*.log
+
+# View probe (runs/release_1_1.rst, section 6): the tile's fast view as the
+# flow writes it (ideal clock pin), with the clock pin's slew in flat timing
+# (44.8 ps in run release_1_0), and with the top's derate as well. Each
+# probe is NAME:CLK_SLEW:DERATE; the arcs of the pins of the flat hold
+# misses are printed from each view.
+VIEW_PROBES := ideal:0:0 slew:44.8:0 slew_derate:44.8:1
+VIEW_PINS   := nb_q0_in[0] nb_q0_in[2] nb_q0_in[3]
+view-probe: $(TILE)/final.odb
+	for probe in $(VIEW_PROBES); do \
+	  name=$${probe%%:*}; rest=$${probe#*:}; dir=build/view_probe/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp $(TILE)/final.odb $$dir/ && \
+	  LEVEL=tiac_tile BUILD=$(CURDIR)/$$dir THREADS=$(THREADS) CORNER=fast \
+	    CLK_SLEW=$${rest%%:*} DERATE=$${rest#*:} \
+	    $(OPENROAD) scripts/view_probe.tcl > $$dir.log 2>&1 || exit 1; \
+	  echo "== $$name" && python3 scripts/lib_arcs.py $$dir/views/tiac_tile_fast.lib $(VIEW_PINS) || exit 1; \
+	done
 
 # CI: vectors, bench, the tile through placement, its own checks, and the
 # early sign-off of both levels
