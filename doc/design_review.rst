@@ -306,8 +306,9 @@ run top_6. Each row names the run or test that shows the fault or its fix.
        ``ctl_*``, ``rd_*``, ``nb_*``) and of the top's chains from the FF
        spread.
      - run release_1_0 flat timing at FF (skew 66.8 ps; hold -1.5 ps);
-       run top_8 flat timing at FF (hold +11.6 ps); sign-off hold at FF
-       +11.8 ps
+       run top_8 flat timing at FF (hold +11.6 ps); run release_1_1 from
+       an empty build, the same (hold +11.6 ps at FF, +13.4 ps at SS);
+       sign-off hold at FF +11.8 ps
    * - R3-9
      - Sign-off's port skew holds the registers on port paths within
        44.4 ps (5% of the period) of the mean at every corner. The ADC
@@ -421,7 +422,11 @@ R3-8    Measured in run release_1_0: flat skew 66.8 ps at FF against
         FF is -1.5 ps on 3 paths from u_feed into tile 3: the tile's view
         has scalar hold arcs with an ideal clock pin (runs/release_1_0.rst,
         section 6). Run top_8 adds 14 ps of margin at a tile's pins: flat
-        hold at FF +11.6 ps.
+        hold at FF +11.6 ps; run release_1_1, from an empty build, gives
+        the same. Of the 13.1 ps gap, 5.6 ps is the clock pin's slew that
+        the view leaves out and about 7.6 ps the derate inside the tile,
+        which write_timing_model does not carry (runs/release_1_1.rst,
+        section 6).
 R3-9    Passes in run release_1_0: sign-off's port skew is 23.3 ps at SS
         and 12.9 ps at TT against 44.4 ps (clocks check, 16 items).
 R3-10   doc/plan.rst section 4.1 names the real hold cases (paths between

@@ -435,6 +435,11 @@ insertion limit                     595 ps      540.4 ps              561.8 ps (
 skew limit                          100 ps      56.2 ps               73.2 ps (FF 66.8)
 ==================================  ==========  ====================  ====================
 
+Run release_1_1 (the release from an empty build, with the ECO's boundary
+hold margin) gives the same tile groups within 0.3 ps; top registers 499.4
+to 561.7 ps, SRAM clock pins 485.1 to 506.6 ps, insertion 561.7 ps (FF
+352.0) and skew 76.6 ps (FF 66.7), both within their limits.
+
 The registers arrive about 110 ps later than the budget's 405 ps: the leaf
 balance delays every leaf to the latest leaf (548.5 ps on the global route
 in run release_1_0, 1,455 delay buffers), and the route stage's hold

@@ -416,21 +416,21 @@ The project's own checks measure what sign-off does not. Each was seen to
 fail on a bad input: ``tests/checks/run_bad_inputs.sh`` runs them in CI on
 the inputs in ``tests/cases/checks/`` and passes only when every one
 prints FAIL. The column "bad input result" is the CI run on commit 08d9a78;
-the column "release_1_0" the release run's own checks.
+the column "release_1_1" the release run's own checks (runs/release_1_1.rst).
 
 ==================  ==============================  ===============================  ===============================
-check               bad input                       bad input result                 release_1_0
+check               bad input                       bad input result                 release_1_1
 ==================  ==============================  ===============================  ===============================
 checks/xprop.sh     an output toggle that reset     FAIL, 400 unknown output bits    PASS in CI (RTL)
                     never reaches                   in 400 cycles after reset
 checks/             40 inverters placed at 30%      FAIL, 32.3% of the core          PASS, tile 58.2%
 utilization.tcl
-checks/             4 SLVT cells of 7 (netlist), 2  FAIL, 57.1% and 50.0%            PASS, top 11.7%, tile 21.1%
+checks/             4 SLVT cells of 7 (netlist), 2  FAIL, 57.1% and 50.0%            PASS, top 11.6%, tile 21.1%
 slvt_share.py       of 4 (DEF)
-checks/             two blocks, the second flop     FAIL, hold -231.8 ps, skew       FAIL on hold: -1.1 ps (SS),
-flat_timing.tcl     behind 12 clock buffers         305.6 ps                         -1.5 ps (FF); skew 73.2 ps,
-                                                                                     insertion 561.8 ps pass
-checks/             registers that keep running     FAIL, 100.0%                     PASS, 8.3% (10.439 of 125.811
+checks/             two blocks, the second flop     FAIL, hold -231.8 ps, skew       PASS, hold +13.4 ps (SS),
+flat_timing.tcl     behind 12 clock buffers         305.6 ps                         +11.6 ps (FF); skew 76.6 ps,
+                                                                                     insertion 561.7 ps
+checks/             registers that keep running     FAIL, 100.0%                     PASS, 8.3% (10.439 of 125.855
 idle_ratio.sh       with the link down                                               mW)
 checks/             chain 3 cut at the scan output  FAIL, 1 of 4 chains broken       PASS, tile 4 chains, top 40
 scan_flush.sh                                                                        chains, 30,458 flops

@@ -57,3 +57,7 @@ top_8_final,final (SIGNOFF PASS both levels; top 29 checks; 208.98 mW; flat timi
 tile_10_flow,place and global route (lane-column probe: the flow's placement; legalized HPWL 69320.6 um; global-route wire 117112 um; 58.2% utilization),74.3,0,11.1,0,,3196
 tile_10_fenced,place and global route (lanes fenced in columns from the south edge during global placement; HPWL 99063.7 um; global-route wire 148047 um; 60.8% utilization),105.3,0,9.9,0,,3336
 tile_10_fenced_strip,place and global route (lanes fenced in columns from 8.64 um above the south edge; HPWL 86062.7 um; global-route wire 134140 um; 60.3% utilization),81.7,0,11.6,0,,3309
+release_1_1_tile,final (make signoff from an empty build at ce3214a; tile_9's layout; SIGNOFF PASS 27 checks with lock; 16.15 mW),53.7,0,13.2,,0,3372
+release_1_1_route,route (top; the same database as release_1_0: 562691 um of wire; 1455 leaf delay buffers; 2028 hold buffers; detailed route 24.4 min; 0 violations),5.3,,15.0,,0,
+release_1_1_eco,eco (swaps as release_1_0; hold ends at a tile pin mended to 26 ps: round 1 188 hold buffers on 144 ends; 8 leaf splits; 5 drivers enlarged; round 2 44 on 29; both routed clean),10.5,,12.1,,0,
+release_1_1_final,final (make signoff from an empty build at ce3214a: SIGNOFF PASS tile 27 and top 29 checks; 208.98 mW; flat timing PASS all four: hold +13.4 ps SS and +11.6 ps FF; skew 76.6 ps; insertion 561.7 ps; idle 8.3%),10.5,0,11.8,,0,7821

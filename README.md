@@ -7,50 +7,50 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells grey; tiles and SRAMs as outlined boxes (run release_1_0)](doc/images/tiac_top_final.png)
+![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells grey; tiles and SRAMs as outlined boxes (run release_1_1)](doc/images/tiac_top_final.png)
 
-## Release 1.0
+## Release 1.1
 
 | item | state |
 |---|---|
-| commit of the release run | 08d9a78 (run release_1_0, runs/release_1_0.rst) |
-| `tiac_tile` | **SIGNOFF PASS**, 26 checks (`signoff run signoff/tiac_tile.toml --record`) |
-| `tiac_top` | **SIGNOFF PASS**, 28 checks, with the eight tiles by their views |
-| own checks | utilization, SLVT share, IR split, scan flush and idle ratio pass; flat timing through both levels fails hold by 1.1 ps (SS) and 1.5 ps (FF) on 4 endpoints at the tiles' edge |
-| open | the flat hold miss of the release (`signoff/pending`, row flat_timing), mended in run top_8 but not yet confirmed from an empty build; the tile's lanes 1 and 2 each lie in two clusters (see Open items) |
-| after the release | run top_8 (commit 69d1e7e): the ECO gives hold ends at a tile's pins 14 ps more margin; restarted from the ECO stage on the release build, it signs off both levels (top: 29 checks, setup +10.5 ps, hold +11.8 ps, 208.98 mW) and passes flat timing in both modes (hold +13.4 ps at SS, +11.6 ps at FF; skew 76.6 ps; insertion 561.7 ps); its SLVT share, IR split, top scan flush and idle ratio (8.3%) pass too, runs/top_8.rst |
+| commit of the release run | ce3214a (run release_1_1, runs/release_1_1.rst); later commits change no stage's input |
+| `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
+| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included |
+| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush and idle ratio: all pass; commit alignment on the final netlists: running (release_1_0 netlists: PASS) |
+| `signoff/pending` | no rows |
+| before | release 1.0 (run release_1_0, commit 08d9a78) signed off both levels and failed flat hold by 1.1 ps (SS) and 1.5 ps (FF) at the tiles' edge; release 1.1 adds the ECO's 14 ps hold margin at the tiles' pins (runs/release_1_0.rst section 6, runs/top_8.rst) |
 
-Run release_1_0 is one `make signoff` on a clean clone with an empty
+Run release_1_1 is one `make signoff` on a clean clone with an empty
 `build/`: both levels from synthesis to GDS, sign-off of each, then the own
-checks, at 8 threads. Its sign-off of both levels ended 2 h 28 min after
-its start, and its own checks 3 h 10 min after its start. Every figure below
+checks, at 8 threads. Its sign-off of both levels ended 2 h 6 min after
+its start, and its own checks 2 h 38 min after its start. Every figure below
 comes from that run unless its row names another.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 32 samples per cycle | 32 | release_1_0, sign-off bench (workload) |
-| latency, ADC port to output port | at most 14 cycles | 11 | release_1_0, bench |
-| commit after window end | at most 128 cycles | 120 | release_1_0, bench |
-| commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_0 bench; per-lane alignment on the RTL and on the final netlists of release_1_0 (doc/verification.rst, section 8.2) |
-| estimator hold spread | 0 samples | 0 | release_1_0, bench (overload) |
-| tile sign-off | SIGNOFF PASS | PASS: setup +53.7 ps (SS), hold +13.2 ps, 16.15 mW (TT), 26 checks | release_1_0 |
-| top sign-off | SIGNOFF PASS | PASS: setup +10.5 ps (SS), hold +11.8 ps, 208.91 mW (TT) with the tiles, 28 checks | release_1_0 |
-| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | setup +1.2 ps (func SS); **hold -1.1 ps at SS, -1.5 ps at FF** (checks/flat_timing.tcl). Run top_8: setup +1.2 ps, hold +13.4 ps (SS) and +11.6 ps (FF), both modes | release_1_0; top_8 |
-| clock skew through both levels | 100 ps | 73.2 ps at SS over the 30,357 clk flops and SRAM clock pins; 66.8 ps at FF | release_1_0 |
-| insertion delay through both levels | 595 ps | 561.8 ps at SS with the late derate; 352.1 ps at FF | release_1_0 |
-| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 23,879 routed | release_1_0 |
-| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,646 at synthesis; 56,216 routed | release_1_0 |
-| tile utilization | 58% +- 1 point | 58.2% after placement (checks/utilization.tcl) | release_1_0 |
-| die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_0 |
-| SLVT share | at most 25% of cells | tile 21.1% of 23,884; top 11.7% of 56,229 (checks/slvt_share.py) | release_1_0 |
-| idle standard-cell power | at most 15% of full load | 8.3%: 10.439 mW with the link down against 125.811 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_0 |
-| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017 (checks/scan_flush.sh) | release_1_0 |
-| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_0 |
-| power, typical corner | (no limit) | top 208.91 mW with the eight tiles at 16.15 mW each | release_1_0 |
-| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.6% and 97.5% | release_1_0 |
-| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% | release_1_0 |
+| throughput | 32 samples per cycle | 32 | release_1_1, sign-off bench (workload) |
+| latency, ADC port to output port | at most 14 cycles | 11 | release_1_1, bench |
+| commit after window end | at most 128 cycles | 120 | release_1_1, bench |
+| commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_1 bench; per-lane alignment on the RTL and on the final netlists of release_1_0 (doc/verification.rst, section 8.2) |
+| estimator hold spread | 0 samples | 0 | release_1_1, bench (overload) |
+| tile sign-off | SIGNOFF PASS | PASS: setup +53.7 ps (SS), hold +13.2 ps, 16.15 mW (TT), 27 checks | release_1_1 |
+| top sign-off | SIGNOFF PASS | PASS: setup +10.5 ps (SS), hold +11.8 ps, 208.98 mW (TT) with the tiles, 29 checks | release_1_1 |
+| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +1.2 ps (func SS), hold +13.4 ps (SS) and +11.6 ps (FF) (checks/flat_timing.tcl) | release_1_1 |
+| clock skew through both levels | 100 ps | 76.6 ps at SS over the 30,357 clk flops and SRAM clock pins; 66.7 ps at FF | release_1_1 |
+| insertion delay through both levels | 595 ps | 561.7 ps at SS with the late derate; 352.0 ps at FF | release_1_1 |
+| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 23,879 routed | release_1_1 |
+| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,646 at synthesis; 56,387 routed | release_1_1 |
+| tile utilization | 58% +- 1 point | 58.2% after placement (checks/utilization.tcl) | release_1_1 |
+| die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_1 |
+| SLVT share | at most 25% of cells | tile 21.1% of 23,884; top 11.6% of 56,400 (checks/slvt_share.py) | release_1_1 |
+| idle standard-cell power | at most 15% of full load | 8.3%: 10.439 mW with the link down against 125.855 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_1 |
+| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017 (checks/scan_flush.sh) | release_1_1 |
+| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_1 |
+| power, typical corner | (no limit) | top 208.98 mW with the eight tiles at 16.15 mW each | release_1_1 |
+| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.6% and 97.5% | release_1_1 |
+| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% | release_1_1 |
 
 ## Tools
 
@@ -71,12 +71,12 @@ The project needs these installed tools:
 |---|---|
 | `bash .ci/run` | the test command (about 25 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
-| `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 49 min at 8 threads in run release_1_0: route 58 min, 29 of them in detailed routing; ECO 38 min) |
+| `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
-| `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4.8 minutes, top 17.2 minutes in run release_1_0), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush and idle ratio take the longest) |
+| `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 3.7 minutes, top 13.8 minutes in run release_1_1), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush and idle ratio take the longest) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that every release run starts empty.
@@ -99,11 +99,11 @@ committed, so that every release run starts empty.
 
 ## Layout
 
-![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (run release_1_0, the layout of run tile_9)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (run release_1_1, the layout of runs tile_9 and release_1_0)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (run release_1_0; the same picture as runs top_6 and top_7, whose tree stage it repeats); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (run release_1_0; runs top_6, top_7 and release_1_1 repeat its tree stage, so the picture is theirs too); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
-Report excerpts of the release run: `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_1: `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -123,12 +123,12 @@ final databases).
 
 ## Open items
 
-`signoff/pending` lists each miss with its figure and cause. Both levels
-sign off; the misses are the project's own.
+`signoff/pending` has no rows: both levels sign off and the own checks
+pass in run release_1_1. What stays open is by decision or a known margin:
 
 | class | item |
 |---|---|
-| timing, flat | flat timing through both levels fails hold by 1.1 ps at SS (u_feed/q0_stage[48], from u_tile_5) and 1.5 ps at FF (u_tile_3/next_tile_q[2], [3], [0], from u_feed) in run release_1_0. Cause: the tile's Liberty view gives each pin a scalar hold arc written with an ideal clock pin, while flat timing applies the trunk's clock slew (44.8 ps) and the on-chip derate inside the tile, so the top's ECO, which times the tiles by their views, sees 13.6 ps (FF) to 14.9 ps (SS) more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst, section 6). Attempts: hold margin 6 ps (top_7: -5.9 and -2.1 ps), 12 ps (release_1_0: -1.1 and -1.5 ps), 14 ps more at a tile's pins (top_8: +13.4 and +11.6 ps, PASS; restarted from the ECO stage, not yet run from an empty build). The cause stays in the views: a view with slew-indexed hold arcs, or a flat hold pass in the ECO, would remove the margin |
+| timing, boundary | the ECO mends hold at a tile's pins to 26 ps by the views, 14 ps over its 12 ps margin, because the tile's Liberty view reads 13.6 to 14.9 ps more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst section 6). `make view-probe` splits the gap: 5.6 ps is the clock pin's slew, which the view is written without; the rest, about 7.6 ps, is the on-chip derate inside the tile, which write_timing_model does not carry (runs/release_1_1.rst section 6). A view written with the trunk's clock slew would take 5.6 ps off the margin; it has not been run |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
@@ -150,14 +150,16 @@ sign off; the misses are the project's own.
   cell it did not touch) on the first attempt of round 1 in runs top_7 and
   release_1_0; the stage then reroutes that cell's nets too and tries
   again, at most three times, and falls back to the previous database
-  after a third stop. Round 2 routed at its first attempt in run
-  release_1_0.
+  after a third stop. Round 2 routed at its first attempt in runs
+  release_1_0 and release_1_1 (round 1 stopped once in run release_1_1
+  too).
 - The ECO's clock pass oscillates between two states from its fourth
   round (runs top_7 and release_1_0: 51.8 ps and 71.0 ps spreads at the
   top's view); it keeps the best state measured.
 - The ECO times the tiles by their views, whose scalar hold arcs miss the
-  trunk's clock slew and the derate inside the tile (Open items). The top's clock slew at TT is 59.2
-  ps against the 60 ps limit (sign-off, run release_1_0).
+  trunk's clock slew and the derate inside the tile; a 14 ps margin at the
+  tiles' pins covers the gap (Open items). The top's clock slew at TT is
+  57.9 ps against the 60 ps limit (sign-off, run release_1_1).
 - The tile's scan inputs have no port buffer of their own: scan stitching
   connects each port to its chain, and hold repair's buffers on those nets
   stand in for one (sign-off's port_buffers check passes on them). Without
