@@ -289,7 +289,10 @@ release_1_0 (``--netlist`` with the top's and the tile's ``final.v``):
 commit table as below (31 commits, 288 of 992 lane commits fixed, spread
 0, 120 cycles from W). The bench took 70.7 minutes to build (4 jobs, on a
 machine shared with the release's own checks) and 7.1 minutes to run the
-workload.
+workload. On the final netlists of run release_1_1 the result is the same
+(``CHECK alignment PASS``, 31 commits, 288 of 992 lane commits fixed,
+spread 0, 120 cycles from W); the bench took 21 minutes to build (6 jobs)
+and 12.6 and 5.7 minutes to run, beside CI.
 
 The table below gives the commits of the run ``workload``. W is the last
 accepted sample of the window. "Fixed" counts the lanes whose first new-set
@@ -442,7 +445,8 @@ check_targets.tcl   column, one supply pin open
 10. Coverage and mutants
 ========================
 
-Sign-off's coverage and mutants checks in run release_1_0:
+Sign-off's coverage and mutants checks in run release_1_0 (run release_1_1
+gives the same figures):
 
 =====  ==================  ==================  =====================  =====================
 level  lines               branches            mutants, all           mutants, control

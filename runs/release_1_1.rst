@@ -129,7 +129,11 @@ idle_ratio         PASS, 8.3%: 10.439 mW with the link down against 125.855 mW
                    on the workload; standard cells of both levels at TT,
                    activity from Verilator runs of the final netlists; the
                    SRAMs are left out, the clock tree is counted
-alignment          running on the final netlists when this record was first written
+alignment          PASS on the final netlists (tests/unit/top/alignment.sh
+                   --netlist on the sign-off runs' final.v, run beside the own
+                   checks, netlist bench built in 21 min at 6 jobs): workload
+                   and overload BENCH PASS; 31 commits, every lane fixed at
+                   one commit or more, spread 0, 120 cycles from window end
 =================  ===============================================================
 
 Register arrival at SS through both levels, late derate in (func SS):

@@ -16,7 +16,7 @@ with six two-port SRAMs.
 | commit of the release run | ce3214a (run release_1_1, runs/release_1_1.rst); later commits change no stage's input |
 | `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
 | `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included |
-| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush and idle ratio: all pass; commit alignment on the final netlists: running (release_1_0 netlists: PASS) |
+| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush, idle ratio, and commit alignment on the final netlists (tests/unit/top/alignment.sh --netlist): all pass |
 | `signoff/pending` | no rows |
 | before | release 1.0 (run release_1_0, commit 08d9a78) signed off both levels and failed flat hold by 1.1 ps (SS) and 1.5 ps (FF) at the tiles' edge; release 1.1 adds the ECO's 14 ps hold margin at the tiles' pins (runs/release_1_0.rst section 6, runs/top_8.rst) |
 
@@ -33,7 +33,7 @@ comes from that run unless its row names another.
 | throughput | 32 samples per cycle | 32 | release_1_1, sign-off bench (workload) |
 | latency, ADC port to output port | at most 14 cycles | 11 | release_1_1, bench |
 | commit after window end | at most 128 cycles | 120 | release_1_1, bench |
-| commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_1 bench; per-lane alignment on the RTL and on the final netlists of release_1_0 (doc/verification.rst, section 8.2) |
+| commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_1 bench; per-lane alignment on the RTL and on the final netlists of release_1_1 (doc/verification.rst, section 8.2) |
 | estimator hold spread | 0 samples | 0 | release_1_1, bench (overload) |
 | tile sign-off | SIGNOFF PASS | PASS: setup +53.7 ps (SS), hold +13.2 ps, 16.15 mW (TT), 27 checks | release_1_1 |
 | top sign-off | SIGNOFF PASS | PASS: setup +10.5 ps (SS), hold +11.8 ps, 208.98 mW (TT) with the tiles, 29 checks | release_1_1 |
@@ -101,7 +101,7 @@ committed, so that every release run starts empty.
 
 ![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (run release_1_1, the layout of runs tile_9 and release_1_0)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (run release_1_0; runs top_6, top_7 and release_1_1 repeat its tree stage, so the picture is theirs too); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (run release_1_1; byte for byte the picture of runs release_1_0, top_6 and top_7, whose tree stage it repeats); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
 Report excerpts of run release_1_1: `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
