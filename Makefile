@@ -229,8 +229,8 @@ signoff: tile top vectors
 # parasitics. Each check writes its own log in build/checks/, so that
 # `make -j4 figures` runs them side by side (the four flat timing runs take
 # about 20 minutes each); figures.log gathers their CHECK lines. The scan
-# flush and the idle ratio share the cell models folder, so they run in
-# one job, one after the other.
+# flush, the idle ratio and the four-state check on the netlists share the
+# cell models folder, so they run in one job, one after the other.
 FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
 FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
@@ -252,6 +252,7 @@ build/checks/fig_flush_idle.log: FORCE
 	-sh checks/scan_flush.sh tiac_tile > $@ 2>&1
 	-sh checks/scan_flush.sh tiac_top >> $@ 2>&1
 	-sh checks/idle_ratio.sh >> $@ 2>&1
+	-sh checks/xprop_netlist.sh >> $@ 2>&1
 build/checks/fig_flat_%.log: FORCE
 	mkdir -p build/checks
 	-CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=build/checks/flat_timing/$* \

@@ -424,8 +424,10 @@ the column "release_1_1" the release run's own checks (runs/release_1_1.rst).
 ==================  ==============================  ===============================  ===============================
 check               bad input                       bad input result                 release_1_1
 ==================  ==============================  ===============================  ===============================
-checks/xprop.sh     an output toggle that reset     FAIL, 400 unknown output bits    PASS in CI (RTL)
-                    never reaches                   in 400 cycles after reset
+checks/xprop.sh     an output toggle that reset     FAIL, 400 unknown output bits    PASS in CI (RTL); FAIL on the
+                    never reaches                   in 400 cycles after reset        netlists (checks/
+                                                                                     xprop_netlist.sh): 858 unknown
+                                                                                     bits, scan_out[37] to [39] only
 checks/             40 inverters placed at 30%      FAIL, 32.3% of the core          PASS, tile 58.2%
 utilization.tcl
 checks/             4 SLVT cells of 7 (netlist), 2  FAIL, 57.1% and 50.0%            PASS, top 11.6%, tile 21.1%

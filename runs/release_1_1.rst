@@ -136,6 +136,24 @@ alignment          PASS on the final netlists (tests/unit/top/alignment.sh
                    one commit or more, spread 0, 120 cycles from window end
 =================  ===============================================================
 
+The four-state check on the same netlists ran after the make
+(checks/xprop_netlist.sh, written after this run and added to ``make
+figures`` for later runs; 2.2 minutes):
+
+=================  ===============================================================
+check              result
+=================  ===============================================================
+xprop (netlists)   FAIL, 858 unknown output bits in 400 cycles after reset, all
+                   on test outputs: scan_out[37] and [38] in every cycle,
+                   scan_out[39] in the first 58 cycles. cor_valid, cor_ovr,
+                   cor_data, ring_out_valid and ring_out_data are known in all
+                   400 cycles (303 valid cycles, 45 ring words). The three
+                   chains end on registers without reset that are not written
+                   in those cycles: u_spur/part_sum[0][63], u_spur/acc_real[3]
+                   and u_ring/req_addr[0]; in functional mode scan_out follows
+                   them. The RTL ties scan_out low and passes (CI)
+=================  ===============================================================
+
 Register arrival at SS through both levels, late derate in (func SS):
 
 ==============  =======  ===================

@@ -16,8 +16,8 @@ with six two-port SRAMs.
 | commit of the release run | ce3214a (run release_1_1, runs/release_1_1.rst); later commits change no stage's input |
 | `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
 | `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included |
-| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush, idle ratio, and commit alignment on the final netlists (tests/unit/top/alignment.sh --netlist): all pass |
-| `signoff/pending` | no rows |
+| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush, idle ratio, and commit alignment on the final netlists (tests/unit/top/alignment.sh --netlist): all pass. The four-state check on the final netlists (checks/xprop_netlist.sh) **fails** on three test outputs, scan_out[37] to [39]; every functional and control output is known (Open items) |
+| `signoff/pending` | one row: the four-state check on the netlists (xprop) |
 | before | release 1.0 (run release_1_0, commit 08d9a78) signed off both levels and failed flat hold by 1.1 ps (SS) and 1.5 ps (FF) at the tiles' edge; release 1.1 adds the ECO's 14 ps hold margin at the tiles' pins (runs/release_1_0.rst section 6, runs/top_8.rst) |
 
 Run release_1_1 is one `make signoff` on a clean clone with an empty
@@ -123,11 +123,13 @@ final databases).
 
 ## Open items
 
-`signoff/pending` has no rows: both levels sign off and the own checks
-pass in run release_1_1. What stays open is by decision or a known margin:
+Both levels sign off in run release_1_1. `signoff/pending` lists the one
+own check that fails on its netlists; the other rows stay open by decision
+or as a known margin:
 
 | class | item |
 |---|---|
+| four-state, netlists | checks/xprop_netlist.sh (the four-state check's bench on the release netlists, run after the release's make) reads 858 unknown output bits in 400 cycles after reset, all on test outputs: scan_out[37] and [38] in every cycle, scan_out[39] in the first 58. Every functional and control output (cor_valid, cor_ovr, cor_data, ring_out_valid, ring_out_data) is known in all 400 cycles. In functional mode scan_out follows its chain's last register, and chains 37 to 39 end on registers without reset that are not written in those cycles (u_spur/part_sum[0][63], u_spur/acc_real[3], u_ring/req_addr[0]); the RTL ties scan_out low, so the check passes on the RTL in CI. Not attempted: end each chain on a register that reset or every cycle sets, or hold scan_out low outside shift; either changes the top's netlist and needs a new release run |
 | timing, boundary | the ECO mends hold at a tile's pins to 26 ps by the views, 14 ps over its 12 ps margin, because the tile's Liberty view reads 13.6 to 14.9 ps more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst section 6). `make view-probe` splits the gap: 5.6 ps is the clock pin's slew, which the view is written without; the rest, about 7.6 ps, is the on-chip derate inside the tile, which write_timing_model does not carry (runs/release_1_1.rst section 6). A view written with the trunk's clock slew would take 5.6 ps off the margin; it has not been run |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
