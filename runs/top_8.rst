@@ -99,3 +99,8 @@ a run from an empty build. Every stage before the ECO has the release
 run's keys and results, and run release_1_0 repeated run top_7's stages
 exactly, so a clean ``make signoff`` at this commit is expected to give
 the same layout; it has not been run.
+
+Run release_1_1 (runs/release_1_1.rst) has since made it: one ``make
+signoff`` from an empty build at commit ce3214a, whose stage inputs equal
+this run's but for a comment in flow/eco.tcl, gave this run's ECO, sign-off
+and flat timing figures.
