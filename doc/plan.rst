@@ -445,7 +445,8 @@ to 561.7 ps, SRAM clock pins 485.1 to 506.6 ps, insertion 561.7 ps (FF
 352.0) and skew 76.6 ps (FF 66.7), both within their limits. Run
 release_1_2 (the same route; the ECO adds the scan-output gates) gives top
 registers 499.4 to 561.7 ps, SRAM clock pins 488.6 to 506.6 ps, insertion
-561.7 ps (FF 352.0) and skew 73.1 ps (FF 66.7).
+561.7 ps (FF 352.0) and skew 73.1 ps (FF 66.7). Run release_1_2_clean,
+from an empty build, repeats them exactly.
 
 The registers arrive about 110 ps later than the budget's 405 ps: the leaf
 balance delays every leaf to the latest leaf (548.5 ps on the global route

@@ -296,7 +296,10 @@ and 12.6 and 5.7 minutes to run, beside CI. On the final netlists of run
 release_1_2 the result is again the same (``CHECK alignment PASS``, 31
 commits, 288 of 992 lane commits fixed, spread 0, 120 cycles from W); the
 bench took 23.2 minutes to build (6 jobs) and 6.6 and 4.4 minutes to run,
-beside the release's own checks.
+beside the release's own checks. On the final netlists of run
+release_1_2_clean (from an empty build; the same netlists) the report is
+the same line for line; the bench took 18.7 minutes to build (6 jobs) and
+7.1 and 3.4 minutes to run, beside two release sign-off runs.
 
 The table below gives the commits of the run ``workload``. W is the last
 accepted sample of the window. "Fixed" counts the lanes whose first new-set

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_1_2.rst : release 1.2, the scan outputs gated by test_mode
+.. release_1_2.rst : release 1.2, scan outputs gated; its run from an empty build
 .. ============================================================================
 
 ==================================
@@ -41,10 +41,10 @@ top ECO, finish, GDS   yes: flow/eco.tcl and        section 4
 sign-off, own checks   yes                          sections 5 and 6
 =====================  ===========================  ==========================
 
-A run from an empty build at this commit would repeat run release_1_1's
-stages up to the top's route (release_1_1 repeated release_1_0's route
-database byte for byte) and then this run's ECO. It was not run: it takes
-2 h 40 min, and the session's time went to the first attempt (section 2).
+Run release_1_2_clean (section 8) is ``make signoff`` from an empty
+build at commit 37ad39e, whose stage inputs equal 203251d's. Every
+database of both levels, the tile's views, the sign-off figures, the own
+checks and the pictures came out the same as this run's.
 
 2. First attempt: the gates at placement (run release_1_2a)
 ============================================================
@@ -283,3 +283,59 @@ top power, TT      208.98 mW       208.97 mW
 idle ratio         8.3%: 10.439 /  8.3%: 10.435 /  the scan outputs no longer follow
                    125.855 mW      125.817 mW      their chains' last registers
 =================  ==============  ==============  ====================================
+
+8. Run release_1_2_clean: make signoff from an empty build
+===========================================================
+
+Run release_1_2_clean is ``make -j2 signoff THREADS=8`` on a clean clone
+of commit 37ad39e, with the specification folder beside it and ``build/``
+an empty folder, started 2026-12-25 14:54:22 UTC; make returned 0 at
+17:39:19 UTC (2 h 45 min). Commit 37ad39e changes no stage input against
+203251d.
+
+==================  ====================  ==========  ==================================
+level               stage                 minutes     note
+==================  ====================  ==========  ==================================
+tile                synthesis to views    14.6        route 5.8, ECO 1.9
+top                 synthesis             1.4         beside the tile's stages
+top                 floorplan to tree     9.5         placement 5.8
+top                 route                 50.1        15:18:28 to 16:08:34 UTC
+top                 ECO                   36.9        16:08:34 to 16:45:25 UTC; one
+                                                      DRT-1231 stop in round 1, as in
+                                                      run release_1_2
+top                 finish and GDS        1.6
+tile, top           sign-off              18.3        both levels, to 17:05:21 UTC
+own checks          all                   34.2        to 17:39:35 UTC
+==================  ====================  ==========  ==================================
+
+Comparison with run release_1_2 (``cmp`` on the files, and the sign-off
+reports' figures key by key):
+
+======================================  ==========================================
+item                                    against run release_1_2
+======================================  ==========================================
+tile final.odb, views LEF and Liberty   the same bytes
+top place.odb, cts.odb, route.odb,      the same bytes
+eco.odb, final.odb
+synth.v of both levels                  differ only in the source paths that
+                                        Yosys writes into its attributes
+final.gds of both levels                differ only in the GDS time stamp
+sign-off figures, both levels           the same: every key of report.json but
+                                        run times, folder names and the input
+                                        hashes of synth.v and final.gds
+own checks (make figures)               the same CHECK lines, all PASS
+commit alignment on the netlists        PASS, the same table (31 commits, spread
+                                        0, 120 cycles); bench built in 18.7 min
+                                        at 6 jobs, workload 7.1 min, overload
+                                        3.4 min
+pictures                                the routed tile, the routed top and the
+                                        top's congestion picture, rendered again
+                                        from this run, are the committed files'
+                                        bytes
+======================================  ==========================================
+
+``signoff run --release`` on this run's build (own ``--out`` a level):
+SIGNOFF PASS at both levels, started 17:52 UTC at 4 cores a level:
+tiac_tile 28 checks, tiac_top 30 checks, the record check included (the
+figures equal runs/signoff.csv; top 20 of 20 items). The top's run took
+44 minutes beside the alignment bench.

@@ -64,3 +64,4 @@ release_1_1_final,final (make signoff from an empty build at ce3214a: SIGNOFF PA
 release_1_2a_route,route (top; gates at placement at commit 21145c0; stopped by hand in the route stage's hold repair: leaf balance to 624.9 ps at SS on 3499 delay buffers; hold -44.3 ps on 2992 ends before repair),,,-44.3,,,
 release_1_2_eco,eco (release_1_1's route; swaps as release_1_1; round 1 188 hold buffers on 144 ends plus 40 scan-output gates and 9 test_mode buffers; 8 leaf splits; 5 drivers enlarged; round 2 46 on 30 ends; both routed clean),10.5,,12.1,,0,
 release_1_2_final,final (make signoff at 203251d on release_1_1's build: SIGNOFF PASS tile 27 and top 29 checks; 208.97 mW; flat timing PASS all four: hold +13.2 ps SS and +11.7 ps FF; skew 73.1 ps; insertion 561.7 ps; four-state check on the netlists PASS),10.5,0,11.7,,0,7826
+release_1_2_clean_final,final (make signoff from an empty build at 37ad39e: every database equal to release_1_2; SIGNOFF PASS tile 27 and top 29 checks; 208.97 mW; flat timing PASS all four: hold +13.2 ps SS and +11.7 ps FF; skew 73.1 ps; insertion 561.7 ps; four-state check on the netlists PASS),10.5,0,11.7,,0,7826

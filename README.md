@@ -7,27 +7,28 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells grey; tiles and SRAMs as outlined boxes (run release_1_2)](doc/images/tiac_top_final.png)
+![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells grey; tiles and SRAMs as outlined boxes (runs release_1_2 and release_1_2_clean, the same picture)](doc/images/tiac_top_final.png)
 
 ## Release 1.2
 
 | item | state |
 |---|---|
-| commit of the release run | 203251d (run release_1_2, runs/release_1_2.rst); later commits change no stage's input |
+| commit of the release run | 37ad39e from an empty build (run release_1_2_clean), which repeats run release_1_2 at 203251d (the same stage inputs) byte for byte in every database; runs/release_1_2.rst |
 | `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
-| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included; `signoff run --release` after the record commit: PASS at both levels (tile 28, top 30 checks, record included) |
+| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included; `signoff run --release` after the record commit, on the builds of runs release_1_2 and release_1_2_clean: PASS at both levels (tile 28, top 30 checks, record included) |
 | own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush, idle ratio, the four-state check on the final netlists (checks/xprop_netlist.sh) and commit alignment on the final netlists (tests/unit/top/alignment.sh --netlist): all pass |
 | `signoff/pending` | no rows |
 | before | release 1.1 (run release_1_1, commit ce3214a, from an empty build) signed off both levels, and its four-state check on the netlists failed on scan_out[37] to [39]; release 1.2 holds every scan output at 0 while `test_mode` is 0 (an AND2 a port, added by the top's ECO) |
 
 Run release_1_2 is one `make signoff` at 8 threads on a clean clone of
 203251d, with `build/` a copy of run release_1_1's build less its sign-off
-and check results. Make redoes a stage when its inputs' content changes:
-the tile's ECO, finish and views (byte for byte release_1_1's), the top's
-ECO and everything after it were redone; the other stages are run
-release_1_1's, built from an empty build. A run from an empty build at
-203251d has not been made (Open items). Every figure below comes from run
-release_1_2 unless its row names another.
+and check results. Run release_1_2_clean is one `make signoff` at 8
+threads on a clean clone of 37ad39e with an empty `build/` (2 h 45 min).
+Its databases of both levels, the tile's views, the sign-off figures, the
+own checks, the commit alignment on the netlists and the pictures equal run
+release_1_2's (runs/release_1_2.rst, section 8). Every figure below comes
+from run release_1_2 and again from run release_1_2_clean, unless its row
+names another run.
 
 ## Targets and results
 
@@ -103,9 +104,9 @@ committed, so that every release run starts empty.
 
 ## Layout
 
-![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (runs release_1_1 and release_1_2, the layout of runs tile_9 and release_1_0)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (runs release_1_1, release_1_2 and release_1_2_clean, the layout of runs tile_9 and release_1_0)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (runs release_1_1 and release_1_2, which keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (runs release_1_1, release_1_2 and release_1_2_clean; release_1_2 keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
 Report excerpts of run release_1_2: `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
@@ -127,13 +128,13 @@ final databases).
 
 ## Open items
 
-Both levels sign off in run release_1_2 and every own check passes on its
-netlists; `signoff/pending` has no rows. These items stay open by decision
-or as a known margin:
+Both levels sign off in runs release_1_2 and release_1_2_clean (from an
+empty build), and every own check passes on their netlists;
+`signoff/pending` has no rows. These items stay open by decision or as a
+known margin:
 
 | class | item |
 |---|---|
-| release run | run release_1_2 redid the stages whose inputs changed on a copy of run release_1_1's build (from an empty build at ce3214a); a `make signoff` from an empty build at 203251d (about 2 h 40 min) has not been made. The stages it would repeat are the ones that run release_1_1 built and that release_1_2 kept |
 | clock tree, top | the latest leaf of u_icg_feed's tree depends on how the global router crosses the tiles: clknet_3_7_1_clk_feed feeds leaves in the channel between tiles 6 and 7 from 127 um away. In the first attempt at release 1.2 (gates at placement) its route took 420 um for a 241 um box, and the leaf balance would have put every register at about 625 ps, over the 595 ps insertion limit; three tree-net buffer variants did not bring it back (runs/release_1_2.rst section 2). Any change to the top's placement can bring it back |
 | timing, boundary | the ECO mends hold at a tile's pins to 26 ps by the views, 14 ps over its 12 ps margin, because the tile's Liberty view reads 13.6 to 14.9 ps more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst section 6). `make view-probe` splits the gap: 5.6 ps is the clock pin's slew, which the view is written without; the rest, about 7.6 ps, is the on-chip derate inside the tile, which write_timing_model does not carry (runs/release_1_1.rst section 6). A view written with the trunk's clock slew would take 5.6 ps off the margin; it has not been run |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
