@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures ci images clean vectors lane-columns view-probe FORCE
+.PHONY: all tile top signoff figures ci images clean vectors lane-columns view-probe clock-probes FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -52,13 +52,13 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/pdn.tcl flow/$(notdir $*)/pdn.tcl
 %/place.key: %/pdn.key FORCE
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
-	  scripts/place_gates.tcl
+	  scripts/place_gates.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clone_gates.tcl)
 %/cts.key: %/place.key FORCE
 	$(STAMP) $@ $< flow/cts.tcl flow/$(notdir $*)/cts.tcl scripts/balance_clock.tcl \
-	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl)
+	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl scripts/leaf_report.tcl)
 %/route.key: %/cts.key FORCE
 	$(STAMP) $@ $< flow/route.tcl scripts/balance_clock.tcl scripts/pull_into_rows.tcl \
-	  $(if $(filter tiac_top,$(notdir $*)),scripts/balance_leaves.tcl)
+	  $(if $(filter tiac_top,$(notdir $*)),scripts/leaf_report.tcl)
 %/eco.key: %/route.key FORCE
 	$(STAMP) $@ $< flow/eco.tcl flow/load.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/scan_out_gate.tcl)
 %/final.key: %/eco.key FORCE
@@ -280,6 +280,39 @@ lane-columns: $(TILE)/pdn.odb
 	done
 	grep -H "lane_columns: g\|legalized HPWL\|^cells \|^worst slack max\|GRT-0018\|wire_by_unit" \
 	  build/lane_columns/*.log
+
+# Clock robustness probes (doc/plan.rst, section 4.1). Each probe runs
+# the top's placement with one perturbation (scripts/place_probe.tcl:
+# scan_gates, the 40 scan-output gates at placement as commit 21145c0
+# put them; pad, one site more of padding a side; density, the target
+# density 0.05 higher), then the tree stage, then the route stage up to its
+# balance (scripts/route_probe.tcl). The base runs the route probe on the
+# flow's own tree database. Four runs of 4 threads side by side; each
+# prints its latest leaf on the global route before any delay goes in,
+# and its clock guides over the tiles.
+CLOCK_PROBES := scan_gates pad density
+PROBE_ENV     = LEVEL=tiac_top BUILD=$(CURDIR)/$$dir/tiac_top THREADS=4
+clock-probes: $(TOP)/cts.odb
+	rm -rf build/clock_probe && mkdir -p build/clock_probe
+	git show 21145c0:scripts/scan_out_gate.tcl > build/clock_probe/scan_out_gate_21145c0.tcl
+	for probe in base $(CLOCK_PROBES); do \
+	  dir=build/clock_probe/$$probe; mkdir -p $$dir/tiac_top $$dir/tiac_tile && \
+	  ln -s $(CURDIR)/$(TILE)/views $$dir/tiac_tile/views && \
+	  if [ $$probe = base ]; then \
+	    cp $(TOP)/cts.odb $(TOP)/cts.sdc $$dir/tiac_top/ && \
+	    ( $(PROBE_ENV) $(OPENROAD) scripts/route_probe.tcl > $$dir/route.log 2>&1; echo $$? > $$dir/rc ) & \
+	  else \
+	    cp $(TOP)/synth.v $(TOP)/pdn.odb $(TOP)/pdn.sdc $$dir/tiac_top/ && \
+	    ( $(PROBE_ENV) PROBE=$$probe SCAN_GATE_SCRIPT=$(CURDIR)/build/clock_probe/scan_out_gate_21145c0.tcl \
+	        $(OPENROAD) scripts/place_probe.tcl > $$dir/place.log 2>&1 && \
+	      $(PROBE_ENV) $(OPENROAD) flow/cts.tcl > $$dir/cts.log 2>&1 && \
+	      $(PROBE_ENV) $(OPENROAD) scripts/route_probe.tcl > $$dir/route.log 2>&1; echo $$? > $$dir/rc ) & \
+	  fi; \
+	done; wait
+	for probe in base $(CLOCK_PROBES); do \
+	  dir=build/clock_probe/$$probe; echo "== $$probe rc $$(cat $$dir/rc)"; \
+	  grep -h "before balance: [0-9]* leaves\|clock guides over tiles\|route_probe: over" $$dir/route.log || echo "no figures"; \
+	done
 
 # View probe (runs/release_1_1.rst, section 6): the tile's fast view as the
 # flow writes it (ideal clock pin), with the clock pin's slew in flat timing

@@ -10,18 +10,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # 51 ohm/um, which the tree builder would otherwise oversize for.
 set_wire_rc -clock -layer M5
 
-# Tree of LVT BUFx12, no non-default rule from the builder (repair after the
-# tree stops with ODB-0445 when the tree carries one). The level's own
-# settings (flow/LEVEL/cts.tcl) set tree_options, and at the top build the
-# trunk first.
-set tree_options {}
+# Tree of LVT buffers, no non-default rule from the builder (repair after
+# the tree stops with ODB-0445 when the tree carries one). The level's own
+# settings (flow/LEVEL/cts.tcl) set tree_options and may set the buffers,
+# and at the top build the trunk first.
+set tree_options  {}
+set tree_root_buf BUFx12f_ASAP7_75t_L
+set tree_buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 source $project/flow/$level/cts.tcl
 clock_tree_synthesis \
-  -root_buf    BUFx12f_ASAP7_75t_L \
-  -buf_list    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf    $tree_root_buf \
+  -buf_list    $tree_buf_list \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr   none {*}$tree_options
+if {[info exists trunk_firm_gates]} {
+  foreach inst $trunk_firm_gates { $inst setPlacementStatus PLACED }
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree: the constraints are read again so that
@@ -36,6 +41,10 @@ estimate_parasitics -placement
 set balance_clock clk
 set balance_parasitics -placement
 source $project/scripts/balance_clock.tcl
+if {$level eq "tiac_top"} {
+  set leaf_tag "tree stage, placement estimate:"
+  source $project/scripts/leaf_report.tcl
+}
 
 # Repair, then legal placement
 repair_timing -setup -setup_margin 10

@@ -24,8 +24,12 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 {*}$keep_
 source $project/flow/$level/scan.tcl
 source $project/scripts/scan_stitch.tcl
 
-# Clock gates move to the centre of their loads
+# Clock gates move to the centre of their loads; at the top, the clk
+# gates are then cloned by tile column and channel, each copy at its tap
 source $project/scripts/place_gates.tcl
+if {$level eq "tiac_top"} {
+  source $project/scripts/clone_gates.tcl
+}
 
 # Repair and legal placement. At the top, wires longer than 100 um get
 # buffers whatever their estimated slew: in run top_4 one buffer drove the

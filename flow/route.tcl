@@ -11,7 +11,14 @@ file mkdir $build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_wire_rc -clock -layer M5
 
-# Layers: the tile routes on M1 to M5, the top on M1 to M7
+# Layers: the tile routes on M1 to M5, the top on M1 to M7. The top's
+# clocks route on M4 to M7. A trial with the top's clocks on M4 and M5
+# only, under the tiles' blockage, detoured the trunk in the band: on the
+# global route its east half reached the tile pins 28 ps after its west
+# half. No top clock net but the trunk's needs to cross a tile: the gates
+# stand at the trunk's taps and their trees stay in their column or
+# channel (scripts/clone_gates.tcl); scripts/clock_over_tiles.tcl reports
+# the routed result.
 if {$level eq "tiac_tile"} {
   set top_layer M5
 } else {
@@ -33,6 +40,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 if {$level eq "tiac_top"} {
   create_ndr -name trunk_1w2s -spacing { M1:M3 *1 M4:M7 *2 M8:M9 *1 }
   set ruled 0
+  set expected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match trunk_* [$inst getName]] && [$inst getName] ne "trunk_ungated"} { incr expected }
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[string match trunk_*_net [$net getName]] && [$net getName] ne "trunk_ungated_net"} {
       assign_ndr -ndr trunk_1w2s -net [$net getName]
@@ -40,9 +51,9 @@ if {$level eq "tiac_top"} {
     }
   }
   puts "route: $ruled trunk nets on the double spacing rule"
-  # The trunk has 11 nets (scripts/clock_trunk.tcl); a net renamed since
-  # would lose the rule without a message
-  if {$ruled != 11} { error "route: $ruled trunk nets found, 11 expected" }
+  # Each trunk buffer of scripts/clock_trunk.tcl drives one net named after
+  # it; a net renamed since would lose the rule without a message
+  if {$ruled != $expected || $ruled < 11} { error "route: $ruled trunk nets found, $expected trunk buffers" }
 }
 
 # Global route, repair on its parasitics. Slew and capacitance first: the
@@ -51,10 +62,13 @@ if {$level eq "tiac_top"} {
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 
-# At the top, the branches are balanced again on the global route. In run
-# top_4 the tree stage's balance on the placement estimate held the
-# branches within 14 ps, and the routed registers spread over 143 ps: the
-# long trunk wires to the tiles were slower than the estimate.
+# At the top, the gates are balanced again against the tiles on the global
+# route. In run top_4 the tree stage's balance on the placement estimate
+# held the branches within 14 ps, and the routed registers spread over
+# 143 ps: the long trunk wires to the tiles were slower than the estimate.
+# The leaves are reported first, before any delay goes in on the global
+# route: the robustness probes compare the latest leaf there
+# (doc/plan.rst, section 4.1).
 # The detailed placer is set up first, on the legal placement (it moves
 # nothing): insert_buffer legalizes each new buffer through it, and without
 # it the first insertion stopped with signal 8 in Opendp::pointOffMacro.
@@ -62,9 +76,15 @@ if {$level eq "tiac_top"} {
   detailed_placement
   set balance_clock clk
   set balance_parasitics -global_routing
-  source $project/scripts/balance_clock.tcl
-  source $project/scripts/balance_leaves.tcl
   estimate_parasitics -global_routing
+  set balance_measure_only 1
+  source $project/scripts/balance_clock.tcl
+  set leaf_tag "global route, before balance:"
+  source $project/scripts/leaf_report.tcl
+  source $project/scripts/balance_clock.tcl
+  estimate_parasitics -global_routing
+  set leaf_tag "global route, after balance:"
+  source $project/scripts/leaf_report.tcl
 }
 # Long wires are buffered at placement only: on the global route, buffers
 # for wires over 100 um fell along routes over the tiles, and 17 of them

@@ -19,6 +19,16 @@
 # target from 455 to about 495 ps and took the spread of the tiles'
 # registers from 103 ps down to one buffer step.
 #
+# At the top (release 1.3 on) the tiles set the target and are never
+# delayed: their registers are the floor of the insertion (the trunk plus
+# the tile's own tree, doc/plan.rst section 4.1). Every gate of clk is a
+# copy at a column tap or a channel branch (scripts/clone_gates.tcl,
+# scripts/clock_trunk.tcl) and arrives earlier than the tiles by design.
+# An early gate is delayed with the kit's small buffer (top_step_cell):
+# the delay that all branches under one column tap need goes once in
+# front of the tap, and the rest in front of each gate. Chains of
+# BUFx12f, release 1.2's step, drew 9.8 mW of clock power at the top.
+#
 # Globals read:
 #   balance_clock       clock name (clk)
 #   balance_parasitics  -placement (tree stage) or -global_routing (route
@@ -32,6 +42,10 @@
 
 set balance_step_cell BUFx12f_ASAP7_75t_L
 set balance_rounds    4
+# The top's step: BUFx2 (LVT) gives about 20 ps at SS with one gate or
+# buffer as its load, at a quarter of BUFx12f's input capacitance
+set top_step_cell     BUFx2_ASAP7_75t_L
+set top_step          20.0
 if {![info exists balance_parasitics]} { set balance_parasitics -placement }
 set block_insertion {}
 set block_registers {}
@@ -250,6 +264,120 @@ proc balance_head_driver {head_iterm} {
 proc balance_is_delayed {head_iterm} {
   set driver [balance_head_driver $head_iterm]
   return [expr {$driver ne "" && [string match *balancebuf* [$driver getName]]}]
+}
+
+# ----------------------------------------------------------------------------
+# The top's rounds: the tiles are the target
+# ----------------------------------------------------------------------------
+# Branch heads under one driver: the gates on a column tap's net and on
+# the net of the channel branch that the tap feeds
+proc balance_tap_of {inst} {
+  # Upstream from the head through delay buffers, channel branches, clock
+  # gates and tree buffers, to the first column tap; "" if none
+  set pin [balance_head_pin $inst]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [balance_head_driver $pin]
+    if {$driver eq ""} { return "" }
+    set name [$driver getName]
+    if {[string match trunk_tap* $name]} { return $driver }
+    if {[string match trunk_* $name] && ![string match trunk_chan* $name]} { return "" }
+    set pin [balance_head_pin $driver]
+    if {$pin eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc balance_insert {inst head count} {
+  global balance_index top_step_cell
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  for {set n 0} {$n < $count} {incr n} {
+    incr balance_index
+    set pin [get_pins "[$inst getName]/[[$head getMTerm] getName]"]
+    insert_buffer -buffer_cell $top_step_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name balancebuf_$balance_index -net_name balancenet_$balance_index
+  }
+}
+
+proc balance_top_rounds {} {
+  global balance_rounds balance_parasitics top_step balance_report balance_target
+  set target ""
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics $balance_parasitics
+    set measured {}
+    set target ""
+    foreach branch [balance_branches] {
+      lassign $branch inst sinks count
+      set arrival [balance_branch_arrival $sinks]
+      if {$arrival eq ""} continue
+      if {[string match trunk_* [$inst getName]]} {
+        set target $arrival
+      } else {
+        lappend measured [list $inst $arrival $count]
+      }
+    }
+    if {$target eq ""} { error "balance_clock: the tiles' branch could not be measured" }
+    # Steps each branch needs, grouped by column tap
+    set balance_report {}
+    set need [dict create]
+    set by_tap [dict create]
+    set moved 0
+    foreach entry $measured {
+      lassign $entry inst arrival count
+      set offset [expr {$arrival - $target}]
+      lappend balance_report [format "%-40s %5d sinks  %7.1f ps  %+7.1f ps" [$inst getName] $count $arrival $offset]
+      set head [balance_head_pin $inst]
+      # A late branch gives up a buffer only beyond three quarters of a
+      # step, so that a branch half a step off does not flip between the
+      # rounds (the first trial did, in rounds 2 to 4)
+      if {$offset > 0.75 * $top_step} {
+        # Late: give up this gate's own delay buffers, if any
+        set chain [balance_own_delay_buffers $head]
+        set count_off [expr {min([llength $chain], int(round($offset / $top_step - 0.25)))}]
+        if {$count_off > 0} {
+          remove_buffers {*}[lmap buffer [lrange $chain 0 [expr {$count_off - 1}]] {$buffer getName}]
+          incr moved $count_off
+        }
+        dict set need $inst 0
+      } elseif {$offset < -$top_step / 2.0} {
+        dict set need $inst [expr {int(round(-$offset / $top_step))}]
+      } else {
+        dict set need $inst 0
+      }
+      set tap [balance_tap_of $inst]
+      if {$tap ne ""} { dict lappend by_tap $tap $inst }
+    }
+    # The delay common to a tap's branches goes in front of the tap
+    dict for {tap insts} $by_tap {
+      set common [tcl::mathfunc::min {*}[lmap inst $insts {dict get $need $inst}]]
+      if {$common < 1} continue
+      balance_insert $tap [$tap findITerm A] $common
+      incr moved $common
+      foreach inst $insts { dict set need $inst [expr {[dict get $need $inst] - $common}] }
+    }
+    dict for {inst count} $need {
+      if {$count < 1} continue
+      balance_insert $inst [balance_head_pin $inst] $count
+      incr moved $count
+    }
+    puts [format "balance_clock: round %d, target (tiles) %.1f ps, %d buffers moved" $round $target $moved]
+    foreach line $balance_report { puts "balance_clock:   $line" }
+    if {$moved == 0} break
+  }
+  set balance_target $target
+}
+
+# With balance_measure_only set, the procedures are defined and nothing
+# moves (scripts/leaf_report.tcl measures with them)
+if {[info exists balance_measure_only] && $balance_measure_only} {
+  set balance_measure_only 0
+  return
+}
+if {$level eq "tiac_top"} {
+  set balance_index 0
+  balance_top_rounds
+  return
 }
 
 # ----------------------------------------------------------------------------

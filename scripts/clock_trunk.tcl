@@ -11,7 +11,10 @@
 #     -> centre buffer on the trunk line (the middle of the die)
 #       -> east and west: a repeater halfway, then one node a half row
 #          (four tiles) -> two nodes a tile pair -> two tile clock pins
-#     -> gate feeder at the clock gates' centre -> every clk gate's CLK
+#            -> a column tap beside each tile pin -> the clk gates of
+#               that tile's column (scripts/clone_gates.tcl)
+#              -> a channel branch at the foot of the channel east of
+#                 the tile -> the gates at the channel's north end
 #
 # Every node sits at the midpoint of the pins it serves, so that each tile
 # pin is reached through the same buffers and the same wire length. The
@@ -32,6 +35,13 @@ set trunk_cell   BUFx12f_ASAP7_75t_L
 set trunk_clock  clk
 set trunk_below  4.0
 set trunk_repeat 70.0
+# A column tap drives up to 16 gate clock pins beside it and 32 um to a
+# channel branch; a BUFx4 there put the column's gates 20 to 60 ps late
+# on the second trial. A channel branch drives about 110 um of wire up
+# its channel.
+set trunk_tap_cell  BUFx12f_ASAP7_75t_L
+set trunk_chan_cell BUFx12f_ASAP7_75t_L
+set trunk_tap_below 1.0
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -41,9 +51,10 @@ set trunk_index 0
 proc trunk_um {value} { return [expr {double($value) / $::dbu}] }
 
 # A buffer at (x, y) um, input on in_net, output on a new net
-proc trunk_buffer {name x y in_net} {
+proc trunk_buffer {name x y in_net {cell ""}} {
   global block trunk_cell dbu trunk_nets
-  set master [[ord::get_db] findMaster $trunk_cell]
+  if {$cell eq ""} { set cell $trunk_cell }
+  set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -119,6 +130,7 @@ set centre_net [trunk_buffer trunk_centre $centre_x $trunk_y $root_net]
 # One side of the H-tree: from the centre to four tiles. The half-row node
 # stands 2 tile pitches from the centre, with a repeater halfway, so that
 # no buffer drives more than 70 um of trunk.
+set tile_pair_net [dict create]
 foreach side {west east} sign {-1 1} first {0 4} {
   set half_x [expr {$centre_x + $sign * 2.0 * $pitch}]
   set in_net $centre_net
@@ -133,24 +145,72 @@ foreach side {west east} sign {-1 1} first {0 4} {
     set pair_net [trunk_buffer trunk_${side}_pair$pair $pair_x $trunk_y $half_net]
     foreach t [list $t0 [expr {$t0 + 1}]] {
       [lindex $tile_pins $t] connect $pair_net
+      dict set tile_pair_net $t $pair_net
     }
   }
 }
 
 # ----------------------------------------------------------------------------
-# Gate feeder and ungated sinks
+# Column taps and channel branches for the gates
 # ----------------------------------------------------------------------------
-set sum_x 0.0
-set sum_y 0.0
+# scripts/clone_gates.tcl split every clk gate by tile column and by
+# channel. Each column gets a tap buffer beside its tile's clock pin, on
+# the tile pair's net, so that the column's gates see the tile pin's
+# arrival plus one small stage; each channel whose north end holds
+# registers gets a branch buffer at the channel's foot, fed from the tap
+# of the tile west of it, whose net climbs the channel to the gates there.
+# In release 1.2 one feeder drove all four gates from the root and each
+# gate's tree spanned the row (runs/release_1_2.rst, section 2).
+set tile_south [trunk_um [[[[lindex $tile_pins 0] getInst] getBBox] yMin]]
+set tap_gates     [dict create]
+set channel_gates [dict create]
 foreach iterm $gate_pins {
   lassign [trunk_pin_xy $iterm] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+  if {$y > $tile_south} {
+    # A channel's gate: the nearest channel middle
+    set best 0
+    for {set k 1} {$k < 7} {incr k} {
+      set mid  [expr {$west_x + ($k + 0.5) * $pitch}]
+      set prev [expr {$west_x + ($best + 0.5) * $pitch}]
+      if {abs($x - $mid) < abs($x - $prev)} { set best $k }
+    }
+    dict lappend channel_gates $best $iterm
+  } else {
+    set t [expr {max(0, min(7, int(round(($x - $west_x) / $pitch))))}]
+    dict lappend tap_gates $t $iterm
+  }
 }
-set gate_count [llength $gate_pins]
-if {$gate_count == 0} { error "clock_trunk: no clock gate on $trunk_clock" }
-set gate_net [trunk_buffer trunk_gates [expr {$sum_x / $gate_count}] [expr {$sum_y / $gate_count}] $root_net]
-foreach iterm $gate_pins { $iterm connect $gate_net }
+if {![dict size $tap_gates] && ![dict size $channel_gates]} { error "clock_trunk: no clock gate on $trunk_clock" }
+
+# A tap serves its column's gates and the branch of the channel east of it
+set tap_nets [dict create]
+for {set t 0} {$t < 8} {incr t} {
+  if {![dict exists $tap_gates $t] && ![dict exists $channel_gates $t]} continue
+  set x [expr {$west_x + $t * $pitch}]
+  set net [trunk_buffer trunk_tap$t $x [expr {$trunk_y - $trunk_tap_below}] [dict get $tile_pair_net $t] $trunk_tap_cell]
+  dict set tap_nets $t $net
+  if {[dict exists $tap_gates $t]} {
+    foreach iterm [dict get $tap_gates $t] { $iterm connect $net }
+  }
+}
+dict for {k iterms} $channel_gates {
+  set x [expr {$west_x + ($k + 0.5) * $pitch}]
+  set net [trunk_buffer trunk_chan$k $x [expr {$trunk_y - $trunk_tap_below}] [dict get $tap_nets $k] $trunk_chan_cell]
+  foreach iterm $iterms { $iterm connect $net }
+}
+# The tree builder moves a clock gate to the centre of its registers: on
+# the third trial the copies under tile 2 left the tap for points up to
+# 53 um away, and the tap's net, spread over them, took 60 ps. The gates
+# are held FIRM through the tree builder (flow/cts.tcl sets them PLACED
+# again for legalization).
+set trunk_firm_gates {}
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  $inst setPlacementStatus FIRM
+  lappend trunk_firm_gates $inst
+}
+puts [format "clock_trunk: %d column taps, %d channel branches, %d gates" \
+  [dict size $tap_nets] [dict size $channel_gates] [llength $gate_pins]]
 
 set trunk_cts_nets {}
 if {[llength $other_pins]} {
