@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures ci images clean vectors lane-columns view-probe FORCE
+.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -261,6 +261,34 @@ build/checks/fig_flat_%.log: FORCE
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
 	grep "^CHECK " $(FIGURES_LOG)
+
+# Report excerpts in runs/ from a run's final databases and sign-off
+# reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off
+# folders). Each level's paths come from one session a mode
+# (scripts/report_excerpts.tcl) and its sign-off excerpt from
+# scripts/signoff_excerpt.py; the files are written in build/excerpts/ and
+# copied into runs/ only when every step has passed.
+SIGNOFF_DIR    ?= build/signoff
+EXCERPT_DIR    := build/excerpts
+EXCERPT_LEVELS := tiac_tile tiac_top
+excerpts: FORCE
+	test -n "$(RUN)" || { echo "excerpts: name the run: make excerpts RUN=NAME"; exit 1; }
+	rm -rf $(EXCERPT_DIR) && mkdir -p $(EXCERPT_DIR)
+	for level in $(EXCERPT_LEVELS); do \
+	  for mode in func shift; do \
+	    LEVEL=$$level BUILD=$(CURDIR)/build/$$level THREADS=$(THREADS) STAGE=final MODE=$$mode \
+	      RUN=$(RUN) OUT=$(EXCERPT_DIR) \
+	      $(OPENROAD) scripts/report_excerpts.tcl > $(EXCERPT_DIR)/$$level.$$mode.log 2>&1 || exit 1; \
+	  done; \
+	  LEVEL=$$level BUILD=$(CURDIR)/build/$$level THREADS=$(THREADS) STAGE=final CORNER=typical \
+	    RUN=$(RUN) OUT=$(EXCERPT_DIR) \
+	    $(OPENROAD) scripts/report_excerpts.tcl > $(EXCERPT_DIR)/$$level.typical.log 2>&1 || exit 1; \
+	  cat $(EXCERPT_DIR)/$${level}_final_paths.func.txt $(EXCERPT_DIR)/$${level}_final_paths.shift.txt \
+	    > $(EXCERPT_DIR)/$${level}_final_paths.txt || exit 1; \
+	  $(PYTHON_EXE) scripts/signoff_excerpt.py $$level $(SIGNOFF_DIR)/$$level $(RUN) \
+	    > $(EXCERPT_DIR)/$${level}_signoff.txt || exit 1; \
+	done
+	cp $(foreach level,$(EXCERPT_LEVELS),$(addprefix $(EXCERPT_DIR)/$(level)_,final_paths.txt final_area.txt final_power.txt signoff.txt)) runs/
 
 # Lane-column probe (runs/tile_10.rst): the tile's placement stage on its
 # grid database, with each lane fenced in its column during global
