@@ -182,11 +182,17 @@ unit            run top_1     run top_6     main content
 ``tiac_feed``   3,465         3,465         input registers and the feeders' two stages
 ==============  ============  ============  =============================================
 
-The specification's ceiling for the top is 32,000 cells, twice the first
-estimate. The top is 49% over it. The miss is stated in the README's table
-of targets. It is not a sign-off fault, because the locked limits hold the
-corrected plan of 48,000 cells and sign-off's size check allows 1.5 times
-the plan.
+The requirements give cell counts as estimates, 24,000 cells a tile and
+16,000 at the top, and set no ceiling on either level (Puppis-TIAC
+requirements). The one sizing choice that they leave open is ``N_STAT``,
+which sets the tile's count (Puppis-TIAC specification, section 1). The top
+has no such parameter, so its count follows from its function. The plan
+has been 48,000 cells since the first synthesis, and the top's locked
+limits hold it as their ``cells`` setting. Sign-off's size check holds the
+synthesized netlist to at most 1.5 times that setting, 72,000 cells with
+buffers and ties left out. In run release_1_2_clean it counts 43,833 such
+cells (47,646 standard cells in all) and passes. The README's table of
+targets gives the same plan.
 
 3.2 Outline
 -----------
