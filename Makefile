@@ -235,6 +235,7 @@ FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
 FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
                build/checks/fig_ir_split.log build/checks/fig_flush_idle.log \
+               build/checks/fig_clock_cells.log \
                $(addprefix build/checks/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
 
 build/checks/fig_utilization.log: FORCE
@@ -253,6 +254,11 @@ build/checks/fig_flush_idle.log: FORCE
 	-sh checks/scan_flush.sh tiac_top >> $@ 2>&1
 	-sh checks/idle_ratio.sh >> $@ 2>&1
 	-sh checks/xprop_netlist.sh >> $@ 2>&1
+# The top's clk network from its final netlist: cells by kind and master,
+# delay buffers and their chains (a report with no limit: a FIGURE line)
+build/checks/fig_clock_cells.log: FORCE
+	mkdir -p build/checks
+	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(TOP)/final.v > $@ 2>&1
 build/checks/fig_flat_%.log: FORCE
 	mkdir -p build/checks
 	-CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=build/checks/flat_timing/$* \
@@ -260,7 +266,7 @@ build/checks/fig_flat_%.log: FORCE
 
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
-	grep "^CHECK " $(FIGURES_LOG)
+	grep "^CHECK \|^FIGURE " $(FIGURES_LOG)
 
 # Report excerpts in runs/ from a run's final databases and sign-off
 # reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off

@@ -3,8 +3,9 @@
 # run_bad_inputs.sh : every check must fail on its bad input
 # ============================================================================
 # Usage: tests/checks/run_bad_inputs.sh   (from the project's root)
-# A check passes this test when it exits non-zero and its CHECK line says
-# FAIL with a measured figure; a check that could not run does not count.
+# A check passes this test when it exits non-zero and its CHECK line (FIGURE
+# line for a report) says FAIL with a measured figure; a check that could
+# not run does not count.
 
 cases=tests/cases/checks
 work=build/checks/bad
@@ -18,13 +19,13 @@ expect_failure() {
   log=$work/$name.log
   "$@" > "$log" 2>&1
   status=$?
-  line=$(grep "^CHECK " "$log" | tail -1)
+  line=$(grep "^CHECK \|^FIGURE " "$log" | tail -1)
   case "$line" in
     *"no figure"*)
       echo "BAD $name: could not judge its input: $line"
       missed=$((missed + 1))
       ;;
-    "CHECK "*" FAIL "*)
+    "CHECK "*" FAIL "*|"FIGURE "*" FAIL "*)
       if [ $status -ne 0 ]; then
         echo "BAD $name: failed as expected: $line"
       else
@@ -69,6 +70,9 @@ expect_failure idle_ratio env TOP_NETLIST=$cases/idle_top_ungated.v BLOCK_NETLIS
 # Chain 3 cut at the scan output
 expect_failure scan_flush env SCAN_CYCLES=512 WORK=$work/scan_flush \
   sh checks/scan_flush.sh tiac_tile $cases/scan_broken_tile.v
+
+# Clock gated by a plain AND2, which is no clock cell of the kit
+expect_failure clock_cells python3 scripts/clock_cells.py $cases/clock_and_gate.v
 
 # Tile drop of 1.8%, over its 1.5% share
 expect_failure ir_split python3 checks/ir_split.py $cases/ir_tile_over.json $cases/ir_top_within.json
