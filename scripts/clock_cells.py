@@ -25,6 +25,10 @@ class CannotCount(Exception):
     pass
 
 
+class NotAClockCell(CannotCount):
+    pass
+
+
 # ----------------------------------------------------------------------------
 # Liberty: cell kinds and pins
 # ----------------------------------------------------------------------------
@@ -339,7 +343,7 @@ def trace(netlist, cells, blocks, clock):
                 sinks[kind].append((name, pin, master))
                 continue
             if master not in cells:
-                raise CannotCount(f"unknown cell {master} ({name}) on the clock path at pin {pin}")
+                raise NotAClockCell(f"unknown cell {master} ({name}) on the clock path at pin {pin}")
             cell = cells[master]
             direction = cell["pins"].get(base_pin(pin))
             if direction == "output":
@@ -362,8 +366,8 @@ def trace(netlist, cells, blocks, clock):
                 label = "SRAM clock pin" if base_pin(pin) in cell["clock_pins"] else "SRAM other pin"
                 sinks[label].append((name, pin, master))
             else:
-                raise CannotCount(f"cell {master} ({name}) on the clock path at pin {pin} is "
-                                  f"neither buffer, inverter, clock gate, register nor macro")
+                raise NotAClockCell(f"cell {master} ({name}) on the clock path at pin {pin} is "
+                                    f"neither buffer, inverter, clock gate, register nor macro")
         for port, direction in netlist.ports.items():
             if port == net and direction == "output":
                 sinks["output port"].append((port, "", "port"))
@@ -523,6 +527,11 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except CannotCount as error:
+    except NotAClockCell as error:
         print(f"FIGURE clock_cells FAIL {error}")
+        sys.exit(1)
+    except CannotCount as error:
+        # The harness of the bad inputs reads "no figure" as a run that
+        # could not judge its input
+        print(f"FIGURE clock_cells FAIL no figure: {error}")
         sys.exit(1)
