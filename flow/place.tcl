@@ -27,6 +27,10 @@ source $project/scripts/scan_stitch.tcl
 # Clock gates move to the centre of their loads
 source $project/scripts/place_gates.tcl
 
+# Spare cell groups for metal-only changes, legalized with the rest
+source $project/scripts/spare_cells.tcl
+place_spare_cells
+
 # Repair and legal placement. At the top, wires longer than 100 um get
 # buffers whatever their estimated slew: in run top_4 one buffer drove the
 # clock-enable copies of tiles 3 to 7 over 230 um, and sign-off read 517 ps
