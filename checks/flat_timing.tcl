@@ -167,11 +167,29 @@ report_checks -path_delay min -digits 1 -format end -group_path_count 5
 # Insertion is the latest arrival of the active rising edge at a flop's clock
 # pin, and skew the spread of those arrivals over all flops of the clock,
 # at this corner with its late derate.
+# A spare flop (scripts/spare_cells.tcl: named spare_*, its clock pin on a
+# tie cell) has no clock edge by design and is counted apart; any other
+# flop without one fails the check.
+proc spare_tied_clock {pin} {
+  set path [split [get_full_name $pin] /]
+  if {![string match spare_* [lindex $path end-1]]} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+  }
+  return 0
+}
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival in {INF -INF}} {
-    lappend unclocked [get_full_name $pin]
+    if {[spare_tied_clock $pin]} {
+      incr spare_flops
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   foreach clock [get_property $pin clocks] {
@@ -188,6 +206,7 @@ foreach group [lsort [array names group_count]] {
   puts [format "flat_timing: group %-28s %6d flops, arrival %.1f to %.1f ps" \
     $group $group_count($group) $group_min($group) $group_max($group)]
 }
+puts "flat_timing: $spare_flops spare flops with a tied clock, not timed"
 if {[llength $unclocked] > 0} {
   puts "flat_timing: [llength $unclocked] flops get no clock edge, first [lindex $unclocked 0]"
 }

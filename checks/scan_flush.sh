@@ -68,6 +68,7 @@ grep -q "SCAN FLUSH DONE" "$work/sim.log" || fail "the shift did not finish; see
 # inverting, and the chains hold every scan flop of the netlist
 # ----------------------------------------------------------------------------
 python3 - "$work/trace.txt" "$chains" "$level" $netlist $block_netlist <<'EOF'
+import re
 import sys
 
 import numpy
@@ -102,14 +103,25 @@ applied = numpy.array(applied, dtype=numpy.int8)
 seen = numpy.array(seen, dtype=numpy.int8)
 cycles = len(applied)
 
-# Scan flops of the flattened netlist
+# Scan flops of the flattened netlist. Spare flops (instances named
+# spare_*, scripts/spare_cells.tcl) stand outside the chains with their
+# inputs tied: each module counts them as a cell of their own, so that the
+# flattening multiplies them by the module's copies.
+SPARE_FLOP = re.compile(r"\b(SDFH\w*)\s+\\?spare_[\w$]*\s*\(")
+MODULE = re.compile(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", re.S)
 text = "".join(open(path).read() for path in netlists)
 try:
-    _, cells = slvt_share.flatten_verilog(slvt_share.parse_verilog(text), level)
+    modules = slvt_share.parse_verilog(text)
+    for found in MODULE.finditer(text):
+        spares = len(SPARE_FLOP.findall(found.group(2)))
+        if spares and found.group(1) in modules:
+            modules[found.group(1)]["spare SDFH"] = spares
+    _, cells = slvt_share.flatten_verilog(modules, level)
 except (slvt_share.CannotJudge, IndexError) as error:
     print(f"scan_flush: cannot count the scan flops: {error}")
     finish("FAIL", "no figure (cannot run)")
-scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDFH"))
+spare_flops = cells.get("spare SDFH", 0)
+scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDFH")) - spare_flops
 
 lengths = []
 broken = []
@@ -135,10 +147,10 @@ for chain in range(chains):
     print(f"scan_flush: chain {chain}: length {lag}, {'inverted' if inverted else 'not inverted'}")
 
 total = sum(lengths)
-print(f"scan_flush: {total} flops on the chains, {scan_flops} scan flops in the netlist")
+print(f"scan_flush: {total} flops on the chains, {scan_flops} scan flops in the netlist, {spare_flops} spare flops apart")
 if broken:
     finish("FAIL", f"{len(broken)} of {chains} chains broken, first {broken[0]}")
 if total != scan_flops:
-    finish("FAIL", f"chains hold {total} of {scan_flops} scan flops")
-finish("PASS", f"{chains} chains flushed, {total} flops, longest {max(lengths)}")
+    finish("FAIL", f"chains hold {total} of {scan_flops} scan flops ({spare_flops} spare flops apart)")
+finish("PASS", f"{chains} chains flushed, {total} flops, longest {max(lengths)}, {spare_flops} spare flops apart")
 EOF

@@ -140,17 +140,22 @@ while {[gets $file line] >= 0} {
 }
 if {$last ne "" && [regexp {sync[^/]*[./]meta} $last]} { lappend faults "a chain ends on $last" }
 close $file
+# Spare flops (scripts/spare_cells.tcl) stand outside the chains with
+# their inputs tied, and are counted apart
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name]} {
+  if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $name]} {
     incr scan_flops
     if {[[$inst findITerm SI] getNet] eq "NULL"} { lappend faults "[$inst getName] has an open SI" }
   }
   if {[string match DFFHQN* $name]} { incr plain_flops }
 }
-puts "check_targets: $chains chains, $on_chain flops on chains, $scan_flops scan flops, $plain_flops plain flops"
+puts "check_targets: $chains chains, $on_chain flops on chains, $scan_flops scan flops, $plain_flops plain flops, $spare_flops spare flops"
 if {$chains != $chain_count} { lappend faults "$chains chains, wanted $chain_count" }
 if {$on_chain != $scan_flops} { lappend faults "$on_chain flops on chains of $scan_flops scan flops" }
 if {$plain_flops} { lappend faults "$plain_flops flops without scan" }

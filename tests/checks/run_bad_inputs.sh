@@ -51,6 +51,10 @@ NETLIST=$cases/util_chain.v TOP=util_chain UTILIZATION=30 OUT=$work/util_chain_3
 expect_failure utilization env ODB=$work/util_chain_30.odb \
   openroad -no_init -exit checks/utilization.tcl
 
+# The same 40 inverters: no spare cell
+expect_failure spare_cells env ODB=$work/util_chain_30.odb \
+  openroad -no_init -exit checks/spare_cells.tcl
+
 # 4 SLVT cells of 7 in a netlist, 2 of 4 in a DEF
 expect_failure slvt_share_netlist python3 checks/slvt_share.py $cases/slvt_heavy.v
 expect_failure slvt_share_def python3 checks/slvt_share.py $cases/slvt_heavy.def
@@ -62,6 +66,14 @@ expect_failure flat_timing env TOP=flat_top BLOCK=flat_tile \
   SDC=$cases/flat_top.sdc WORK=$work/flat_timing \
   sta -no_init -exit checks/flat_timing.tcl
 
+# A spare flop with a tied clock, counted apart, and a flop whose clock
+# is tied without being a spare
+expect_failure flat_timing_spare env TOP=flat_top BLOCK=flat_tile \
+  TOP_NETLIST=$cases/flat_top.v BLOCK_NETLIST=$cases/flat_spare_tile.v \
+  TOP_SPEF=$cases/flat_top.spef BLOCK_SPEF=$cases/flat_spare_tile.spef \
+  SDC=$cases/flat_top.sdc WORK=$work/flat_timing_spare \
+  sta -no_init -exit checks/flat_timing.tcl
+
 # Registers that keep running with the link down
 expect_failure idle_ratio env TOP_NETLIST=$cases/idle_top_ungated.v BLOCK_NETLIST= \
   CYCLES=3000 WORK=$work/idle_ratio sh checks/idle_ratio.sh
@@ -69,6 +81,10 @@ expect_failure idle_ratio env TOP_NETLIST=$cases/idle_top_ungated.v BLOCK_NETLIS
 # Chain 3 cut at the scan output
 expect_failure scan_flush env SCAN_CYCLES=512 WORK=$work/scan_flush \
   sh checks/scan_flush.sh tiac_tile $cases/scan_broken_tile.v
+
+# A spare flop, counted apart, and a scan flop on no chain
+expect_failure scan_flush_spare env SCAN_CYCLES=512 WORK=$work/scan_flush_spare \
+  sh checks/scan_flush.sh tiac_tile $cases/scan_spare_tile.v
 
 # Tile drop of 1.8%, over its 1.5% share
 expect_failure ir_split python3 checks/ir_split.py $cases/ir_tile_over.json $cases/ir_top_within.json
