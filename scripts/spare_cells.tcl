@@ -55,7 +55,7 @@ set spare_tile_ceiling 58.9
 # request, pooled at u_ctl), as doc/plan.rst section 6.3 derives them. Each pool is cut into sub-groups
 # of at most 12 cells, each with its own ties.
 set spare_pools {
-  u_ring ring {dff 2 ao22 66 inv 8 and2 2 nor2 6 or2 4 nand2 2}
+  u_ring ring {dff 2 ao22 66 inv 6 and2 2 nor2 6 or2 4 nand2 2}
   u_seq  seq  {and2 60 inv 2}
   u_ctl  ctl  {and2 2 nor2 4 aoi21 2}
 }
