@@ -576,3 +576,246 @@ to 1.84% on VDD (0.227 + 1.608) and 1.40% on VSS (0.243 + 1.161), within the
 3% per rail. In run release_1_0 sign-off judges each level against 1.5% and
 both pass: the tile at 0.243% and the top at 1.323% (VSS); the sums are
 1.45% on VDD and 1.57% on VSS, and checks/ir_split.py passes.
+
+6. Spare cells
+==============
+
+Both levels carry spare cells for metal-only changes. scripts/spare_cells.tcl
+adds them in the placement stage, after global placement, scan stitching and
+the clock-gate moves and before repair, and the stage's detailed placement
+legalizes them with the rest. Tie cells are not counted as spares.
+
+6.1 Groups
+----------
+
+A group holds the cells that a fix usually needs. The kit has no MUX2, so an
+AO22 with an inverter on its select stands for a mux, and each group holds a
+second inverter for it. The contents of a group are listed below.
+
+=====  ========================  =====  =========  =============
+kind   cell                      count  input tie  width
+=====  ========================  =====  =========  =============
+NAND2  ``NAND2x1_ASAP7_75t_R``   1      low        0.324 um
+NOR2   ``NOR2x1_ASAP7_75t_R``    1      high       0.324 um
+AND2   ``AND2x2_ASAP7_75t_R``    1      low        0.324 um
+OR2    ``OR2x2_ASAP7_75t_R``     1      high       0.324 um
+INV    ``INVx1_ASAP7_75t_R``     2      high       0.162 um each
+BUF    ``BUFx2_ASAP7_75t_R``     1      high       0.270 um
+AO22   ``AO22x1_ASAP7_75t_R``    1      low        0.486 um
+AOI21  ``AOI21x1_ASAP7_75t_R``   1      low        0.432 um
+OAI21  ``OAI21x1_ASAP7_75t_R``   1      high       0.432 um
+XOR2   ``XOR2x2_ASAP7_75t_R``    1      high       0.594 um
+flop   ``SDFHx1_ASAP7_75t_L``    1      low        1.350 um
+ties   ``TIEHIx1_ASAP7_75t_L``,  2                 0.162 um each
+       ``TIELOx1_ASAP7_75t_L``
+=====  ========================  =====  =========  =============
+
+A group of 12 spares and its two ties is 5.508 um of row, 1.487 um2. The
+gates are RVT, the flavour of most of the design's logic and the one with
+the least leakage. No spare is SLVT, because the finishing stage swaps SLVT
+cells to RVT and a dont_touch cell refuses a new master (ODB-0368), and
+because SLVT counts against the specification's 25%. Each gate has the
+smallest size that synthesis and repair use, since the x1p and xp cells are
+on the flow's dont-use list. XOR2x2 is narrower than XOR2x1 in this kit. The
+flop is the design's scan flop, SDFHx1, in LVT like every flop of the
+design. The only ASAP7 flop with a reset, DFFASRHQNx1, has an asynchronous
+reset, and the RTL resets synchronously, so a spare flop takes a reset
+through a gate of its group.
+
+Every input is tied to the group's own TIEHI or TIELO cell, on the level
+where the cell's series stack is off (NAND and AND-OR kinds low, NOR and
+OR-AND kinds high). The flop's clock, data, scan input and scan enable are
+tied low, so it is on no scan chain and has no clock. Outputs are open. The
+gates are dont_touch, so repair and the ECO neither resize nor remove them.
+The flops stay free, because a dont_touch flop stops the tree builder. Their
+supplies are connected before dont_touch is set, because global_connect
+skips a dont_touch cell. A metal-only change clears dont_touch on the cells
+it uses before it connects them, because a dont_touch cell refuses a
+connection (ODB-0369, ODB-0370).
+
+Spares are named ``spare_GROUP_KIND_N`` (for example ``spare_g07_ao22_0``)
+and their ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``.
+checks/spare_cells.tcl reads a placed database and reports the spares by
+kind and group, their share of the level's cells and the largest distance
+from a register to the centre of its nearest group, measured along x plus y.
+It fails with no spares, with a share under 1% (at the tile, unless one more
+group would put the utilization over 59%, which it then prints), or with a
+register more than 30 um from a group. The grids below are drawn for 26 um,
+so that legalization and moves out of a macro's halo stay inside the 30 um.
+
+6.2 Tile
+--------
+
+The tile's groups stand on a grid of 4 columns and 5 rows over the core,
+one column over the middle of each lane column (section 2.3). It is the
+smallest grid that holds the 19 groups that 1% of the cells needs, ties
+included, with every point of the core within 26 um of a place. The band of
+58% +- 1 point leaves room for about 23 groups under 58.9%, so the 1% floor
+and the band do not conflict. The places are given below.
+
+====  ====================================
+axis  group centres
+====  ====================================
+x     7.56, 20.52, 33.48, 46.44 um
+y     11.66, 32.83, 54.00, 75.17, 96.34 um
+====  ====================================
+
+Groups ``g00`` to ``g19`` run from the south-west corner, west to east and
+then north. After legalization every group's centre lies within 0.3 um of
+its place.
+
+6.3 Top
+-------
+
+The top's groups stand in three sets:
+
+- the band below the tiles: a grid of 22 columns and 2 rows (``b00`` to
+  ``b43``), at x = 13.56 um + k x 22.80 um and y = 16.74 and 45.90 um, clear
+  of the SRAMs and their 2 um halos;
+- the channels between the tiles, where the placer puts registers over the
+  whole tile height (60.5 to 166.7 um in release 1.2's layout): three
+  groups a channel (``hT0`` to ``hT2`` between tiles T and T+1) at the
+  channel's middle, at y = 78.0, 113.4 and 148.5 um (channel 4: 81.0, 115.0
+  and 149.3 um);
+- pools at the placed centroids of ``u_ring``, ``u_seq`` and ``u_ctl``,
+  sized below, in sub-groups of at most 12 cells with ties of their own.
+  ``u_seq``'s centroid (215.9, 38.8 um) and ``u_ctl``'s (197.0, 31.8 um)
+  fall inside SRAM halos, so their pools stand just outside: north of
+  ``u_sram_1`` at about y = 42.8 um and west of ``u_sram_2`` at
+  (192.0, 31.4 um).
+
+The pools are sized from drafted patches for the findings F-1, F-2 and F-3
+of the interface specification (doc/interface.rst, section 6), with twice
+the gates of each kind at hand. The patches are written against the RTL
+(rtl/tiac_ring.sv, rtl/tiac_seq.sv, rtl/tiac_ctl.sv) and checked against the
+structure of release 1.2's synthesized netlist. They are a later release's
+work, and none is applied here.
+
+**F-1** (``tiac_ring``, forwarded header lost under the response data word).
+A skid flag ``skid_valid`` is set when a word to forward (a header for
+another node, or the data word of a forwarded packet) arrives while the
+output is taken by the response data word (``state`` = SEND_DATA) or by the
+skid itself. The word is then held in ``response``, which is free after
+SEND_DATA, and leaves one cycle later. A forwarded packet that meets the
+response data word is delayed by one cycle, and the delay ends at the next
+idle input cycle. In the netlist, ``response`` and the output register take
+their D inputs through complex gates, so both need an AO22 mux on each bit.
+
+**F-2** (``tiac_seq``, LTS holding register without reset). ``holding[45:16]``
+is cleared by ``rst``. Words 1 and 2 return only these bits, and a word-0
+read reloads all 46 bits before it returns bits 15:0.
+
+**F-3** (``tiac_seq``, ring commit dropped when the link returns).
+``commit_pending`` is cleared by ``seq_start`` or by ``seq_commit_req`` with
+``link_idle`` (the commit that ``tiac_ctl`` makes), and no longer by
+``commit_launch``. A ring commit whose ``ctl_commit`` does not come stays
+pending, is launched again once the link is idle, or is merged into the next
+window update with the link up. STATUS bit 7 then reads 1 until the commit.
+In release 1.2's netlist only the AND2 is new. The other gates rebuild the
+next state in case a later synthesis merges it differently.
+
+The gates of each patch are listed below.
+
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+patch and function                  flop  AO22  INV  AND2  NOR2  OR2  NAND2  AOI21
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+F-1 skid flag and its true output   1           1
+F-1 SEND_DATA decode                                 1     1
+F-1 output busy                                                  1
+F-1 word to forward                       1     1
+F-1 capture                                                1          1
+F-1 skid output and its inverse                 1          1
+F-1 ``response`` D mux, 16 bits           16
+F-1 output data mux, 16 bits              16
+F-1 output valid                                                 1
+F-2 reset of ``holding[45:16]``                 1    30
+F-3 commit seen, clear, next state                   1     2                 1
+total of the three patches          1     33    4    32    5     2    1      1
+pools (twice the total)             2     66    8    64    10    4    2      2
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+
+The pools split by unit: ``u_ring`` holds twice F-1 (88 cells: 2 flops,
+66 AO22, 6 INV, 2 AND2, 6 NOR2, 4 OR2, 2 NAND2), ``u_seq`` twice F-2 (62
+cells: 60 AND2, 2 INV) and ``u_ctl`` twice F-3 (8 cells: 2 AND2, 4 NOR2,
+2 AOI21). F-3's gates read ``u_ctl``'s ``link_idle`` and ``u_seq``'s
+``seq_commit_req``. Its pool stands at ``u_ctl``, about 34 um from
+``u_seq``'s pool along x and y. The patches assume
+that ``response``, ``state``, ``forward_packet``, ``link_idle`` and
+``seq_commit_req`` exist as nets of their true polarity, as they do in
+release 1.2's netlist.
+
+6.4 Placement results
+---------------------
+
+The place stage was run on release 1.2's grid databases (its pdn.odb of
+each level, the tile's views of release 1.2 at the top) at 4 threads, with
+checks/utilization.tcl and checks/spare_cells.tcl on each placed database.
+The same stage without spares at 4 threads (the flow of release 1.2) gives
+release 1.2's figures exactly, so the differences below are the spares'.
+
+==============================  ==============  =================
+quantity                        ``tiac_tile``   ``tiac_top``
+==============================  ==============  =================
+groups                          20              80 (44 band, 21
+                                                channel, 15 pool)
+spares                          240             938
+ties of the spares              40              160
+cells (utilization count)       22,485          49,330
+design cells                    22,205          48,232
+spare share                     1.07%           1.90%
+utilization                     58.8% (58.2%)   19.3%
+farthest register from a group  16.8 um         25.7 um
+setup before repair             74.4 ps (74.4)  -61.7 ps (-61.7),
+                                                TNS -589.4 ps
+                                                (-589.4)
+setup after repair              74.3 ps (74.3)  1.7 ps (1.7)
+hold, placement estimate        11.1 ps (11.1)  -26.8 ps (-26.8)
+legalized wire (HPWL)           69,490 um       443,499 um
+                                (69,321)        (443,023)
+==============================  ==============  =================
+
+Figures in parentheses are those of release 1.2's place stage. Slack does not move at
+either level. The tile's utilization stays inside 58% +- 1 point with its
+spares.
+
+6.5 Later stages and checks
+---------------------------
+
+The stages after placement leave the spares alone, as read from the scripts
+and tried where noted:
+
+- Tree stage (flow/cts.tcl): the spare flops' clock pins are on tie nets,
+  not on a clock net, so the tree builder and scripts/balance_clock.tcl do
+  not see them. A trial of the top's tree stage on the spared placement
+  (4 threads) kept all 938 spares, with dont_touch and ties unchanged, and
+  gave release 1.2's slack (setup 8.2 ps, hold -7.3 ps) and balance
+  targets within 0.1 ps.
+- Repair at the tree and route stages (repair_design, repair_timing): the
+  spares lie on no timing path and the gates are dont_touch. repair_design
+  and setup and hold repair run on the placed tile left every spare's
+  master, connections and dont_touch unchanged.
+- ECO (flow/eco.tcl): its threshold swaps take cells on failing paths
+  only, and its clock pass takes buffers that drive clock pins. The
+  remove_buffers of scripts/balance_clock.tcl names its own delay buffers.
+- Finish (flow/finish.tcl): its SLVT-to-RVT swap takes SLVT cells only,
+  and no spare is SLVT.
+
+The project's own checks count the spares as follows.
+
+=========================  ==================================================
+check                      spares
+=========================  ==================================================
+checks/utilization.tcl     counted as cells, so the tile's band includes them
+checks/slvt_share.py       counted as cells, none of them SLVT
+checks/scan_flush.sh       spare flops counted apart from the chains
+scripts/check_targets.tcl  spare flops counted apart from the chains
+checks/flat_timing.tcl     a spare flop with a tied clock is counted apart
+                           as untimed, and any other flop without a clock
+                           edge fails the check
+checks/idle_ratio.sh       counted in both runs, with constant inputs
+=========================  ==================================================
+
+Sign-off needs no entry for the spares. Its early run (``signoff run
+--early``) on both spared placements passes the constrained, sdc,
+exceptions and placement checks. The routed and signed-off levels with
+spares have not been run.
