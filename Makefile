@@ -233,13 +233,17 @@ signoff: tile top vectors
 # cell models folder, so they run in one job, one after the other.
 FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
-FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
+FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_spares.log build/checks/fig_slvt.log \
                build/checks/fig_ir_split.log build/checks/fig_flush_idle.log \
                $(addprefix build/checks/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
 
 build/checks/fig_utilization.log: FORCE
 	mkdir -p build/checks
 	-ODB=$(TILE)/place.odb $(OPENROAD) checks/utilization.tcl > $@ 2>&1
+build/checks/fig_spares.log: FORCE
+	mkdir -p build/checks
+	-ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $@ 2>&1
+	-ODB=$(TOP)/place.odb $(OPENROAD) checks/spare_cells.tcl >> $@ 2>&1
 build/checks/fig_slvt.log: FORCE
 	mkdir -p build/checks
 	-python3 checks/slvt_share.py build/signoff/tiac_tile/layout/final.v > $@ 2>&1
@@ -313,6 +317,7 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
+	ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $(TILE)/spare_cells.log 2>&1
 	# Both placement checks must fail on a tile with lane 0 out of its
 	# column and one open supply pin
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) OUT=$(CURDIR)/build/checks/bad_place \
