@@ -815,6 +815,11 @@ checks/flat_timing.tcl     a spare flop with a tied clock is counted apart
 checks/idle_ratio.sh       counted in both runs, with constant inputs
 =========================  ==================================================
 
+On the netlists of both spared placements, checks/scan_flush.sh flushes
+the top's 40 chains (30,458 flops, as in release 1.2) with 227 spare flops
+apart (20 in each tile, 67 at the top), and checks/idle_ratio.sh annotates
+activity on every pin, spares included.
+
 Sign-off needs no entry for the spares. Its early run (``signoff run
 --early``) on both spared placements passes the constrained, sdc,
 exceptions and placement checks. The routed and signed-off levels with
