@@ -52,7 +52,7 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/pdn.tcl flow/$(notdir $*)/pdn.tcl
 %/place.key: %/pdn.key FORCE
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
-	  scripts/place_gates.tcl
+	  scripts/place_gates.tcl scripts/spare_cells.tcl
 %/cts.key: %/place.key FORCE
 	$(STAMP) $@ $< flow/cts.tcl flow/$(notdir $*)/cts.tcl scripts/balance_clock.tcl \
 	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl)
@@ -233,7 +233,7 @@ signoff: tile top vectors
 # cell models folder, so they run in one job, one after the other.
 FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
-FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
+FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_spares.log build/checks/fig_slvt.log \
                build/checks/fig_ir_split.log build/checks/fig_flush_idle.log \
                build/checks/fig_clock_cells.log \
                $(addprefix build/checks/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
@@ -241,6 +241,10 @@ FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
 build/checks/fig_utilization.log: FORCE
 	mkdir -p build/checks
 	-ODB=$(TILE)/place.odb $(OPENROAD) checks/utilization.tcl > $@ 2>&1
+build/checks/fig_spares.log: FORCE
+	mkdir -p build/checks
+	-ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $@ 2>&1
+	-ODB=$(TOP)/place.odb $(OPENROAD) checks/spare_cells.tcl >> $@ 2>&1
 build/checks/fig_slvt.log: FORCE
 	mkdir -p build/checks
 	-python3 checks/slvt_share.py build/signoff/tiac_tile/layout/final.v > $@ 2>&1
@@ -347,6 +351,7 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
+	ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $(TILE)/spare_cells.log 2>&1
 	# Both placement checks must fail on a tile with lane 0 out of its
 	# column and one open supply pin
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) OUT=$(CURDIR)/build/checks/bad_place \
