@@ -64,7 +64,8 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE
-	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc)
+	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc) \
+	  $(wildcard flow/$(notdir $*)/trunk_slew.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -281,11 +282,11 @@ lane-columns: $(TILE)/pdn.odb
 	grep -H "lane_columns: g\|legalized HPWL\|^cells \|^worst slack max\|GRT-0018\|wire_by_unit" \
 	  build/lane_columns/*.log
 
-# View probe (runs/release_1_1.rst, section 6): the tile's fast view as the
-# flow writes it (ideal clock pin), with the clock pin's slew in flat timing
-# (44.8 ps in run release_1_0), and with the top's derate as well. Each
-# probe is NAME:CLK_SLEW:DERATE; the arcs of the pins of the flat hold
-# misses are printed from each view.
+# View probe (runs/release_1_1.rst, section 6): the tile's fast view with
+# an ideal clock pin (the flow up to release 1.2), with the clock pin's slew
+# in flat timing (44.8 ps in run release_1_0), and with the top's derate as
+# well. Each probe is NAME:CLK_SLEW:DERATE; the arcs of the pins of the flat
+# hold misses are printed from each view.
 VIEW_PROBES := ideal:0:0 slew:44.8:0 slew_derate:44.8:1
 VIEW_PINS   := nb_q0_in[0] nb_q0_in[2] nb_q0_in[3]
 view-probe: $(TILE)/final.odb

@@ -88,6 +88,27 @@ set ::tiac_scan_free 1
 lift_gate_ties
 read_sdc $project/constraints/$level.func.sdc
 
+# Clock pin slew. The tile's clk pin is driven by the top's trunk, and a
+# slower edge delays the clock inside the tile: in run release_1_1's view
+# probe a 44.8 ps slew added 5.6 ps to the fast view's hold arcs. Each
+# corner's view takes the largest late slew of the eight tiles' pins
+# (flow/tiac_tile/trunk_slew.tcl), on rise and fall alike. The capture
+# clock inside the tile is then at its latest, so every hold arc at an
+# input is conservative at all eight tiles. The clock-to-output arcs grow
+# too, which is optimistic for hold from a tile's output at a tile with a
+# faster edge; the boundary margin of flow/eco.tcl covers that difference
+# (doc/plan.rst, section 4.4). The top's own view keeps an ideal clock pin.
+# A probe may set clock_pin_slew before sourcing this script.
+set slew_table $project/flow/$level/trunk_slew.tcl
+if {![info exists clock_pin_slew] && [file exists $slew_table]} {
+  source $slew_table
+  set clock_pin_slew [dict get $trunk_slew $corner largest]
+}
+if {[info exists clock_pin_slew]} {
+  set_input_transition $clock_pin_slew [get_ports clk]
+  puts "views: clk slew $clock_pin_slew ps"
+}
+
 # The lifted netlist is extracted again for the model. extract_parasitics
 # alone leaves the timer without them: they are written as SPEF and read
 # back.
