@@ -466,6 +466,191 @@ within 30 ps of that mean at every corner. The top's output registers are
 the tiles' ``q_*`` registers, so the tiles' insertion must equal the mean of
 the top's.
 
+4.4 Boundary hold margin
+------------------------
+
+The top times the tiles by their Liberty views, in sign-off and in the ECO
+stage. Flat timing through both levels (checks/flat_timing.tcl) is the
+reference. A view holds a scalar setup and hold arc at each input and a
+clock-to-output table at each output, written by ``write_timing_model`` on
+the tile's final layout, one corner a session. Three effects separate a path
+across a tile's edge in flat timing from the same path through the view:
+the clock slew at the tile's ``clk`` pin, the on-chip derate inside the
+tile, and at an output the early path. From release 1.3 the views carry the
+first. A margin at the tile's pins in the top's ECO stage covers the other
+two.
+
+**Clock slew.** The trunk's slew at the eight ``clk`` pins was measured by
+scripts/trunk_slew.tcl on run release_1_2's routed top (the same database in
+run release_1_2_clean), with sign-off's extraction of each corner and that
+run's tile views, one corner a session. The late slew of a rising edge at
+each pin, in ps, is listed below.
+
+==============  ==========================  =======  =======  =======
+pin             driver                      SS       TT       FF
+==============  ==========================  =======  =======  =======
+``u_tile_0``    ``trunk_west_pair0``        35.65    28.35    25.14
+``u_tile_1``    ``trunk_west_pair0``        36.08    28.87    25.70
+``u_tile_2``    ``trunk_west_pair1``        48.29    41.18    38.27
+``u_tile_3``    ``trunk_west_pair1``        49.34    42.36    39.50
+``u_tile_4``    ``trunk_east_pair0``        41.20    34.23    31.20
+``u_tile_5``    ``trunk_east_pair0``        39.93    32.72    29.51
+``u_tile_6``    ``trunk_east_pair1``        52.92    46.61    44.30
+``u_tile_7``    ``trunk_east_pair1``        42.50    34.76    31.52
+==============  ==========================  =======  =======  =======
+
+The late fall is 0.5 to 3.5 ps lower at every pin, and the early slews lie
+within 0.2 ps of the late ones. The four pair nodes are the same BUFx12f,
+yet the pins differ by up to 19 ps because the routed pair nets are not
+equal (9.8 to 14.1 fF of extracted capacitance). flow/views.tcl writes each
+corner's view with the largest late slew of the eight pins, on rise and fall
+alike (52.9, 46.6 and 44.3 ps, in flow/tiac_tile/trunk_slew.tcl). A slower edge delays the
+capture clock inside the tile, so the hold arcs at the inputs are then
+conservative at every tile. Release 1.3 keeps the trunk's last stage
+(scripts/clock_trunk.tcl), so release 1.2's slews stand until a run of a
+changed trunk measures them again.
+
+Views written with these slews by flow/views.tcl on a copy of run
+release_1_2's tile database differ from that run's views as listed below
+(scripts/lib_arcs.py --shift, first value of each table, in ps). The arcs
+of one kind move by the same amount within 0.04 ps.
+
+==========================  ===========  ===========  ===========
+arcs                        SS           TT           FF
+==========================  ===========  ===========  ===========
+hold, every input           +11.18       +7.73        +5.54
+setup, every input          -11.29       -7.93        -5.64
+clock to output             +11.18       +7.73        +5.54
+``max_clock_tree_path``     213.08 to    158.15 to    127.53 to
+rise                        224.26       165.88       133.08
+==========================  ===========  ===========  ===========
+
+The fast view's hold arcs at ``nb_q0_in[0]``, ``[2]`` and ``[3]`` move by
+5.54 ps (fall at ``nb_q0_in[2]``: 89.95 to 95.50 ps), against 5.6 ps at
+44.8 ps in run release_1_1's view probe. scripts/balance_clock.tcl counts a
+tile's registers late by the slow view's ``max_clock_tree_path`` rise,
+224.26 ps from release 1.3 (213.08 ps before). The same slew makes the
+clock-to-output arcs later and the setup arcs smaller. For hold from an
+output, and for setup at an input, that is optimistic at a tile whose pin
+sees a faster edge.
+
+**Derived gap.** scripts/boundary_derate.tcl times the tile's final layout
+as flow/views.tcl does and finds each pin's gap at each corner.
+
+* At an input, the view's hold arc is the capture clock's latency inside the
+  tile plus the hold time minus the data delay from the pin, worst over the
+  pin's ends, with no derate. Flat timing applies the SDC's 1.05 late derate
+  to that latency and 0.95 early derate to that delay. The gap is 0.05 times
+  each, taken without the derate. At ``nb_q0_in[2]`` at FF the latency is
+  134.88 ps and the data delay 35.87 ps with the derate, so the gap is
+  6.42 + 1.89 = 8.31 ps (8.2 ps by hand in runs/release_1_1.rst, section 6).
+* At an output, the view's clock-to-output table holds the late arrival with
+  no derate, and the top's SDC derates it by 0.95 as a cell delay. Flat
+  timing launches on the early path with the same derate. The early path is
+  timed with the low end of each pin's capacitance range in the kit's
+  Liberty (2.18 to 2.71 fF at a BUFx12f input), so it is shorter than the
+  late one. The tile's pin may also see the trunk's smallest slew instead of
+  the view's. The gap is 0.95 times the late against the early arrival
+  (spread), plus the slew's share.
+
+No path runs from one tile to another at the top. Of the 842 hold ends
+launched by a tile, none ends at a tile's pin at FF or at SS
+(scripts/boundary_hold.tcl with the new views), so no end takes the gaps of
+two pins. The worst pins of
+each corner are listed below, in ps.
+
+=======  ======================================  ======================================
+corner   worst input                             worst output
+=======  ======================================  ======================================
+FF       ``rd_lane[0]``: latency 134.78, data    ``nb_q0_out[4]``: spread 9.99, slew
+         87.53, gap 11.02                        1.61, gap 11.60
+TT       ``rd_lane[0]``: latency 168.77, data    ``nb_q0_out[8]``: spread 14.11, slew
+         117.30, gap 14.21                       2.06, gap 16.17
+SS       ``rd_lane[0]``: latency 229.19, data    ``nb_q0_out[8]``: spread 21.96, slew
+         171.29, gap 19.93                       2.33, gap 24.29
+=======  ======================================  ======================================
+
+All other inputs lie at 7.7 to 9.6 ps at FF and 13.7 to 17.0 ps at SS.
+``rd_lane`` has the longest data path inside the tile (the read-out lane
+select). The outputs lie at 9.5 to 11.6 ps at FF and 19.5 to 24.3 ps at
+SS.
+
+**Margin.** The tile alone is timed with the SDC's BUFx2 driver at each
+input and a 10 fF load at each output. The top's own drivers, loads and
+wires at the pins differ. On run release_1_2's top the measured gap exceeded
+the pin's derived gap by at most 0.84 ps at FF and 2.42 ps at SS (below).
+The margin is the worst pin's derived gap plus that excess, rounded up to
+the next whole ps, as listed below.
+
+=======  ===========  ========  ===========  ========
+corner   derived      excess    sum          margin
+=======  ===========  ========  ===========  ========
+FF       11.60        0.84      12.44        13 ps
+SS       24.29        2.42      26.71        27 ps
+=======  ===========  ========  ===========  ========
+
+flow/eco.tcl adds it to the hold margin of 12 ps at every end at a tile's
+input, or starting at a tile's output, in its fast and slow sessions. The
+figures are constants in the script, since the ECO stage does not load the
+tile's database. scripts/boundary_derate.tcl derives them again when the
+tile or the trunk changes. The typical corner (16.17 ps derived) needs none,
+because the stage times no hold at TT. Before, one margin of 14 ps at both
+corners covered slew and derate together.
+
+**Check against flat timing.** scripts/boundary_hold.tcl timed run
+release_1_2's top (sign-off's netlist and extraction, functional mode) by
+the views and flat at FF and SS, through each tile pin of least hold slack
+by either view (308 pins at FF, 280 at SS). Flat timing read a worst hold
+of 11.69 ps at FF and 13.22 ps at SS, and the views of run release_1_2
+read 12.08 ps and 13.22 ps, as checks/flat_timing.tcl and sign-off did.
+scripts/boundary_gap.py gives the gap (view's hold slack minus flat's)
+listed below, in ps.
+
+=======  =========  ========================  ========================
+corner   pins       views of run release_1_2  views with the trunk's
+                    (ideal clock pin)         slew
+=======  =========  ========================  ========================
+FF       inputs     1.03 to 14.80             -4.52 to 9.25
+FF       outputs    4.89 to 6.85              10.16 to 12.11
+SS       inputs     5.63 to 27.42             -5.55 to 16.24
+SS       outputs    11.12 to 15.43            21.74 to 26.05
+=======  =========  ========================  ========================
+
+The ends of least flat hold slack are listed below, with their hold slack
+in ps.
+
+=======  ==========================  =======  =============  ==========
+corner   tile pin                    flat     run            new views
+                                              release_1_2
+=======  ==========================  =======  =============  ==========
+FF       ``u_tile_3/fd_data[59]``    11.69    26.12          20.57
+FF       ``u_tile_3/nb_q3_in[5]``    12.22    25.91          20.37
+FF       ``u_tile_3/fd_data[32]``    13.20    27.21          21.67
+FF       ``u_tile_4/nb_q0_out[1]``   20.38    26.62          31.88
+SS       ``u_tile_4/nb_q3_out[9]``   26.19    39.69          50.31
+SS       ``u_tile_5/nb_q0_out[7]``   28.07    41.88          52.50
+SS       ``u_tile_3/nb_q3_in[5]``    48.69    74.49          63.31
+=======  ==========================  =======  =============  ==========
+
+Every measured gap lies under the margin of its corner, so an ECO that
+mends each boundary end to 12 ps plus the margin by the new views leaves
+flat hold at 12 ps or more there. One margin serves inputs and outputs,
+and the outputs set it, while the inputs' gap stays under 10 ps at FF. On
+release 1.2's database 75 input ends read under 25 ps at FF by the new
+views (at most 4.63 ps short), where release 1.2's ECO had left 4 under its
+26 ps. The stage's rule of one hold buffer for each 6 ps of deficit gives
+each of them one.
+The top was not re-timed through its flow with the new views, and no top
+stage was run.
+
+Setup at a tile's pins is not covered by any margin. At SS the flat-critical
+end is ``u_tile_7/fd_data[79]`` (flat +1.28 ps), where release 1.2's views
+read 48.45 ps and the new views 59.74 ps. At the outputs the new views read
+2.10 ps at ``u_tile_0/rd_data[60]`` (flat 4.51 ps, release 1.2's views
+13.84 ps). The worst setup at SS by the views on release 1.2's database
+falls from 10.54 ps (sign-off's figure) to 2.10 ps with the new views.
+Flat timing judges setup across the tiles' edges.
+
 5. Power
 ========
 
