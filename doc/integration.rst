@@ -87,14 +87,22 @@ The top's ``clk`` figures include the tiles' registers through the tiles'
 models.
 
 The models' setup and hold arcs at the input pins are scalars, written with
-no driving cell on the clock pin. They do not follow the slew of the clock
-that reaches the pin, and a path across the tile's edge reads more hold
-slack through them than flat: in run release_1_0, 13.6 ps at FF and 14.9
-ps at SS on the worst such paths (fast model's hold arc at ``nb_q0_in[2]``
-90.0 ps, flat requirement 103.1 ps with the trunk's 44.8 ps clock slew and
-the on-chip derate inside the tile). An integrator who closes hold at the
-tile's pins through these models keeps at least that margin, or times the
-paths flat.
+no driving cell on the clock pin. The release 1.2 models have an ideal
+clock pin, so they do not follow the slew of the clock that reaches the
+pin, and a path across the tile's edge reads more hold slack through them
+than flat: in run release_1_0, 13.6 ps at FF and 14.9 ps at SS on the worst
+such paths (fast model's hold arc at ``nb_q0_in[2]`` 90.0 ps, flat
+requirement 103.1 ps with the trunk's 44.8 ps clock slew and the on-chip
+derate inside the tile). From release 1.3 the tile's models are written with
+the trunk's slew at the tiles' clock pins (52.9, 46.6 and 44.3 ps at the
+slow, typical and fast corners). That adds 11.2, 7.7 and 5.5 ps to the hold
+arcs, the clock-to-output arcs and the rise of the clock tree paths above,
+and takes 11.3, 7.9 and 5.6 ps off the setup arcs. The derate inside the
+tile and the early clock-to-output path stay out of the models. Through
+them a path across the tile's edge reads up to 12.1 ps (FF) and 26.1 ps
+(SS) more hold slack than flat on release 1.2's top (doc/plan.rst, section
+4.4). An integrator who closes hold at the tile's pins through these models
+keeps that margin, or times the paths flat.
 
 1.2 SDC
 -------

@@ -78,15 +78,28 @@ if {$level eq "tiac_top"} {
   set setup_target 10.0
 }
 # Hold ends at a tile's input pin, or starting at a tile's output pin, take
-# this much more margin at the top. The tile's Liberty view gives each pin
-# a scalar hold arc, written with no driving cell on the clock pin: in run
-# release_1_0 it gave 90.0 ps at u_tile_3/nb_q0_in[2] (fast), where the flat
-# path needs 103.1 ps (capture clock 132.5 ps from the tile pin with the
-# late derate and a 44.8 ps clock slew from the trunk; data 36.2 ps inside
-# the tile with the early derate). Flat hold was 13.6 ps under the view's
-# slack at FF and 14.9 ps at SS on such ends.
+# this much more margin at the top, in ps. The tile's views carry the
+# trunk's clock slew (flow/views.tcl) but not what flat timing applies
+# inside the tile (doc/plan.rst, section 4.4, from scripts/boundary_derate.tcl
+# on run release_1_2's tile):
+#   input   5% late derate on the capture clock and 5% early derate on the
+#           data inside the tile: at most 11.02 ps at FF, 19.93 ps at SS
+#           (rd_lane[0]); 8.31 ps at FF at nb_q0_in[2]
+#   output  the view's late clock-to-output against flat timing's early path,
+#           and the trunk's smallest slew against the view's: at most
+#           11.60 ps at FF, 24.29 ps at SS (nb_q0_out)
+# The margin is the worst pin's gap plus the largest excess of the measured
+# gap over the pin's derived gap on run release_1_2's top (0.84 ps at FF,
+# 2.42 ps at SS; the top's own drivers and loads at the pins), rounded up
+# to a whole ps. The FF ends are read in a fast session and the SS ends in
+# a slow one, so the margin follows the session's corner; the typical
+# session times no hold. The figures are constants because this stage does
+# not load the tile's database: scripts/boundary_derate.tcl derives them
+# again when the tile or the trunk changes.
 set boundary_margin 0.0
-if {$level eq "tiac_top"} { set boundary_margin 14.0 }
+if {$level eq "tiac_top"} {
+  set boundary_margin [dict get {fast 13.0 slow 27.0 typical 0.0} [lindex [session_corners] 0]]
+}
 # A test of the stage on a clean block may raise both margins
 if {[info exists ::env(ECO_HOLD_MARGIN)]}  { set hold_margin  $::env(ECO_HOLD_MARGIN) }
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }

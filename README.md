@@ -165,9 +165,11 @@ known margin:
 - The ECO's clock pass oscillates between two states from its fourth
   round (runs top_7 and release_1_0: 51.8 ps and 71.0 ps spreads at the
   top's view); it keeps the best state measured.
-- The ECO times the tiles by their views, whose scalar hold arcs miss the
-  trunk's clock slew and the derate inside the tile; a 14 ps margin at the
-  tiles' pins covers the gap (Open items). The top's clock slew at TT is
+- The ECO times the tiles by their views. Release 1.2's views miss the
+  trunk's clock slew and the derate inside the tile, and a 14 ps margin at
+  the tiles' pins covers the gap. From release 1.3 the views carry the
+  trunk's slew, and the margin is derived from the rest: 13 ps at FF and
+  27 ps at SS (doc/plan.rst, section 4.4). The top's clock slew at TT is
   57.9 ps against the 60 ps limit (sign-off, runs release_1_1 and
   release_1_2).
 - The tile's scan inputs have no port buffer of their own: scan stitching
