@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures ci images clean vectors lane-columns view-probe clock-probes FORCE
+.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -52,7 +52,7 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/pdn.tcl flow/$(notdir $*)/pdn.tcl
 %/place.key: %/pdn.key FORCE
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
-	  scripts/place_gates.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clone_gates.tcl)
+	  scripts/place_gates.tcl scripts/spare_cells.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clone_gates.tcl)
 %/cts.key: %/place.key FORCE
 	$(STAMP) $@ $< flow/cts.tcl flow/$(notdir $*)/cts.tcl scripts/balance_clock.tcl \
 	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl scripts/leaf_report.tcl)
@@ -64,7 +64,8 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE
-	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc)
+	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc) \
+	  $(wildcard flow/$(notdir $*)/trunk_slew.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -233,13 +234,18 @@ signoff: tile top vectors
 # cell models folder, so they run in one job, one after the other.
 FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
-FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_slvt.log \
+FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_spares.log build/checks/fig_slvt.log \
                build/checks/fig_ir_split.log build/checks/fig_flush_idle.log \
+               build/checks/fig_clock_cells.log \
                $(addprefix build/checks/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
 
 build/checks/fig_utilization.log: FORCE
 	mkdir -p build/checks
 	-ODB=$(TILE)/place.odb $(OPENROAD) checks/utilization.tcl > $@ 2>&1
+build/checks/fig_spares.log: FORCE
+	mkdir -p build/checks
+	-ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $@ 2>&1
+	-ODB=$(TOP)/place.odb $(OPENROAD) checks/spare_cells.tcl >> $@ 2>&1
 build/checks/fig_slvt.log: FORCE
 	mkdir -p build/checks
 	-python3 checks/slvt_share.py build/signoff/tiac_tile/layout/final.v > $@ 2>&1
@@ -253,6 +259,11 @@ build/checks/fig_flush_idle.log: FORCE
 	-sh checks/scan_flush.sh tiac_top >> $@ 2>&1
 	-sh checks/idle_ratio.sh >> $@ 2>&1
 	-sh checks/xprop_netlist.sh >> $@ 2>&1
+# The top's clk network from its final netlist: cells by kind and master,
+# delay buffers and their chains (a report with no limit: a FIGURE line)
+build/checks/fig_clock_cells.log: FORCE
+	mkdir -p build/checks
+	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(TOP)/final.v > $@ 2>&1
 build/checks/fig_flat_%.log: FORCE
 	mkdir -p build/checks
 	-CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=build/checks/flat_timing/$* \
@@ -260,7 +271,35 @@ build/checks/fig_flat_%.log: FORCE
 
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
-	grep "^CHECK " $(FIGURES_LOG)
+	grep "^CHECK \|^FIGURE " $(FIGURES_LOG)
+
+# Report excerpts in runs/ from a run's final databases and sign-off
+# reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off
+# folders). Each level's paths come from one session a mode
+# (scripts/report_excerpts.tcl) and its sign-off excerpt from
+# scripts/signoff_excerpt.py; the files are written in build/excerpts/ and
+# copied into runs/ only when every step has passed.
+SIGNOFF_DIR    ?= build/signoff
+EXCERPT_DIR    := build/excerpts
+EXCERPT_LEVELS := tiac_tile tiac_top
+excerpts: FORCE
+	test -n "$(RUN)" || { echo "excerpts: name the run: make excerpts RUN=NAME"; exit 1; }
+	rm -rf $(EXCERPT_DIR) && mkdir -p $(EXCERPT_DIR)
+	for level in $(EXCERPT_LEVELS); do \
+	  for mode in func shift; do \
+	    LEVEL=$$level BUILD=$(CURDIR)/build/$$level THREADS=$(THREADS) STAGE=final MODE=$$mode \
+	      RUN=$(RUN) OUT=$(EXCERPT_DIR) \
+	      $(OPENROAD) scripts/report_excerpts.tcl > $(EXCERPT_DIR)/$$level.$$mode.log 2>&1 || exit 1; \
+	  done; \
+	  LEVEL=$$level BUILD=$(CURDIR)/build/$$level THREADS=$(THREADS) STAGE=final CORNER=typical \
+	    RUN=$(RUN) OUT=$(EXCERPT_DIR) \
+	    $(OPENROAD) scripts/report_excerpts.tcl > $(EXCERPT_DIR)/$$level.typical.log 2>&1 || exit 1; \
+	  cat $(EXCERPT_DIR)/$${level}_final_paths.func.txt $(EXCERPT_DIR)/$${level}_final_paths.shift.txt \
+	    > $(EXCERPT_DIR)/$${level}_final_paths.txt || exit 1; \
+	  $(PYTHON_EXE) scripts/signoff_excerpt.py $$level $(SIGNOFF_DIR)/$$level $(RUN) \
+	    > $(EXCERPT_DIR)/$${level}_signoff.txt || exit 1; \
+	done
+	cp $(foreach level,$(EXCERPT_LEVELS),$(addprefix $(EXCERPT_DIR)/$(level)_,final_paths.txt final_area.txt final_power.txt signoff.txt)) runs/
 
 # Lane-column probe (runs/tile_10.rst): the tile's placement stage on its
 # grid database, with each lane fenced in its column during global
@@ -314,11 +353,11 @@ clock-probes: $(TOP)/cts.odb
 	  grep -h "before balance: [0-9]* leaves\|clock guides over tiles\|route_probe: over" $$dir/route.log || echo "no figures"; \
 	done
 
-# View probe (runs/release_1_1.rst, section 6): the tile's fast view as the
-# flow writes it (ideal clock pin), with the clock pin's slew in flat timing
-# (44.8 ps in run release_1_0), and with the top's derate as well. Each
-# probe is NAME:CLK_SLEW:DERATE; the arcs of the pins of the flat hold
-# misses are printed from each view.
+# View probe (runs/release_1_1.rst, section 6): the tile's fast view with
+# an ideal clock pin (the flow up to release 1.2), with the clock pin's slew
+# in flat timing (44.8 ps in run release_1_0), and with the top's derate as
+# well. Each probe is NAME:CLK_SLEW:DERATE; the arcs of the pins of the flat
+# hold misses are printed from each view.
 VIEW_PROBES := ideal:0:0 slew:44.8:0 slew_derate:44.8:1
 VIEW_PINS   := nb_q0_in[0] nb_q0_in[2] nb_q0_in[3]
 view-probe: $(TILE)/final.odb
@@ -346,6 +385,7 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_targets.tcl > $(TILE)/check_targets.log 2>&1
+	ODB=$(TILE)/place.odb $(OPENROAD) checks/spare_cells.tcl > $(TILE)/spare_cells.log 2>&1
 	# Both placement checks must fail on a tile with lane 0 out of its
 	# column and one open supply pin
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) OUT=$(CURDIR)/build/checks/bad_place \

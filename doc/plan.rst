@@ -182,11 +182,17 @@ unit            run top_1     run top_6     main content
 ``tiac_feed``   3,465         3,465         input registers and the feeders' two stages
 ==============  ============  ============  =============================================
 
-The specification's ceiling for the top is 32,000 cells, twice the first
-estimate. The top is 49% over it. The miss is stated in the README's table
-of targets. It is not a sign-off fault, because the locked limits hold the
-corrected plan of 48,000 cells and sign-off's size check allows 1.5 times
-the plan.
+The requirements give cell counts as estimates, 24,000 cells a tile and
+16,000 at the top, and set no ceiling on either level (Puppis-TIAC
+requirements). The one sizing choice that they leave open is ``N_STAT``,
+which sets the tile's count (Puppis-TIAC specification, section 1). The top
+has no such parameter, so its count follows from its function. The plan
+has been 48,000 cells since the first synthesis, and the top's locked
+limits hold it as their ``cells`` setting. Sign-off's size check holds the
+synthesized netlist to at most 1.5 times that setting, 72,000 cells with
+buffers and ties left out. In run release_1_2_clean it counts 43,833 such
+cells (47,646 standard cells in all) and passes. The README's table of
+targets gives the same plan.
 
 3.2 Outline
 -----------
@@ -466,6 +472,191 @@ within 30 ps of that mean at every corner. The top's output registers are
 the tiles' ``q_*`` registers, so the tiles' insertion must equal the mean of
 the top's.
 
+4.4 Boundary hold margin
+------------------------
+
+The top times the tiles by their Liberty views, in sign-off and in the ECO
+stage. Flat timing through both levels (checks/flat_timing.tcl) is the
+reference. A view holds a scalar setup and hold arc at each input and a
+clock-to-output table at each output, written by ``write_timing_model`` on
+the tile's final layout, one corner a session. Three effects separate a path
+across a tile's edge in flat timing from the same path through the view:
+the clock slew at the tile's ``clk`` pin, the on-chip derate inside the
+tile, and at an output the early path. From release 1.3 the views carry the
+first. A margin at the tile's pins in the top's ECO stage covers the other
+two.
+
+**Clock slew.** The trunk's slew at the eight ``clk`` pins was measured by
+scripts/trunk_slew.tcl on run release_1_2's routed top (the same database in
+run release_1_2_clean), with sign-off's extraction of each corner and that
+run's tile views, one corner a session. The late slew of a rising edge at
+each pin, in ps, is listed below.
+
+==============  ==========================  =======  =======  =======
+pin             driver                      SS       TT       FF
+==============  ==========================  =======  =======  =======
+``u_tile_0``    ``trunk_west_pair0``        35.65    28.35    25.14
+``u_tile_1``    ``trunk_west_pair0``        36.08    28.87    25.70
+``u_tile_2``    ``trunk_west_pair1``        48.29    41.18    38.27
+``u_tile_3``    ``trunk_west_pair1``        49.34    42.36    39.50
+``u_tile_4``    ``trunk_east_pair0``        41.20    34.23    31.20
+``u_tile_5``    ``trunk_east_pair0``        39.93    32.72    29.51
+``u_tile_6``    ``trunk_east_pair1``        52.92    46.61    44.30
+``u_tile_7``    ``trunk_east_pair1``        42.50    34.76    31.52
+==============  ==========================  =======  =======  =======
+
+The late fall is 0.5 to 3.5 ps lower at every pin, and the early slews lie
+within 0.2 ps of the late ones. The four pair nodes are the same BUFx12f,
+yet the pins differ by up to 19 ps because the routed pair nets are not
+equal (9.8 to 14.1 fF of extracted capacitance). flow/views.tcl writes each
+corner's view with the largest late slew of the eight pins, on rise and fall
+alike (52.9, 46.6 and 44.3 ps, in flow/tiac_tile/trunk_slew.tcl). A slower edge delays the
+capture clock inside the tile, so the hold arcs at the inputs are then
+conservative at every tile. Release 1.3 keeps the trunk's last stage
+(scripts/clock_trunk.tcl), so release 1.2's slews stand until a run of a
+changed trunk measures them again.
+
+Views written with these slews by flow/views.tcl on a copy of run
+release_1_2's tile database differ from that run's views as listed below
+(scripts/lib_arcs.py --shift, first value of each table, in ps). The arcs
+of one kind move by the same amount within 0.04 ps.
+
+==========================  ===========  ===========  ===========
+arcs                        SS           TT           FF
+==========================  ===========  ===========  ===========
+hold, every input           +11.18       +7.73        +5.54
+setup, every input          -11.29       -7.93        -5.64
+clock to output             +11.18       +7.73        +5.54
+``max_clock_tree_path``     213.08 to    158.15 to    127.53 to
+rise                        224.26       165.88       133.08
+==========================  ===========  ===========  ===========
+
+The fast view's hold arcs at ``nb_q0_in[0]``, ``[2]`` and ``[3]`` move by
+5.54 ps (fall at ``nb_q0_in[2]``: 89.95 to 95.50 ps), against 5.6 ps at
+44.8 ps in run release_1_1's view probe. scripts/balance_clock.tcl counts a
+tile's registers late by the slow view's ``max_clock_tree_path`` rise,
+224.26 ps from release 1.3 (213.08 ps before). The same slew makes the
+clock-to-output arcs later and the setup arcs smaller. For hold from an
+output, and for setup at an input, that is optimistic at a tile whose pin
+sees a faster edge.
+
+**Derived gap.** scripts/boundary_derate.tcl times the tile's final layout
+as flow/views.tcl does and finds each pin's gap at each corner.
+
+* At an input, the view's hold arc is the capture clock's latency inside the
+  tile plus the hold time minus the data delay from the pin, worst over the
+  pin's ends, with no derate. Flat timing applies the SDC's 1.05 late derate
+  to that latency and 0.95 early derate to that delay. The gap is 0.05 times
+  each, taken without the derate. At ``nb_q0_in[2]`` at FF the latency is
+  134.88 ps and the data delay 35.87 ps with the derate, so the gap is
+  6.42 + 1.89 = 8.31 ps (8.2 ps by hand in runs/release_1_1.rst, section 6).
+* At an output, the view's clock-to-output table holds the late arrival with
+  no derate, and the top's SDC derates it by 0.95 as a cell delay. Flat
+  timing launches on the early path with the same derate. The early path is
+  timed with the low end of each pin's capacitance range in the kit's
+  Liberty (2.18 to 2.71 fF at a BUFx12f input), so it is shorter than the
+  late one. The tile's pin may also see the trunk's smallest slew instead of
+  the view's. The gap is 0.95 times the late against the early arrival
+  (spread), plus the slew's share.
+
+No path runs from one tile to another at the top. Of the 842 hold ends
+launched by a tile, none ends at a tile's pin at FF or at SS
+(scripts/boundary_hold.tcl with the new views), so no end takes the gaps of
+two pins. The worst pins of
+each corner are listed below, in ps.
+
+=======  ======================================  ======================================
+corner   worst input                             worst output
+=======  ======================================  ======================================
+FF       ``rd_lane[0]``: latency 134.78, data    ``nb_q0_out[4]``: spread 9.99, slew
+         87.53, gap 11.02                        1.61, gap 11.60
+TT       ``rd_lane[0]``: latency 168.77, data    ``nb_q0_out[8]``: spread 14.11, slew
+         117.30, gap 14.21                       2.06, gap 16.17
+SS       ``rd_lane[0]``: latency 229.19, data    ``nb_q0_out[8]``: spread 21.96, slew
+         171.29, gap 19.93                       2.33, gap 24.29
+=======  ======================================  ======================================
+
+All other inputs lie at 7.7 to 9.6 ps at FF and 13.7 to 17.0 ps at SS.
+``rd_lane`` has the longest data path inside the tile (the read-out lane
+select). The outputs lie at 9.5 to 11.6 ps at FF and 19.5 to 24.3 ps at
+SS.
+
+**Margin.** The tile alone is timed with the SDC's BUFx2 driver at each
+input and a 10 fF load at each output. The top's own drivers, loads and
+wires at the pins differ. On run release_1_2's top the measured gap exceeded
+the pin's derived gap by at most 0.84 ps at FF and 2.42 ps at SS (below).
+The margin is the worst pin's derived gap plus that excess, rounded up to
+the next whole ps, as listed below.
+
+=======  ===========  ========  ===========  ========
+corner   derived      excess    sum          margin
+=======  ===========  ========  ===========  ========
+FF       11.60        0.84      12.44        13 ps
+SS       24.29        2.42      26.71        27 ps
+=======  ===========  ========  ===========  ========
+
+flow/eco.tcl adds it to the hold margin of 12 ps at every end at a tile's
+input, or starting at a tile's output, in its fast and slow sessions. The
+figures are constants in the script, since the ECO stage does not load the
+tile's database. scripts/boundary_derate.tcl derives them again when the
+tile or the trunk changes. The typical corner (16.17 ps derived) needs none,
+because the stage times no hold at TT. Before, one margin of 14 ps at both
+corners covered slew and derate together.
+
+**Check against flat timing.** scripts/boundary_hold.tcl timed run
+release_1_2's top (sign-off's netlist and extraction, functional mode) by
+the views and flat at FF and SS, through each tile pin of least hold slack
+by either view (308 pins at FF, 280 at SS). Flat timing read a worst hold
+of 11.69 ps at FF and 13.22 ps at SS, and the views of run release_1_2
+read 12.08 ps and 13.22 ps, as checks/flat_timing.tcl and sign-off did.
+scripts/boundary_gap.py gives the gap (view's hold slack minus flat's)
+listed below, in ps.
+
+=======  =========  ========================  ========================
+corner   pins       views of run release_1_2  views with the trunk's
+                    (ideal clock pin)         slew
+=======  =========  ========================  ========================
+FF       inputs     1.03 to 14.80             -4.52 to 9.25
+FF       outputs    4.89 to 6.85              10.16 to 12.11
+SS       inputs     5.63 to 27.42             -5.55 to 16.24
+SS       outputs    11.12 to 15.43            21.74 to 26.05
+=======  =========  ========================  ========================
+
+The ends of least flat hold slack are listed below, with their hold slack
+in ps.
+
+=======  ==========================  =======  =============  ==========
+corner   tile pin                    flat     run            new views
+                                              release_1_2
+=======  ==========================  =======  =============  ==========
+FF       ``u_tile_3/fd_data[59]``    11.69    26.12          20.57
+FF       ``u_tile_3/nb_q3_in[5]``    12.22    25.91          20.37
+FF       ``u_tile_3/fd_data[32]``    13.20    27.21          21.67
+FF       ``u_tile_4/nb_q0_out[1]``   20.38    26.62          31.88
+SS       ``u_tile_4/nb_q3_out[9]``   26.19    39.69          50.31
+SS       ``u_tile_5/nb_q0_out[7]``   28.07    41.88          52.50
+SS       ``u_tile_3/nb_q3_in[5]``    48.69    74.49          63.31
+=======  ==========================  =======  =============  ==========
+
+Every measured gap lies under the margin of its corner, so an ECO that
+mends each boundary end to 12 ps plus the margin by the new views leaves
+flat hold at 12 ps or more there. One margin serves inputs and outputs,
+and the outputs set it, while the inputs' gap stays under 10 ps at FF. On
+release 1.2's database 75 input ends read under 25 ps at FF by the new
+views (at most 4.63 ps short), where release 1.2's ECO had left 4 under its
+26 ps. The stage's rule of one hold buffer for each 6 ps of deficit gives
+each of them one.
+The top was not re-timed through its flow with the new views, and no top
+stage was run.
+
+Setup at a tile's pins is not covered by any margin. At SS the flat-critical
+end is ``u_tile_7/fd_data[79]`` (flat +1.28 ps), where release 1.2's views
+read 48.45 ps and the new views 59.74 ps. At the outputs the new views read
+2.10 ps at ``u_tile_0/rd_data[60]`` (flat 4.51 ps, release 1.2's views
+13.84 ps). The worst setup at SS by the views on release 1.2's database
+falls from 10.54 ps (sign-off's figure) to 2.10 ps with the new views.
+Flat timing judges setup across the tiles' edges.
+
 5. Power
 ========
 
@@ -576,3 +767,251 @@ to 1.84% on VDD (0.227 + 1.608) and 1.40% on VSS (0.243 + 1.161), within the
 3% per rail. In run release_1_0 sign-off judges each level against 1.5% and
 both pass: the tile at 0.243% and the top at 1.323% (VSS); the sums are
 1.45% on VDD and 1.57% on VSS, and checks/ir_split.py passes.
+
+6. Spare cells
+==============
+
+Both levels carry spare cells for metal-only changes. scripts/spare_cells.tcl
+adds them in the placement stage, after global placement, scan stitching and
+the clock-gate moves and before repair, and the stage's detailed placement
+legalizes them with the rest. Tie cells are not counted as spares.
+
+6.1 Groups
+----------
+
+A group holds the cells that a fix usually needs. The kit has no MUX2, so an
+AO22 with an inverter on its select stands for a mux, and each group holds a
+second inverter for it. The contents of a group are listed below.
+
+=====  ========================  =====  =========  =============
+kind   cell                      count  input tie  width
+=====  ========================  =====  =========  =============
+NAND2  ``NAND2x1_ASAP7_75t_R``   1      low        0.324 um
+NOR2   ``NOR2x1_ASAP7_75t_R``    1      high       0.324 um
+AND2   ``AND2x2_ASAP7_75t_R``    1      low        0.324 um
+OR2    ``OR2x2_ASAP7_75t_R``     1      high       0.324 um
+INV    ``INVx1_ASAP7_75t_R``     2      high       0.162 um each
+BUF    ``BUFx2_ASAP7_75t_R``     1      high       0.270 um
+AO22   ``AO22x1_ASAP7_75t_R``    1      low        0.486 um
+AOI21  ``AOI21x1_ASAP7_75t_R``   1      low        0.432 um
+OAI21  ``OAI21x1_ASAP7_75t_R``   1      high       0.432 um
+XOR2   ``XOR2x2_ASAP7_75t_R``    1      high       0.594 um
+flop   ``SDFHx1_ASAP7_75t_L``    1      low        1.350 um
+ties   ``TIEHIx1_ASAP7_75t_L``,  2                 0.162 um each
+       ``TIELOx1_ASAP7_75t_L``
+=====  ========================  =====  =========  =============
+
+A group of 12 spares and its two ties is 5.508 um of row, 1.487 um2. The
+gates are RVT, the flavour of most of the design's logic and the one with
+the least leakage. No spare is SLVT, because the finishing stage swaps SLVT
+cells to RVT and a dont_touch cell refuses a new master (ODB-0368), and
+because SLVT counts against the specification's 25%. Each gate has the
+smallest size that synthesis and repair use, since the x1p and xp cells are
+on the flow's dont-use list. XOR2x2 is narrower than XOR2x1 in this kit. The
+flop is the design's scan flop, SDFHx1, in LVT like every flop of the
+design. The only ASAP7 flop with a reset, DFFASRHQNx1, has an asynchronous
+reset, and the RTL resets synchronously, so a spare flop takes a reset
+through a gate of its group.
+
+Every input is tied to the group's own TIEHI or TIELO cell, on the level
+where the cell's series stack is off (NAND and AND-OR kinds low, NOR and
+OR-AND kinds high). The flop's clock, data, scan input and scan enable are
+tied low, so it is on no scan chain and has no clock. Outputs are open. The
+gates are dont_touch, so repair and the ECO neither resize nor remove them.
+The flops stay free, because a dont_touch flop stops the tree builder. Their
+supplies are connected before dont_touch is set, because global_connect
+skips a dont_touch cell. A metal-only change clears dont_touch on the cells
+it uses before it connects them, because a dont_touch cell refuses a
+connection (ODB-0369, ODB-0370).
+
+Spares are named ``spare_GROUP_KIND_N`` (for example ``spare_g07_ao22_0``)
+and their ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``.
+checks/spare_cells.tcl reads a placed database and reports the spares by
+kind and group, their share of the level's cells and the largest distance
+from a register to the centre of its nearest group, measured along x plus y.
+It fails with no spares, with a share under 1% (at the tile, unless one more
+group would put the utilization over 59%, which it then prints), or with a
+register more than 30 um from a group. The grids below are drawn for 26 um,
+so that legalization and moves out of a macro's halo stay inside the 30 um.
+
+6.2 Tile
+--------
+
+The tile's groups stand on a grid of 4 columns and 5 rows over the core,
+one column over the middle of each lane column (section 2.3). It is the
+smallest grid that holds the 19 groups that 1% of the cells needs, ties
+included, with every point of the core within 26 um of a place. The band of
+58% +- 1 point leaves room for about 23 groups under 58.9%, so the 1% floor
+and the band do not conflict. The places are given below.
+
+====  ====================================
+axis  group centres
+====  ====================================
+x     7.56, 20.52, 33.48, 46.44 um
+y     11.66, 32.83, 54.00, 75.17, 96.34 um
+====  ====================================
+
+Groups ``g00`` to ``g19`` run from the south-west corner, west to east and
+then north. After legalization every group's centre lies within 0.3 um of
+its place.
+
+6.3 Top
+-------
+
+The top's groups stand in three sets:
+
+- the band below the tiles: a grid of 22 columns and 2 rows (``b00`` to
+  ``b43``), at x = 13.56 um + k x 22.80 um and y = 16.74 and 45.90 um, clear
+  of the SRAMs and their 2 um halos;
+- the channels between the tiles, where the placer puts registers over the
+  whole tile height (60.5 to 166.7 um in release 1.2's layout): three
+  groups a channel (``hT0`` to ``hT2`` between tiles T and T+1) at the
+  channel's middle, at y = 78.0, 113.4 and 148.5 um (channel 4: 81.0, 115.0
+  and 149.3 um);
+- pools at the placed centroids of ``u_ring``, ``u_seq`` and ``u_ctl``,
+  sized below, in sub-groups of at most 12 cells with ties of their own.
+  ``u_seq``'s centroid (215.9, 38.8 um) and ``u_ctl``'s (197.0, 31.8 um)
+  fall inside SRAM halos, so their pools stand just outside: north of
+  ``u_sram_1`` at about y = 42.8 um and west of ``u_sram_2`` at
+  (192.0, 31.4 um).
+
+The pools are sized from drafted patches for the findings F-1, F-2 and F-3
+of the interface specification (doc/interface.rst, section 6), with twice
+the gates of each kind at hand. The patches are written against the RTL
+(rtl/tiac_ring.sv, rtl/tiac_seq.sv, rtl/tiac_ctl.sv) and checked against the
+structure of release 1.2's synthesized netlist. They are a later release's
+work, and none is applied here.
+
+**F-1** (``tiac_ring``, forwarded header lost under the response data word).
+A skid flag ``skid_valid`` is set when a word to forward (a header for
+another node, or the data word of a forwarded packet) arrives while the
+output is taken by the response data word (``state`` = SEND_DATA) or by the
+skid itself. The word is then held in ``response``, which is free after
+SEND_DATA, and leaves one cycle later. A forwarded packet that meets the
+response data word is delayed by one cycle, and the delay ends at the next
+idle input cycle. In the netlist, ``response`` and the output register take
+their D inputs through complex gates, so both need an AO22 mux on each bit.
+
+**F-2** (``tiac_seq``, LTS holding register without reset). ``holding[45:16]``
+is cleared by ``rst``. Words 1 and 2 return only these bits, and a word-0
+read reloads all 46 bits before it returns bits 15:0.
+
+**F-3** (``tiac_seq``, ring commit dropped when the link returns).
+``commit_pending`` is cleared by ``seq_start`` or by ``seq_commit_req`` with
+``link_idle`` (the commit that ``tiac_ctl`` makes), and no longer by
+``commit_launch``. A ring commit whose ``ctl_commit`` does not come stays
+pending, is launched again once the link is idle, or is merged into the next
+window update with the link up. STATUS bit 7 then reads 1 until the commit.
+In release 1.2's netlist only the AND2 is new. The other gates rebuild the
+next state in case a later synthesis merges it differently.
+
+The gates of each patch are listed below.
+
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+patch and function                  flop  AO22  INV  AND2  NOR2  OR2  NAND2  AOI21
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+F-1 skid flag and its true output   1           1
+F-1 SEND_DATA decode                                 1     1
+F-1 output busy                                                  1
+F-1 word to forward                       1     1
+F-1 capture                                                1          1
+F-1 skid output and its inverse                 1          1
+F-1 ``response`` D mux, 16 bits           16
+F-1 output data mux, 16 bits              16
+F-1 output valid                                                 1
+F-2 reset of ``holding[45:16]``                 1    30
+F-3 commit seen, clear, next state                   1     2                 1
+total of the three patches          1     33    4    32    5     2    1      1
+pools (twice the total)             2     66    8    64    10    4    2      2
+==================================  ====  ====  ===  ====  ====  ===  =====  =====
+
+The pools split by unit: ``u_ring`` holds twice F-1 (88 cells: 2 flops,
+66 AO22, 6 INV, 2 AND2, 6 NOR2, 4 OR2, 2 NAND2), ``u_seq`` twice F-2 (62
+cells: 60 AND2, 2 INV) and ``u_ctl`` twice F-3 (8 cells: 2 AND2, 4 NOR2,
+2 AOI21). F-3's gates read ``u_ctl``'s ``link_idle`` and ``u_seq``'s
+``seq_commit_req``. Its pool stands at ``u_ctl``, about 34 um from
+``u_seq``'s pool along x and y. The patches assume
+that ``response``, ``state``, ``forward_packet``, ``link_idle`` and
+``seq_commit_req`` exist as nets of their true polarity, as they do in
+release 1.2's netlist.
+
+6.4 Placement results
+---------------------
+
+The place stage was run on release 1.2's grid databases (its pdn.odb of
+each level, the tile's views of release 1.2 at the top) at 4 threads, with
+checks/utilization.tcl and checks/spare_cells.tcl on each placed database.
+The same stage without spares at 4 threads (the flow of release 1.2) gives
+release 1.2's figures exactly, so the differences below are the spares'.
+
+==============================  ==============  =================
+quantity                        ``tiac_tile``   ``tiac_top``
+==============================  ==============  =================
+groups                          20              80 (44 band, 21
+                                                channel, 15 pool)
+spares                          240             938
+ties of the spares              40              160
+cells (utilization count)       22,485          49,330
+design cells                    22,205          48,232
+spare share                     1.07%           1.90%
+utilization                     58.8% (58.2%)   19.3%
+farthest register from a group  16.8 um         25.7 um
+setup before repair             74.4 ps (74.4)  -61.7 ps (-61.7),
+                                                TNS -589.4 ps
+                                                (-589.4)
+setup after repair              74.3 ps (74.3)  1.7 ps (1.7)
+hold, placement estimate        11.1 ps (11.1)  -26.8 ps (-26.8)
+legalized wire (HPWL)           69,490 um       443,499 um
+                                (69,321)        (443,023)
+==============================  ==============  =================
+
+Figures in parentheses are those of release 1.2's place stage. Slack does not move at
+either level. The tile's utilization stays inside 58% +- 1 point with its
+spares.
+
+6.5 Later stages and checks
+---------------------------
+
+The stages after placement leave the spares alone, as read from the scripts
+and tried where noted:
+
+- Tree stage (flow/cts.tcl): the spare flops' clock pins are on tie nets,
+  not on a clock net, so the tree builder and scripts/balance_clock.tcl do
+  not see them. A trial of the top's tree stage on the spared placement
+  (4 threads) kept all 938 spares, with dont_touch and ties unchanged, and
+  gave release 1.2's slack (setup 8.2 ps, hold -7.3 ps) and balance
+  targets within 0.1 ps.
+- Repair at the tree and route stages (repair_design, repair_timing): the
+  spares lie on no timing path and the gates are dont_touch. repair_design
+  and setup and hold repair run on the placed tile left every spare's
+  master, connections and dont_touch unchanged.
+- ECO (flow/eco.tcl): its threshold swaps take cells on failing paths
+  only, and its clock pass takes buffers that drive clock pins. The
+  remove_buffers of scripts/balance_clock.tcl names its own delay buffers.
+- Finish (flow/finish.tcl): its SLVT-to-RVT swap takes SLVT cells only,
+  and no spare is SLVT.
+
+The project's own checks count the spares as follows.
+
+=========================  ==================================================
+check                      spares
+=========================  ==================================================
+checks/utilization.tcl     counted as cells, so the tile's band includes them
+checks/slvt_share.py       counted as cells, none of them SLVT
+checks/scan_flush.sh       spare flops counted apart from the chains
+scripts/check_targets.tcl  spare flops counted apart from the chains
+checks/flat_timing.tcl     a spare flop with a tied clock is counted apart
+                           as untimed, and any other flop without a clock
+                           edge fails the check
+checks/idle_ratio.sh       counted in both runs, with constant inputs
+=========================  ==================================================
+
+On the netlists of both spared placements, checks/scan_flush.sh flushes
+the top's 40 chains (30,458 flops, as in release 1.2) with 227 spare flops
+apart (20 in each tile, 67 at the top), and checks/idle_ratio.sh annotates
+activity on every pin, spares included.
+
+Sign-off needs no entry for the spares. Its early run (``signoff run
+--early``) on both spared placements passes the constrained, sdc,
+exceptions and placement checks. The routed and signed-off levels with
+spares have not been run.

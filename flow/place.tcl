@@ -31,6 +31,10 @@ if {$level eq "tiac_top"} {
   source $project/scripts/clone_gates.tcl
 }
 
+# Spare cell groups for metal-only changes, legalized with the rest
+source $project/scripts/spare_cells.tcl
+place_spare_cells
+
 # Repair and legal placement. At the top, wires longer than 100 um get
 # buffers whatever their estimated slew: in run top_4 one buffer drove the
 # clock-enable copies of tiles 3 to 7 over 230 um, and sign-off read 517 ps
