@@ -32,6 +32,10 @@
 #   clone_report   one line a gate group
 
 set clone_min_group  8
+# Every copy, the original included, is an ICGx4. A copy stands at its tap
+# and drives the wire down to its local tree: on the fourth trial an ICGx1
+# drove 12.7 fF there with 198 ps of slew and 96 ps of delay at SS.
+set clone_master ICGx4_ASAP7_75t_R
 set clone_max_group  300
 set clone_north_above 20.0
 
@@ -192,12 +196,15 @@ foreach gate $clone_gates {
   foreach entry $::lifted_ties {
     if {[lindex $entry 0] eq $gate} { set lifted_tie [lindex $entry 1] }
   }
+  set master [[ord::get_db] findMaster $clone_master]
+  if {$master eq "NULL"} { error "clone_gates: no master $clone_master" }
   foreach key $keys {
     set iterms [dict get $groups $key]
     if {$key eq [lindex $keys 0]} {
       set inst $gate
+      $inst swapMaster $master
     } else {
-      set inst [odb::dbInst_create $block [$gate getMaster] "${name}_$key"]
+      set inst [odb::dbInst_create $block $master "${name}_$key"]
       [$inst findITerm CLK] connect $clk_net
       if {$lifted_tie ne ""} {
         set own [odb::dbNet_create $block "${name}_${key}_lifted_enable"]
