@@ -352,8 +352,8 @@ tree and scripts/balance_clock.tcl balances the gates' branches. The tile's
 slow view carries its insertion: 187 to 213 ps (run tile_7); its registers
 lie within 11 ps of each other in flat timing.
 
-**Top trunk.** The trunk is built by scripts/clock_trunk.tcl before the tree
-builder runs. It finds the port and the sinks by query and builds:
+**Top trunk (release 1.3).** scripts/clock_trunk.tcl builds the trunk
+before the tree builder runs. It finds the port and the sinks by query.
 
 ===================  ==========================================  ===========
 stage                from, to                                    wire
@@ -368,60 +368,125 @@ pair node (4)        the middle of two tiles                     64 um
                                                                  (2 x 32)
 tile clock pins (8)  from their pair node                        32 um and
                                                                  4 um up
-gate feeder          root to the centre of the top's clk gates   about 30 um
+column tap (8)       BUFx12f beside each tile clock pin, on the  32 um
+                     pair node's net; drives its column's gates
+channel branch (7)   BUFx12f at the foot of each channel, from   32 um, then
+                     the tap west of it, up to the gates at the  about
+                     channel's north end                         110 um up
 ===================  ==========================================  ===========
 
 Each tile pin is reached through the same five BUFx12f stages and the same
-wire length, since the nodes stand at the midpoints of equal spans (the
-script stops if the tiles' clock pins are not on one pitch). The trunk's
-nets carry a non-default rule of single width and double spacing on M4 to
-M7 (flow/route.tcl). Double width is not legal in the kit: its width table
-allows 1, 5 and 9 times the minimum width on M4 to M7, and the rule deck's
-W.3 rejects even multiples (run top_6: 73 W.3 markers, 6 M5 bends and 15
-Rect Only markers on the trunk). Five times the width would need vias as
-wide as the wire (V5.M6.AUX.2, V6.M7.AUX.2). The tree builder
-then builds only the trees behind the gates and ``ring_clk``'s, with a
-buffer at every branching point more than 10 um from its parent, a buffer
-every 60 um of wire and leaf clusters of at most 25 um. The tree builder's
-own H-tree in runs top_4 and top_5 left levels of bare wire, one buffer
-driving 16 buffers over 100 um, which the router wired as one Steiner tree:
-the registers behind one gate spread 72 to 140 ps there.
+wire length (the script stops if the tiles' clock pins are not on one
+pitch). Each tap sits on its tile pin's wire, so a column's gates see the
+tile pin's arrival plus one stage. The trunk's nets carry single width and
+double spacing on M4 to M7 (flow/route.tcl). Double width is not legal in
+the kit: its width table allows 1, 5 and 9 times the minimum width on M4
+to M7, and the rule deck's W.3 rejects even multiples (run top_6). The
+gate feeder of release 1.2 (one BUFx12f from the root to all four gates)
+is gone.
 
-**Balance.** The gates' branches and the tiles are balanced by
-scripts/balance_clock.tcl at the tree stage (placement estimate) and again
-on the global route, by delay buffers in front of an early gate or tile
-pin. A tile counts as one branch, late by its own insertion from its slow
-view.
+**Gate copies.** Release 1.2 had one gate a unit: u_icg_feed's registers
+spread over the 500 um row and climbed the channels, its latest leaf hung
+127 um from its driver, and one tree net's global route over tiles 5 and 6
+set the insertion between 548.5 and 624.9 ps (runs/release_1_2.rst,
+section 2). scripts/clone_gates.tcl now splits every ``clk`` gate at
+placement by where its registers lie:
 
-**Budget** at SS with the late derate, from the trial of the trunk on run
-top_5's placement (placement estimate) and the limits:
+- a register in the band goes to the copy of its column (the nearest tile
+  clock pin in x); the copy stands at that column's tap;
+- a register more than 20 um above the tiles' south edge goes to the copy
+  of its channel; the copy stands at the centre of those registers, at the
+  channel's north end, fed by the channel branch;
+- an SRAM clock pin goes to a copy of its own at its column's tap (a copy
+  that also drove registers got one tree for the SRAMs and one for the
+  registers, 124 ps apart, in trial clk_2);
+- a group of fewer than 8 joins the nearest group of its gate; a group of
+  more than 300 is halved across its longer side until none is larger.
 
-==================================  ==========  ==============================
-segment                             budget      trial
-==================================  ==========  ==============================
-clk port to tile clock pins         180 ps      about 175 ps, the eight pins
-                                                within 2 ps
-tile pin to tile registers          225 ps      213 ps view, 5% derate
-tile registers                      405 ps      383 ps, within 2 ps
-clk port to gate CLK pins           115 ps
-gate, tree behind it                290 ps
-top registers (branch means)        405 ps      373 to 397 ps
-spread inside a gate's branch       50 ps       (section 4.3)
-insertion limit                     595 ps      margin 150 ps
-skew limit                          100 ps      branch means 24 ps + spread
-                                                inside a branch 50 ps + tile
-                                                11 ps = 85 ps
-==================================  ==========  ==============================
+Every copy is an ICGx4 on the same enable and test enable as the RTL's
+gate, so every copy passes the same edges; sign-off's equivalence check
+proves gates as enables. Trial clk_5 (release 1.2's placement) gives 53
+``clk`` gates: u_icg_feed 15 (8 columns, 7 channels), u_icg_free 8,
+u_icg_seq 19 (2 of them for the SRAMs), u_icg_spur 11. The gates are held
+FIRM through the tree builder, which otherwise moves a gate to the centre
+of its registers (trial clk_3: up to 53 um from its tap, and the tap's
+net, spread over the copies, took 60 ps).
 
-The trial figures are on the placement estimate and, for the balance,
-read as the capture clock (early derate); the limits read the late
-arrival, 12 to 15% higher (design review, section 2). The balance now
-reads the late arrival at every sink. At FF only the tile's own tree
-scales with the cells' delay (about 0.6 of SS); the spreads inside the
-top's branches barely shrink, so hold between the trees at FF sees nearly
-the SS spread. Hold between the trees (top registers to the tiles' inputs
-and back, and the top's chains, which hop between gate branches) is timed
-by the flow at FF and by flat timing through both levels.
+**Local trees.** The tree builder makes only the trees behind the gates
+(-clk_nets) and ``ring_clk``'s: a BUFx12f root, BUFx4 and BUFx8 below it,
+a buffer every 60 um of wire, leaf clusters of at most 16 sinks and 25 um
+(flow/tiac_top/cts.tcl). A local tree spans one column's band (64 um by
+about 50 um) or a channel's north end, two or three levels.
+
+**Layers.** The top's clocks route on M4 to M7. No top clock net but the
+trunk's has a reason to cross a tile: the gates stand at the taps in the
+band or at the channels' north ends, and their trees stay in their column
+or channel. scripts/clock_over_tiles.tcl reports each clock net's wire
+over a tile on the routed database and fails on any but the trunk's. A
+trial with the clocks on M4 and M5 only, under the tiles' blockage (trial
+clk_3), detoured the trunk in the band: its east half reached the tile
+pins 28 ps after its west half on the global route.
+
+**Balance.** The tiles set the target and are never delayed: their
+registers (tile pin plus the tile's insertion from its slow view) are the
+floor of the insertion. scripts/balance_clock.tcl measures every gate's
+mean late register arrival at SS, at the tree stage on the placement
+estimate and again on the global route, and delays an early gate with the
+kit's BUFx2 (about 20 ps a step at SS, a quarter of BUFx12f's input
+capacitance): the steps that every gate under one tap needs go once in
+front of the tap, the rest in front of each gate. What each step
+compensates is the tile's own tree (two gates and four levels, 213 to
+224 ps at SS by its view) against a copy's shorter local tree. A gate that
+is late gives up its own steps; one that is still late stays, and is
+reported. Release 1.2's leaf balance (1,455 BUFx12f raising every leaf to
+the latest) is gone; scripts/leaf_report.tcl reports the leaves without
+changing them.
+
+**Budget** at SS with the late derate, and at FF, from trial clk_5 on the
+global route (scripts/clock_segments.tcl, one corner a session, release
+1.2's tile views) and the limits:
+
+=====================================  ==========  ===================  ===================
+segment                                budget, SS  trial clk_5, SS      trial clk_5, FF
+=====================================  ==========  ===================  ===================
+clk port to the pair nodes' outputs    265 ps      249 to 263 ps        (about 0.66 of SS)
+pair node to tile clock pin            15 ps       7 to 21 ps
+tile pin to tile registers (view)      225 ps      213 ps (release      128 ps
+                                                   1.2's view; 224 ps
+                                                   with the trunk's
+                                                   slew)
+tiles' registers: the floor            505 ps      471 to 496 ps        299 to 323 ps
+pair node to tap output                90 ps       65 to 100 ps (taps
+                                                   with their delay
+                                                   steps)
+gate, CLK to GCLK (ICGx4)              50 ps       33 to 55 ps
+local tree, GCLK to registers          100 ps      47 to 121 ps
+channel branch, tap to gate CLK        60 ps       51 to 96 ps
+top registers                          tiles'      461 to 527 ps        281 to 339 ps
+                                       mean +-25
+insertion (target of this release)     520 ps      526.7 ps before the
+                                                   route stage's
+                                                   balance
+skew (target of this release)          75 ps       65.9 ps              57.7 ps
+insertion limit                        595 ps
+skew limit                             100 ps
+=====================================  ==========  ===================  ===================
+
+The floor is the trunk plus the tile's own tree with no delay ahead of
+the trunk: 479 to 490 ps flat in release 1.2 without its three delay
+buffers (design review, row RV3-1), 471 to 496 ps on trial clk_5's
+global route. The target of 520 ps leaves the top's registers about
+25 ps above the tiles' mean; a gate later than that is a structural miss
+(its tree or its tap), not one that a delay can mend.
+
+At FF the cells' delays scale by about 0.6 to 0.66 of SS and the wires
+much less, so the gates' steps of BUFx2 (cells) and the trunk's long wires
+(wire) do not keep their SS balance: the top's registers come 5 to 15 ps
+earlier against the tiles at FF than at SS in trial clk_5. Hold between
+the trees (the top's registers into the tiles' inputs and back, and the
+top's chains, which hop between gate copies) is timed by the flow at FF
+and by flat timing through both levels, and the boundary margin of section
+4.4 covers the tile side.
 
 4.3 Measured in runs top_6 and release_1_0
 ------------------------------------------
