@@ -326,11 +326,11 @@ lane-columns: $(TILE)/pdn.odb
 # put them; pad, one site more of padding a side; density, the target
 # density 0.05 higher), then the tree stage, then the route stage up to its
 # balance (scripts/route_probe.tcl). The base runs the route probe on the
-# flow's own tree database. Four runs of 4 threads side by side; each
-# prints its latest leaf on the global route before any delay goes in,
-# and its clock guides over the tiles.
+# flow's own tree database. Four runs of 2 threads side by side, beside a
+# run of the flow at 8; each prints its latest leaf on the global route
+# before any delay goes in, and its clock guides over the tiles.
 CLOCK_PROBES := scan_gates pad density
-PROBE_ENV     = LEVEL=tiac_top BUILD=$(CURDIR)/$$dir/tiac_top THREADS=4
+PROBE_ENV     = LEVEL=tiac_top BUILD=$(CURDIR)/$$dir/tiac_top THREADS=2
 clock-probes: $(TOP)/cts.odb
 	rm -rf build/clock_probe && mkdir -p build/clock_probe
 	git show 21145c0:scripts/scan_out_gate.tcl > build/clock_probe/scan_out_gate_21145c0.tcl
