@@ -443,46 +443,48 @@ the latest) is gone; scripts/leaf_report.tcl reports the leaves without
 changing them.
 
 **Budget** at SS with the late derate, and at FF, from trial clk_5 on the
-global route (scripts/clock_segments.tcl, one corner a session, release
-1.2's tile views) and the limits:
+global route before the route stage's balance (scripts/clock_segments.tcl,
+one corner a session, the trunk's spacing rule applied as the route stage
+applies it, release 1.2's tile views) and the limits:
 
 =====================================  ==========  ===================  ===================
 segment                                budget, SS  trial clk_5, SS      trial clk_5, FF
 =====================================  ==========  ===================  ===================
-clk port to the pair nodes' outputs    265 ps      249 to 263 ps        (about 0.66 of SS)
-pair node to tile clock pin            15 ps       7 to 21 ps
-tile pin to tile registers (view)      225 ps      213 ps (release      128 ps
-                                                   1.2's view; 224 ps
-                                                   with the trunk's
+clk port to the pair nodes' outputs    240 ps      222.1 to 232.4 ps    150.1 to 153.2 ps
+pair node to tile clock pin            15 ps       12.0 to 14.8 ps      11.8 to 15.0 ps
+tile pin to tile registers (view)      225 ps      213.1 ps (release    127.5 ps
+                                                   1.2's view; 224.3
+                                                   ps with the trunk's
                                                    slew)
-tiles' registers: the floor            505 ps      471 to 496 ps        299 to 323 ps
-pair node to tap output                90 ps       65 to 100 ps (taps
-                                                   with their delay
-                                                   steps)
-gate, CLK to GCLK (ICGx4)              50 ps       33 to 55 ps
-local tree, GCLK to registers          100 ps      47 to 121 ps
-channel branch, tap to gate CLK        60 ps       51 to 96 ps
-top registers                          tiles'      461 to 527 ps        281 to 339 ps
-                                       mean +-25
-insertion (target of this release)     520 ps      526.7 ps before the
+tiles' registers: the floor            480 ps      447.2 to 459.5 ps    289.6 to 294.7 ps
+pair node to tap output, delay steps   110 ps      73.5 to 107.2 ps     46.0 to 65.7 ps
+included
+gate, CLK to GCLK (ICGx4)              55 ps       32.7 to 54.9 ps      16.4 to 25.9 ps
+local tree, GCLK to registers          120 ps      47.3 to 120.7 ps     27.7 to 80.1 ps
+channel branch, tap to gate CLK        95 ps       51.2 to 93.9 ps      39.6 to 64.5 ps
+top registers                          tiles'      439.6 to 490.2 ps    275.8 to 317.4 ps
+                                       mean +-35
+insertion (target of this release)     520 ps      490.2 ps before the
                                                    route stage's
                                                    balance
-skew (target of this release)          75 ps       65.9 ps              57.7 ps
+skew (target of this release)          75 ps       50.7 ps              41.6 ps
 insertion limit                        595 ps
 skew limit                             100 ps
 =====================================  ==========  ===================  ===================
 
 The floor is the trunk plus the tile's own tree with no delay ahead of
 the trunk: 479 to 490 ps flat in release 1.2 without its three delay
-buffers (design review, row RV3-1), 471 to 496 ps on trial clk_5's
-global route. The target of 520 ps leaves the top's registers about
-25 ps above the tiles' mean; a gate later than that is a structural miss
-(its tree or its tap), not one that a delay can mend.
+buffers (design review, row RV3-1), 447 to 460 ps on trial clk_5's
+global route with release 1.2's view, and about 11 ps more with the
+trunk's slew in the view. The target of 520 ps leaves the top's
+registers about 35 ps above the tiles' mean; a gate later than that is a
+structural miss (its tree or its tap), not one that a delay can mend.
 
 At FF the cells' delays scale by about 0.6 to 0.66 of SS and the wires
 much less, so the gates' steps of BUFx2 (cells) and the trunk's long wires
-(wire) do not keep their SS balance: the top's registers come 5 to 15 ps
-earlier against the tiles at FF than at SS in trial clk_5. Hold between
+(wire) do not keep their SS balance: in trial clk_5 the top's registers
+span 7.6 ps under to 50.7 ps over the tiles' earliest register at SS, and
+13.8 ps under to 27.8 ps over at FF. Hold between
 the trees (the top's registers into the tiles' inputs and back, and the
 top's chains, which hop between gate copies) is timed by the flow at FF
 and by flat timing through both levels, and the boundary margin of section
