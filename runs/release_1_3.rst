@@ -53,3 +53,34 @@ registers 439.6 to 490.2 ps and tiles' registers 447.2 to 459.5 ps at SS
 (41.6 ps). Without the trunk's spacing rule the same global route read
 the tiles at 470.8 to 496.4 ps and the spread at 65.9 ps: the rule moves
 the trunk's route, and the script now applies it as the route stage does.
+
+2. Robustness probes (make clock-probes, run release_1_3a)
+==========================================================
+
+``make clock-probes`` ran on run release_1_3a's tree stage (section 3):
+the base re-runs the route stage up to its balance on that run's tree
+database, and each probe runs the placement with one perturbation, the
+tree stage and the route stage up to its balance (scripts/place_probe.tcl,
+scripts/route_probe.tcl), four runs of 2 threads side by side, 00:28 to
+00:41 UTC. The flow itself runs at 8 threads, so each probe also differs
+from the flow's placement by its thread count. The figure is the latest
+leaf's late arrival at SS on the global route before the route stage's
+balance inserts any delay (scripts/leaf_report.tcl); the over-tile figure
+counts the global route's guide boxes of clock nets over a tile (on M6 and
+above anywhere over it, on M4 or M5 more than 2 um inside its outline).
+
+===========  ==================================  ============  ========  ============  ==================
+probe        perturbation                        latest leaf   against   tiles'        clock guides over
+                                                                base     registers     a tile
+===========  ==================================  ============  ========  ============  ==================
+base         none (the flow's tree database)     517.2 ps                472.4 ps      none of 805 nets
+scan_gates   the 40 scan-output gates after      517.6 ps      +0.4 ps   475.5 ps      none of 803 nets
+             stitching, commit 21145c0's script
+pad          one site more of padding each side  508.4 ps      -8.8 ps   475.0 ps      none of 765 nets
+density      target density 0.75 for 0.70        513.0 ps      -4.2 ps   470.9 ps      none of 792 nets
+===========  ==================================  ============  ========  ============  ==================
+
+Each probe lies within 20 ps of the base, and no top clock guide crosses a
+tile. In release 1.2 the first probe's change alone (run release_1_2a)
+moved the latest leaf from 548.5 to 624.9 ps. The base's figure is the
+route stage's own (route.log of run release_1_3a, the same line).
