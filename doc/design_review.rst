@@ -442,3 +442,65 @@ R3-13   The route stage stops unless exactly 11 trunk nets get the rule.
         goes to ``trunk_ungated``, whose tree the builder makes; no stop was
         added (run top_6 has none: ``clock_trunk: ... 0 other sinks``).
 ======  ======================================================================
+
+3. Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3 (the top's clock by structure, the tile's views
+with the trunk's slew, spare cells) was reviewed by reading before the
+work began, against the requirements and release 1.2's records. Each row
+below is a finding of that review and the run or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - id
+     - finding
+     - answered by
+   * - RV3-1
+     - An insertion target under the tiles' floor (the trunk plus the
+       tile's own tree) cannot be met.
+     - doc/plan.rst section 4.1 states the floor first: 479 to 490 ps flat
+       in release 1.2 without its delay buffers, 447 to 460 ps on trial
+       clk_5's global route with release 1.2's view. The target is 520 ps.
+       The tiles are the balance's target and are never delayed
+       (scripts/balance_clock.tcl). Run release_1_3a: see
+       runs/release_1_3.rst, section 3, for the flat insertion.
+   * - RV3-2
+     - One robustness probe proves nothing.
+     - ``make clock-probes``: three named probes (the 40 scan-output gates
+       at placement, one site more of padding, density 0.05 higher) on run
+       release_1_3a, each through the tree stage and the route stage's
+       global route: latest leaf +0.4, -8.8 and -4.2 ps against the base's
+       517.2 ps; no clock guide over a tile (runs/release_1_3.rst,
+       section 2).
+   * - RV3-3
+     - The clock power target had no baseline and no scope.
+     - runs/clock_baseline.rst: sign-off's ``clock_power_mw`` of run
+       release_1_2_clean is 16.54 mW, of which the leaf delay buffers take
+       9.79 mW and the tree buffers 6.13 mW (scripts/clock_power.py on
+       sign-off's per-instance power). The target counts the top's own
+       clock cells; the tiles are in ``macro_power_mw``.
+   * - RV3-4
+     - A count of delay buffers by name misses chains that other scripts
+       add.
+     - scripts/clock_cells.py counts by structure from the final netlist
+       (a buffer or inverter whose output drives exactly one clock cell,
+       gate clock pin or tile clock pin), with the total of the clk
+       network; release 1.2: 1,495 delay buffers of 2,128 clk cells. It
+       fails on tests/cases/checks/clock_and_gate.v.
+   * - RV3-5
+     - The kit has no MUX2 and no flop with a synchronous reset; 1% of the
+       tile's cells as spares moves its utilization near the band's edge.
+     - scripts/spare_cells.tcl: groups of NAND2, NOR2, AND2, OR2, two INV
+       (one for a mux select), BUF, AO22, AOI21, OAI21, XOR2 and one SDFHx1
+       (the design's scan flop). The tile: 20 groups, 240 spares, 1.07% of
+       its cells, 58.8% after placement (doc/plan.rst, section 6);
+       checks/spare_cells.tcl fails on release 1.2's placement, which has
+       no spares.
+
+Row R3-13 of section 2 no longer holds as written: the route stage now
+expects one trunk net for each trunk buffer that scripts/clock_trunk.tcl
+places (26 with the column taps and channel branches), and stops on any
+other count.
