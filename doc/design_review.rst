@@ -502,5 +502,6 @@ below is a finding of that review and the run or test that answers it.
 
 Row R3-13 of section 2 no longer holds as written: the route stage now
 expects one trunk net for each trunk buffer that scripts/clock_trunk.tcl
-places (26 with the column taps and channel branches), and stops on any
+places (25 in run release_1_3a: ten of the H-tree, eight column taps and
+seven channel branches), and stops on any
 other count.
