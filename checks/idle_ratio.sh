@@ -78,7 +78,7 @@ verilator --binary --timing --trace --trace-underscore -j $jobs \
   -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module idle_ratio_tb -Mdir "$work/obj" \
-  "$cells/cells.v" rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
+  "$cells/cells.v" rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/ICGx4_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
   $top_netlist $block_netlist tests/checks/idle_ratio_tb.sv \
   > "$work/build.log" 2>&1
 [ -x "$work/obj/Vidle_ratio_tb" ] || fail "Verilator failed; see $work/build.log" "cannot run"

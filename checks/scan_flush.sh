@@ -51,7 +51,7 @@ sh checks/cell_models.sh build/checks/cells || fail "no cell models" "cannot run
 rm -rf "$work/obj"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -fno-inline \
   --top-module scan_flush_tb -GCHAINS=$chains -Mdir "$work/obj" \
-  build/checks/cells/cells.v rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
+  build/checks/cells/cells.v rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/ICGx4_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv \
   $netlist $block_netlist $wrapper tests/checks/scan_flush_tb.sv \
   > "$work/build.log" 2>&1
 [ -x "$work/obj/Vscan_flush_tb" ] || fail "Verilator failed; see $work/build.log" "cannot run"

@@ -82,7 +82,7 @@ else
     [ -f "$file" ] || fail "no $file"
   done
   sh checks/cell_models.sh "$work/cells" || fail "no cell models"
-  design="$work/cells/cells.v rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv"
+  design="$work/cells/cells.v rtl/sim/ICGx1_ASAP7_75t_R.sv rtl/sim/ICGx4_ASAP7_75t_R.sv rtl/sim/fakeregfile_32x46.sv"
   design="$design $top_netlist $block_netlist"
   level=netlist
 fi
