@@ -3,7 +3,9 @@
 # ============================================================================
 # Environment: ODB (a routed database of the top: route.odb, eco.odb or
 # final.odb), TRUNK_NETS (optional, glob patterns of the trunk's nets;
-# default trunk_*_net, the names that scripts/clock_trunk.tcl gives),
+# default the H-tree's nets from the root to the tile pairs, as
+# scripts/clock_trunk.tcl names them; its column taps and channel
+# branches, also named trunk_*, are not exempt),
 # TILE_MASTER (optional, default tiac_tile), MIN_BOX_UM (optional, default
 # 20). Reads the database only; no Liberty, no timing.
 #
@@ -45,7 +47,7 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { finish FAIL "$odb_file holds no block" }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set trunk_patterns {trunk_*_net}
+set trunk_patterns {trunk_root_net trunk_centre_net trunk_*_rep_net trunk_*_half_net trunk_*_pair?_net}
 if {[info exists ::env(TRUNK_NETS)] && $::env(TRUNK_NETS) ne ""} {
   set trunk_patterns $::env(TRUNK_NETS)
 }
