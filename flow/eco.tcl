@@ -789,7 +789,9 @@ switch $pass {
           set net [$out getNet]
           set box [$net getTermBBox]
           set length [expr {double([$box dx] + [$box dy]) / $dbu}]
-          if {[llength [$net getITerms]] >= 5 && $length > $split_length} {
+          # The trunk's buffers (scripts/clock_trunk.tcl) are enlarged only:
+          # a twin of a pair node would break the H-tree's equal paths
+          if {[llength [$net getITerms]] >= 5 && $length > $split_length && ![string match trunk_* [$inst getName]]} {
             lappend splits $inst
             continue
           }

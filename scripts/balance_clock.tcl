@@ -46,6 +46,10 @@ set balance_rounds    4
 # buffer as its load, at a quarter of BUFx12f's input capacitance
 set top_step_cell     BUFx2_ASAP7_75t_L
 set top_step          20.0
+# On the global route a step with its wire measured about 25 ps at SS
+# (trial clk_5, route stage): a step of 20 there over-counted by one beyond
+# about 50 ps
+if {[info exists balance_parasitics] && $balance_parasitics eq "-global_routing"} { set top_step 25.0 }
 if {![info exists balance_parasitics]} { set balance_parasitics -placement }
 set block_insertion {}
 set block_registers {}
@@ -60,6 +64,13 @@ if {$level eq "tiac_top"} {
   if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)[^v]*values\("([0-9.]+)"\)} $text -> value]} {
     error "balance_clock: no max_clock_tree_path in the tile's slow view"
   }
+  # Flat timing applies the top's late derate (1.05, constraints/
+  # tiac_top.func.sdc) inside the tile too, and the view's insertion has
+  # none: the tile's registers arrive 19 to 22 ps after pin plus view in
+  # release 1.2's flat timing, of which the slew (now in the view) and the
+  # derate (5% of the insertion) are the parts
+  set block_late_derate 1.05
+  set value [expr {$value * $block_late_derate}]
   set block_insertion [dict create tiac_tile $value]
   set block_registers [dict create tiac_tile 2904]
   puts "balance_clock: tile insertion [dict get $block_insertion tiac_tile] ps"
@@ -320,12 +331,14 @@ proc balance_top_rounds {} {
     if {$target eq ""} { error "balance_clock: the tiles' branch could not be measured" }
     # Steps each branch needs, grouped by column tap
     set balance_report {}
+    set offsets [dict create]
     set need [dict create]
     set by_tap [dict create]
     set moved 0
     foreach entry $measured {
       lassign $entry inst arrival count
       set offset [expr {$arrival - $target}]
+      dict set offsets $inst [list $offset [llength [balance_own_delay_buffers [balance_head_pin $inst]]]]
       lappend balance_report [format "%-40s %5d sinks  %7.1f ps  %+7.1f ps" [$inst getName] $count $arrival $offset]
       set head [balance_head_pin $inst]
       # A late branch gives up a buffer only beyond three quarters of a
@@ -347,6 +360,29 @@ proc balance_top_rounds {} {
       }
       set tap [balance_tap_of $inst]
       if {$tap ne ""} { dict lappend by_tap $tap $inst }
+    }
+    # A tap whose branches are all late gives up steps from its own chain,
+    # as many as its least late branch asks for: the tree stage's common
+    # steps could not be taken back otherwise (trial clk_5: 13 kept, 17
+    # gates 10.6 to 19.8 ps late after the route stage's balance)
+    dict for {tap insts} $by_tap {
+      set late {}
+      foreach inst $insts {
+        lassign [dict get $offsets $inst] offset own
+        # A branch with steps of its own gives those up first
+        if {$own == 0 && $offset > 0.75 * $top_step} {
+          lappend late [expr {int(round($offset / $top_step - 0.25))}]
+        } else {
+          lappend late 0
+        }
+      }
+      set give [tcl::mathfunc::min {*}$late]
+      if {$give < 1} continue
+      set chain [balance_own_delay_buffers [$tap findITerm A]]
+      set give [expr {min($give, [llength $chain])}]
+      if {$give < 1} continue
+      remove_buffers {*}[lmap buffer [lrange $chain 0 [expr {$give - 1}]] {$buffer getName}]
+      incr moved $give
     }
     # The delay common to a tap's branches goes in front of the tap
     dict for {tap insts} $by_tap {

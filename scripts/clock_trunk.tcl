@@ -14,7 +14,8 @@
 #            -> a column tap beside each tile pin -> the clk gates of
 #               that tile's column (scripts/clone_gates.tcl)
 #              -> a channel branch at the foot of the channel east of
-#                 the tile -> the gates at the channel's north end
+#                 the tile -> a repeater halfway up the channel -> the
+#                 gates at the channel's north end
 #
 # Every node sits at the midpoint of the pins it serves, so that each tile
 # pin is reached through the same buffers and the same wire length. The
@@ -193,9 +194,22 @@ for {set t 0} {$t < 8} {incr t} {
     foreach iterm [dict get $tap_gates $t] { $iterm connect $net }
   }
 }
+# The branch climbs the channel in two stages: a buffer at the foot and
+# a repeater halfway to the gates. One BUFx12f driving the whole 110 um
+# left the channel gates' clock pins at 64.8 to 68.2 ps of slew at TT in
+# trial clk_5 (sign-off's clock slew limit is 60 ps), and the ECO's slew
+# pass reads only register clock pins.
 dict for {k iterms} $channel_gates {
   set x [expr {$west_x + ($k + 0.5) * $pitch}]
   set net [trunk_buffer trunk_chan$k $x [expr {$trunk_y - $trunk_tap_below}] [dict get $tap_nets $k] $trunk_chan_cell]
+  set gate_y 0.0
+  foreach iterm $iterms {
+    lassign [trunk_pin_xy $iterm] gx gy
+    set gate_y [expr {$gate_y + $gy}]
+  }
+  set gate_y [expr {$gate_y / [llength $iterms]}]
+  set mid_y [expr {floor(($trunk_y + $gate_y) / 2.0 / 0.27) * 0.27}]
+  set net [trunk_buffer trunk_chanmid$k $x $mid_y $net $trunk_chan_cell]
   foreach iterm $iterms { $iterm connect $net }
 }
 # The tree builder moves a clock gate to the centre of its registers: on
