@@ -832,6 +832,12 @@ switch $pass {
 
     # Nothing to insert, resize or repair: the database stands (round 1:
     # the setup pass's)
+    # Data slew is judged at SS against 90% of the kit's 320 ps limit: in
+    # run release_1_3a a BUFx16f driving 88 pins of u_seq over 20 um read
+    # 315 ps at SS and 334 ps at FF after this stage, and sign-off's FF
+    # slew check failed on 19 pins. This session loads the slow corner
+    # only, so the fast corner's slew is covered by the SS margin.
+    if {$round == 1} { set_max_transition 288 [current_design] }
     set slew_pins [expr {$round == 1 ? [sta::max_slew_violation_count] : 0}]
     puts "eco: [llength $plan] hold ends to buffer, [llength $splits] clock leaf nets to split, [expr {[llength $resizes] / 2}] drivers to enlarge, $slew_pins pins over the slew limit at SS"
     # At the top, round 1 always inserts: the scan outputs' gates
