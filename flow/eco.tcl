@@ -100,6 +100,25 @@ set boundary_margin 0.0
 if {$level eq "tiac_top"} {
   set boundary_margin [dict get {fast 13.0 slow 27.0 typical 0.0} [lindex [session_corners] 0]]
 }
+# Setup ends at a tile's input pin, or starting at a tile's output pin,
+# take this much more margin at the top, in ps. The views read setup
+# slack that flat timing does not: in run release_1_3a flat setup at SS
+# was -18.2 ps at u_tile_7's rd_data registers (paths from u_seq into the
+# tile's rd_* pins) while the views read at least +10.4 ps at every end,
+# a gap of at least 28.6 ps. Its parts: the trunk's clock slew in the view
+# shortens the setup arcs by 11.3 ps at SS (doc/plan.rst, section 4.4),
+# and the on-chip derate inside the tile (0.95 early on the capture clock,
+# 11 ps of its 224 ps insertion; 1.05 late on the data inside). 30 ps
+# covers the measured gap with the ECO's 10 ps target above it.
+set boundary_setup_margin 0.0
+if {$level eq "tiac_top"} { set boundary_setup_margin 30.0 }
+proc end_setup_target {end} {
+  global setup_target boundary_setup_margin
+  if {[tile_pin [$end pin]] || [tile_pin [get_property $end startpoint]]} {
+    return [expr {$setup_target + $boundary_setup_margin}]
+  }
+  return $setup_target
+}
 # A test of the stage on a clean block may raise both margins
 if {[info exists ::env(ECO_HOLD_MARGIN)]}  { set hold_margin  $::env(ECO_HOLD_MARGIN) }
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
@@ -628,8 +647,11 @@ switch $pass {
     puts [format "eco: after hold swaps, SS worst setup %.1f ps at %s" $slack $end]
     set swaps {}
     for {set round 1} {$round <= $rounds} {incr round} {
-      set ends [find_timing_paths -path_delay max -slack_max $setup_target \
-                  -group_path_count 1000 -endpoint_path_count 1]
+      set ends {}
+      foreach end [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $boundary_setup_margin}] \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        if {[$end slack] * 1e12 < [end_setup_target $end]} { lappend ends $end }
+      }
       if {![llength $ends]} break
       set moved 0
       foreach end $ends {
