@@ -84,3 +84,117 @@ Each probe lies within 20 ps of the base, and no top clock guide crosses a
 tile. In release 1.2 the first probe's change alone (run release_1_2a)
 moved the latest leaf from 548.5 to 624.9 ps. The base's figure is the
 route stage's own (route.log of run release_1_3a, the same line).
+
+3. Run release_1_3a: the first full run of the new structure
+============================================================
+
+Run release_1_3a is ``make -j2 tile top THREADS=8`` in a worktree at
+commit 2414501 plus the merge of the spare cells, the views with the
+trunk's slew and the report scripts (commit cce8c38), started 00:07:46
+UTC. Its build folder began as a copy of run release_1_2_clean's stage
+folders; the stage keys redid every stage whose inputs changed (tile from
+placement, top from the floorplan) and kept the syntheses and the tile's
+floorplan and grid. Sign-off of both levels ran side by side from 01:42
+(``signoff run`` without ``--record``); the own checks by ``make -j3
+figures``.
+
+==================  ====================  ============  ======================================
+level               stage                 finished      note
+==================  ====================  ============  ======================================
+tile                place to views        00:18:29      spares, views with the trunk's slew
+top                 floorplan, grid,      00:27:20      53 clk gates after cloning; tree
+                    place, tree                         stage hold repair 3,443 buffers
+top                 route                 01:00:19      0 DRC markers; hold repair 1 buffer
+                                                        (539 ends found, RSZ-0064)
+top                 ECO                   01:33:19      17 hold buffers; round 1's
+                                                        incremental route stopped twice on
+                                                        DRT-1231 and routed at the third
+top                 finish, GDS           01:34:56
+==================  ====================  ============  ======================================
+
+Results (sign-off folders and own checks in the run's build folder):
+
+====================================  ======================  ======================  ===========
+figure                                release 1.2             run release_1_3a        target
+                                      (release_1_2_clean)
+====================================  ======================  ======================  ===========
+tile sign-off                         PASS, 27 checks         PASS, 28 checks;
+                                                              setup +50.6 ps,
+                                                              hold +13.1 ps,
+                                                              16.14 mW
+top sign-off                          PASS, 29 checks         FAIL: electrical (19
+                                                              u_seq pins at 322 to
+                                                              334 ps of slew at FF,
+                                                              limit 320), levels
+                                                              (the tile's sign-off
+                                                              ran beside the top's,
+                                                              not before), record
+                                                              (new figures); setup
+                                                              +10.4 ps, hold
+                                                              +12.0 ps by the views
+flat insertion, SS late derate        561.7 ps                472.7 ps                520 ps
+flat insertion, FF                    352.0 ps                301.7 ps
+flat skew, SS                         73.1 ps                 70.3 ps                 75 ps
+flat skew, FF                         66.7 ps                 53.1 ps                 75 ps
+flat setup, func SS                   +1.3 ps                 -18.2 ps (u_tile_7's    > 0
+                                                              rd_data registers)
+flat hold, SS / FF                    +13.2 / +11.7 ps        +24.6 / +11.5 ps        > 0
+top's clock power (sign-off's         16.54 mW                8.41 mW                 9.1 mW
+clock_power_mw, TT)
+clk-network cells, delay buffers      2,128, 1,495            1,189, 44               300
+(scripts/clock_cells.py)
+hold buffers, tree stage              3,609                   3,443
+hold buffers, route stage + ECO       2,028 + 234 = 2,262     1 + 17 = 18             1,131
+top cells, routed                     56,438                  54,686 (938 spares
+                                                              and 160 ties in them)
+clock wire over a tile                379.9 um on 5 nets      0                       0
+(scripts/clock_over_tiles.tcl,
+final database)
+tile utilization                      58.2%                   58.8%                   58% +- 1
+SLVT share, tile / top                21.1% / 11.6%           20.9% / 11.4%           25%
+spares, tile / top                    none                    240 (1.07%) / 938       1%
+                                                              (1.90%); farthest
+                                                              register 16.8 / 25.7 um
+====================================  ======================  ======================  ===========
+
+Flat timing at SS puts the tiles' registers at 431.8 to 461.6 ps and the
+top's at 402.5 (u_seq) to 472.7 ps (u_feed). The tiles are now the middle
+of the spread, not its floor. The ECO's clock pass read the registers
+from 396.5 to 481.0 ps on the extraction and kept its round-2 state
+(70.2 ps). The hold ends under the route stage's 15 ps at FF, on the
+global route of each run's tree database (scripts/hold_ends.tcl), by
+group:
+
+==============  ===================  ===================
+group           release 1.2          run release_1_3a
+==============  ===================  ===================
+tile pin        123, worst -15.2 ps  0
+scan in         23, worst -15.2 ps   4, worst -5.2 ps
+register        5, worst -7.4 ps     0
+SRAM pin, gate  0                    0
+enable, port
+total           151                  4
+==============  ===================  ===================
+
+Release 1.2's route stage then added its leaf balance (1,455 delay
+buffers) before its hold repair, which found 1,873 ends; run release_1_3a's
+route stage moved 30 steps and its hold repair found 539 ends, almost all
+within a few ps of the margin.
+
+The three misses of run release_1_3a and what the next run changes:
+
+- FF data slew on one 88-load net of u_seq (BUFx16f, 315 ps at SS after
+  the ECO, 334 ps at FF): the ECO now repairs data slew at SS to 288 ps,
+  90% of the limit.
+- Flat setup into u_tile_7 (-18.2 ps) where the views read at least
+  +10.4 ps: the ECO now gives setup ends at a tile's pins a 30 ps
+  boundary margin over its 10 ps target.
+- The levels check: sign-off of the top runs after the tile's, as
+  ``make signoff`` orders it.
+
+The structure's review (doc/design_review.rst, section 4) also led to
+these changes before the next run: the balance counts the tile's
+insertion with the late derate, takes back a tap's common steps when every
+gate under it is late, and steps 25 ps on the global route; each channel
+branch gets a repeater halfway up its channel; the ECO never splits a
+trunk buffer.
