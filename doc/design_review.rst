@@ -505,3 +505,117 @@ expects one trunk net for each trunk buffer that scripts/clock_trunk.tcl
 places (25 in run release_1_3a: ten of the H-tree, eight column taps and
 seven channel branches), and stops on any
 other count.
+
+4. Review of the release 1.3 clock structure
+============================================
+
+One reviewer who had no part in the structure worked cases through it by
+reading scripts/clone_gates.tcl, scripts/clock_trunk.tcl,
+scripts/balance_clock.tcl, flow/route.tcl and flow/eco.tcl, and by
+measuring on trial clk_5 (release 1.2's placement, tree stage, and the
+route stage's global route and balance) and on release 1.2's final
+database. No full run of the structure existed then. Figures below are
+the review's, on those databases; "run release_1_3a" marks what the first
+full run then showed (runs/release_1_3.rst, section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - finding
+     - severity
+     - answered by
+   * - R4-1
+     - The tile's registers lie at pin plus view plus 19.3 to 22.3 ps in
+       flat timing (release 1.2): the view carries neither the trunk's
+       slew nor the late derate inside the tile, so the budget and the
+       balance count the tiles about 11 ps early once the slew is in the
+       view.
+     - must fix
+     - scripts/balance_clock.tcl counts the tile's insertion times the
+       late derate (1.05). Run release_1_3a (before the fix): flat
+       insertion 472.7 ps at SS, under the 520 ps target.
+   * - R4-2
+     - scripts/clock_segments.tcl routed without the trunk's spacing rule,
+       so its budget figures came from another route than the flow's.
+     - must fix
+     - The script applies the rule; plan 4.1's budget is from that
+       version (tiles 447.2 to 459.5 ps at SS, the route stage's own
+       session 453.4 ps).
+   * - R4-3
+     - Re-routing the trial after 37 small buffers moved the tile pins by
+       about 11 ps and column 2's gates by up to 25 ps (one H-tree half
+       net's guide 165.9 to 194.9 um).
+     - must fix
+     - Open: the probes compare the latest leaf before the balance only.
+       Run release_1_3a's flat timing reads the tiles within 29.8 ps of
+       each other (431.8 to 461.6 ps). Listed in the README's open items.
+   * - R4-4
+     - A tap's common steps could not be taken back; 17 gates ended 10.6
+       to 19.8 ps late after the route stage's balance; the 20 ps step
+       over-counted on the global route (about 25 ps there).
+     - must fix
+     - The balance takes back a tap's common steps when every gate under
+       it is late and has no step of its own, and steps 25 ps on the
+       global route (commit 4aa6d13); first used in run release_1_3b.
+   * - R4-5
+     - The channel gates' clock pins read 64.8 to 68.2 ps of slew at TT
+       on the trial's global route, over sign-off's 60 ps, and the ECO's
+       slew pass reads register clock pins only.
+     - must fix
+     - Each channel branch gets a repeater halfway up its channel. Run
+       release_1_3a (without it) passed sign-off's clocks check (16
+       items), so gate clock pins are not among the pins it judges.
+   * - R4-6
+     - The own netlist checks had no model of ICGx4: Icarus stops on an
+       unknown module.
+     - blocks release
+     - rtl/sim/ICGx4_ASAP7_75t_R.sv in the file lists of scan_flush.sh,
+       idle_ratio.sh and alignment.sh, and in xprop.sh's rtl/sim glob.
+       Run release_1_3a: scan flush of the tile passes; the top's runs in
+       section 3 of the record.
+   * - R4-7
+     - The over-tile check exempted every trunk_*_net, channel branches
+       and taps included.
+     - must fix
+     - scripts/clock_over_tiles.tcl exempts only the H-tree's nets by
+       default. Run release_1_3a: 0 um of clock wire over a tile, trunk
+       included.
+   * - R4-8
+     - The ECO could split a pair node (five pins over 64 um now).
+     - watch
+     - flow/eco.tcl enlarges trunk buffers and never splits them.
+   * - R4-9
+     - The tree stage's hold buffers (3,422 on the trial) are outside the
+       target, and the route stage's repair stopped short of its margin.
+     - watch
+     - Run release_1_3a: tree stage 3,443 (release 1.2: 3,609), route
+       stage 1, ECO 17; the record lists all three.
+   * - R4-10
+     - The tile pins' slew rose with the taps on the pair nets, so the
+       views' slew and the boundary margin rest on release 1.2's figures.
+     - watch
+     - Open: scripts/trunk_slew.tcl and the margin's derivation to be run
+       again on the release run's top.
+   * - R4-11
+     - Clock power about 8.6 mW on the trial's global route, 0.5 mW under
+       the target.
+     - watch
+     - Run release_1_3a: sign-off's clock_power_mw 8.41 mW (release 1.2:
+       16.54 mW). The tree builder's dummy loads rose from 66 to 419.
+   * - R4-12
+     - The ECO's clock pass swaps pair nodes, which now also move two
+       columns' gates.
+     - watch
+     - Run release_1_3a's clock pass kept its round-2 state (70.2 ps on
+       the extraction).
+   * - R4-13
+     - The 289 input registers spread 41.8 ps at SS over u_icg_free's
+       eight copies.
+     - watch
+     - Sign-off's clocks check (port skew) passed in run release_1_3a.
+   * - R4-14
+     - Plan sections out of order and section 4.3's budget out of date.
+     - watch
+     - Open: section 4.3 keeps release 1.0's figures as a record.
