@@ -371,8 +371,9 @@ tile clock pins (8)  from their pair node                        32 um and
 column tap (8)       BUFx12f beside each tile clock pin, on the  32 um
                      pair node's net; drives its column's gates
 channel branch (7)   BUFx12f at the foot of each channel, from   32 um, then
-                     the tap west of it, up to the gates at the  about
-                     channel's north end                         110 um up
+                     the tap west of it, and a BUFx12f repeater  about
+                     halfway up, to the gates at the channel's   2 x 55 um up
+                     north end
 ===================  ==========================================  ===========
 
 Each tile pin is reached through the same five BUFx12f stages and the same
@@ -428,13 +429,16 @@ clk_3), detoured the trunk in the band: its east half reached the tile
 pins 28 ps after its west half on the global route.
 
 **Balance.** The tiles set the target and are never delayed: their
-registers (tile pin plus the tile's insertion from its slow view) are the
+registers (tile pin plus the tile's insertion from its slow view, times
+the late derate of 1.05 that flat timing applies inside the tile) are the
 floor of the insertion. scripts/balance_clock.tcl measures every gate's
 mean late register arrival at SS, at the tree stage on the placement
 estimate and again on the global route, and delays an early gate with the
 kit's BUFx2 (about 20 ps a step at SS, a quarter of BUFx12f's input
-capacitance): the steps that every gate under one tap needs go once in
-front of the tap, the rest in front of each gate. What each step
+capacitance; 25 ps is counted on the global route, where the step's wire
+adds to it): the steps that every gate under one tap needs go once in
+front of the tap, the rest in front of each gate, and a tap whose gates
+are all late gives its common steps back. What each step
 compensates is the tile's own tree (two gates and four levels, 213 to
 224 ps at SS by its view) against a copy's shorter local tree. A gate that
 is late gives up its own steps; one that is still late stays, and is
