@@ -22,23 +22,7 @@ set stage $::env(STAGE)
 set corner [lindex [session_corners] 0]
 load_stage $stage
 set_wire_rc -clock -layer M5
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set source "SPEF $::env(SPEF)"
-} else {
-  # As the route stage: layers, adjustment and the trunk's spacing rule
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  create_ndr -name trunk_1w2s -spacing { M1:M3 *1 M4:M7 *2 M8:M9 *1 }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[string match trunk_*_net [$net getName]] && [$net getName] ne "trunk_ungated_net"} {
-      assign_ndr -ndr trunk_1w2s -net [$net getName]
-    }
-  }
-  global_route
-  estimate_parasitics -global_routing
-  set source "global route"
-}
+source [file dirname [info script]]/measure_parasitics.tcl
 set_propagated_clock [all_clocks]
 
 # The tile's insertion at this corner from its view
@@ -57,7 +41,7 @@ proc late {pin} {
 }
 
 set block [ord::get_db_block]
-puts [format "clock_segments: corner %s, %s, tile insertion %.1f ps" $corner $source $insertion]
+puts [format "clock_segments: corner %s, %s, tile insertion %.1f ps" $corner $measure_source $insertion]
 set trunk {}
 set tiles {}
 set gates {}

@@ -22,20 +22,7 @@ set ::clock_tree_built 1
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 15.0}]
 load_stage $::env(STAGE)
 set_wire_rc -clock -layer M5
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  create_ndr -name trunk_1w2s -spacing { M1:M3 *1 M4:M7 *2 M8:M9 *1 }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[string match trunk_*_net [$net getName]] && [$net getName] ne "trunk_ungated_net"} {
-      assign_ndr -ndr trunk_1w2s -net [$net getName]
-    }
-  }
-  global_route
-  estimate_parasitics -global_routing
-}
+source [file dirname [info script]]/measure_parasitics.tcl
 set_propagated_clock [all_clocks]
 set counts [dict create]
 set worst  [dict create]
@@ -73,4 +60,4 @@ foreach group {"tile pin" "SRAM pin" "scan in" "gate enable" register port} {
   puts [format "hold_ends: %-12s %6d ends under %.0f ps, worst %s" $group $count $margin $low]
 }
 puts [format "hold_ends: total %d ends under %.0f ps at %s (%s)" $total $margin [lindex [session_corners] 0] \
-  [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne "" ? "SPEF" : "global route"}]]
+  $measure_source]
