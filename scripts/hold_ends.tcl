@@ -17,6 +17,8 @@
 #   register    any other register pin
 #   port        an output port
 # It prints the count and the worst slack of each group, and the total.
+# MARGIN is in the session's time unit (ps, from the kit's Liberty); the
+# slack of a path end comes back in seconds.
 source [file dirname [info script]]/../flow/load.tcl
 set ::clock_tree_built 1
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 15.0}]
@@ -26,7 +28,7 @@ source [file dirname [info script]]/measure_parasitics.tcl
 set_propagated_clock [all_clocks]
 set counts [dict create]
 set worst  [dict create]
-set ends [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] -group_path_count 100000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
 foreach end $ends {
   set pin [$end pin]
   set slack [expr {[$end slack] * 1e12}]
