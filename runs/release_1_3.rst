@@ -161,20 +161,28 @@ Flat timing at SS puts the tiles' registers at 431.8 to 461.6 ps and the
 top's at 402.5 (u_seq) to 472.7 ps (u_feed). The tiles are now the middle
 of the spread, not its floor. The ECO's clock pass read the registers
 from 396.5 to 481.0 ps on the extraction and kept its round-2 state
-(70.2 ps). The hold ends under the route stage's 15 ps at FF, on the
-global route of each run's tree database (scripts/hold_ends.tcl), by
-group:
+(70.2 ps). The hold ends under the route stage's 15 ps margin at FF, by
+group (scripts/hold_ends.tcl), before the route stage (each run's tree
+database on the route stage's global route) and after the ECO (the final
+database with sign-off's FF extraction):
 
-==============  ===================  ===================
-group           release 1.2          run release_1_3a
-==============  ===================  ===================
-tile pin        123, worst -15.2 ps  0
-scan in         23, worst -15.2 ps   4, worst -5.2 ps
-register        5, worst -7.4 ps     0
-SRAM pin, gate  0                    0
-enable, port
-total           151                  4
-==============  ===================  ===================
+==============  ======================  ======================  ======================  ======================
+group           release 1.2, tree       run release_1_3a, tree  release 1.2, final      run release_1_3a,
+                stage                   stage                                           final
+==============  ======================  ======================  ======================  ======================
+tile pin        368, worst -15.2 ps     0                       0                       0
+scan in         437, worst -15.2 ps     403, worst -5.2 ps      213, worst 12.1 ps      229, worst 12.0 ps
+register        37, worst -7.4 ps       20, worst 3.8 ps        13, worst 12.7 ps       8, worst 12.1 ps
+SRAM pin        0                       25, worst 1.4 ps        4, worst 14.5 ps        0
+gate enable,    0                       0                       0                       0
+port
+total           842                     448                     230                     237
+==============  ======================  ======================  ======================  ======================
+
+The tiles' pins no longer need hold buffers: in release 1.2 the top's
+registers arrived earlier than the tiles' and the route stage's leaf
+balance then moved every leaf. After the ECO both releases leave only
+ends between its 12 ps margin and 15 ps.
 
 Release 1.2's route stage then added its leaf balance (1,455 delay
 buffers) before its hold repair, which found 1,873 ends; run release_1_3a's
