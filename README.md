@@ -30,6 +30,35 @@ release_1_2's (runs/release_1_2.rst, section 8). Every figure below comes
 from run release_1_2 and again from run release_1_2_clean, unless its row
 names another run.
 
+## Release 1.3 work (not released)
+
+Release 1.3 rebuilds the top's clock by structure, gives the tile's views
+the trunk's clock slew, and designs spare cells into both levels; it
+changes no function. The work is in; its release run from an empty build
+is not yet made, so release 1.2 above stays the signed-off release.
+
+| item | state |
+|---|---|
+| clock | every `clk` gate copied by tile column, channel and SRAM group and placed at a tap of the trunk (53 ICGx4 gates); taps beside each tile pin and branches up the channels; local trees; balance against the tiles with BUFx2 steps; no leaf balance (doc/plan.rst, section 4.1) |
+| robustness probes | `make clock-probes`: scan-output gates at placement, one site more of padding, density 0.05 higher: latest leaf +0.4, -8.8 and -4.2 ps against the base's 517.2 ps at SS on the global route; no clock guide over a tile (runs/release_1_3.rst, section 2) |
+| views, boundary | the tile's views carry the trunk's slew per corner; the ECO's hold margin at a tile's pins is derived: 13 ps at FF, 27 ps at SS (doc/plan.rst, section 4.4); setup ends at a tile's pins take 30 ps more |
+| spare cells | counted apart from the design's cells: tile 240 spares (1.07%) and 40 ties in 20 groups, top 938 spares (1.90%) and 160 ties in 80 groups, every register within 30 um of a group (checks/spare_cells.tcl; doc/plan.rst, section 6) |
+| run release_1_3a | the first full run (runs/release_1_3.rst, section 3): tile SIGNOFF PASS (28 checks); top not signed off: FF data slew on 19 u_seq pins (334 ps against 320), the levels check (the top's sign-off ran beside the tile's) and the record (new figures); flat setup -18.2 ps into u_tile_7 |
+
+Release 1.3's targets against release 1.2 (run release_1_2_clean) and run
+release_1_3a:
+
+| target | release 1.2 | run release_1_3a | target |
+|---|---|---|---|
+| insertion through both levels, SS late derate | 561.7 ps | 472.7 ps | at most 520 ps |
+| skew through both levels, SS / FF | 73.1 / 66.7 ps | 70.3 / 53.1 ps | at most 75 ps |
+| delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 44 of 1,189 | at most 300 |
+| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | at most 9.1 mW |
+| hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 1 + 17 = 18 | at most 1,131 |
+| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | none |
+| flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | > 0 |
+| flat setup, func SS | +1.3 ps | -18.2 ps | > 0 |
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -80,6 +109,8 @@ The project needs these installed tools:
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
+| `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a) |
+| `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4.4 minutes, top 16.9 minutes in run release_1_2), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
 
@@ -92,7 +123,7 @@ committed, so that every release run starts empty.
 |---|---|
 | `spec/` | the specification and the unit interfaces inside the top |
 | `doc/` | interface, floorplan and clocking plan, integration notes, verification plan, design review |
-| `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds simulation models of the kit's clock gate and SRAM |
+| `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds simulation models of the kit's clock gates (ICGx1, ICGx4) and SRAM |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tb/` | the top-level bench |
 | `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks |
@@ -108,7 +139,8 @@ committed, so that every release run starts empty.
 
 ![Top, global route congestion after the tree stage (runs release_1_1, release_1_2 and release_1_2_clean; release_1_2 keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_2: `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_2_clean (the same figures as run
+release_1_2): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -135,8 +167,9 @@ known margin:
 
 | class | item |
 |---|---|
-| clock tree, top | the latest leaf of u_icg_feed's tree depends on how the global router crosses the tiles: clknet_3_7_1_clk_feed feeds leaves in the channel between tiles 6 and 7 from 127 um away. In the first attempt at release 1.2 (gates at placement) its route took 420 um for a 241 um box, and the leaf balance would have put every register at about 625 ps, over the 595 ps insertion limit; three tree-net buffer variants did not bring it back (runs/release_1_2.rst section 2). Any change to the top's placement can bring it back |
-| timing, boundary | the ECO mends hold at a tile's pins to 26 ps by the views, 14 ps over its 12 ps margin, because the tile's Liberty view reads 13.6 to 14.9 ps more hold slack than flat timing on paths across a tile's edge (runs/release_1_0.rst section 6). `make view-probe` splits the gap: 5.6 ps is the clock pin's slew, which the view is written without; the rest, about 7.6 ps, is the on-chip derate inside the tile, which write_timing_model does not carry (runs/release_1_1.rst section 6). A view written with the trunk's clock slew would take 5.6 ps off the margin; it has not been run |
+| release 1.3 | the release run of release 1.3 from an empty build is not made; run release_1_3a misses flat setup into u_tile_7 and sign-off's FF data slew (runs/release_1_3.rst, section 3), and the changes made for them are listed there |
+| clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
+| timing, boundary | the views carry the trunk's slew from release 1.2's routed top; the taps now load the pair nets, so the slews and the derived margins (13 ps FF, 27 ps SS for hold; 30 ps for setup) rest on release 1.2's and run release_1_3a's figures until the release run measures them again (design review, row R4-10) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
