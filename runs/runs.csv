@@ -65,3 +65,5 @@ release_1_2a_route,route (top; gates at placement at commit 21145c0; stopped by 
 release_1_2_eco,eco (release_1_1's route; swaps as release_1_1; round 1 188 hold buffers on 144 ends plus 40 scan-output gates and 9 test_mode buffers; 8 leaf splits; 5 drivers enlarged; round 2 46 on 30 ends; both routed clean),10.5,,12.1,,0,
 release_1_2_final,final (make signoff at 203251d on release_1_1's build: SIGNOFF PASS tile 27 and top 29 checks; 208.97 mW; flat timing PASS all four: hold +13.2 ps SS and +11.7 ps FF; skew 73.1 ps; insertion 561.7 ps; four-state check on the netlists PASS),10.5,0,11.7,,0,7826
 release_1_2_clean_final,final (make signoff from an empty build at 37ad39e: every database equal to release_1_2; SIGNOFF PASS tile 27 and top 29 checks; 208.97 mW; flat timing PASS all four: hold +13.2 ps SS and +11.7 ps FF; skew 73.1 ps; insertion 561.7 ps; four-state check on the netlists PASS),10.5,0,11.7,,0,7826
+clk_5_route,route (trial on release_1_2_clean's placement up to the route stage's balance; leaves 439.7 to 487.8 ps at SS on the global route before the balance),,,,,,
+release_1_3a_final,final (first full run of the release 1.3 clock at cce8c38 plus 2414501: tile SIGNOFF PASS 28; top FAIL on FF data slew, levels order and record; flat insertion 472.7 ps; skew 70.3 ps SS and 53.1 ps FF; flat setup -18.2 ps func SS; clock power 8.41 mW; 44 delay buffers),10.4,0,12.0,,0,7553
