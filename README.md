@@ -135,7 +135,7 @@ committed, so that every release run starts empty.
 
 ## Layout
 
-![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells grey (runs release_1_1, release_1_2 and release_1_2_clean, the layout of runs tile_9 and release_1_0)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells, spares among them, grey (run release_1_3a)](doc/images/tiac_tile_final.png)
 
 ![Top, global route congestion after the tree stage (runs release_1_1, release_1_2 and release_1_2_clean; release_1_2 keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
