@@ -206,3 +206,66 @@ insertion with the late derate, takes back a tap's common steps when every
 gate under it is late, and steps 25 ps on the global route; each channel
 branch gets a repeater halfway up its channel; the ECO never splits a
 trunk buffer.
+
+4. Run release_1_3b: the review's fixes
+=======================================
+
+Run release_1_3b is ``make -j2 tile top THREADS=8`` in a second worktree
+at commit 4aa6d13 (the review's fixes), with the ECO's data-slew margin
+(f5d756e) and boundary setup margin (5417228) put in before the top's ECO
+began, its keys stamped again by the Makefile's own commands; its build
+folder began as a copy of run release_1_3a's. Started 01:45:55 UTC. The
+tile's stages from the tree on ran again (scripts/balance_clock.tcl is
+one of their inputs) and gave the same final database and views as run
+release_1_3a; the top ran again from its tree stage. Sign-off ran as
+``signoff run`` without ``--record``, the tile's first (PASS, 28 checks)
+and then the top's.
+
+==================  ====================  ============  ======================================
+level               stage                 finished      note
+==================  ====================  ============  ======================================
+tile                tree to views         02:01:04      byte for byte run release_1_3a's
+top                 tree                  02:04:07      32 trunk nets (7 channel repeaters);
+                                                        hold repair 3,441 buffers
+top                 route                 02:39         0 DRC markers; after the balance the
+                                                        leaves lie 454.7 to 509.6 ps at SS on
+                                                        the global route, tiles 481.4 ps;
+                                                        hold repair 671 buffers (601 ends)
+top                 ECO                   03:13:33      clock pass 36.1 ps on the extraction
+                                                        (round 3's state); 7 hold buffers in
+                                                        two rounds; round 1 stopped once on
+                                                        DRT-1231
+top                 finish, GDS           03:15:26
+==================  ====================  ============  ======================================
+
+=====================================  ==================  ==================  ==================  ===========
+figure                                 release 1.2         run release_1_3a    run release_1_3b    target
+=====================================  ==================  ==================  ==================  ===========
+flat insertion, SS late derate         561.7 ps            472.7 ps            466.2 ps            520 ps
+flat insertion, FF                     352.0 ps            301.7 ps            298.7 ps
+flat skew, SS / FF                     73.1 / 66.7 ps      70.3 / 53.1 ps      36.2 / 36.0 ps      75 ps
+flat setup, func SS                    +1.3 ps             -18.2 ps            -2.3 ps             > 0
+flat hold, SS / FF                     +13.2 / +11.7 ps    +24.6 / +11.5 ps    +24.9 / +11.8 ps    > 0
+flat timing, shift SS and FF, func FF  PASS                PASS                PASS
+delay buffers, clk cells               1,495, 2,128        44, 1,189           65, 1,210           300
+hold buffers, tree stage               3,609               3,443               3,441
+hold buffers, route stage + ECO        2,262               18                  678                 1,131
+clock wire over a tile                 379.9 um            0                   0                   0
+top cells, routed                      56,438              54,686              54,772
+SLVT share, top                        11.6%               11.4%               11.7%               25%
+=====================================  ==================  ==================  ==================  ===========
+
+Flat timing at SS puts the tiles' registers at 436.3 to 458.1 ps and the
+top's at 430.1 (u_seq) to 466.2 ps (u_feed); the SRAM clock pins at 435.2
+to 451.7 ps. Counting the tile's insertion with the late derate moved the
+top's registers about 11 ps later against the tiles: hold between the
+trees gained and the route stage's hold repair rose from 1 to 671
+buffers, still 40% under the target.
+
+The one miss is flat setup at SS, -2.3 ps at the same u_tile_7 rd_data
+registers as run release_1_3a. The ECO held every end at a tile's pins
+at 40 ps or more by the views, so the views read at least 42 ps more
+setup slack there than flat timing. A constant boundary setup margin of
+30 ps is too small; a margin derived pin by pin, as section 4.4 of the
+plan does for hold, is the next step. The check stays failing and is
+listed in signoff/pending.
