@@ -7,7 +7,7 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells grey; tiles and SRAMs as outlined boxes (runs release_1_2 and release_1_2_clean, the same picture)](doc/images/tiac_top_final.png)
+![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_3b)](doc/images/tiac_top_final.png)
 
 ## Release 1.2
 
@@ -44,20 +44,23 @@ is not yet made, so release 1.2 above stays the signed-off release.
 | views, boundary | the tile's views carry the trunk's slew per corner; the ECO's hold margin at a tile's pins is derived: 13 ps at FF, 27 ps at SS (doc/plan.rst, section 4.4); setup ends at a tile's pins take 30 ps more |
 | spare cells | counted apart from the design's cells: tile 240 spares (1.07%) and 40 ties in 20 groups, top 938 spares (1.90%) and 160 ties in 80 groups, every register within 30 um of a group (checks/spare_cells.tcl; doc/plan.rst, section 6) |
 | run release_1_3a | the first full run (runs/release_1_3.rst, section 3): tile SIGNOFF PASS (28 checks); top not signed off: FF data slew on 19 u_seq pins (334 ps against 320), the levels check (the top's sign-off ran beside the tile's) and the record (new figures); flat setup -18.2 ps into u_tile_7 |
+| run release_1_3b | the review's fixes and the ECO's slew and boundary setup margins (section 4 of the record): tile SIGNOFF PASS (28 checks); flat skew 36.2 ps, insertion 466.2 ps; flat setup -2.3 ps into u_tile_7, listed in `signoff/pending` |
 
-Release 1.3's targets against release 1.2 (run release_1_2_clean) and run
-release_1_3a:
+Release 1.3's targets against release 1.2 (run release_1_2_clean) and
+runs release_1_3a and release_1_3b (runs/release_1_3.rst, sections 3 and
+4; flat timing by checks/flat_timing.tcl on each run's final netlists):
 
-| target | release 1.2 | run release_1_3a | target |
-|---|---|---|---|
-| insertion through both levels, SS late derate | 561.7 ps | 472.7 ps | at most 520 ps |
-| skew through both levels, SS / FF | 73.1 / 66.7 ps | 70.3 / 53.1 ps | at most 75 ps |
-| delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 44 of 1,189 | at most 300 |
-| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | at most 9.1 mW |
-| hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 1 + 17 = 18 | at most 1,131 |
-| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | none |
-| flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | > 0 |
-| flat setup, func SS | +1.3 ps | -18.2 ps | > 0 |
+| target | release 1.2 | run release_1_3a | run release_1_3b | target |
+|---|---|---|---|---|
+| insertion through both levels, SS late derate | 561.7 ps | 472.7 ps | 466.2 ps | at most 520 ps |
+| skew through both levels, SS / FF | 73.1 / 66.7 ps | 70.3 / 53.1 ps | 36.2 / 36.0 ps | at most 75 ps |
+| delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 44 of 1,189 | 65 of 1,210 | at most 300 |
+| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | SIGNOFF_CLOCK | at most 9.1 mW |
+| hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 1 + 17 = 18 | 671 + 7 = 678 | at most 1,131 |
+| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | 0 | none |
+| flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | +24.9 / +11.8 ps | > 0 |
+| flat setup, func SS | +1.3 ps | -18.2 ps | -2.3 ps (u_tile_7's rd_data registers) | > 0 |
+| top sign-off (`signoff run`, no record) | PASS | FAIL: FF data slew, levels order, record | SIGNOFF_TOP | PASS |
 
 ## Targets and results
 
