@@ -534,8 +534,9 @@ full run then showed (runs/release_1_3.rst, section 3).
        view.
      - must fix
      - scripts/balance_clock.tcl counts the tile's insertion times the
-       late derate (1.05). Run release_1_3a (before the fix): flat
-       insertion 472.7 ps at SS, under the 520 ps target.
+       late derate (1.05). Flat insertion at SS: 472.7 ps in run
+       release_1_3a (before the fix), 466.2 ps in run release_1_3b (after
+       it), under the 520 ps target; skew 70.3 and 36.2 ps.
    * - R4-2
      - scripts/clock_segments.tcl routed without the trunk's spacing rule,
        so its budget figures came from another route than the flow's.
@@ -558,15 +559,18 @@ full run then showed (runs/release_1_3.rst, section 3).
      - must fix
      - The balance takes back a tap's common steps when every gate under
        it is late and has no step of its own, and steps 25 ps on the
-       global route (commit 4aa6d13); first used in run release_1_3b.
+       global route (commit 4aa6d13). Run release_1_3b: the ECO's clock
+       pass read 36.1 ps of spread on the extraction (70.2 ps in run
+       release_1_3a); flat skew 36.2 ps at SS.
    * - R4-5
      - The channel gates' clock pins read 64.8 to 68.2 ps of slew at TT
        on the trial's global route, over sign-off's 60 ps, and the ECO's
        slew pass reads register clock pins only.
      - must fix
-     - Each channel branch gets a repeater halfway up its channel. Run
-       release_1_3a (without it) passed sign-off's clocks check (16
-       items), so gate clock pins are not among the pins it judges.
+     - Each channel branch gets a repeater halfway up its channel (run
+       release_1_3b). Run release_1_3a, without it, passed sign-off's
+       clocks check (16 items), so gate clock pins are not among the pins
+       it judges.
    * - R4-6
      - The own netlist checks had no model of ICGx4: Icarus stops on an
        unknown module.
@@ -591,7 +595,8 @@ full run then showed (runs/release_1_3.rst, section 3).
        target, and the route stage's repair stopped short of its margin.
      - watch
      - Run release_1_3a: tree stage 3,443 (release 1.2: 3,609), route
-       stage 1, ECO 17; the record lists all three.
+       stage 1, ECO 17. Run release_1_3b: 3,441, 671 and 7; the record
+       lists all three stages.
    * - R4-10
      - The tile pins' slew rose with the taps on the pair nets, so the
        views' slew and the boundary margin rest on release 1.2's figures.
