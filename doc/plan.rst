@@ -534,6 +534,15 @@ the feeders' latest registers to 561.8 ps, and the SRAMs' clock pins at
 of insertion and 26.8 ps of skew to spare. Sign-off's port skew at the
 top: 23.3 ps against 44.4 ps at SS.
 
+Release 1.3's structure (section 4.1), flat at SS with the late derate:
+run release_1_3a puts the tiles' registers at 431.8 to 461.6 ps and the
+top's at 402.5 to 472.7 ps (insertion 472.7 ps, skew 70.3 ps; FF 301.7
+and 53.1 ps); run release_1_3b, with the tile counted with its derate and
+the tap steps given back, puts the tiles at 436.3 to 458.1 ps and the
+top's registers at 430.1 to 466.2 ps (insertion 466.2 ps, skew 36.2 ps;
+FF 298.7 and 36.0 ps). The budget's 520 ps and 75 ps hold in both
+(runs/release_1_3.rst, sections 3 and 4).
+
 4.2 Port budgets
 ----------------
 
