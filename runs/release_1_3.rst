@@ -81,7 +81,12 @@ density      target density 0.75 for 0.70        513.0 ps      -4.2 ps   470.9 p
 ===========  ==================================  ============  ========  ============  ==================
 
 Each probe lies within 20 ps of the base, and no top clock guide crosses a
-tile. In release 1.2 the first probe's change alone (run release_1_2a)
+tile. The guide check was seen to fail on a bad input: the route probe on
+release 1.2's tree database (run release_1_2_clean) lists five of
+u_icg_feed's nets over the tiles, 54.0 to 190.3 um each, and prints FAIL.
+At the time of the probes the check exempted every trunk_*_net; it now
+exempts only the H-tree's nets, as scripts/clock_over_tiles.tcl does, and
+the probes' figures had no trunk net over a tile either way. In release 1.2 the first probe's change alone (run release_1_2a)
 moved the latest leaf from 548.5 to 624.9 ps. The base's figure is the
 route stage's own (route.log of run release_1_3a, the same line).
 

@@ -14,8 +14,10 @@
 # net counts when it lies on M6 or above over a tile, or on M4 or M5 more
 # than edge um inside a tile's outline (a tile's clock pin sits on its
 # south edge, so the pair nets' last guide box overlaps the edge). The
-# trunk's nets (trunk_*_net) are listed apart. Any other clock net over a
-# tile fails the probe.
+# H-tree's nets (root to the tile pairs) are listed apart; the column taps
+# and channel branches count as any other clock net. Any other clock net
+# over a tile fails the probe: on release 1.2's tree database five of
+# u_icg_feed's nets did (108 to 190 um over the tiles).
 set probe_edge 2.0
 
 proc probe_clock_nets {} {
@@ -92,7 +94,10 @@ proc probe_guides_over_tiles {file} {
   if {$boxes == 0 || $clock_boxes == 0} { error "route_probe: no guides or no clock guides in $file" }
   set bad 0
   dict for {net length} $over {
-    set trunk [string match trunk_*_net $net]
+    set trunk 0
+    foreach pattern {trunk_root_net trunk_centre_net trunk_*_rep_net trunk_*_half_net trunk_*_pair?_net} {
+      if {[string match $pattern $net]} { set trunk 1 }
+    }
     if {!$trunk} { incr bad }
     puts [format "route_probe: over a tile: %s %.1f um%s" $net [expr {double($length) / $dbu}] [expr {$trunk ? " (trunk)" : ""}]]
   }
