@@ -267,6 +267,19 @@ top's registers about 11 ps later against the tiles: hold between the
 trees gained and the route stage's hold repair rose from 1 to 671
 buffers, still 40% under the target.
 
+Sign-off of the top (``signoff run signoff/tiac_top.toml``, after the
+tile's): 29 checks pass, setup +10.0 ps and hold +12.0 ps by the views,
+200.42 mW at TT with the tiles (release 1.2: 208.97 mW), of which the
+top's own clock cells 8.57 mW (release 1.2: 16.54 mW; scripts/
+clock_power.py agrees with sign-off's clock_power_mw). The record check
+fails: it compares with release 1.2's recorded figures (cell area 7,560.7
+against 7,826.1 um2, power 200.42 against 208.97 mW), and this run was not
+recorded. IR split 0.243% and 1.323% (checks/ir_split.py). The top's scan
+flush, idle ratio and four-state check were still running when this
+record was written; run release_1_3a's, on the same structure, pass
+(40 chains, 30,458 flops, 227 spare flops apart; idle 8.1%; 0 unknown
+bits).
+
 The one miss is flat setup at SS, -2.3 ps at the same u_tile_7 rd_data
 registers as run release_1_3a. The ECO held every end at a tile's pins
 at 40 ps or more by the views, so the views read at least 42 ps more

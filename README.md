@@ -44,7 +44,7 @@ is not yet made, so release 1.2 above stays the signed-off release.
 | views, boundary | the tile's views carry the trunk's slew per corner; the ECO's hold margin at a tile's pins is derived: 13 ps at FF, 27 ps at SS (doc/plan.rst, section 4.4); setup ends at a tile's pins take 30 ps more |
 | spare cells | counted apart from the design's cells: tile 240 spares (1.07%) and 40 ties in 20 groups, top 938 spares (1.90%) and 160 ties in 80 groups, every register within 30 um of a group (checks/spare_cells.tcl; doc/plan.rst, section 6) |
 | run release_1_3a | the first full run (runs/release_1_3.rst, section 3): tile SIGNOFF PASS (28 checks); top not signed off: FF data slew on 19 u_seq pins (334 ps against 320), the levels check (the top's sign-off ran beside the tile's) and the record (new figures); flat setup -18.2 ps into u_tile_7 |
-| run release_1_3b | the review's fixes and the ECO's slew and boundary setup margins (section 4 of the record): tile SIGNOFF PASS (28 checks); flat skew 36.2 ps, insertion 466.2 ps; flat setup -2.3 ps into u_tile_7, listed in `signoff/pending` |
+| run release_1_3b | the review's fixes and the ECO's slew and boundary setup margins (section 4 of the record): tile SIGNOFF PASS (28 checks); top: every check passes but `record`, which compares with release 1.2's recorded figures; flat skew 36.2 ps, insertion 466.2 ps; flat setup -2.3 ps into u_tile_7, listed in `signoff/pending` |
 
 Release 1.3's targets against release 1.2 (run release_1_2_clean) and
 runs release_1_3a and release_1_3b (runs/release_1_3.rst, sections 3 and
@@ -55,12 +55,12 @@ runs release_1_3a and release_1_3b (runs/release_1_3.rst, sections 3 and
 | insertion through both levels, SS late derate | 561.7 ps | 472.7 ps | 466.2 ps | at most 520 ps |
 | skew through both levels, SS / FF | 73.1 / 66.7 ps | 70.3 / 53.1 ps | 36.2 / 36.0 ps | at most 75 ps |
 | delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 44 of 1,189 | 65 of 1,210 | at most 300 |
-| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | SIGNOFF_CLOCK | at most 9.1 mW |
+| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | 8.57 mW | at most 9.1 mW |
 | hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 1 + 17 = 18 | 671 + 7 = 678 | at most 1,131 |
 | clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | 0 | none |
 | flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | +24.9 / +11.8 ps | > 0 |
 | flat setup, func SS | +1.3 ps | -18.2 ps | -2.3 ps (u_tile_7's rd_data registers) | > 0 |
-| top sign-off (`signoff run`, no record) | PASS | FAIL: FF data slew, levels order, record | SIGNOFF_TOP | PASS |
+| top sign-off (`signoff run`, no record) | PASS | FAIL: FF data slew, levels order, record | 29 checks pass (setup +10.0 ps, hold +12.0 ps, 200.42 mW with the tiles); only `record` fails, whose figures are release 1.2's (cell area 7,560.7 against 7,826.1 um2, power 200.42 against 208.97 mW) | PASS |
 
 ## Targets and results
 
