@@ -162,6 +162,12 @@ spares, tile / top                    none                    240 (1.07%) / 938 
                                                               register 16.8 / 25.7 um
 ====================================  ======================  ======================  ===========
 
+The netlist checks on run release_1_3a's final netlists, with the ICGx4
+model: scan flush PASS (tile 4 chains, 2,904 flops, 20 spare flops apart;
+top 40 chains, 30,458 flops, 227 spare flops apart), idle ratio PASS 8.1%
+(9.594 against 119.148 mW), four-state check PASS (0 unknown output bits
+in 400 cycles after reset).
+
 Flat timing at SS puts the tiles' registers at 431.8 to 461.6 ps and the
 top's at 402.5 (u_seq) to 472.7 ps (u_feed). The tiles are now the middle
 of the spread, not its floor. The ECO's clock pass read the registers
