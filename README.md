@@ -142,8 +142,8 @@ committed, so that every release run starts empty.
 
 ![Top, global route congestion after the tree stage (runs release_1_1, release_1_2 and release_1_2_clean; release_1_2 keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_2_clean (the same figures as run
-release_1_2): `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_3b (release 1.3 work, not released;
+`make excerpts RUN=release_1_3b`): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
