@@ -442,3 +442,185 @@ R3-13   The route stage stops unless exactly 11 trunk nets get the rule.
         goes to ``trunk_ungated``, whose tree the builder makes; no stop was
         added (run top_6 has none: ``clock_trunk: ... 0 other sinks``).
 ======  ======================================================================
+
+3. Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3 (the top's clock by structure, the tile's views
+with the trunk's slew, spare cells) was reviewed by reading before the
+work began, against the requirements and release 1.2's records. Each row
+below is a finding of that review and the run or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - id
+     - finding
+     - answered by
+   * - RV3-1
+     - An insertion target under the tiles' floor (the trunk plus the
+       tile's own tree) cannot be met.
+     - doc/plan.rst section 4.1 states the floor first: 479 to 490 ps flat
+       in release 1.2 without its delay buffers, 447 to 460 ps on trial
+       clk_5's global route with release 1.2's view. The target is 520 ps.
+       The tiles are the balance's target and are never delayed
+       (scripts/balance_clock.tcl). Run release_1_3a: see
+       runs/release_1_3.rst, section 3, for the flat insertion.
+   * - RV3-2
+     - One robustness probe proves nothing.
+     - ``make clock-probes``: three named probes (the 40 scan-output gates
+       at placement, one site more of padding, density 0.05 higher) on run
+       release_1_3a, each through the tree stage and the route stage's
+       global route: latest leaf +0.4, -8.8 and -4.2 ps against the base's
+       517.2 ps; no clock guide over a tile (runs/release_1_3.rst,
+       section 2).
+   * - RV3-3
+     - The clock power target had no baseline and no scope.
+     - runs/clock_baseline.rst: sign-off's ``clock_power_mw`` of run
+       release_1_2_clean is 16.54 mW, of which the leaf delay buffers take
+       9.79 mW and the tree buffers 6.13 mW (scripts/clock_power.py on
+       sign-off's per-instance power). The target counts the top's own
+       clock cells; the tiles are in ``macro_power_mw``.
+   * - RV3-4
+     - A count of delay buffers by name misses chains that other scripts
+       add.
+     - scripts/clock_cells.py counts by structure from the final netlist
+       (a buffer or inverter whose output drives exactly one clock cell,
+       gate clock pin or tile clock pin), with the total of the clk
+       network; release 1.2: 1,495 delay buffers of 2,128 clk cells. It
+       fails on tests/cases/checks/clock_and_gate.v.
+   * - RV3-5
+     - The kit has no MUX2 and no flop with a synchronous reset; 1% of the
+       tile's cells as spares moves its utilization near the band's edge.
+     - scripts/spare_cells.tcl: groups of NAND2, NOR2, AND2, OR2, two INV
+       (one for a mux select), BUF, AO22, AOI21, OAI21, XOR2 and one SDFHx1
+       (the design's scan flop). The tile: 20 groups, 240 spares, 1.07% of
+       its cells, 58.8% after placement (doc/plan.rst, section 6);
+       checks/spare_cells.tcl fails on release 1.2's placement, which has
+       no spares.
+
+Row R3-13 of section 2 no longer holds as written: the route stage now
+expects one trunk net for each trunk buffer that scripts/clock_trunk.tcl
+places (25 in run release_1_3a: ten of the H-tree, eight column taps and
+seven channel branches), and stops on any
+other count.
+
+4. Review of the release 1.3 clock structure
+============================================
+
+One reviewer who had no part in the structure worked cases through it by
+reading scripts/clone_gates.tcl, scripts/clock_trunk.tcl,
+scripts/balance_clock.tcl, flow/route.tcl and flow/eco.tcl, and by
+measuring on trial clk_5 (release 1.2's placement, tree stage, and the
+route stage's global route and balance) and on release 1.2's final
+database. No full run of the structure existed then. Figures below are
+the review's, on those databases; "run release_1_3a" marks what the first
+full run then showed (runs/release_1_3.rst, section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - finding
+     - severity
+     - answered by
+   * - R4-1
+     - The tile's registers lie at pin plus view plus 19.3 to 22.3 ps in
+       flat timing (release 1.2): the view carries neither the trunk's
+       slew nor the late derate inside the tile, so the budget and the
+       balance count the tiles about 11 ps early once the slew is in the
+       view.
+     - must fix
+     - scripts/balance_clock.tcl counts the tile's insertion times the
+       late derate (1.05). Flat insertion at SS: 472.7 ps in run
+       release_1_3a (before the fix), 466.2 ps in run release_1_3b (after
+       it), under the 520 ps target; skew 70.3 and 36.2 ps.
+   * - R4-2
+     - scripts/clock_segments.tcl routed without the trunk's spacing rule,
+       so its budget figures came from another route than the flow's.
+     - must fix
+     - The script applies the rule; plan 4.1's budget is from that
+       version (tiles 447.2 to 459.5 ps at SS, the route stage's own
+       session 453.4 ps).
+   * - R4-3
+     - Re-routing the trial after 37 small buffers moved the tile pins by
+       about 11 ps and column 2's gates by up to 25 ps (one H-tree half
+       net's guide 165.9 to 194.9 um).
+     - must fix
+     - Open: the probes compare the latest leaf before the balance only.
+       Run release_1_3a's flat timing reads the tiles within 29.8 ps of
+       each other (431.8 to 461.6 ps). Listed in the README's open items.
+   * - R4-4
+     - A tap's common steps could not be taken back; 17 gates ended 10.6
+       to 19.8 ps late after the route stage's balance; the 20 ps step
+       over-counted on the global route (about 25 ps there).
+     - must fix
+     - The balance takes back a tap's common steps when every gate under
+       it is late and has no step of its own, and steps 25 ps on the
+       global route (commit 4aa6d13). Run release_1_3b: the ECO's clock
+       pass read 36.1 ps of spread on the extraction (70.2 ps in run
+       release_1_3a); flat skew 36.2 ps at SS.
+   * - R4-5
+     - The channel gates' clock pins read 64.8 to 68.2 ps of slew at TT
+       on the trial's global route, over sign-off's 60 ps, and the ECO's
+       slew pass reads register clock pins only.
+     - must fix
+     - Each channel branch gets a repeater halfway up its channel (run
+       release_1_3b). Run release_1_3a, without it, passed sign-off's
+       clocks check (16 items), so gate clock pins are not among the pins
+       it judges.
+   * - R4-6
+     - The own netlist checks had no model of ICGx4: Icarus stops on an
+       unknown module.
+     - blocks release
+     - rtl/sim/ICGx4_ASAP7_75t_R.sv in the file lists of scan_flush.sh,
+       idle_ratio.sh and alignment.sh, and in xprop.sh's rtl/sim glob.
+       Run release_1_3a: scan flush of the tile passes; the top's runs in
+       section 3 of the record.
+   * - R4-7
+     - The over-tile check exempted every trunk_*_net, channel branches
+       and taps included.
+     - must fix
+     - scripts/clock_over_tiles.tcl exempts only the H-tree's nets by
+       default. Run release_1_3a: 0 um of clock wire over a tile, trunk
+       included.
+   * - R4-8
+     - The ECO could split a pair node (five pins over 64 um now).
+     - watch
+     - flow/eco.tcl enlarges trunk buffers and never splits them.
+   * - R4-9
+     - The tree stage's hold buffers (3,422 on the trial) are outside the
+       target, and the route stage's repair stopped short of its margin.
+     - watch
+     - Run release_1_3a: tree stage 3,443 (release 1.2: 3,609), route
+       stage 1, ECO 17. Run release_1_3b: 3,441, 671 and 7; the record
+       lists all three stages.
+   * - R4-10
+     - The tile pins' slew rose with the taps on the pair nets, so the
+       views' slew and the boundary margin rest on release 1.2's figures.
+     - watch
+     - Open: scripts/trunk_slew.tcl and the margin's derivation to be run
+       again on the release run's top.
+   * - R4-11
+     - Clock power about 8.6 mW on the trial's global route, 0.5 mW under
+       the target.
+     - watch
+     - Run release_1_3a: sign-off's clock_power_mw 8.41 mW (release 1.2:
+       16.54 mW). The tree builder's dummy loads rose from 66 to 419.
+   * - R4-12
+     - The ECO's clock pass swaps pair nodes, which now also move two
+       columns' gates.
+     - watch
+     - Run release_1_3a's clock pass kept its round-2 state (70.2 ps on
+       the extraction).
+   * - R4-13
+     - The 289 input registers spread 41.8 ps at SS over u_icg_free's
+       eight copies.
+     - watch
+     - Sign-off's clocks check (port skew) passed in run release_1_3a.
+   * - R4-14
+     - Plan sections out of order and section 4.3's budget out of date.
+     - watch
+     - Open: section 4.3 keeps release 1.0's figures as a record.
