@@ -280,11 +280,11 @@ top's own clock cells 8.57 mW (release 1.2: 16.54 mW; scripts/
 clock_power.py agrees with sign-off's clock_power_mw). The record check
 fails: it compares with release 1.2's recorded figures (cell area 7,560.7
 against 7,826.1 um2, power 200.42 against 208.97 mW), and this run was not
-recorded. IR split 0.243% and 1.323% (checks/ir_split.py). The top's scan
-flush, idle ratio and four-state check were still running when this
-record was written; run release_1_3a's, on the same structure, pass
-(40 chains, 30,458 flops, 227 spare flops apart; idle 8.1%; 0 unknown
-bits).
+recorded. IR split 0.243% and 1.323% (checks/ir_split.py). The netlist
+checks on its final netlists pass: scan flush (tile 4 chains, top 40
+chains, 30,458 flops, 227 spare flops apart), idle ratio 8.1% (9.693
+against 119.331 mW), four-state check (0 unknown output bits in 400
+cycles after reset).
 
 The one miss is flat setup at SS, -2.3 ps at the same u_tile_7 rd_data
 registers as run release_1_3a. The ECO held every end at a tile's pins

@@ -60,6 +60,7 @@ runs release_1_3a and release_1_3b (runs/release_1_3.rst, sections 3 and
 | clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | 0 | none |
 | flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | +24.9 / +11.8 ps | > 0 |
 | flat setup, func SS | +1.3 ps | -18.2 ps | -2.3 ps (u_tile_7's rd_data registers) | > 0 |
+| scan flush, idle ratio, four-state check on the final netlists | PASS (8.3%) | PASS (8.1%) | PASS (8.1%) | PASS, 15% |
 | top sign-off (`signoff run`, no record) | PASS | FAIL: FF data slew, levels order, record | 29 checks pass (setup +10.0 ps, hold +12.0 ps, 200.42 mW with the tiles); only `record` fails, whose figures are release 1.2's (cell area 7,560.7 against 7,826.1 um2, power 200.42 against 208.97 mW) | PASS |
 
 ## Targets and results
