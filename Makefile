@@ -60,7 +60,7 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/route.tcl scripts/balance_clock.tcl scripts/pull_into_rows.tcl \
 	  $(if $(filter tiac_top,$(notdir $*)),scripts/leaf_report.tcl)
 %/eco.key: %/route.key FORCE
-	$(STAMP) $@ $< flow/eco.tcl flow/load.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/scan_out_gate.tcl)
+	$(STAMP) $@ $< flow/eco.tcl flow/load.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/scan_out_gate.tcl flow/tiac_top/boundary_setup.tcl)
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE

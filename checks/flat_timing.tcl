@@ -55,6 +55,15 @@ set sdc           [setting SDC $sdc_default]
 set asap7         $::env(FLOW_HOME)/platforms/asap7
 set extra_libs    [setting LIBERTY_EXTRA $asap7/lib/NLDM/fakeregfile_32x46.lib]
 set work          [setting WORK build/checks/flat_timing]
+# BLOCK_LIBERTY names the block's timing view: the block is then read as
+# that view, as the top's sign-off reads it, and the session only writes
+# PIN_SLACK (scripts/boundary_table.py); it gives no verdict.
+set block_view    [setting BLOCK_LIBERTY ""]
+if {$block_view ne ""} {
+  if {[setting PIN_SLACK ""] eq ""} { cannot_run "BLOCK_LIBERTY without PIN_SLACK" }
+  set block_netlist $block_view
+  set block_spef    $block_view
+}
 
 if {$corner ni {SS TT FF}} { cannot_run "CORNER is $corner, not SS, TT or FF" }
 foreach file [list $top_netlist $block_netlist $top_spef $block_spef {*}$sdc {*}$extra_libs] {
@@ -101,6 +110,7 @@ foreach flavour {LVT RVT SLVT} {
 foreach lib $extra_libs {
   read_liberty $lib
 }
+if {$block_view ne ""} { read_liberty $block_view }
 
 # ----------------------------------------------------------------------------
 # Netlists, parasitics and constraints
@@ -108,7 +118,7 @@ foreach lib $extra_libs {
 # The block is read as its netlist and never as its Liberty view, so its
 # registers stand in the flat design.
 read_verilog $top_netlist
-read_verilog $block_netlist
+if {$block_view eq ""} { read_verilog $block_netlist }
 if {![link_design $top]} { cannot_run "link_design $top failed" }
 
 set copies {}
@@ -118,8 +128,10 @@ foreach cell [get_cells *] {
 if {[llength $copies] == 0} { cannot_run "no instance of $block in $top" }
 
 read_spef $top_spef
-foreach copy $copies {
-  read_spef -path $copy $block_spef
+if {$block_view eq ""} {
+  foreach copy $copies {
+    read_spef -path $copy $block_spef
+  }
 }
 
 # The port budgets count from the mean arrival of the built tree.
@@ -128,6 +140,39 @@ foreach file $sdc {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
+
+# With PIN_SLACK set, the worst setup slack through each data input pin of
+# every copy of the block is written to that file, one pin a line in ps:
+# flat, or at the pin by the view with BLOCK_LIBERTY set
+# (scripts/boundary_table.py compares the two). A pin with no path through
+# it is left out.
+if {[info exists ::env(PIN_SLACK)] && $::env(PIN_SLACK) ne ""} {
+  set stream [open $::env(PIN_SLACK) w]
+  set written 0
+  foreach copy $copies {
+    foreach pin [get_pins $copy/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin name] eq "clk"} continue
+      # The view ends each path at the pin; flat paths run through it
+      if {$block_view ne ""} {
+        set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+      } else {
+        set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+      }
+      if {![llength $paths]} continue
+      puts $stream "[get_full_name $pin]\t[expr {[[lindex $paths 0] slack] * 1e12}]"
+      incr written
+    }
+  }
+  close $stream
+  puts "flat_timing: setup slack through $written block input pins written to $::env(PIN_SLACK)"
+  if {$written == 0} { cannot_run "no block input pin timed" }
+  if {$block_view ne ""} {
+    puts "flat_timing: block read as its view: pin slack only, no verdict"
+    exit 0
+  }
+}
+
 
 # A loaded net without parasitics would be timed with no wire. Drivers of
 # nets with no load (the tree's dummy loads, unused outputs) do not count.

@@ -100,22 +100,49 @@ set boundary_margin 0.0
 if {$level eq "tiac_top"} {
   set boundary_margin [dict get {fast 13.0 slow 27.0 typical 0.0} [lindex [session_corners] 0]]
 }
-# Setup ends at a tile's input pin, or starting at a tile's output pin,
-# take this much more margin at the top, in ps. The views read setup
-# slack that flat timing does not: in run release_1_3a flat setup at SS
-# was -18.2 ps at u_tile_7's rd_data registers (paths from u_seq into the
-# tile's rd_* pins) while the views read at least +10.4 ps at every end,
-# a gap of at least 28.6 ps. Its parts: the trunk's clock slew in the view
-# shortens the setup arcs by 11.3 ps at SS (doc/plan.rst, section 4.4),
-# and the on-chip derate inside the tile (0.95 early on the capture clock,
-# 11 ps of its 224 ps insertion; 1.05 late on the data inside). 30 ps
-# covers the measured gap with the ECO's 10 ps target above it.
-set boundary_setup_margin 0.0
-if {$level eq "tiac_top"} { set boundary_setup_margin 30.0 }
+# Setup ends at a tile's input pins take more margin at the top, bus by
+# bus. The views read setup slack there that flat timing does not: the
+# view's arc has the derate off, the trunk's largest clk slew, and is a
+# scalar taken at the tile's own input slew (about 11 ps behind the SDC's
+# driving cell), while flat timing applies 1.05 late on the data inside
+# the tile and 0.95 early on its capture clock, at the tile's own clk slew
+# and the slew that the top's wire gives the pin (120 to 165 ps at the
+# worst pins of run release_1_3b). flow/tiac_top/boundary_setup.tcl holds,
+# for each input bus, the larger of the gap derived on the tile
+# (scripts/boundary_setup.tcl: 15.5 to 29.3 ps) and the gap measured
+# between the views and flat timing on run release_1_3b's routed top
+# (scripts/boundary_table.py: up to 71.8 ps at nb_q0_in); that run's route
+# stage is the one this stage follows. A path that starts at a tile's
+# output pin takes no margin: the view's late clock-to-output at the
+# largest slew, derated late by the top's SDC, is flat timing's late
+# launch at the slowest clk edge or later.
+# Runs release_1_3a and release_1_3b used a constant 30 ps at both kinds
+# of pin instead, and flat setup missed by 18.2 and 2.3 ps at u_tile_7's
+# rd_lane[1] ends.
+set boundary_setup_gap {}
+set boundary_setup_largest 0.0
+if {$level eq "tiac_top"} {
+  source $project/flow/tiac_top/boundary_setup.tcl
+  foreach {bus gap} $boundary_setup_gap {
+    set boundary_setup_largest [expr {max($boundary_setup_largest, $gap)}]
+  }
+}
+# The setup margin of a tile's input pin, in ps: its bus's gap
+proc pin_setup_margin {pin} {
+  global boundary_setup_gap
+  set name [get_full_name $pin]
+  set bus [string range $name [expr {[string last / $name] + 1}] end]
+  regsub {\[\d+\]$} $bus {} bus
+  if {![dict exists $boundary_setup_gap $bus]} {
+    error "eco: no setup gap for the tile pin $name"
+  }
+  return [dict get $boundary_setup_gap $bus]
+}
 proc end_setup_target {end} {
-  global setup_target boundary_setup_margin
-  if {[tile_pin [$end pin]] || [tile_pin [get_property $end startpoint]]} {
-    return [expr {$setup_target + $boundary_setup_margin}]
+  global setup_target
+  set pin [$end pin]
+  if {[tile_pin $pin]} {
+    return [expr {$setup_target + [pin_setup_margin $pin]}]
   }
   return $setup_target
 }
@@ -128,6 +155,16 @@ if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_T
 proc tile_pin {pin} {
   set cell [get_cells -quiet -of_objects $pin]
   return [expr {$cell ne "" && [get_property $cell ref_name] eq "tiac_tile"}]
+}
+# The data input pins of the tile's copies
+proc tile_input_pins {} {
+  set pins {}
+  foreach cell [get_cells -quiet -filter "ref_name == tiac_tile" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] ne "clk"} { lappend pins $pin }
+    }
+  }
+  return $pins
 }
 proc end_margin {end} {
   global hold_margin boundary_margin
@@ -645,18 +682,32 @@ switch $pass {
     }
     lassign [worst max] slack end
     puts [format "eco: after hold swaps, SS worst setup %.1f ps at %s" $slack $end]
+    set tile_inputs [tile_input_pins]
     set swaps {}
     for {set round 1} {$round <= $rounds} {incr round} {
-      set ends {}
-      foreach end [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $boundary_setup_margin}] \
+      # Ends under the target, and ends at a tile's input pins under their
+      # own, each end once, as its name and its data path's cells. A query
+      # frees the path ends of the one before, so each list is read whole
+      # first.
+      set ends [dict create]
+      foreach end [find_timing_paths -path_delay max -slack_max $setup_target \
                      -group_path_count 1000 -endpoint_path_count 1] {
-        if {[$end slack] * 1e12 < [end_setup_target $end]} { lappend ends $end }
+        dict set ends [get_full_name [$end pin]] [data_path_cells $end]
       }
-      if {![llength $ends]} break
+      if {[llength $tile_inputs]} {
+        foreach end [find_timing_paths -path_delay max -to $tile_inputs \
+                       -slack_max [expr {$setup_target + $boundary_setup_largest}] \
+                       -group_path_count 1000 -endpoint_path_count 1] {
+          if {[$end slack] * 1e12 < [end_setup_target $end]} {
+            dict set ends [get_full_name [$end pin]] [data_path_cells $end]
+          }
+        }
+      }
+      if {![dict size $ends]} break
       set moved 0
-      foreach end $ends {
+      dict for {end_name cells} $ends {
         # Every cell of the path with a faster twin and hold slack to spare
-        foreach inst [data_path_cells $end] {
+        foreach inst $cells {
           set name [$inst getName]
           if {![dict exists $hold_slack $name] || [dict get $hold_slack $name] < $hold_guard} continue
           set master [twin [[$inst getMaster] getName] faster]
@@ -668,7 +719,7 @@ switch $pass {
           incr moved
         }
       }
-      puts "eco: setup round $round, [llength $ends] endpoints under $setup_target ps, $moved swaps"
+      puts "eco: setup round $round, [dict size $ends] endpoints under their targets ($setup_target ps, more at a tile's inputs), $moved swaps"
       if {$moved == 0} break
     }
     write_swaps $swaps $build/eco_setup_swaps.txt
@@ -852,6 +903,73 @@ switch $pass {
       }
     }
 
+    # Boundary setup ends (top, round 1): a tile input pin whose setup slack
+    # by the views is still under its target (end_setup_target) after the
+    # swaps. Each stretch of its data path from a driver to the next pin
+    # longer than repeater_length gets a repeater at its midpoint, driving
+    # that pin alone. In run release_1_3b the rd_lane[1] broadcast ran as a
+    # chain of repeaters along the tiles' south edge, and u_tile_7's pin was
+    # the last: stretches of 84 and 98 um took 43 and 51 ps of wire, with
+    # 138 and 167 ps of slew at their far pins; a 63 um stretch took 21 ps.
+    # Flat timing showed the cost inside the tile: its input buffer took
+    # 78 ps at that slew, where the view's scalar arc assumes about 11 ps.
+    # A repeater halfway gives each half about a quarter of the wire's RC
+    # and the pin a slew of its own driver. Every cell of that path was
+    # SLVT already, so no swap could mend it.
+    set repeater_cell   BUFx6f_ASAP7_75t_SL
+    set repeater_length 75.0
+    set repeaters {}
+    if {$round == 1 && $level eq "tiac_top"} {
+      # The ends' figures are read before any other query, which would free
+      # the path ends
+      set short {}
+      set tile_inputs [tile_input_pins]
+      foreach end [find_timing_paths -path_delay max -to $tile_inputs \
+                     -slack_max [expr {$setup_target + $boundary_setup_largest}] \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        set names {}
+        foreach pin [sta::Path_pins [$end path]] { lappend names [get_full_name $pin] }
+        lappend short [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $names]
+      }
+      foreach entry $short {
+        lassign $entry name slack names
+        set pin [get_pins $name]
+        if {![tile_pin $pin]} continue
+        set target [expr {$setup_target + [pin_setup_margin $pin]}]
+        if {$slack >= $target} continue
+        puts [format "eco: boundary setup end %s at %.1f ps, target %.1f ps" $name $slack $target]
+        # Consecutive pins of the path: a driver's output and the input it
+        # drives, in either order
+        for {set i 0} {$i < [llength $names] - 1} {incr i} {
+          # A port is no instance pin: its stretch is left out
+          set pa [sta::find_pin [lindex $names $i]]
+          set pb [sta::find_pin [lindex $names [expr {$i + 1}]]]
+          if {$pa eq "NULL" || $pb eq "NULL" || $pa eq "" || $pb eq ""} continue
+          set a [sta::sta_to_db_pin $pa]
+          set b [sta::sta_to_db_pin $pb]
+          if {$a eq "NULL" || $b eq "NULL" || $a eq "" || $b eq ""} continue
+          if {[$a isOutputSignal] && [$b isInputSignal]} {
+            set driver $a
+            set load $b
+            set load_name [lindex $names [expr {$i + 1}]]
+          } elseif {[$b isOutputSignal] && [$a isInputSignal]} {
+            set driver $b
+            set load $a
+            set load_name [lindex $names $i]
+          } else {
+            continue
+          }
+          if {[$driver getNet] eq "NULL" || [$driver getNet] ne [$load getNet]} continue
+          lassign [$driver getAvgXY] found dx dy
+          lassign [$load getAvgXY] found lx ly
+          set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+          if {$length <= $repeater_length} continue
+          if {[lsearch -exact -index 0 $repeaters $load_name] >= 0} continue
+          lappend repeaters [list $load_name [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}] $length]
+        }
+      }
+    }
+
     # Nothing to insert, resize or repair: the database stands (round 1:
     # the setup pass's)
     # Data slew is judged at SS against 90% of the kit's 320 ps limit: in
@@ -862,9 +980,10 @@ switch $pass {
     if {$round == 1} { set_max_transition 288 [current_design] }
     set slew_pins [expr {$round == 1 ? [sta::max_slew_violation_count] : 0}]
     puts "eco: [llength $plan] hold ends to buffer, [llength $splits] clock leaf nets to split, [expr {[llength $resizes] / 2}] drivers to enlarge, $slew_pins pins over the slew limit at SS"
+    puts "eco: [llength $repeaters] repeaters for boundary setup ends"
     # At the top, round 1 always inserts: the scan outputs' gates
     set gates_due [expr {$round == 1 && $level eq "tiac_top"}]
-    if {![llength $plan] && ![llength $resizes] && ![llength $splits] && $slew_pins == 0 && ![file exists $retry_file] && !$gates_due} {
+    if {![llength $plan] && ![llength $resizes] && ![llength $splits] && ![llength $repeaters] && $slew_pins == 0 && ![file exists $retry_file] && !$gates_due} {
       puts "eco: insert pass (round $round) has nothing to insert"
       if {$round == 1} {
         file copy -force $build/eco_swap.odb $build/eco.odb
@@ -945,6 +1064,16 @@ switch $pass {
     # ns against 0.320 ns), in round 1
     if {$round == 1} {
       repair_design -slew_margin 5 -cap_margin 5
+    }
+
+    # Repeaters of the boundary setup ends, before the hold buffers
+    set index 0
+    foreach entry $repeaters {
+      lassign $entry name x y length
+      incr index
+      puts [format "eco: repeater eco_setup_buf_%d at (%.1f, %.1f) for %s, %.1f um from its driver" $index $x $y $name $length]
+      insert_buffer -buffer_cell $repeater_cell -load_pins [sta::find_pin $name] \
+        -location [list $x $y] -buffer_name eco_setup_buf_$index -net_name eco_setup_net_$index
     }
 
     set index 0
