@@ -737,6 +737,79 @@ read 48.45 ps and the new views 59.74 ps. At the outputs the new views read
 falls from 10.54 ps (sign-off's figure) to 2.10 ps with the new views.
 Flat timing judges setup across the tiles' edges.
 
+4.5 Boundary setup margin
+-------------------------
+
+The views read more setup slack at a tile's input pin than flat timing
+through both levels does. Runs release_1_3a and release_1_3b gave every
+setup end at a tile's pin a constant 30 ps over the ECO's 10 ps target, and
+flat setup still missed at SS by 18.2 and 2.3 ps at u_tile_7's
+``rd_data`` registers, on the path from ``u_seq/tick[1]`` into
+``rd_lane[1]``. The view read 34.2 ps at that pin in run release_1_3b.
+
+Three parts make the gap at an input:
+
+* the derate: flat timing applies 1.05 late to the data inside the tile and
+  0.95 early to its capture clock; the view's arc has none;
+* the clk slew: the view is taken at the trunk's largest slew (52.9 ps at
+  SS), flat timing at the pin's own, down to 35.6 ps, which clocks the
+  tile's registers earlier;
+* the data slew: the view's setup arcs are scalars, taken with the SDC's
+  BUFx2 driver at the pin (about 11 ps at the first cell inside), while the
+  top's wires give the worst pins 115 to 167 ps. In run release_1_3b
+  u_tile_7's input buffer on ``rd_lane[1]`` took 78 ps at 167 ps.
+
+**Derived gap.** scripts/boundary_setup.tcl times the tile as the views do
+and finds each input's setup arc with the derate off at the largest clk
+slew and with the SDC's derate at the smallest. On run release_1_3b's tile
+(the same database as run release_1_3a's) the gap lies at 15.5 to 29.3 ps
+at SS; ``rd_lane`` has the largest (352 ps of data inside, 191 ps of
+capture latency); ``scan_en`` reads 48.7 ps on its 763 ps path. The data
+slew is not in it.
+
+**Measured gap.** checks/flat_timing.tcl with PIN_SLACK writes the worst
+flat setup slack through each tile input pin, and with BLOCK_LIBERTY the
+views' slack at the same pin. On run release_1_3b's sign-off netlists and
+extraction (SS, functional mode) the view minus flat gap reached, by bus:
+
+==============  =========  =========  ==============
+bus             derived    measured   ECO margin
+==============  =========  =========  ==============
+``fd_data``     16.87      65.34      65.5
+``nb_q0_in``    16.78      71.75      72.0
+``nb_q3_in``    16.85      65.75      66.0
+``cb_data``     17.36      58.72      59.0
+``cb_lane``     16.96      59.68      60.0
+``rd_lane``     29.29      36.57      37.0
+``rst_n``       16.15      43.93      44.0
+others          15.50 to   24.19 to   17.0 to 54.5
+                19.50      54.04
+==============  =========  =========  ==============
+
+The measured gap is the larger at every bus that the top drives over a
+long wire. scripts/boundary_table.py writes flow/tiac_top/boundary_setup.tcl
+with the larger of the two for each bus, rounded up to 0.5 ps. The table
+is measured on run release_1_3b's route stage, which the release run
+repeats byte for byte (same inputs, 8 threads); a changed top must measure
+it again.
+
+**ECO.** flow/eco.tcl gives each setup end at a tile's input its bus's
+margin over the 10 ps target, and paths from a tile's output none: the
+view's late clock-to-output at the largest slew, derated late by the top's
+SDC, is flat timing's late launch at the slowest clk edge or later. On run
+release_1_3b's database three ends fall short of their targets:
+``u_tile_7/rd_lane[1]`` (34.4 ps against 47.0), ``u_tile_0/fd_data[28]``
+(55.9 against 75.5) and ``u_tile_0/fd_data[26]`` (72.8 against 75.5). The
+setup pass swaps their paths' cells to faster flavours; the path into
+``rd_lane[1]`` is all SLVT already. The insert pass then puts a repeater
+(BUFx6f, SLVT) halfway along each stretch over 75 um of an end still short,
+driving the far pin alone: it halves the stretch's wire delay in each half
+and gives the tile's pin its own driver's slew.
+
+Attempts at the flat setup miss: release 1.2's ECO had no margin (flat
++1.3 ps); runs release_1_3a and release_1_3b a constant 30 ps (-18.2 and
+-2.3 ps); the release run this margin by bus with the repeaters.
+
 5. Power
 ========
 

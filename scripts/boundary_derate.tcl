@@ -26,22 +26,8 @@
 # Prints the range of the gap and the five worst pins of each direction,
 # and writes one line a pin and edge to FOLDER/boundary_derate_CORNER.tsv.
 # Fails when a pin has no path.
-source [file dirname [info script]]/../flow/load.tcl
-source $project/flow/tiac_tile/trunk_slew.tcl
-set corner   $::env(CORNER)
-set largest  [dict get $trunk_slew $corner largest]
-set smallest [dict get $trunk_slew $corner smallest]
-
-read_timing
-read_db $build/final.odb
-set ::clock_tree_built 1
-set ::tiac_views 1
-set ::tiac_scan_free 1
-lift_gate_ties
-read_sdc $project/constraints/tiac_tile.func.sdc
-extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
-write_spef $build/boundary_derate_$corner.spef
-read_spef $build/boundary_derate_$corner.spef
+set NAME boundary_derate
+source [file dirname [info script]]/boundary_load.tcl
 
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
@@ -49,8 +35,6 @@ set uncertainty 8.0
 # Early derate of cell delays in constraints/tiac_top.func.sdc, which the
 # top applies to the view's clock-to-output arcs
 set top_early 0.95
-
-proc ps {seconds} { return [expr {$seconds * 1e12}] }
 
 # Worst hold end of the paths from an input pin's edge, as {arc latency
 # data} in ps: the arc as the view finds it (clock latency plus hold time
@@ -79,19 +63,6 @@ proc arrival_at {port edge delay} {
   if {![finite $arrival]} { return {} }
   return $arrival
 }
-
-proc derate {early late} {
-  set_timing_derate -early $early -cell_delay -net_delay
-  set_timing_derate -late  $late  -cell_delay -net_delay
-}
-
-# A pin's arrival property reads INF until a full search has run, so each
-# change of derate or slew is followed by one
-proc search {} {
-  sta::worst_slack_cmd min
-  sta::worst_slack_cmd max
-}
-proc finite {value} { return [expr {[string is double -strict $value] && abs($value) < 1e9}] }
 
 proc pin_name {port} { return [get_full_name $port] }
 

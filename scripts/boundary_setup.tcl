@@ -26,27 +26,10 @@
 # a pin to FOLDER/boundary_setup_CORNER.tsv (the worse edge), which
 # scripts/boundary_table.py turns into the ECO's table. Fails when a pin has
 # no setup path.
-source [file dirname [info script]]/../flow/load.tcl
-source $project/flow/tiac_tile/trunk_slew.tcl
-set corner   $::env(CORNER)
-set largest  [dict get $trunk_slew $corner largest]
-set smallest [dict get $trunk_slew $corner smallest]
-
-read_timing
-read_db $build/final.odb
-set ::clock_tree_built 1
-set ::tiac_views 1
-set ::tiac_scan_free 1
-lift_gate_ties
-read_sdc $project/constraints/tiac_tile.func.sdc
-extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
-write_spef $build/boundary_setup_$corner.spef
-read_spef $build/boundary_setup_$corner.spef
+set NAME boundary_setup
+source [file dirname [info script]]/boundary_load.tcl
 
 set inputs [all_inputs -no_clocks]
-
-proc ps {seconds} { return [expr {$seconds * 1e12}] }
-proc finite {value} { return [expr {[string is double -strict $value] && abs($value) < 1e9}] }
 
 # Worst setup end of the paths from an input pin's edge, as {arc latency
 # data} in ps. The arc is the data delay from the pin plus the setup time
@@ -66,18 +49,6 @@ proc setup_from {port edge} {
     if {$found eq "" || $arc > [lindex $found 0]} { set found $row }
   }
   return $found
-}
-
-proc derate {early late} {
-  set_timing_derate -early $early -cell_delay -net_delay
-  set_timing_derate -late  $late  -cell_delay -net_delay
-}
-
-# A pin's arrival property reads INF until a full search has run, so each
-# change of derate or slew is followed by one
-proc search {} {
-  sta::worst_slack_cmd min
-  sta::worst_slack_cmd max
 }
 
 # view: derate off at the largest slew; flat: the SDC's derate at the

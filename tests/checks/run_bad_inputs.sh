@@ -93,6 +93,19 @@ expect_failure scan_flush_spare env SCAN_CYCLES=512 WORK=$work/scan_flush_spare 
 # Tile drop of 1.8%, over its 1.5% share
 expect_failure ir_split python3 checks/ir_split.py $cases/ir_tile_over.json $cases/ir_top_within.json
 
+# The ECO's boundary setup table: a view list with a pin that the flat list
+# lacks. boundary_table.py is a generator with no CHECK line: it must exit
+# non-zero and say why.
+python3 scripts/boundary_table.py $cases/boundary_derived.tsv $cases/boundary_flat.tsv \
+  $cases/boundary_view_extra.tsv case > $work/boundary_table.log 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "boundary_table: FAIL 1 pins in one list only" $work/boundary_table.log; then
+  echo "BAD boundary_table: failed as expected: $(grep FAIL $work/boundary_table.log)"
+else
+  echo "BAD boundary_table: did not fail on a pin missing from the flat list; see $work/boundary_table.log"
+  missed=$((missed + 1))
+fi
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
