@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes FORCE
+.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -319,6 +319,27 @@ lane-columns: $(TILE)/pdn.odb
 	done
 	grep -H "lane_columns: g\|legalized HPWL\|^cells \|^worst slack max\|GRT-0018\|wire_by_unit" \
 	  build/lane_columns/*.log
+
+# The ECO's boundary setup table (doc/plan.rst, section 4.5) from this
+# build's tile database, tile view and top sign-off results:
+# make boundary-table RUN=NAME. The flat session's own verdict may fail (it
+# judges the run being measured); its pin list must be written.
+BOUNDARY_DIR := build/boundary
+boundary-table: FORCE
+	test -n "$(RUN)" || { echo "boundary-table: name the run: make boundary-table RUN=NAME"; exit 1; }
+	rm -rf $(BOUNDARY_DIR) && mkdir -p $(BOUNDARY_DIR) && cp $(TILE)/final.odb $(BOUNDARY_DIR)/
+	LEVEL=tiac_tile BUILD=$(CURDIR)/$(BOUNDARY_DIR) THREADS=$(THREADS) CORNER=slow \
+	  $(OPENROAD) scripts/boundary_setup.tcl > $(BOUNDARY_DIR)/setup.log 2>&1
+	-CORNER=SS MODE=func WORK=$(BOUNDARY_DIR)/flat PIN_SLACK=$(BOUNDARY_DIR)/flat_pins.tsv \
+	  sta -no_init -exit checks/flat_timing.tcl > $(BOUNDARY_DIR)/flat.log 2>&1
+	grep -q "block input pins written" $(BOUNDARY_DIR)/flat.log
+	CORNER=SS MODE=func WORK=$(BOUNDARY_DIR)/view PIN_SLACK=$(BOUNDARY_DIR)/view_pins.tsv \
+	  BLOCK_LIBERTY=$(TILE)/views/tiac_tile_slow.lib \
+	  sta -no_init -exit checks/flat_timing.tcl > $(BOUNDARY_DIR)/view.log 2>&1
+	$(PYTHON_EXE) scripts/boundary_table.py $(BOUNDARY_DIR)/boundary_setup_slow.tsv \
+	  $(BOUNDARY_DIR)/flat_pins.tsv $(BOUNDARY_DIR)/view_pins.tsv $(RUN) \
+	  > $(BOUNDARY_DIR)/boundary_setup.tcl
+	cp $(BOUNDARY_DIR)/boundary_setup.tcl flow/tiac_top/boundary_setup.tcl
 
 # Clock robustness probes (doc/plan.rst, section 4.1). Each probe runs
 # the top's placement with one perturbation (scripts/place_probe.tcl:
