@@ -293,3 +293,59 @@ setup slack there than flat timing. A constant boundary setup margin of
 30 ps is too small; a margin derived pin by pin, as section 4.4 of the
 plan does for hold, is the next step. The check stays failing and is
 listed in signoff/pending.
+
+5. The boundary setup margin by bus, and its ECO trial
+======================================================
+
+Section 4.5 of the plan gives the cause of the flat setup miss and the
+third attempt: each input bus of the tile takes the larger of its derived
+and its measured setup gap over the ECO's 10 ps target
+(flow/tiac_top/boundary_setup.tcl, written by ``make boundary-table
+RUN=release_1_3b`` on run release_1_3b's build), paths from a tile's
+output take none, and an end still short after the swaps gets a repeater
+on each stretch over 75 um (commit 369aaba). On run release_1_3b's
+databases, at SS in functional mode:
+
+============================================  ===========  ===========
+pin                                           views        flat
+============================================  ===========  ===========
+``u_tile_7/rd_lane[1]`` (through to           34.2 ps      -2.3 ps
+``u_tctl.rd_data[17]``)
+``u_tile_0/fd_data[28]``                      55.4 ps      +9.1 ps
+``u_tile_6/rd_lane[1]``                       52.0 ps      +24.3 ps
+``u_tile_0/fd_data[26]``                      72.2 ps      +27.5 ps
+============================================  ===========  ===========
+
+On ``rd_lane[1]`` flat timing reads 167 ps of slew at u_tile_7's pin, 55 ps
+of wire from its driver ``wire7835`` (BUFx16f) 94 um away, and 78 ps in the
+tile's input buffer ``input170`` (BUFx2); the view's scalar arc assumes the
+SDC's BUFx2 driver.
+
+**ECO trial (run eco_boundary_trial).** The top's ECO stage of commit
+369aaba on a copy of run release_1_3b's route stage, at 6 threads, then
+its finish stage; flat timing (checks/flat_timing.tcl, func SS) on the
+finish stage's netlist and extraction, with run release_1_3b's tile
+netlist and extraction. The same check on run release_1_3b's own finish
+outputs reads -2.3 ps, as on its sign-off extraction.
+
+==========================================  ==========================  ==========================
+item                                        run release_1_3b            run eco_boundary_trial
+==========================================  ==========================  ==========================
+setup swaps                                 426                         432
+ends short of their boundary target after   none (30 ps margin met)     ``u_tile_7/rd_lane[1]``:
+the swaps                                                               34.4 ps against 47.0 ps
+repeaters (BUFx6f, SLVT)                    0                           2: for ``u_tile_7/rd_lane[1]``
+                                                                        (97.4 um stretch) and
+                                                                        ``place5742/A`` (83.9 um)
+hold buffers, rounds 1 and 2                3 + 4                       3 + 4
+ECO's worst setup (views), hold (FF)        10.0 ps, 12.0 ps            10.0 ps, 12.0 ps
+flat setup, func SS                         -2.3 ps (u_tile_7)          +10.0 ps
+                                                                        (``u_seq/total_corr[26]``)
+flat hold SS, skew, insertion               24.9, 36.2, 466.2 ps        24.9, 36.2, 466.2 ps
+==========================================  ==========================  ==========================
+
+The worst flat setup end is the top's own ``u_seq/total_corr[26]``, the
+end that the views also put last; no end at a tile's pin is among the five
+worst. Round 1's incremental route stopped once on DRT-1231 (a pin of
+``u_feed/stage1_data[229]``) and routed at its second attempt, as in run
+release_1_3b.
