@@ -601,8 +601,14 @@ full run then showed (runs/release_1_3.rst, section 3).
      - The tile pins' slew rose with the taps on the pair nets, so the
        views' slew and the boundary margin rest on release 1.2's figures.
      - watch
-     - Open: scripts/trunk_slew.tcl and the margin's derivation to be run
-       again on the release run's top.
+     - Measured on run release_1_3's routed top (runs/release_1_3.rst,
+       section 6): late rise 43.4 to 58.5 ps at SS and 33.4 to 48.7 ps at
+       FF against the views' 52.9 and 44.3 ps; the views understate the
+       hold arcs at u_tile_4's inputs by about 0.7 and 0.5 ps, within the
+       inputs' room under the hold margins (4.6 ps at SS, 1.1 ps at FF:
+       plan, section 4.4); flat hold +24.9 ps (SS) and +11.8 ps (FF). The
+       setup margin by bus is derived and measured again (doc/plan.rst,
+       section 4.5). Open: the views keep release 1.2's slew table.
    * - R4-11
      - Clock power about 8.6 mW on the trial's global route, 0.5 mW under
        the target.

@@ -349,3 +349,91 @@ end that the views also put last; no end at a tile's pin is among the five
 worst. Round 1's incremental route stopped once on DRT-1231 (a pin of
 ``u_feed/stage1_data[229]``) and routed at its second attempt, as in run
 release_1_3b.
+
+6. Run release_1_3: make signoff from an empty build
+====================================================
+
+Run release_1_3 is ``make -j2 signoff THREADS=8`` on a clean clone of
+commit 369aaba, with the specification folder beside it and ``build/`` an
+empty folder, started 2026-12-26 04:37:12 UTC. Sign-off ran with
+``--record``, the tile's first (the Makefile's order). Later commits change
+no stage input.
+
+==================  ====================  ============  ======================================
+level               stage                 finished      note
+==================  ====================  ============  ======================================
+tile                synthesis to views    04:49:53      final.odb, views' LEF and Liberty:
+                                                        the bytes of run release_1_3b
+top                 synthesis             04:38:37      beside the tile's stages
+top                 floorplan to tree     04:59:16      placement and route DEF equal run
+                                                        release_1_3b's (the odb files differ
+                                                        in bytes outside the DEF)
+top                 route                 05:32:18      0 DRC markers; hold repair 671
+                                                        buffers (601 ends)
+top                 ECO                   06:10:21      432 setup swaps; u_tile_7/rd_lane[1]
+                                                        34.4 ps against its 47.0 ps target:
+                                                        2 repeaters; 3 + 4 hold buffers;
+                                                        round 1 stopped once on DRT-1231
+top                 finish, GDS           06:12:02      54,774 cells, SLVT 11.8%
+tile, top           sign-off              06:31:17      both SIGNOFF PASS, recorded
+own checks          all                   07:08:48      every CHECK line PASS
+==================  ====================  ============  ======================================
+
+Release 1.2 (run release_1_2_clean) against release 1.3 (this run). Flat
+timing is checks/flat_timing.tcl on the sign-off netlists and extraction
+of both levels; sign-off figures are report.json's.
+
+=========================================  ========================  ========================  ============
+figure                                     release 1.2               release 1.3               target
+=========================================  ========================  ========================  ============
+flat insertion, SS late derate / FF        561.7 / 352.0 ps          466.2 / 298.7 ps          520 ps (SS)
+flat skew, SS / FF                         73.1 / 66.7 ps            36.2 / 36.0 ps            75 ps
+top's clock power, TT (clock_power_mw)     16.54 mW                  8.57 mW                   9.1 mW
+total power at TT, top with tiles          208.97 mW                 200.43 mW
+tile power at TT                           16.15 mW                  16.14 mW
+top's routed cells                         56,438                    54,774
+top's clk network: delay buffers, cells    1,495 of 2,128            65 of 1,210               300
+hold buffers, tree stage                   3,609                     3,441
+hold buffers, route stage + ECO            2,028 + 234 = 2,262       671 + 7 = 678             1,131
+spare cells, tile / top                    none                      240 (1.07%) / 938         1% each
+                                                                     (1.90%)
+clock wire of the top over a tile          379.9 um                  0                         0
+sign-off setup / hold, tile                +53.7 / +13.2 ps          +50.6 / +13.1 ps          > 0
+sign-off setup / hold, top (views)         +10.5 / +11.7 ps          +10.0 / +12.0 ps          > 0
+flat setup, func SS                        +1.3 ps                   +10.0 ps                  > 0
+flat hold, SS / FF                         +13.2 / +11.7 ps          +24.9 / +11.8 ps          > 0
+latest leaf on the global route, probes    no probe                  +0.4, -8.8, -4.2 ps       within 20 ps
+(scan gates, padding, density)                                       against 517.2 ps (run
+                                                                     release_1_3a, section 2)
+=========================================  ========================  ========================  ============
+
+Sign-off: tiac_tile SIGNOFF PASS, 27 checks passed (record not applicable
+with ``--record``); tiac_top SIGNOFF PASS, 29 checks passed. The recorded
+figures in runs/signoff.csv are this run's. The top's sign-off read clock
+skew 32.9 ps, port skew 16.4 ps and clock slew 48.0 ps at TT; IR drop
+0.243% (tile) and 1.323% (top).
+
+Own checks on the same netlists (``make figures``): utilization 58.8%,
+spare cells (tile 240 in 20 groups, farthest register 16.8 um; top 938 in
+80 groups, 25.7 um), SLVT share 20.9% of 24,164 (tile) and 11.7% of
+54,953 (top), IR split, flat timing in func and shift at SS and FF, scan
+flush (tile 4 chains, top 40 chains of 30,458 flops, spare flops apart),
+clock cells: PASS or figure as listed above; idle ratio 8.1% (9.694 mW
+idle against 119.335 mW on the workload), four-state check (0 unknown
+output bits in 400 cycles after reset): every CHECK line PASS. make
+returned 0 at 07:08:48 UTC (2 h 32 min).
+
+Trunk slew at the tiles' clk pins on this run's routed top
+(scripts/trunk_slew.tcl, sign-off's extraction; review finding R4-10): late
+rise 43.4 to 58.5 ps at SS, 36.3 to 51.3 ps at TT, 33.4 to 48.7 ps at FF,
+against 35.6 to 52.9, 28.3 to 46.6 and 25.1 to 44.3 ps on release 1.2's
+top, which flow/tiac_tile/trunk_slew.tcl and the views still carry. The
+pair nets now feed the taps as well, so the largest slew rose by 4.4 to
+5.6 ps. At about 0.12 ps of hold arc per ps of slew (section 4.4 of the
+plan) the views understate the hold arcs at u_tile_4's inputs by about
+0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold
+margins (27 ps against 22.35 ps at SS, 13 ps against 11.86 ps at FF:
+4.6 and 1.1 ps); flat hold, which times the real slews,
+reads +24.9 ps at SS and +11.8 ps at FF. The table and the views are not
+regenerated in this release: a new table changes the tile's views and
+repeats the top from its floorplan.

@@ -67,3 +67,6 @@ release_1_2_final,final (make signoff at 203251d on release_1_1's build: SIGNOFF
 release_1_2_clean_final,final (make signoff from an empty build at 37ad39e: every database equal to release_1_2; SIGNOFF PASS tile 27 and top 29 checks; 208.97 mW; flat timing PASS all four: hold +13.2 ps SS and +11.7 ps FF; skew 73.1 ps; insertion 561.7 ps; four-state check on the netlists PASS),10.5,0,11.7,,0,7826
 clk_5_route,route (trial on release_1_2_clean's placement up to the route stage's balance; leaves 439.7 to 487.8 ps at SS on the global route before the balance),,,,,,
 release_1_3a_final,final (first full run of the release 1.3 clock at cce8c38 plus 2414501: tile SIGNOFF PASS 28; top FAIL on FF data slew, levels order and record; flat insertion 472.7 ps; skew 70.3 ps SS and 53.1 ps FF; flat setup -18.2 ps func SS; clock power 8.41 mW; 44 delay buffers),10.4,0,12.0,,0,7553
+release_1_3b_final,final (review's fixes, constant 30 ps boundary setup margin: tile SIGNOFF PASS 28; top 29 checks pass, record fails against release 1.2's figures; flat setup -2.3 ps func SS; skew 36.2 ps; insertion 466.2 ps; clock power 8.57 mW; 65 delay buffers),10.0,0,12.0,,0,7561
+eco_boundary_trial_final,final (the ECO of 369aaba on release_1_3b's route stage at 6 threads: boundary setup margin by bus and 2 repeaters on u_tile_7's rd_lane[1] path; flat setup func SS +10.0 ps on the flow's extraction; not signed off),10.0,0,12.0,,,
+release_1_3_final,final (make signoff from an empty build at 369aaba: SIGNOFF PASS tile 27 and top 29 checks; 200.43 mW; flat timing PASS all four: setup +10.0 ps func SS, hold +24.9 ps SS and +11.8 ps FF; skew 36.2 ps; insertion 466.2 ps; clock power 8.57 mW; 65 delay buffers; every own check PASS),10.0,0,12.0,,0,7561

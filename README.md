@@ -7,88 +7,84 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_3b)](doc/images/tiac_top_final.png)
+![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_3)](doc/images/tiac_top_final.png)
 
-## Release 1.2
+## Release 1.3
 
 | item | state |
 |---|---|
-| commit of the release run | 37ad39e from an empty build (run release_1_2_clean), which repeats run release_1_2 at 203251d (the same stage inputs) byte for byte in every database; runs/release_1_2.rst |
+| commit of the release run | 369aaba, from an empty build (run release_1_3, `make -j2 signoff THREADS=8`, 2026-12-26 04:37 to 07:09 UTC, 2 h 32 min); runs/release_1_3.rst, section 6. Later commits change no stage input |
 | `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
-| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included; `signoff run --release` after the record commit, on the builds of runs release_1_2 and release_1_2_clean: PASS at both levels (tile 28, top 30 checks, record included) |
-| own checks | utilization, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, scan flush, idle ratio, the four-state check on the final netlists (checks/xprop_netlist.sh) and commit alignment on the final netlists (tests/unit/top/alignment.sh --netlist): all pass |
+| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included (`signoff run signoff/tiac_top.toml --record`, after the tile's) |
+| own checks | utilization, spare cells, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, clock cells, scan flush, idle ratio and the four-state check on the final netlists: all pass (`make figures` on run release_1_3) |
 | `signoff/pending` | no rows |
-| before | release 1.1 (run release_1_1, commit ce3214a, from an empty build) signed off both levels, and its four-state check on the netlists failed on scan_out[37] to [39]; release 1.2 holds every scan output at 0 while `test_mode` is 0 (an AND2 a port, added by the top's ECO) |
+| change from release 1.2 | the top's clock rebuilt by structure (gate copies at trunk taps, channel branches, balance against the tiles with BUFx2 steps); views with the trunk's clock slew; derived boundary margins for hold and, by bus, for setup; spare cells in both levels; no function changed (doc/plan.rst, sections 4.1, 4.4, 4.5 and 6) |
 
-Run release_1_2 is one `make signoff` at 8 threads on a clean clone of
-203251d, with `build/` a copy of run release_1_1's build less its sign-off
-and check results. Run release_1_2_clean is one `make signoff` at 8
-threads on a clean clone of 37ad39e with an empty `build/` (2 h 45 min).
-Its databases of both levels, the tile's views, the sign-off figures, the
-own checks, the commit alignment on the netlists and the pictures equal run
-release_1_2's (runs/release_1_2.rst, section 8). Every figure below comes
-from run release_1_2 and again from run release_1_2_clean, unless its row
-names another run.
+Release 1.3's targets against release 1.2 (run release_1_2_clean) and run
+release_1_3 (runs/release_1_3.rst, section 6; flat timing by
+checks/flat_timing.tcl on each run's sign-off netlists and extraction):
 
-## Release 1.3 work (not released)
+| target | release 1.2 | release 1.3 | target |
+|---|---|---|---|
+| insertion through both levels, SS late derate | 561.7 ps | 466.2 ps (298.7 ps at FF) | at most 520 ps |
+| skew through both levels, SS / FF | 73.1 / 66.7 ps | 36.2 / 36.0 ps | at most 75 ps |
+| delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 65 of 1,210 | at most 300 |
+| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.57 mW | at most 9.1 mW |
+| total power at TT, top with the tiles | 208.97 mW | 200.43 mW | |
+| hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 671 + 7 = 678 | at most 1,131 |
+| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 (runs release_1_3a and release_1_3b; the release run's route stage is run release_1_3b's) | none |
+| latest leaf on the global route under the three probes (`make clock-probes`) | no probe | +0.4, -8.8, -4.2 ps against 517.2 ps (run release_1_3a) | within 20 ps |
+| spare cells, tile / top | none | 240 (1.07%) / 938 (1.90%), every register within 16.8 / 25.7 um of a group | 1% a level, 30 um |
+| flat setup, func SS | +1.3 ps | +10.0 ps | > 0 |
+| flat hold, SS / FF | +13.2 / +11.7 ps | +24.9 / +11.8 ps | > 0 |
+| sign-off setup / hold, tile | +53.7 / +13.2 ps | +50.6 / +13.1 ps | > 0 |
+| sign-off setup / hold, top | +10.5 / +11.7 ps | +10.0 / +12.0 ps | > 0 |
+| top's routed cells | 56,438 | 54,774 | |
 
-Release 1.3 rebuilds the top's clock by structure, gives the tile's views
-the trunk's clock slew, and designs spare cells into both levels; it
-changes no function. The work is in; its release run from an empty build
-is not yet made, so release 1.2 above stays the signed-off release.
+Flat setup missed in the two runs before the release (-18.2 ps in run
+release_1_3a, -2.3 ps in run release_1_3b) with a constant 30 ps boundary
+setup margin at the tiles' pins. The release's ECO gives each input bus of
+the tile the larger of its derived and its measured setup gap, and puts
+two repeaters on the one path still short (u_tile_7's `rd_lane[1]`, whose
+167 ps slew at the pin cost 78 ps in the tile's input buffer); doc/plan.rst,
+section 4.5.
 
-| item | state |
-|---|---|
-| clock | every `clk` gate copied by tile column, channel and SRAM group and placed at a tap of the trunk (53 ICGx4 gates); taps beside each tile pin and branches up the channels; local trees; balance against the tiles with BUFx2 steps; no leaf balance (doc/plan.rst, section 4.1) |
-| robustness probes | `make clock-probes`: scan-output gates at placement, one site more of padding, density 0.05 higher: latest leaf +0.4, -8.8 and -4.2 ps against the base's 517.2 ps at SS on the global route; no clock guide over a tile (runs/release_1_3.rst, section 2) |
-| views, boundary | the tile's views carry the trunk's slew per corner; the ECO's hold margin at a tile's pins is derived: 13 ps at FF, 27 ps at SS (doc/plan.rst, section 4.4); setup ends at a tile's pins take 30 ps more |
-| spare cells | counted apart from the design's cells: tile 240 spares (1.07%) and 40 ties in 20 groups, top 938 spares (1.90%) and 160 ties in 80 groups, every register within 30 um of a group (checks/spare_cells.tcl; doc/plan.rst, section 6) |
-| run release_1_3a | the first full run (runs/release_1_3.rst, section 3): tile SIGNOFF PASS (28 checks); top not signed off: FF data slew on 19 u_seq pins (334 ps against 320), the levels check (the top's sign-off ran beside the tile's) and the record (new figures); flat setup -18.2 ps into u_tile_7 |
-| run release_1_3b | the review's fixes and the ECO's slew and boundary setup margins (section 4 of the record): tile SIGNOFF PASS (28 checks); top: every check passes but `record`, which compares with release 1.2's recorded figures; flat skew 36.2 ps, insertion 466.2 ps; flat setup -2.3 ps into u_tile_7, listed in `signoff/pending` |
+## Earlier releases
 
-Release 1.3's targets against release 1.2 (run release_1_2_clean) and
-runs release_1_3a and release_1_3b (runs/release_1_3.rst, sections 3 and
-4; flat timing by checks/flat_timing.tcl on each run's final netlists):
+Each is buildable from its commit with `make signoff` from an empty build.
 
-| target | release 1.2 | run release_1_3a | run release_1_3b | target |
-|---|---|---|---|---|
-| insertion through both levels, SS late derate | 561.7 ps | 472.7 ps | 466.2 ps | at most 520 ps |
-| skew through both levels, SS / FF | 73.1 / 66.7 ps | 70.3 / 53.1 ps | 36.2 / 36.0 ps | at most 75 ps |
-| delay buffers on the top's clk network (scripts/clock_cells.py) | 1,495 of 2,128 clk cells | 44 of 1,189 | 65 of 1,210 | at most 300 |
-| top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.41 mW | 8.57 mW | at most 9.1 mW |
-| hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 1 + 17 = 18 | 671 + 7 = 678 | at most 1,131 |
-| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 | 0 | none |
-| flat hold, SS / FF | +13.2 / +11.7 ps | +24.6 / +11.5 ps | +24.9 / +11.8 ps | > 0 |
-| flat setup, func SS | +1.3 ps | -18.2 ps | -2.3 ps (u_tile_7's rd_data registers) | > 0 |
-| scan flush, idle ratio, four-state check on the final netlists | PASS (8.3%) | PASS (8.1%) | PASS (8.1%) | PASS, 15% |
-| top sign-off (`signoff run`, no record) | PASS | FAIL: FF data slew, levels order, record | 29 checks pass (setup +10.0 ps, hold +12.0 ps, 200.42 mW with the tiles); only `record` fails, whose figures are release 1.2's (cell area 7,560.7 against 7,826.1 um2, power 200.42 against 208.97 mW) | PASS |
+| release | commit | run | record |
+|---|---|---|---|
+| 1.2 | 37ad39e (same stage inputs as 203251d) | release_1_2_clean, release_1_2 | runs/release_1_2.rst |
+| 1.1 | ce3214a | release_1_1 | runs/release_1_1.rst |
+| 1.0 | 08d9a78 | release_1_0 | runs/release_1_0.rst |
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 32 samples per cycle | 32 | release_1_2, sign-off bench (workload) |
-| latency, ADC port to output port | at most 14 cycles | 11 | release_1_2, bench |
-| commit after window end | at most 128 cycles | 120 | release_1_2, bench |
+| throughput | 32 samples per cycle | 32 | release_1_3, sign-off bench (workload) |
+| latency, ADC port to output port | at most 14 cycles | 11 | release_1_3, bench |
+| commit after window end | at most 128 cycles | 120 | release_1_3, bench |
 | commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_2 bench; per-lane alignment on the RTL and on the final netlists of release_1_2 (doc/verification.rst, section 8.2) |
-| estimator hold spread | 0 samples | 0 | release_1_2, bench (overload) |
-| tile sign-off | SIGNOFF PASS | PASS: setup +53.7 ps (SS), hold +13.2 ps, 16.15 mW (TT), 27 checks | release_1_2 |
-| top sign-off | SIGNOFF PASS | PASS: setup +10.5 ps (SS), hold +11.7 ps, 208.97 mW (TT) with the tiles, 29 checks | release_1_2 |
-| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +1.3 ps (func SS), hold +13.2 ps (SS) and +11.7 ps (FF) (checks/flat_timing.tcl) | release_1_2 |
-| clock skew through both levels | 100 ps | 73.1 ps at SS over the 30,357 clk flops and SRAM clock pins; 66.7 ps at FF | release_1_2 |
-| insertion delay through both levels | 595 ps | 561.7 ps at SS with the late derate; 352.0 ps at FF | release_1_2 |
-| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 23,879 routed | release_1_2 |
-| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,646 at synthesis; 56,438 routed | release_1_2 |
-| tile utilization | 58% +- 1 point | 58.2% after placement (checks/utilization.tcl) | release_1_2 |
-| die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_2 |
-| SLVT share | at most 25% of cells | tile 21.1% of 23,884; top 11.6% of 56,451 (checks/slvt_share.py) | release_1_2 |
-| idle standard-cell power | at most 15% of full load | 8.3%: 10.435 mW with the link down against 125.817 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_2 |
-| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017 (checks/scan_flush.sh) | release_1_2 |
-| four-state check | no control output unknown after reset | 0 unknown bits in 400 cycles on every output, scan_out included (checks/xprop_netlist.sh on the final netlists; checks/xprop.sh on the RTL in CI) | release_1_2 |
-| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_2 |
-| power, typical corner | (no limit) | top 208.97 mW with the eight tiles at 16.15 mW each | release_1_2 |
-| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.6% and 97.5% | release_1_2 |
-| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% | release_1_2 |
+| estimator hold spread | 0 samples | 0 | release_1_3, bench (overload) |
+| tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 27 checks | release_1_3 |
+| top sign-off | SIGNOFF PASS | PASS: setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks | release_1_3 |
+| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +10.0 ps (func SS), hold +24.9 ps (SS) and +11.8 ps (FF) (checks/flat_timing.tcl) | release_1_3 |
+| clock skew through both levels | 100 ps | 36.2 ps at SS over the 30,357 clk flops and SRAM clock pins (227 spare flops with a tied clock apart); 36.0 ps at FF | release_1_3 |
+| insertion delay through both levels | 595 ps | 466.2 ps at SS with the late derate; 298.7 ps at FF | release_1_3 |
+| tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 24,164 placed by sign-off's count, 240 spares among them | release_1_3 |
+| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,646 at synthesis; 54,774 routed, 938 spares among them | release_1_3 |
+| tile utilization | 58% +- 1 point | 58.8% after placement, spares included (checks/utilization.tcl) | release_1_3 |
+| die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_3 |
+| SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 11.7% of 54,953 (checks/slvt_share.py) | release_1_3 |
+| idle standard-cell power | at most 15% of full load | 8.1%: 9.694 mW with the link down against 119.335 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_3 |
+| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017; spare flops counted apart (checks/scan_flush.sh) | release_1_3 |
+| four-state check | no control output unknown after reset | 0 unknown bits in 400 cycles on every output, scan_out included (checks/xprop_netlist.sh on the final netlists; checks/xprop.sh on the RTL in CI) | release_1_3 |
+| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_3 |
+| power, typical corner | (no limit) | top 200.43 mW with the eight tiles at 16.14 mW each; the top's own clock cells 8.57 mW | release_1_3 |
+| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.6% and 97.5% | release_1_3 |
+| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% | release_1_3 |
 
 ## Tools
 
@@ -115,8 +111,9 @@ The project needs these installed tools:
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
 | `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a) |
 | `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
+| `make boundary-table RUN=NAME` | the ECO's boundary setup table (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
-| `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4.4 minutes, top 16.9 minutes in run release_1_2), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
+| `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4 minutes, top 15 minutes in run release_1_3), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that every release run starts empty.
@@ -139,12 +136,11 @@ committed, so that every release run starts empty.
 
 ## Layout
 
-![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells, spares among them, grey (run release_1_3a)](doc/images/tiac_tile_final.png)
+![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells, spares among them, grey (runs release_1_3a, release_1_3b and release_1_3: the same database)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (runs release_1_1, release_1_2 and release_1_2_clean; release_1_2 keeps release_1_1's tree stage; byte for byte the picture of runs release_1_0, top_6 and top_7); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (run release_1_3, scripts/congestion_image.tcl); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_3b (release 1.3 work, not released;
-`make excerpts RUN=release_1_3b`): `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_3 (`make excerpts RUN=release_1_3`): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -164,16 +160,15 @@ final databases).
 
 ## Open items
 
-Both levels sign off in runs release_1_2 and release_1_2_clean (from an
-empty build), and every own check passes on their netlists;
-`signoff/pending` has no rows. These items stay open by decision or as a
-known margin:
+Both levels sign off in run release_1_3 (from an empty build), and every
+own check passes on its netlists; `signoff/pending` has no rows. These
+items stay open by decision or as a known margin:
 
 | class | item |
 |---|---|
-| release 1.3 | the release run of release 1.3 from an empty build is not made; run release_1_3a misses flat setup into u_tile_7 and sign-off's FF data slew (runs/release_1_3.rst, section 3), and the changes made for them are listed there |
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
-| timing, boundary | the views carry the trunk's slew from release 1.2's routed top; the taps now load the pair nets, so the slews and the derived margins (13 ps FF, 27 ps SS for hold; 30 ps for setup) rest on release 1.2's and run release_1_3a's figures until the release run measures them again (design review, row R4-10) |
+| timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps (scripts/trunk_slew.tcl), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
+| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
@@ -205,10 +200,13 @@ known margin:
 - The ECO times the tiles by their views. Release 1.2's views miss the
   trunk's clock slew and the derate inside the tile, and a 14 ps margin at
   the tiles' pins covers the gap. From release 1.3 the views carry the
-  trunk's slew, and the margin is derived from the rest: 13 ps at FF and
-  27 ps at SS (doc/plan.rst, section 4.4). The top's clock slew at TT is
-  57.9 ps against the 60 ps limit (sign-off, runs release_1_1 and
-  release_1_2).
+  trunk's slew, and the hold margin is derived from the rest: 13 ps at FF
+  and 27 ps at SS (doc/plan.rst, section 4.4). Setup ends at a tile's
+  inputs take their bus's gap from flow/tiac_top/boundary_setup.tcl (17.0
+  to 72.0 ps), and an end still short after the swaps gets a repeater on
+  each stretch over 75 um (2 in run release_1_3; doc/plan.rst, section
+  4.5). The top's clock slew at TT is 48.0 ps against the 60 ps limit
+  (sign-off, run release_1_3; 57.9 ps in release 1.2).
 - The tile's scan inputs have no port buffer of their own: scan stitching
   connects each port to its chain, and hold repair's buffers on those nets
   stand in for one (sign-off's port_buffers check passes on them). Without
