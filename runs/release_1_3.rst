@@ -423,6 +423,9 @@ idle against 119.335 mW on the workload), four-state check (0 unknown
 output bits in 400 cycles after reset): every CHECK line PASS. make
 returned 0 at 07:08:48 UTC (2 h 32 min).
 
+scripts/clock_over_tiles.tcl on this run's final.odb: no clock net but the
+trunk's over a tile, trunk 0.0 um over the tiles (CHECK PASS).
+
 Trunk slew at the tiles' clk pins on this run's routed top
 (scripts/trunk_slew.tcl, sign-off's extraction; review finding R4-10): late
 rise 43.4 to 58.5 ps at SS, 36.3 to 51.3 ps at TT, 33.4 to 48.7 ps at FF,

@@ -32,7 +32,7 @@ checks/flat_timing.tcl on each run's sign-off netlists and extraction):
 | top's own clock power, TT (sign-off's clock_power_mw) | 16.54 mW | 8.57 mW | at most 9.1 mW |
 | total power at TT, top with the tiles | 208.97 mW | 200.43 mW | |
 | hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 671 + 7 = 678 | at most 1,131 |
-| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl) | 379.9 um on 5 nets | 0 (runs release_1_3a and release_1_3b; the release run's route stage is run release_1_3b's) | none |
+| clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl on the final database) | 379.9 um on 5 nets | 0 | none |
 | latest leaf on the global route under the three probes (`make clock-probes`) | no probe | +0.4, -8.8, -4.2 ps against 517.2 ps (run release_1_3a) | within 20 ps |
 | spare cells, tile / top | none | 240 (1.07%) / 938 (1.90%), every register within 16.8 / 25.7 um of a group | 1% a level, 30 um |
 | flat setup, func SS | +1.3 ps | +10.0 ps | > 0 |
