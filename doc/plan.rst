@@ -808,7 +808,10 @@ and gives the tile's pin its own driver's slew.
 
 Attempts at the flat setup miss: release 1.2's ECO had no margin (flat
 +1.3 ps); runs release_1_3a and release_1_3b a constant 30 ps (-18.2 and
--2.3 ps); the release run this margin by bus with the repeaters.
+-2.3 ps); run release_1_3 this margin by bus with the repeaters: 2
+repeaters, flat setup +10.0 ps at SS in functional mode, the worst end
+the top's own ``u_seq/total_corr[26]`` (runs/release_1_3.rst, sections 5
+and 6).
 
 5. Power
 ========

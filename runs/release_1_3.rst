@@ -402,9 +402,9 @@ sign-off setup / hold, tile                +53.7 / +13.2 ps          +50.6 / +13
 sign-off setup / hold, top (views)         +10.5 / +11.7 ps          +10.0 / +12.0 ps          > 0
 flat setup, func SS                        +1.3 ps                   +10.0 ps                  > 0
 flat hold, SS / FF                         +13.2 / +11.7 ps          +24.9 / +11.8 ps          > 0
-latest leaf on the global route, probes    no probe                  +0.4, -8.8, -4.2 ps       within 20 ps
-(scan gates, padding, density)                                       against 517.2 ps (run
-                                                                     release_1_3a, section 2)
+latest leaf on the global route, probes    no probe                  +8.6, +5.5, +9.8 ps       within 20 ps
+(scan gates, padding, density)                                       against 525.9 ps (this
+                                                                     run's build, below)
 =========================================  ========================  ========================  ============
 
 Sign-off: tiac_tile SIGNOFF PASS, 27 checks passed (record not applicable
@@ -440,3 +440,30 @@ margins (27 ps against 22.35 ps at SS, 13 ps against 11.86 ps at FF:
 reads +24.9 ps at SS and +11.8 ps at FF. The table and the views are not
 regenerated in this release: a new table changes the tile's views and
 repeats the top from its floorplan.
+
+Robustness probes again on this run's build (``make clock-probes`` in the
+release clone at commit 4d50af9, whose stage inputs equal 369aaba's: every
+stage kept; four runs of 2 threads, 07:12:46 to 07:38:22 UTC beside the
+release check and CI). Latest leaf at SS on the global route before the
+balance, and the route probe's clock guide check:
+
+===========  ==================================  ==============  ==========  ==============
+probe        latest leaf                         against base    tiles       guides over a
+                                                                 registers   tile, not trunk
+===========  ==================================  ==============  ==========  ==============
+base         525.9 ps (601 leaves, median 498.8)                 481.4 ps    0
+scan_gates   534.5 ps (601 leaves, median 506.4)  +8.6 ps        488.1 ps    0
+pad          531.4 ps (565 leaves, median 499.5)  +5.5 ps        485.9 ps    0
+density      535.7 ps (562 leaves, median 502.0)  +9.8 ps        483.4 ps    0
+===========  ==================================  ==============  ==========  ==============
+
+Every probe lies within 20 ps of the base. The base's latest leaf is 8.7 ps
+later than run release_1_3a's base (517.2 ps): the channel branches'
+halfway repeaters and the balance's changes of run release_1_3b are in the
+tree stage now.
+
+``signoff run --release`` on this run's build after the record commit, in
+the release clone at commit 4d50af9, each level with its own ``--out``
+(build/signoff_release/), side by side from 07:12 UTC: tiac_tile SIGNOFF
+PASS, 28 checks; tiac_top SIGNOFF PASS, 30 checks; the record check
+included at both (the figures equal runs/signoff.csv).

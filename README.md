@@ -15,7 +15,7 @@ with six two-port SRAMs.
 |---|---|
 | commit of the release run | 369aaba, from an empty build (run release_1_3, `make -j2 signoff THREADS=8`, 2026-12-26 04:37 to 07:09 UTC, 2 h 32 min); runs/release_1_3.rst, section 6. Later commits change no stage input |
 | `tiac_tile` | **SIGNOFF PASS**, 27 checks (`signoff run signoff/tiac_tile.toml --record`), lock included |
-| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included (`signoff run signoff/tiac_top.toml --record`, after the tile's) |
+| `tiac_top` | **SIGNOFF PASS**, 29 checks, with the eight tiles by their views, lock included (`signoff run signoff/tiac_top.toml --record`, after the tile's); `signoff run --release` after the record commit, on the same build: PASS at both levels (tile 28, top 30 checks, record included) |
 | own checks | utilization, spare cells, SLVT share, IR split, flat timing through both levels in both modes at SS and FF, clock cells, scan flush, idle ratio and the four-state check on the final netlists: all pass (`make figures` on run release_1_3) |
 | `signoff/pending` | no rows |
 | change from release 1.2 | the top's clock rebuilt by structure (gate copies at trunk taps, channel branches, balance against the tiles with BUFx2 steps); views with the trunk's clock slew; derived boundary margins for hold and, by bus, for setup; spare cells in both levels; no function changed (doc/plan.rst, sections 4.1, 4.4, 4.5 and 6) |
@@ -33,7 +33,7 @@ checks/flat_timing.tcl on each run's sign-off netlists and extraction):
 | total power at TT, top with the tiles | 208.97 mW | 200.43 mW | |
 | hold buffers, route stage + ECO | 2,028 + 234 = 2,262 | 671 + 7 = 678 | at most 1,131 |
 | clock wire of the top over a tile, trunk aside (scripts/clock_over_tiles.tcl on the final database) | 379.9 um on 5 nets | 0 | none |
-| latest leaf on the global route under the three probes (`make clock-probes`) | no probe | +0.4, -8.8, -4.2 ps against 517.2 ps (run release_1_3a) | within 20 ps |
+| latest leaf on the global route under the three probes (`make clock-probes`: scan-output gates, padding, density) | no probe | +8.6, +5.5, +9.8 ps against 525.9 ps; no clock guide over a tile (run release_1_3's build) | within 20 ps |
 | spare cells, tile / top | none | 240 (1.07%) / 938 (1.90%), every register within 16.8 / 25.7 um of a group | 1% a level, 30 um |
 | flat setup, func SS | +1.3 ps | +10.0 ps | > 0 |
 | flat hold, SS / FF | +13.2 / +11.7 ps | +24.9 / +11.8 ps | > 0 |
@@ -103,13 +103,13 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command (about 25 minutes on a clean clone at 4 threads): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command (14 minutes on a clean clone at 4 threads on an idle machine, 25 minutes beside a sign-off run): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
 | `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
-| `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a) |
+| `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a, 26 minutes beside sign-off on run release_1_3's build) |
 | `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
 | `make boundary-table RUN=NAME` | the ECO's boundary setup table (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
