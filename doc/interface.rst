@@ -161,15 +161,44 @@ header bit  meaning
 11:0        register address
 ==========  =============================================================
 
-A node forwards every packet that is a response or names another node, one
-cycle later and unchanged. It takes a request that names it off the ring and
-later sends a response: the header with bit 12 set, and as data the read
+A node forwards every packet that is a response or names another node,
+whole, in order and unchanged. It takes a request that names it off the ring
+and later sends a response: the header with bit 12 set, and as data the read
 value (a write returns the written value, all 16 bits). The response header
 waits for a cycle with ``ring_in_valid`` low and leaves in the next cycle,
 the data word one cycle after it. The ring master keeps one request
 outstanding at a time. A request that reaches a node while the node is still
-serving one is dropped. While ``ring_rst_n`` is low the node ignores
-``ring_in_valid`` and drives ``ring_out_valid`` low.
+serving one is dropped.
+
+A forwarded word leaves one ``ring_clk`` cycle after it arrives. A word to
+forward that arrives in the SEND_DATA cycle (``state`` = SEND_DATA, the cycle
+in which the own response header is on ``ring_out_data`` and the data word
+is loaded behind it) is held for one cycle in a one-word skid (``response``,
+marked by ``skid_valid``) and leaves two cycles after it arrives. Every
+following word of back-to-back forwarded traffic also leaves two cycles after
+it arrives. The skid empties at the first input cycle that brings no word to
+forward, so the delay of a forwarded word is two cycles at most and does not
+grow. Release 1.3 has no skid: a header that arrives in the SEND_DATA cycle
+is lost and its data word leaves alone, one cycle after it arrives (finding
+F-1).
+
+The node's ring side is reset by the internal ring reset ``ring_rst``, which
+comes from ``ring_rst_n`` through the two-flop synchronizer
+``u_ring_rst_sync`` of ``tiac_top``. ``ring_rst`` rises asynchronously when
+``ring_rst_n`` falls, and falls after the second ``ring_clk`` edge that
+samples ``ring_rst_n`` high. With q the first ``ring_clk`` cycle at whose
+ending edge ``ring_rst_n`` is high, ``ring_rst`` is high to the end of cycle
+q+1 and low from cycle q+2. The node ignores ``ring_in_valid`` while
+``ring_rst`` is high, and ``ring_out_valid`` is low from the first
+``ring_clk`` edge after ``ring_rst_n`` falls to the end of cycle q+2.
+Framing starts at the end of the ring reset: the first word with
+``ring_in_valid`` high in cycle q+2 or later is a header. A data word in q+2
+whose header came in q+1 is therefore taken as a header and served or
+forwarded as one. The ring master must not send a packet across the end of
+a ring reset. A rise of ``ring_rst_n`` that misses the synchronizer's
+recovery time can move q one cycle later. A master that keeps
+``ring_in_valid`` low through the second ``ring_clk`` cycle after the cycle
+in which ``ring_rst_n`` rises meets the rule in either case.
 
 Let h be the ``ring_clk`` cycle in which a request header is on
 ``ring_in_data``, with the data word in h+1 and the input idle afterwards.
@@ -239,8 +268,12 @@ to r+34, and 0x0000 plus the link bit after it. Bit 0 is ``link_active``
 registered once (``link_q``), which has no reset. Bit 1 is high while an
 update or a ring commit runs (``active``).
 
-The LTS words read 0 once the SRAM clear has ended. Words 1 and 2 read the
-holding register, which has no reset (finding F-2).
+The LTS words read 0 once the SRAM clear has ended. Words 1 and 2 read bits
+45:16 of the holding register ``holding``, which the compute reset clears.
+They read 0 after the power-up reset and after every compute reset until the
+first word-0 read. Release 1.3 does not reset ``holding``: words 1 and 2 read
+before the first word-0 read return an undefined value after power-up, and
+the snapshot from before the reset after a compute reset (finding F-2).
 
 3.3 Register access details
 ---------------------------
@@ -253,8 +286,9 @@ holding register, which has no reset (finding F-2).
   0 and a write to it has no effect.
 - Reading LTS word 0 (w = 0) copies all 46 bits of the word from the newest
   bank into a holding register and returns bits 15:0. Words 1 and 2 read that
-  holding register, whatever lane and quantity their address names. Quantity
-  q = 3 and word w = 3 read 0 and load nothing.
+  holding register, whatever lane and quantity their address names. Before
+  the first word-0 read after a reset they read 0 (release 1.3: section 3.2).
+  Quantity q = 3 and word w = 3 read 0 and load nothing.
 - SPUR(q,b) at 0x400 + 16q + b returns result 16q + b - 1 of the latest
   pass. Address 0x410 is SPUR(0,16) and 0x420 is SPUR(1,16). Addresses 0x400
   and 0x431 to 0x43F read 0.
@@ -304,6 +338,19 @@ progress (``acc_stage`` = 0) and no ``seq_start`` in the same cycle.
 ``link_idle`` is high from cycle d+17 when ``link_active`` is low from port
 cycle d on.
 
+The request (``commit_pending``, STATUS bit 7) is cleared at the edge at
+``commit_launch``. ``tiac_ctl`` gives ``ctl_commit`` only when
+``seq_commit_req`` meets ``link_idle`` high (``commit_ring``). When it meets
+``link_idle`` low, because the link returned before the commit, and no
+``seq_start`` falls in x+37, the request is set again at the edge at x+37.
+It is then launched again as soon as the conditions above hold, or merged
+into the next window update with the link up. COMMITS counts it once, at the
+``ctl_commit`` that carries it out. With no CMD commit written meanwhile,
+STATUS bit 7 reads 0 from x+1 to x+37 and 1 from x+38 until the relaunch y
+(0 from y+1) or the next ``seq_start`` (0 from W+22). Release 1.3 does not
+set the request again: the commit is lost, COMMITS does not count it and
+STATUS bit 7 stays 0 (finding F-3).
+
 5. Requests that meet
 =====================
 
@@ -337,24 +384,41 @@ The cases below meet at the ring node ``tiac_ring`` (``state``,
      - header while ``state`` is not IDLE
      - Both words are dropped. No response is sent and nothing is forwarded.
    * - A packet for another node, or a response, while this node serves one
-     - any cycle except the one below
+     - any cycle except the SEND_DATA cycle and the skid below
      - Forwarded one cycle later, unchanged. The own response header waits
        for a cycle with ``ring_in_valid`` low.
-   * - A packet for another node whose header arrives in the cycle after the
-       idle cycle that released the own response header (``state`` =
-       SEND_DATA)
+   * - A packet for another node, or a response, whose header arrives in the
+       cycle after the idle cycle that released the own response header
+       (``state`` = SEND_DATA)
      - header in that cycle
-     - The own data word takes the output and the other header is lost. Its
-       data word is forwarded alone. The one-outstanding rule excludes this
-       case (finding F-1).
+     - The own data word leaves first. The header waits one cycle in the
+       skid and leaves two cycles after it arrives, its data word one cycle
+       later, unchanged and in order. With a local request header in h, the
+       response header leaves in h+4 and the data word in h+5; a header for
+       another node that arrives in h+4 leaves in h+6 and its data word
+       (arriving in h+5) in h+7. Release 1.3: the own data word takes the
+       output, the other header is lost and its data word leaves alone in
+       h+6 (finding F-1).
+   * - Back-to-back forwarded words after the SEND_DATA cycle
+     - a word to forward in every input cycle from the SEND_DATA cycle on
+     - Each word leaves two cycles after it arrives, in order. The skid
+       empties at the first input cycle that brings no word to forward (an
+       idle cycle, a header for this node or the data word of a packet not
+       forwarded); the word that it holds leaves in the next cycle, and later
+       words leave one cycle after they arrive. A request header for this
+       node that ends the skid finds ``state`` IDLE and is served.
    * - A packet of one word (``ring_in_valid`` low after the header)
      - any
      - For this node it is ignored without a response. For another node the
        word is forwarded alone.
    * - A packet whose header falls in ring reset and whose data word follows
        its end
-     - data word in the first cycle after ``ring_rst`` falls
-     - The data word is taken as a header (finding F-5).
+     - header in q+1 or earlier, data word in q+2, the first cycle with
+       ``ring_rst`` low (section 3.1)
+     - The data word is taken as a header. It is served as a request when it
+       names this node and forwarded as a header otherwise, with the next
+       word as its data word. The ring master must not send a packet across
+       the end of a ring reset (finding F-5).
 
 5.2 Register access against the sequencer
 -----------------------------------------
@@ -414,7 +478,10 @@ Every other compute-domain access is taken at once.
    * - CMD commit request during a ring commit
      - ``acc_stage`` 1 in x+1 to x+37
      - Pending again; a second ring commit launches after the first, at
-       least 38 cycles later.
+       least 38 cycles later. COMMITS counts both. When the link returns
+       before the first commit's ``seq_commit_req``, the first gets no
+       ``ctl_commit`` and the one relaunch serves both requests. The same in
+       release 1.3.
    * - Counter read against its increment
      - read value taken at ``acc_stage`` 4; WINDOWS counts at the edge at
        W+3, COMMITS at the edge at the ``ctl_commit`` cycle, OVERLOADS at the
@@ -423,7 +490,12 @@ Every other compute-domain access is taken at once.
        same edge.
    * - STATUS read
      - value taken at ``acc_stage`` 4
-     - The bits as they stand in that cycle.
+     - The bits as they stand in that cycle. Bit 7 (``commit_pending``) is
+       set at the edge that ends ``acc_stage`` 1 of a CMD commit write and
+       cleared at the edges at ``commit_launch`` and ``seq_start``. It is
+       also set at the edge at x+37 of a ring commit whose
+       ``seq_commit_req`` meets ``link_idle`` low with no ``seq_start``
+       (section 4); release 1.3 does not set it there.
 
 5.3 Long-term sums, banks and the spur pass
 -------------------------------------------
@@ -456,8 +528,13 @@ The cases below meet on the six SRAMs and their shared read address
        values of their own bank.
    * - Update reads against spur reads
      - ``lts_read`` from W+29 to W+60
-     - The spur's reads wait; the pass lasts 32 cycles longer for every
-       update that it overlaps (finding F-4 on the architecture's wording).
+     - The spur's reads (``sp_rd_gnt``) wait during the update's 32 SRAM
+       read cycles, W+29 to W+60, and are granted in the rest of the update
+       (W+22 to W+28 and W+61 to W+122). The pass lasts at most 32 cycles
+       longer for every update that it overlaps. Its results do not change,
+       because the pass holds a bank that the update never writes (below).
+       The Puppis-TIAC architecture (Top, read ports) says that spur reads
+       stall during the whole update; this text holds (finding F-4).
    * - Spur start against an update
      - start written from W+22 to W+122
      - ``spur_start`` (``spur_wait`` and not ``active``) waits. The pass
@@ -524,16 +601,35 @@ the clock gate enables and the tiles' shadow registers.
    * - Link returns during a ring commit's broadcast
      - ``link_active`` high in any cycle from x+20 to x+35
      - ``link_idle`` is low in x+37, so no ``ctl_commit`` follows. The
-       request is not pending any more; the masters reach the lanes at the
-       next window commit (finding F-3). With the link up from x+36 on,
+       request is pending again from x+38 (section 4). It is launched again
+       in the first cycle y from x+38 on that meets the launch conditions
+       (``link_idle`` high, no update running, ``acc_stage`` = 0), with
+       ``ctl_commit`` in y+38, or merged into the next window update with
+       the link up, which commits at W+122. COMMITS counts it once, at that
+       ``ctl_commit``. Release 1.3: the request is not pending any more,
+       COMMITS does not count it and the masters reach the lanes at the next
+       window commit (finding F-3). With the link up from x+36 on,
        ``ctl_commit`` comes at x+38 and sample x+36 is the first of the new
        set.
    * - Window update starting during a ring commit's broadcast
-     - ``seq_start`` in x+1 to x+37
-     - ``seq_start`` restarts the counter in update mode. The ring commit's
-       ``ctl_commit`` does not come (its ``seq_commit_req`` either never
-       rises or meets ``link_idle`` low). The window update broadcasts all
-       32 lanes and commits at W+122.
+     - ``seq_start`` in x+1 to x+35
+     - ``seq_start`` restarts the counter in update mode and
+       ``seq_commit_req`` does not rise. The ring commit gives no
+       ``ctl_commit``. The window update broadcasts all 32 lanes and commits
+       at W+122.
+   * -
+     - ``seq_start`` in x+36 or x+37
+     - ``seq_commit_req`` still rises in x+37, because it is registered from
+       tick 79 in x+36. With ``link_active`` low in every port cycle from
+       x+20 to x+35, ``link_idle`` is high in x+37: the ring commit's
+       ``ctl_commit`` comes at x+38, the window update's at W+122, and
+       COMMITS counts both. Otherwise no ``ctl_commit`` comes at x+38. With
+       ``seq_start`` in x+37 the request is then merged into the window
+       update. With ``seq_start`` in x+36 the request is pending again from
+       x+38, although the window update carries all 32 masters. It is
+       launched again after the update once ``link_idle`` is high, or merged
+       into the next window update. Release 1.3: the request is not pending
+       after x+37 in either case.
    * - Shadow write against a commit in the tile
      - ``cb_valid`` and ``ctl_commit`` in the same cycle
      - The write is not in the committed set. The sequencer keeps 22 cycles
@@ -547,9 +643,10 @@ the clock gate enables and the tiles' shadow registers.
 5.5 Resets
 ----------
 
-The cases below meet on the access handshake and the settings crossing of
-``tiac_ring`` (``acc_req``, ``ack_compute``, ``withdrawn``,
-``toggle_compute``).
+The cases below meet on the access handshake, the settings crossing and the
+framing of ``tiac_ring`` (``acc_req``, ``ack_compute``, ``withdrawn``,
+``toggle_compute``, ``header_last``). q is the first ``ring_clk`` cycle at
+whose ending edge ``ring_rst_n`` is high (section 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +667,16 @@ The cases below meet on the access handshake and the settings crossing of
      - The compute side finishes the access (a write takes effect) without
        an acknowledge, and the node sends no response. A request raised
        after the reset is served on its own.
+   * - Ring reset against the node's framing and output
+     - ``ring_rst`` high from the fall of ``ring_rst_n`` to the end of q+1
+     - Words in those cycles are ignored, and a word held in the skid is
+       dropped. ``ring_out_valid`` is low from the first ``ring_clk`` edge
+       after ``ring_rst_n`` falls to the end of q+2. The first word with
+       ``ring_in_valid`` high in q+2 or later is a header.
+   * - Access in the first cycle after a ring reset
+     - request header in q+2, data word in q+3
+     - Served as any request. A data word in q+2 whose header came in q+1
+       is taken as a header instead (section 5.1, finding F-5).
    * - Ring reset against the settings copy
      - any
      - The compute copy takes 0x0007, 0x0444 and 0x0004 within 12
@@ -584,25 +691,32 @@ The cases below meet on the access handshake and the settings crossing of
      - any
      - Both stop. Masters, counters and spur results take their reset
        values, both banks of every SRAM are cleared from r+3 to r+34, and
-       ``newest_bank`` is 0.
+       ``newest_bank`` is 0. Bits 45:16 of ``holding`` are 0, so LTS words
+       1 and 2 read 0 until the next word-0 read (release 1.3: not reset,
+       section 3.2).
 
 6. Findings
 ===========
 
-The cases below are places where the RTL and the specification
-(Puppis-TIAC requirements; Puppis-TIAC architecture) disagree, or where the
-RTL has no defined outcome. Each names the RTL signal and its line in the
-RTL of run top_5. F-1 was seen in a simulation of ``tiac_ring`` alone (Icarus
-Verilog). The others are read from the RTL and were not simulated.
+The cases below are places where the RTL of release 1.3 and the
+specification (Puppis-TIAC requirements; Puppis-TIAC architecture) disagree,
+or where that RTL has no defined outcome. Each names the RTL signal and its
+line in the RTL of release 1.3. F-1 was seen in a simulation of
+``tiac_ring`` alone (Icarus Verilog). The others are read from the RTL and
+were not simulated. Release 1.4 fixes F-1 to F-3 by a functional ECO of the
+top (``tiac_ring`` and ``tiac_seq``; the tile does not change) and settles
+F-4 and F-5 in this text with the RTL unchanged. The last column gives the
+state in release 1.4 and the sections that state the outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 23 50 20
+   :widths: 6 18 42 14 20
 
    * - id
      - RTL
      - finding
      - severity
+     - release 1.4
    * - F-1
      - ``tiac_ring.sv`` lines 227 to 235 (output register priority)
      - The response data word (``state`` = SEND_DATA) has priority over a
@@ -614,16 +728,21 @@ Verilog). The others are read from the RTL and were not simulated.
        came in cycle h, a header for another node sent in the SEND_DATA
        cycle h+4 was lost, and its data word left alone in h+6.
      - low while the ring master keeps the rule
+     - Fixed by the ECO: a one-word skid (``skid_valid``, ``response``).
+       In the same case the header leaves in h+6 and its data word in h+7
+       (sections 3.1 and 5.1).
    * - F-2
-     - ``tiac_seq.sv`` lines 976 to 980 (``holding``)
+     - ``tiac_seq.sv`` lines 1026 to 1030 (``holding``)
      - The holding register of the LTS read has no reset. Words 1 and 2 read
        before the first word-0 read after power-up return an undefined value,
        and after a compute reset they return the snapshot from before the
        reset, although the long-term sums were cleared. The register table
        gives LTS a reset value of 0.
      - low
+     - Fixed by the ECO: the compute reset clears ``holding[45:16]``
+       (sections 3.2, 3.3 and 5.5).
    * - F-3
-     - ``tiac_seq.sv`` lines 991 to 993 (``commit_pending`` cleared at
+     - ``tiac_seq.sv`` lines 1041 to 1043 (``commit_pending`` cleared at
        ``commit_launch``); ``tiac_ctl.sv`` line 137 (``commit_ring`` needs
        ``link_idle``)
      - A ring commit launched with the link down is dropped when the link
@@ -634,14 +753,19 @@ Verilog). The others are read from the RTL and were not simulated.
        next window update with the link up; this case is in neither. The
        masters reach the lanes at the next window commit.
      - low
+     - Fixed by the ECO: ``commit_pending`` is set again when
+       ``seq_commit_req`` meets ``link_idle`` low without ``seq_start``
+       (sections 4, 5.2 and 5.4).
    * - F-4
-     - ``tiac_seq.sv`` line 1078 (``sp_rd_gnt``)
+     - ``tiac_seq.sv`` line 1128 (``sp_rd_gnt``)
      - The Puppis-TIAC architecture (Top, read ports) says that spur reads
        stall during an update. The RTL stalls them only during the
        update's 32 SRAM read cycles (W+29 to W+60) and grants them in the
        rest of the update. The held bank is never written, so the results
        do not change.
      - none on function; text differs
+     - Settled in the text: the RTL's grant is the specified behaviour
+       (section 5.3).
    * - F-5
      - ``tiac_ring.sv`` lines 100 to 114 (``is_header``, ``header_last``)
      - The node's framing restarts at the end of ring reset. A data word in
@@ -649,3 +773,5 @@ Verilog). The others are read from the RTL and were not simulated.
        served or forwarded as one. The specification says only that the node
        ignores ``ring_in_valid`` in reset.
      - low; the ring master sends no packet across the end of a ring reset
+     - Settled in the text: framing after ring reset and the ring master's
+       rule are specified (sections 3.1, 5.1 and 5.5).

@@ -263,8 +263,12 @@ A commit request from the ring is carried out at once while the link is
 down and the datapath has drained: the sequencer broadcasts the rounded
 masters of all 32 lanes and commits them. With the link up, the request is
 merged into the next window update, whose broadcast carries the masters as
-they stand. A coefficient written over the ring reaches the lanes only
-through a commit.
+they stand. When the link returns during the broadcast of a commit made with
+the link down, that commit does not take place and the request stays
+pending. It is carried out again by the same rule, and the commit counter
+counts it once, when it takes place. Release 1.3 loses such a request
+(Puppis-TIAC interface, section 4 and finding F-3). A coefficient written
+over the ring reaches the lanes only through a commit.
 
 6. Spur-bin monitor
 ===================
