@@ -705,8 +705,10 @@ line in the RTL of release 1.3. F-1 was seen in a simulation of
 ``tiac_ring`` alone (Icarus Verilog). The others are read from the RTL and
 were not simulated. Release 1.4 fixes F-1 to F-3 by a functional ECO of the
 top (``tiac_ring`` and ``tiac_seq``; the tile does not change) and settles
-F-4 and F-5 in this text with the RTL unchanged. The last column gives the
-state in release 1.4 and the sections that state the outcome.
+F-4 and F-5 in this text with the RTL unchanged. The release 1.4 outcomes in
+sections 3 to 5 are read from the RTL of release 1.3 with the ECO's RTL patch
+applied. The last column gives the state in release 1.4 and the sections that
+state the outcome.
 
 .. list-table::
    :header-rows: 1
