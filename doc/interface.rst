@@ -342,7 +342,9 @@ The request (``commit_pending``, STATUS bit 7) is cleared at the edge at
 ``commit_launch``. ``tiac_ctl`` gives ``ctl_commit`` only when
 ``seq_commit_req`` meets ``link_idle`` high (``commit_ring``). When it meets
 ``link_idle`` low, because the link returned before the commit, and no
-``seq_start`` falls in x+37, the request is set again at the edge at x+37.
+window update's ``seq_start`` falls in x+36 or x+37 (``commit_mode`` high
+and ``seq_start`` low in x+37), the request is set again at the edge at
+x+37.
 It is then launched again as soon as the conditions above hold, or merged
 into the next window update with the link up. COMMITS counts it once, at the
 ``ctl_commit`` that carries it out. With no CMD commit written meanwhile,
@@ -494,8 +496,9 @@ Every other compute-domain access is taken at once.
        set at the edge that ends ``acc_stage`` 1 of a CMD commit write and
        cleared at the edges at ``commit_launch`` and ``seq_start``. It is
        also set at the edge at x+37 of a ring commit whose
-       ``seq_commit_req`` meets ``link_idle`` low with no ``seq_start``
-       (section 4); release 1.3 does not set it there.
+       ``seq_commit_req`` meets ``link_idle`` low with no window update
+       started in x+36 or x+37 (section 4); release 1.3 does not set it
+       there.
 
 5.3 Long-term sums, banks and the spur pass
 -------------------------------------------
@@ -623,13 +626,11 @@ the clock gate enables and the tiles' shadow registers.
        tick 79 in x+36. With ``link_active`` low in every port cycle from
        x+20 to x+35, ``link_idle`` is high in x+37: the ring commit's
        ``ctl_commit`` comes at x+38, the window update's at W+122, and
-       COMMITS counts both. Otherwise no ``ctl_commit`` comes at x+38. With
-       ``seq_start`` in x+37 the request is then merged into the window
-       update. With ``seq_start`` in x+36 the request is pending again from
-       x+38, although the window update carries all 32 masters. It is
-       launched again after the update once ``link_idle`` is high, or merged
-       into the next window update. Release 1.3: the request is not pending
-       after x+37 in either case.
+       COMMITS counts both. Otherwise no ``ctl_commit`` comes at x+38, and
+       the request is merged into the window update, which carries all 32
+       masters: it is not set again, since ``commit_mode`` is low in x+37
+       after a ``seq_start`` in x+36, and ``seq_start`` is high in x+37 in
+       the other case. Release 1.3: the same.
    * - Shadow write against a commit in the tile
      - ``cb_valid`` and ``ctl_commit`` in the same cycle
      - The write is not in the committed set. The sequencer keeps 22 cycles
@@ -756,8 +757,8 @@ state the outcome.
        masters reach the lanes at the next window commit.
      - low
      - Fixed by the ECO: ``commit_pending`` is set again when
-       ``seq_commit_req`` meets ``link_idle`` low without ``seq_start``
-       (sections 4, 5.2 and 5.4).
+       ``seq_commit_req`` meets ``link_idle`` low with no window update
+       started in x+36 or x+37 (sections 4, 5.2 and 5.4).
    * - F-4
      - ``tiac_seq.sv`` line 1128 (``sp_rd_gnt``)
      - The Puppis-TIAC architecture (Top, read ports) says that spur reads
