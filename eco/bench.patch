@@ -1,6 +1,6 @@
 --- a/tb/tiac_tb.sv
 +++ b/tb/tiac_tb.sv
-@@ -786,6 +786,973 @@
+@@ -786,6 +786,976 @@
    endtask
  
    // ==========================================================================
@@ -41,6 +41,9 @@
 +  int          eco_tests    = 0;
 +
 +  task automatic eco_report(input string name, input bit ok, input string detail);
++    if (detail.len() > 0 && detail[0] == " ") begin
++      detail = detail.substr(1, detail.len() - 1);
++    end
 +    eco_tests = eco_tests + 1;
 +    if (!ok) begin
 +      eco_failures = eco_failures + 1;
@@ -974,7 +977,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -910,6 +1877,9 @@
+@@ -910,6 +1880,9 @@
                 open_checked[KIND_FEED], shut_checked[KIND_FEED], open_checked[KIND_SEQ], shut_checked[KIND_SEQ],
                 open_checked[KIND_SPUR], shut_checked[KIND_SPUR], open_checked[KIND_ROOT] / 8, shut_checked[KIND_ROOT] / 8);
      end
