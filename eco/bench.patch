@@ -1,6 +1,6 @@
 --- a/tb/tiac_tb.sv
 +++ b/tb/tiac_tb.sv
-@@ -786,6 +786,976 @@
+@@ -786,6 +786,981 @@
    endtask
  
    // ==========================================================================
@@ -58,7 +58,9 @@
 +    end
 +  endtask
 +
-+  // ADC data: 0 random samples, 1 every lane at ECO_LEVEL
++  // ADC data: every lane at ECO_LEVEL, or +-ECO_SWING by lane parity
++  // with random noise, which makes every adjacent product negative
++  localparam int ECO_SWING = 100;
 +  bit eco_constant = 1'b1;
 +
 +  always @(negedge clk) begin
@@ -66,8 +68,8 @@
 +      if (eco_constant) begin
 +        adc_data = {LANES{8'(ECO_LEVEL)}};
 +      end else begin
-+        for (int word = 0; word < 8; word++) begin
-+          adc_data[32*word +: 32] = $urandom;
++        for (int lane = 0; lane < LANES; lane++) begin
++          adc_data[8*lane +: 8] = 8'(((lane % 2 == 0) ? ECO_SWING : -ECO_SWING) + $urandom_range(0, 15) - 8);
 +        end
 +      end
 +    end
@@ -872,10 +874,12 @@
 +  // F-2: LTS words 1 and 2 read 0 until the first word-0 read after a reset
 +  // --------------------------------------------------------------------------
 +  // The resets runs start from a random state and never read an LTS word
-+  // 0, so the words read here are the first since power-up. Then, with
-+  // random ADC traffic, word 0 of LTS(5, S2) loads the holding register, a
-+  // compute reset alone at its minimum follows, and words 1, 2 and 0 are
-+  // read from the first cycle after the reset ends.
++  // 0, so the words read here are the first since power-up. Then, with ADC
++  // traffic whose adjacent products are negative, two windows make the sum
++  // C of lane 5 negative, so that bits 45:32 of its snapshot are set; word
++  // 0 of LTS(5, C) loads the holding register, a compute reset alone at its
++  // minimum follows, and words 1, 2 and 0 are read from the first cycle
++  // after the reset ends.
 +
 +  task automatic eco_f2();
 +    logic [15:0] word1;
@@ -905,18 +909,19 @@
 +    eco_constant = 1'b0;
 +    adc_valid    = 1'b1;
 +    link_active  = 1'b1;
-+    eco_read(12'h254, word0, ok, note);
-+    eco_read(12'h255, word1, ok, note);
-+    eco_read(12'h256, word2, ok, note);
-+    if ({word2, word1} == 32'h0) begin
++    eco_to(int'(cycles_done) + 900);
++    eco_read(12'h258, word0, ok, note);
++    eco_read(12'h259, word1, ok, note);
++    eco_read(12'h25A, word2, ok, note);
++    if (word1 == 16'h0 || word2 == 16'h0) begin
 +      ok   = 1'b0;
-+      note = {note, " [snapshot bits 45:16 are 0 before the reset: the case shows nothing]"};
++      note = {note, " [snapshot words 1 or 2 are 0 before the reset: the case shows nothing]"};
 +    end
-+    note = {note, $sformatf("snapshot before the reset %04h %04h %04h;", word2, word1, word0)};
++    note = {note, $sformatf("LTS(5,C) words 2, 1, 0 before the reset %04h %04h %04h;", word2, word1, word0)};
 +    eco_compute_reset(released);
-+    eco_read(12'h255, word1, ok, note);
-+    eco_read(12'h256, word2, ok, note);
-+    eco_read(12'h254, word0, ok, note);
++    eco_read(12'h259, word1, ok, note);
++    eco_read(12'h25A, word2, ok, note);
++    eco_read(12'h258, word0, ok, note);
 +    if (word1 !== 16'h0000 || word2 !== 16'h0000 || word0 !== 16'h0000) begin
 +      ok   = 1'b0;
 +      note = {note, $sformatf(" [after the reset: word 1 %04h, word 2 %04h, word 0 %04h]", word1, word2, word0)};
@@ -977,7 +982,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -910,6 +1880,9 @@
+@@ -910,6 +1885,9 @@
                 open_checked[KIND_FEED], shut_checked[KIND_FEED], open_checked[KIND_SEQ], shut_checked[KIND_SEQ],
                 open_checked[KIND_SPUR], shut_checked[KIND_SPUR], open_checked[KIND_ROOT] / 8, shut_checked[KIND_ROOT] / 8);
      end
