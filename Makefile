@@ -23,12 +23,17 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TILE       := build/tiac_tile
 TOP        := build/tiac_top
+ECO        := build/tiac_top_eco
 FLOW_TCL   := flow/load.tcl
 TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed tiac_ctl tiac_seq tiac_tree_add tiac_sram tiac_spur tiac_ring tiac_rst_sync tiac_sync)), \
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
+# Level of a build folder: the ECO's folder holds the top
+level_of    = $(patsubst %_eco,%,$(notdir $(1)))
+
+.PHONY: all tile top signoff figures figures-eco excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
+.PHONY: eco-src eco-vectors eco-synth eco
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -64,24 +69,30 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE
-	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(notdir $*).*.sdc) \
-	  $(wildcard flow/$(notdir $*)/trunk_slew.tcl)
+	$(STAMP) $@ $< flow/views.tcl $(wildcard constraints/$(call level_of,$*).*.sdc) \
+	  $(wildcard flow/$(call level_of,$*)/trunk_slew.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
 # ----------------------------------------------------------------------------
 # Yosys alone: ORFS's own database step reads the netlist before
 # strip_parameters.py has removed the tile's parameters, and stops.
+# $(1) is the ORFS configuration, $(2) the design's name, $(3) more
+# settings for ORFS; the target's folder is the build folder.
+define synth
+	$(KEPT) $< $(@D)/synth.done $@ || { \
+	  rm -rf $(@D)/orfs && \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(1) $(3) \
+	    WORK_HOME=$(CURDIR)/$(@D)/orfs DONT_USE_CELLS="$(DONT_USE)" \
+	    do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1 && \
+	  cp $(@D)/orfs/results/asap7/$(2)/base/1_2_yosys.v $@ && \
+	  $(if $(filter tiac_top,$(2)),$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@ &&) \
+	  cp $(@D)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(@D)/synth_stat.txt && \
+	  cp $< $(@D)/synth.done; }
+endef
+
 %/synth.v: %/synth.key
-	$(KEPT) $< $*/synth.done $@ || { \
-	  rm -rf $*/orfs && \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(notdir $*)/config.mk \
-	    WORK_HOME=$(CURDIR)/$*/orfs DONT_USE_CELLS="$(DONT_USE)" \
-	    do-yosys-canonicalize do-yosys > $*/synth.log 2>&1 && \
-	  cp $*/orfs/results/asap7/$(notdir $*)/base/1_2_yosys.v $@ && \
-	  $(if $(filter tiac_top,$(notdir $*)),$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@ &&) \
-	  cp $*/orfs/reports/asap7/$(notdir $*)/base/synth_stat.txt $*/synth_stat.txt && \
-	  cp $< $*/synth.done; }
+	$(call synth,flow/$(notdir $*)/config.mk,$(notdir $*))
 
 # ----------------------------------------------------------------------------
 # OpenROAD stages
@@ -115,14 +126,16 @@ endef
 # (scripts/gds_prefix.py); its key holds that copy's inputs.
 # The tile's GDS stays keyed by its final stage alone: KLayout writes a new
 # date into every GDS, and sign-off judges the top against the very GDS that
-# the tile's own run judged.
-$(TOP)/gds.key: $(TOP)/final.key FORCE
+# the tile's own run judged. The ECO's build folder (tiac_top_eco) holds a
+# database of the level tiac_top.
+$(TOP)/gds.key $(ECO)/gds.key: %/gds.key: %/final.key FORCE
 	$(STAMP) $@ $< scripts/gds_prefix.py $(TILE)/final.gds
 $(TILE)/final_merge.gds: $(TILE)/final.gds scripts/gds_prefix.py
 	klayout -zz -rd in_gds=$(TILE)/final.gds -rd out_gds=$@ -rd prefix=tiac_tile_ \
 	  -r scripts/gds_prefix.py
 $(TOP)/final.gds: $(TOP)/gds.key $(TILE)/final_merge.gds
-gds_key = $*/$(if $(filter tiac_top,$(notdir $*)),gds,final).key
+$(ECO)/final.gds: $(ECO)/gds.key $(TILE)/final_merge.gds
+gds_key = $*/$(if $(filter tiac_top,$(call level_of,$*)),gds,final).key
 %/final.gds: %/final.odb
 	$(KEPT) $(gds_key) $*/gds.done $@ || { \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -130,11 +143,11 @@ gds_key = $*/$(if $(filter tiac_top,$(notdir $*)),gds,final).key
 	  --output $*/klayout.lyt \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(if $(filter tiac_top,$(notdir $*)),$(TILE)/views/tiac_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef) \
+	    $(if $(filter tiac_top,$(call level_of,$*)),$(TILE)/views/tiac_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef) \
 	  --reference-dir $(CURDIR)/$* && \
-	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=$(notdir $*) \
+	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=$(call level_of,$*) \
 	  -rd in_def=$*/final.def \
-	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter tiac_top,$(notdir $*)),$(TILE)/final_merge.gds)" \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter tiac_top,$(call level_of,$*)),$(TILE)/final_merge.gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 && \
 	cp $(gds_key) $*/gds.done; }
@@ -155,11 +168,11 @@ VIEW_MODES   := func shift
 define views
 	$(KEPT) $(1)/views.key $(1)/views.done $@ && exit 0; \
 	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(notdir $(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=$$corner \
+	  LEVEL=$(call level_of,$(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=$$corner \
 	    $(OPENROAD) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || exit 1; \
 	done; \
 	for mode in $(VIEW_MODES); do \
-	  LEVEL=$(notdir $(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=slow MODE=$$mode \
+	  LEVEL=$(call level_of,$(1)) BUILD=$(CURDIR)/$(1) THREADS=$(THREADS) CORNER=slow MODE=$$mode \
 	    $(OPENROAD) flow/views.tcl > $(1)/views_$$mode.log 2>&1 || exit 1; \
 	done; \
 	cp $(1)/views.key $(1)/views.done
@@ -186,6 +199,69 @@ $(TOP)/views/tiac_top.v: $(TOP)/final.odb
 
 .PHONY: views
 views: $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/views/$(notdir $(level)),.lef .gds .v))
+
+# ----------------------------------------------------------------------------
+# Functional ECO of the top
+# ----------------------------------------------------------------------------
+# Release 1.3's RTL, bench, model, scenarios and constraints stay as they
+# are. Each change is a patch in eco/ (patch -p1), applied to a copy of the
+# sources in build/eco/src: eco/rtl.patch first, then the others by name.
+# build/eco/base holds release 1.3's RTL with the patched bench, model and
+# scenarios, on which the new tests must fail. The ECO changes the top's
+# final database in metal only (flow/eco_fn.tcl) and writes
+# build/tiac_top_eco; signoff/tiac_top_eco.toml judges it.
+ECO_SRC      := build/eco/src
+ECO_PATCHES   = $(wildcard eco/rtl.patch) $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_SOURCES   = $(shell find rtl tb model constraints tests/cases -type f -not -path '*/__pycache__/*' | sort) \
+                flow/tiac_top/config.mk design.json
+# Scripts that flow/eco_fn.tcl sources
+ECO_SCRIPTS  :=
+
+# Source copies, redone when a patch or a source changes
+build/eco/tree.key: FORCE
+	$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_tree.sh scripts/eco_design.py
+$(ECO_SRC)/design.json: build/eco/tree.key
+	$(KEPT) $< build/eco/tree.done $@ || { \
+	  bash scripts/eco_tree.sh build/eco $(ECO_PATCHES) && \
+	  cp $< build/eco/tree.done; }
+
+# The patched model's new runs join build/vectors, where the bench reads
+eco-vectors: $(ECO_SRC)/design.json vectors
+	bash scripts/eco_vectors.sh $(ECO_SRC) build/eco/vectors build/vectors
+
+# Synthesis of the patched RTL with the top's frozen settings. config.mk
+# takes the project's folder from its own place, so it reads the copy's
+# RTL and constraints; BUILD_DIR points it at this build's tile views.
+$(ECO)/synth.key: $(ECO_SRC)/design.json FORCE
+	$(STAMP) $@ $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/flow/tiac_top/config.mk \
+	  $(ECO_SRC)/constraints/tiac_top.func.sdc
+$(ECO)/synth.v: $(ECO)/synth.key
+	$(call synth,$(ECO_SRC)/flow/tiac_top/config.mk,tiac_top,BUILD_DIR=$(CURDIR)/build)
+
+# Metal-only ECO on the top's final database. flow/eco_fn.tcl reads
+# BASE/final.odb and writes final.odb, .def, .v, .sdc, .spef and
+# scan_chains.txt in BUILD.
+$(ECO)/final.key: $(TOP)/final.key $(ECO)/synth.key FORCE
+	$(STAMP) $@ $(TOP)/final.key $(ECO)/synth.key flow/eco_fn.tcl $(ECO_PATCHES) $(ECO_SCRIPTS)
+$(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb $(ECO)/synth.v
+	$(KEPT) $< $(ECO)/final.done $@ || { \
+	  LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(THREADS) \
+	    $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_fn.log 2>&1 && \
+	  cp $< $(ECO)/final.done; }
+
+# Hand-off views of the ECO, as the top's
+$(ECO)/views/tiac_top.lef: $(ECO)/views.key $(ECO)/final.odb
+	$(call views,$(ECO))
+$(ECO)/views/tiac_top.gds: $(ECO)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(ECO)/views/tiac_top.v: $(ECO)/final.odb
+	mkdir -p $(@D)
+	cp $(ECO)/final.v $@
+
+eco-src:   $(ECO_SRC)/design.json
+eco-synth: $(ECO)/synth.v
+eco:       $(ECO)/final.gds $(addprefix $(ECO)/views/tiac_top,.lef .gds .v)
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -219,12 +295,18 @@ doc/images/tiac_tile_lane_fences.png: build/lane_columns/fenced/place.def
 vectors: FORCE
 	python3 model/vectors.py --out build/vectors
 
-# Both levels, then the project's own checks. A failing level does not stop
-# the rest: every miss is listed in signoff/pending.
+# Both levels, then the top's ECO, then the project's own checks. A failing
+# level does not stop the rest: every miss is listed in signoff/pending.
+# Release 1.3's levels are rebuilt and judged against their recorded
+# figures (runs/signoff.csv), so only the ECO records its own.
 signoff: tile top vectors
-	-signoff run signoff/tiac_tile.toml --record
-	-signoff run signoff/tiac_top.toml --record
+	-signoff run signoff/tiac_tile.toml
+	-signoff run signoff/tiac_top.toml
+	-$(MAKE) eco-vectors
+	-$(MAKE) eco
+	-signoff run signoff/tiac_top_eco.toml --record
 	$(MAKE) -j4 figures
+	$(MAKE) figures-eco
 
 # The project's own figures, from the sign-off runs' netlists and
 # parasitics. Each check writes its own log in build/checks/, so that
@@ -272,6 +354,11 @@ build/checks/fig_flat_%.log: FORCE
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
 	grep "^CHECK \|^FIGURE " $(FIGURES_LOG)
+
+# The ECO's own figures. No check is written yet, so the target fails.
+figures-eco:
+	@echo "figures-eco: FAIL no check of the ECO's own figures is written yet"
+	@exit 1
 
 # Report excerpts in runs/ from a run's final databases and sign-off
 # reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off
@@ -391,12 +478,15 @@ view-probe: $(TILE)/final.odb
 	  echo "== $$name" && python3 scripts/lib_arcs.py $$dir/views/tiac_tile_fast.lib $(VIEW_PINS) || exit 1; \
 	done
 
-# CI: vectors, bench, the tile through placement, its own checks, and the
-# early sign-off of both levels
-ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v
+# CI: vectors, bench, the ECO's bench on the patched sources, the tile
+# through placement, its own checks, and the early sign-off of both levels.
+# The ECO's run needs the sources alone: CI builds no ECO database.
+ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v $(ECO_SRC)/design.json
 	python3 -m pytest -q tests/model
 	python3 model/vectors.py --out build/vectors
+	bash scripts/eco_vectors.sh $(ECO_SRC) build/eco/vectors build/vectors
 	signoff run signoff/tiac_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff_ci/top
+	signoff run signoff/tiac_top_eco.toml --only design,bench --out build/signoff_ci/top_eco
 	signoff run signoff/tiac_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tile
 	sh tests/checks/run_bad_inputs.sh
 	sh checks/xprop.sh
@@ -435,6 +525,6 @@ $(TOP)/synth_blackbox.v: $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top
 	$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@
 
 clean:
-	rm -rf $(TILE) $(TOP)
+	rm -rf $(TILE) $(TOP) $(ECO) build/eco
 
 .SECONDARY:
