@@ -103,7 +103,7 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command (14 minutes on a clean clone at 4 threads on an idle machine, 25 minutes beside a sign-off run): model tests, vectors, bench, coverage and mutants at both levels, the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command (14 minutes on a clean clone at 4 threads on an idle machine, 25 minutes beside a sign-off run, before the ECO's bench was added): model tests, vectors, bench, coverage and mutants at both levels, the ECO's bench on the patched sources (`signoff run signoff/tiac_top_eco.toml --only design,bench`), the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
 | `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
@@ -113,7 +113,12 @@ The project needs these installed tools:
 | `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
 | `make boundary-table RUN=NAME` | the ECO's boundary setup table (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
-| `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4 minutes, top 15 minutes in run release_1_3), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
+| `make eco-src` | the ECO's source copies: `build/eco/src/` with every patch of `eco/` applied (`eco/rtl.patch` first, then the others by name), and `build/eco/base/` with release 1.3's RTL and the patched bench, model and scenarios; each copy's `design.json` names its own files. Redone when a patch or a source changes |
+| `make eco-vectors` | the patched model's vectors; its new runs join `build/vectors`, and a run of the release's own scenarios must come out unchanged |
+| `make eco-synth` | the patched RTL synthesized with the top's settings into `build/tiac_top_eco/synth.v` (about 1.5 minutes) |
+| `make eco` | the top's metal-only ECO (`flow/eco_fn.tcl`) on `build/tiac_top/final.odb`, its GDS and its hand-off views in `build/tiac_top_eco/` |
+| `signoff run signoff/tiac_top_eco.toml -D tree=base --only bench,gatesim --out build/signoff_eco_base` | the patched bench on release 1.3's RTL and netlists (after `make eco-src eco-vectors`); the ECO's new tests must fail there |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each without `--record`, so that their figures are compared with release 1.3's record (tile 4 minutes, top 15 minutes in run release_1_3); then the ECO (`make eco`) and `signoff run signoff/tiac_top_eco.toml --record`; then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) and the ECO's (`make figures-eco`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that every release run starts empty.
@@ -131,6 +136,7 @@ committed, so that every release run starts empty.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | synthesis settings and the OpenROAD stages, scan insertion |
 | `checks/` | the project's own checks for what `signoff` does not measure |
+| `eco/` | the patches of the top's functional ECO (RTL, bench and model), applied to a copy of the sources by `make eco-src` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | the run table and the run records |
 
