@@ -214,8 +214,8 @@ ECO_SRC      := build/eco/src
 ECO_PATCHES   = $(wildcard eco/rtl.patch) $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_SOURCES   = $(shell find rtl tb model constraints tests/cases -type f -not -path '*/__pycache__/*' | sort) \
                 flow/tiac_top/config.mk design.json
-# Scripts that flow/eco_fn.tcl sources
-ECO_SCRIPTS  :=
+# Scripts of the ECO stage besides flow/eco_fn.tcl
+ECO_SCRIPTS  := flow/load.tcl scripts/eco_splice.py
 
 # Source copies, redone when a patch or a source changes
 build/eco/tree.key: FORCE
@@ -238,15 +238,25 @@ $(ECO)/synth.key: $(ECO_SRC)/design.json FORCE
 $(ECO)/synth.v: $(ECO)/synth.key
 	$(call synth,$(ECO_SRC)/flow/tiac_top/config.mk,tiac_top,BUILD_DIR=$(CURDIR)/build)
 
-# Metal-only ECO on the top's final database. flow/eco_fn.tcl reads
-# BASE/final.odb and writes final.odb, .def, .v, .sdc, .spef and
-# scan_chains.txt in BUILD.
-$(ECO)/final.key: $(TOP)/final.key $(ECO)/synth.key FORCE
-	$(STAMP) $@ $(TOP)/final.key $(ECO)/synth.key flow/eco_fn.tcl $(ECO_PATCHES) $(ECO_SCRIPTS)
-$(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb $(ECO)/synth.v
+# Metal-only ECO on the top's final database (flow/eco_fn.tcl, three
+# passes): edit (spares connected, the changed nets' wires removed;
+# eco_edit.def), route (the changed nets alone on M2 to M4, every other wire
+# held; eco_routed.def), then scripts/eco_splice.py (final.def) and final
+# (final.odb, .v, .sdc, .spef). The chain list is written again in the edit
+# pass.
+ECO_ENV       = LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(THREADS)
+# The stage follows the RTL patch alone: a bench change does not redo it.
+$(ECO)/final.key: $(TOP)/final.key FORCE
+	mkdir -p $(ECO)
+	$(STAMP) $@ $(TOP)/final.key flow/eco_fn.tcl eco/rtl.patch $(ECO_SCRIPTS)
+$(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb
 	$(KEPT) $< $(ECO)/final.done $@ || { \
-	  LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(THREADS) \
-	    $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_fn.log 2>&1 && \
+	  mkdir -p $(ECO) && \
+	  $(ECO_ENV) PASS=edit $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_edit.log 2>&1 && \
+	  $(ECO_ENV) PASS=route $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_route.log 2>&1 && \
+	  $(PYTHON_EXE) scripts/eco_splice.py $(ECO)/eco_edit.def $(ECO)/eco_routed.def \
+	    $(ECO)/eco_nets.txt $(ECO)/final.def > $(ECO)/eco_splice.log 2>&1 && \
+	  $(ECO_ENV) PASS=final $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_final.log 2>&1 && \
 	  cp $< $(ECO)/final.done; }
 
 # Hand-off views of the ECO, as the top's

@@ -1,0 +1,603 @@
+# ============================================================================
+# eco_fn.tcl : metal-only functional ECO of the top (findings F-1 to F-3)
+# ============================================================================
+# Starts from the routed top of the base release ($BASE/final.odb) and
+# writes the ECO's database, DEF, netlist, constraints and chain list in
+# $BUILD. Every new function is a spare cell of scripts/spare_cells.tcl:
+# no cell is added, removed, moved or resized. The patch is eco/rtl.patch;
+# doc/plan.rst, section 6.3, lists its gates by kind and pool.
+#
+# The registers and nets are found by query on the base database. The base
+# netlist has SDFHx1 scan flops: D carries the register's next state and QN
+# its inverse. The patch's gates take the old D net of each changed register
+# as one input and drive the register's D pin:
+#
+#   F-1 (u_ring, ring_clk)
+#     skid_valid    spare flop, D = cap, QN = skid_n; clock from the nearest
+#                   ring_clk leaf; on the ring_clk scan chain at its place
+#     busy          NAND2(state[1]_QN, skid_n)       SEND_DATA or skid
+#     cap_n         NAND2(forward_word, busy)
+#     cap           NOR2(cap_n, ring_rst), two copies    word into the skid
+#     cap_b         INV(cap), two copies
+#     sel           NOR2(skid_n, ring_rst), two copies   skid word out
+#     sel_b         INV(sel), two copies
+#     response[i]   AO22(cap, ring_in_data[i], cap_b, D_old)
+#     ring_out_data[i]  AO22(sel, response[i], sel_b, D_old)
+#     ring_out_valid    OR2(D_old, sel)
+#   F-2 (u_seq, clk)
+#     rst_b         INV(rst), two copies
+#     holding[i]    AND2(D_old, rst_b), i = 16 to 45
+#   F-3 (u_seq, clk; gates in the u_ctl pool)
+#     quiet         NOR2(seq_start, rst)
+#     link_up       NOR2(commit_mode_QN, link_idle)   ring commit, link up
+#     missed        AND2(quiet, link_up)
+#     next_b        AOI21(missed, seq_commit_req, D_old)
+#     commit_pending    NOR2(next_b, 0)
+#
+# The one-hot bit of SEND_DATA is state[1] (Yosys's recoding of the node's
+# state register); forward_word is the AND2 whose output enables both the
+# forwarded header and the forwarded data word into the output register.
+# Both are asserted below by structure, and sign-off's equiv and rtl checks
+# prove the result against the patched RTL.
+#
+# Routing (signoff help closing, ECO notes: the detailed router on a routed
+# database rips up and reroutes its neighbours on every layer): the changed
+# nets lose their wires in the edit pass; the route pass reads the edited
+# DEF in a scratch session, turns every other routed net into a special net
+# whose shapes the router cannot move, and routes the changed nets on M2 to
+# M4 alone; scripts/eco_splice.py puts their wiring into the edited DEF; the
+# final pass reads that DEF and writes the database, netlist and extraction.
+#
+#   PASS    reads                      writes
+#   edit    $BASE/final.odb            eco_edit.def, eco_nets.txt,
+#                                      scan_chains.txt, reports/eco_fn_*.txt
+#   route   eco_edit.def, eco_nets.txt eco_routed.def
+#   final   final.def (spliced)        final.odb, final.v, final.sdc,
+#                                      final.spef, reports/eco_fn_*.rpt
+source [file dirname [info script]]/load.tcl
+set pass      $::env(PASS)
+set top_layer M4
+file mkdir $build/reports
+
+if {$pass eq "edit"} {
+set base      $::env(BASE)
+
+read_timing
+read_db $base/final.odb
+read_constraints
+# The clock gates' ties stay as routed (flow/load.tcl lifts them for timing)
+restore_gate_ties
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+# Registers by their RTL name: the instance name without its escapes and
+# Yosys's cell suffix ($_DFF_P_ and the like)
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regsub {\$_[A-Z0-9_]+_$} $name "" rtl_name]} {
+    dict set registers $rtl_name $inst
+  }
+}
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} { error "eco_fn: no register $name" }
+  return [dict get $registers $name]
+}
+proc net_named {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "eco_fn: no net $name" }
+  return $net
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco_fn: [$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "eco_fn: [$inst getName]/$pin is not connected" }
+  return $net
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc master_of {iterm} { return [[[$iterm getInst] getMaster] getName] }
+proc inst_xy {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# The unused spares of a pool (name prefix) and master, the nearest to a
+# point first. A used spare loses dont_touch and its input ties.
+set used_spares {}
+proc take_spare {prefix master x y} {
+  global used_spares
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "${prefix}*" [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[$inst getName] in $used_spares} continue
+    lassign [inst_xy $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {$best eq ""} { error "eco_fn: no $master left in pool $prefix" }
+  set inst [lindex $best 1]
+  lappend used_spares [$inst getName]
+  $inst setDoNotTouch 0
+  return $inst
+}
+# The group's tie nets of a spare (spare_LABEL_KIND_N: spare_LABEL_tielo_net)
+proc tie_net {inst value} {
+  regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
+  return [net_named "${label}_tie[expr {$value ? "hi" : "lo"}]_net"]
+}
+# Every net that gains or loses a pin is recorded, to be routed again
+set touched [dict create]
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco_fn: [$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] $net
+}
+set new_nets {}
+proc new_net {name} {
+  global new_nets
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend new_nets $net
+  return $net
+}
+# A spare gate of a pool, near x y, with its inputs on the given nets and
+# its output on a new net, which is returned
+proc gate {prefix master x y inputs output} {
+  set inst [take_spare $prefix $master $x $y]
+  foreach {pin net} $inputs { connect $inst $pin $net }
+  set out [new_net $output]
+  set pin [expr {[string match SDFH* $master] ? "QN" : "Y"}]
+  connect $inst $pin $out
+  lappend ::eco_gates [list [$inst getName] $master $output]
+  return $out
+}
+# Moves a register's D pin to a new net and returns the old D net
+proc take_d {inst} {
+  set old [pin_net $inst D]
+  [$inst findITerm D] disconnect
+  dict set ::touched [$old getName] $old
+  return $old
+}
+proc centre {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [inst_xy $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+set ::eco_gates {}
+set changed_d {}
+
+# ----------------------------------------------------------------------------
+# F-1: skid in the ring node
+# ----------------------------------------------------------------------------
+set ring_pool spare_ring
+set ring_rst  [net_named ring_rst]
+set send_data [register u_ring/state\[1\]]
+set valid_reg [register u_ring/ring_out_valid]
+
+# forward_word: the valid register's D is OA21(forward_word, other, !rst)
+set valid_d [pin_net $valid_reg D]
+set valid_drv [driver $valid_d]
+if {![string match OA21* [master_of $valid_drv]]} { error "eco_fn: ring_out_valid D is not an OA21" }
+set forward_word [pin_net [$valid_drv getInst] A1]
+if {![string match AND2* [master_of [driver $forward_word]]]} { error "eco_fn: forward_word is not an AND2" }
+
+set data_regs {}
+set resp_regs {}
+for {set i 0} {$i < 16} {incr i} {
+  lappend data_regs [register u_ring/ring_out_data\[$i\]]
+  lappend resp_regs [register u_ring/response\[$i\]]
+}
+lassign [centre [concat $data_regs $resp_regs]] rx ry
+
+# The skid flop, on the ring_clk leaf whose driver is nearest
+set skid [take_spare $ring_pool SDFHx1_ASAP7_75t_L $rx $ry]
+lassign [inst_xy $skid] sx sy
+set leaf ""
+foreach net [$block getNets] {
+  if {![string match "clknet_*leaf_ring_clk*" [$net getName]]} continue
+  set drv [driver $net]
+  if {$drv eq ""} continue
+  lassign [inst_xy [$drv getInst]] dx dy
+  set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
+  if {$leaf eq "" || $distance < [lindex $leaf 0]} { set leaf [list $distance $net] }
+}
+if {$leaf eq ""} { error "eco_fn: no ring_clk leaf net" }
+set leaf_net [lindex $leaf 1]
+connect $skid CLK $leaf_net
+set skid_n [new_net eco_f1_skid_n]
+connect $skid QN $skid_n
+lappend ::eco_gates [list [$skid getName] SDFHx1_ASAP7_75t_L eco_f1_skid_n]
+puts "eco_fn: skid flop [$skid getName] on [$leaf_net getName]"
+
+set busy  [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy \
+             [list A [pin_net $send_data QN] B $skid_n] eco_f1_busy]
+set cap_n [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy \
+             [list A $forward_word B $busy] eco_f1_cap_n]
+set caps {}
+set cap_bs {}
+set sels {}
+set sel_bs {}
+foreach copy {0 1} {
+  set cap [gate $ring_pool NOR2x1_ASAP7_75t_R $rx $ry [list A $cap_n B $ring_rst] eco_f1_cap_$copy]
+  lappend caps $cap
+  lappend cap_bs [gate $ring_pool INVx1_ASAP7_75t_R $rx $ry [list A $cap] eco_f1_cap_b_$copy]
+  set sel [gate $ring_pool NOR2x1_ASAP7_75t_R $rx $ry [list A $skid_n B $ring_rst] eco_f1_sel_$copy]
+  lappend sels $sel
+  lappend sel_bs [gate $ring_pool INVx1_ASAP7_75t_R $rx $ry [list A $sel] eco_f1_sel_b_$copy]
+}
+connect $skid D [lindex $caps 0]
+
+# Output valid
+set valid_old [take_d $valid_reg]
+set valid_new [gate $ring_pool OR2x2_ASAP7_75t_R $rx $ry \
+                 [list A $valid_old B [lindex $sels 0]] eco_f1_out_valid]
+connect $valid_reg D $valid_new
+lappend changed_d $valid_reg
+
+# Per bit: the response register takes the input word when cap is high, the
+# output register takes the response when sel is high. Bits 0 to 7 use the
+# first copies, 8 to 15 the second.
+for {set i 0} {$i < 16} {incr i} {
+  set copy [expr {$i / 8}]
+  set resp [lindex $resp_regs $i]
+  set data [lindex $data_regs $i]
+  # The response bit's true value: the inverter on its QN
+  set resp_true ""
+  foreach iterm [[pin_net $resp QN] getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [master_of $iterm]]} {
+      set resp_true [[$iterm getInst] findITerm Y]
+      set resp_true [$resp_true getNet]
+      break
+    }
+  }
+  if {$resp_true eq ""} {
+    lassign [inst_xy $resp] x y
+    set resp_true [gate $ring_pool INVx1_ASAP7_75t_R $x $y [list A [pin_net $resp QN]] eco_f1_resp_$i]
+  }
+  # The input word bit after its input buffer
+  set port [$block findBTerm "ring_in_data\[$i\]"]
+  if {$port eq "NULL"} { error "eco_fn: no port ring_in_data\[$i\]" }
+  set in_net [$port getNet]
+  set loads {}
+  foreach iterm [$in_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  if {[llength $loads] == 1 && [string match BUF* [master_of [lindex $loads 0]]]} {
+    set in_net [[[lindex $loads 0] getInst] findITerm Y]
+    set in_net [$in_net getNet]
+  }
+  lassign [inst_xy $resp] x y
+  set old [take_d $resp]
+  set new [gate $ring_pool AO22x1_ASAP7_75t_R $x $y \
+             [list A1 [lindex $caps $copy] A2 $in_net B1 [lindex $cap_bs $copy] B2 $old] eco_f1_resp_d_$i]
+  connect $resp D $new
+  lassign [inst_xy $data] x y
+  set old [take_d $data]
+  set new [gate $ring_pool AO22x1_ASAP7_75t_R $x $y \
+             [list A1 [lindex $sels $copy] A2 $resp_true B1 [lindex $sel_bs $copy] B2 $old] eco_f1_out_d_$i]
+  connect $data D $new
+  lappend changed_d $resp $data
+}
+
+# ----------------------------------------------------------------------------
+# F-1: the skid flop joins the ring_clk chain after its nearest member
+# ----------------------------------------------------------------------------
+# The chain list of the base ($BASE/scan_chains.txt): "chain N COUNT CLOCK"
+# then one register a line. The flop after the nearest member takes the
+# skid flop's QN as its scan input; the skid flop takes the scan input and
+# scan enable that flop had.
+set chains {}
+set stream [open $base/scan_chains.txt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^chain (\d+) (\d+) (\S+)} $line -> id count clock]} {
+    lappend chains [list $id $clock]
+    set members($id) {}
+  } elseif {[string trim $line] ne ""} {
+    lappend members($id) [string trim $line]
+  }
+}
+close $stream
+set ring_chain ""
+foreach entry $chains {
+  lassign $entry id clock
+  if {$clock eq "ring_clk"} { set ring_chain $id }
+}
+if {$ring_chain eq ""} { error "eco_fn: no ring_clk chain in $base/scan_chains.txt" }
+set nearest ""
+set index 0
+foreach name $members($ring_chain) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_fn: chain member $name not found" }
+  lassign [inst_xy $inst] x y
+  set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $index] }
+  incr index
+}
+set after [lindex $nearest 1]
+if {$after == [llength $members($ring_chain)] - 1} { incr after -1 }
+set next_inst [$block findInst [lindex $members($ring_chain) [expr {$after + 1}]]]
+set si_net [pin_net $next_inst SI]
+set se_net [pin_net $next_inst SE]
+connect $skid SI $si_net
+connect $skid SE $se_net
+connect $next_inst SI $skid_n
+set members($ring_chain) [linsert $members($ring_chain) [expr {$after + 1}] [$skid getName]]
+puts "eco_fn: skid flop on chain $ring_chain after [lindex $members($ring_chain) $after]"
+set stream [open $build/scan_chains.txt w]
+foreach entry $chains {
+  lassign $entry id clock
+  puts $stream "chain $id [llength $members($id)] $clock"
+  foreach name $members($id) { puts $stream "  $name" }
+}
+close $stream
+
+# ----------------------------------------------------------------------------
+# F-2: compute reset of holding[45:16]
+# ----------------------------------------------------------------------------
+set seq_pool spare_seq
+set rst [net_named rst]
+set holding {}
+for {set i 16} {$i < 46} {incr i} { lappend holding [register u_seq/holding\[$i\]] }
+lassign [centre $holding] hx hy
+set rst_bs {}
+foreach copy {0 1} {
+  lappend rst_bs [gate $seq_pool INVx1_ASAP7_75t_R $hx $hy [list A $rst] eco_f2_rst_b_$copy]
+}
+set bit 0
+foreach reg $holding {
+  lassign [inst_xy $reg] x y
+  set old [take_d $reg]
+  set new [gate $seq_pool AND2x2_ASAP7_75t_R $x $y \
+             [list A $old B [lindex $rst_bs [expr {$bit % 2}]]] eco_f2_hold_d_[expr {$bit + 16}]]
+  connect $reg D $new
+  lappend changed_d $reg
+  incr bit
+}
+
+# ----------------------------------------------------------------------------
+# F-3: a ring commit that meets the link up is pending again
+# ----------------------------------------------------------------------------
+set ctl_pool spare_ctl
+set pending [register u_seq/commit_pending]
+set link_idle_reg [register u_ctl/link_idle]
+lassign [inst_xy $pending] px py
+set commit_mode [register u_seq/commit_mode]
+set quiet  [gate $ctl_pool NOR2x1_ASAP7_75t_R $px $py \
+              [list A [net_named seq_start] B $rst] eco_f3_quiet]
+set link_up [gate $ctl_pool NOR2x1_ASAP7_75t_R $px $py \
+              [list A [pin_net $commit_mode QN] B [net_named link_idle]] eco_f3_link_up]
+set missed [gate $ctl_pool AND2x2_ASAP7_75t_R $px $py \
+              [list A $quiet B $link_up] eco_f3_missed]
+set old [take_d $pending]
+set next_b [gate $ctl_pool AOI21x1_ASAP7_75t_R $px $py \
+              [list A1 $missed A2 [net_named seq_commit_req] B $old] eco_f3_next_b]
+set inv [take_spare $ctl_pool NOR2x1_ASAP7_75t_R $px $py]
+connect $inv A $next_b
+connect $inv B [tie_net $inv 0]
+set next [new_net eco_f3_next]
+connect $inv Y $next
+lappend ::eco_gates [list [$inv getName] NOR2x1_ASAP7_75t_R eco_f3_next]
+connect $pending D $next
+lappend changed_d $pending
+
+# ----------------------------------------------------------------------------
+# Record of the spares used
+# ----------------------------------------------------------------------------
+set stream [open $build/reports/eco_fn_spares.txt w]
+puts $stream "# spare  master  output net"
+foreach entry $::eco_gates { puts $stream [join $entry "  "] }
+close $stream
+puts "eco_fn: [llength $::eco_gates] spares used, [llength $changed_d] registers take a new D"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The changed nets: the new ones, and every net that gained or lost a pin
+# (the old D nets, the nets that the spares now read, the spares' tie nets,
+# the ring_clk leaf, the scan nets). Their wires are destroyed and routed
+# again on M2 to $top_layer.
+set changed [dict create]
+foreach net $new_nets { dict set changed [$net getName] $net }
+dict for {name net} $touched { dict set changed $name $net }
+set stream [open $build/eco_nets.txt w]
+dict for {name net} $changed { puts $stream $name }
+close $stream
+puts "eco_fn: [dict size $changed] nets to route"
+# The cells whose pins changed: the spares used, the registers with a new
+# D, the flop after the skid flop on its chain
+set stream [open $build/eco_insts.txt w]
+foreach name $used_spares { puts $stream $name }
+foreach reg $changed_d { puts $stream [$reg getName] }
+puts $stream [$next_inst getName]
+close $stream
+
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_fn: $destroyed wires destroyed"
+write_def $build/eco_edit.def
+}
+
+# ----------------------------------------------------------------------------
+# Route pass: the changed nets alone, every other wire held
+# ----------------------------------------------------------------------------
+if {$pass eq "route"} {
+  read_physical
+  read_def $build/eco_edit.def
+  set block [ord::get_db_block]
+  set stream [open $build/eco_nets.txt]
+  set changed [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $changed {
+    if {[$block findNet $name] eq "NULL"} { error "eco_fn: changed net $name not in the edited DEF" }
+  }
+  # Regions of the change: 5 um around each cell whose pins changed
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {5 * $dbu}]
+  set regions {}
+  set stream [open $build/eco_insts.txt]
+  foreach name [split [string trim [read $stream]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_fn: changed cell $name not in the edited DEF" }
+    set b [$inst getBBox]
+    lappend regions [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
+                          [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}]]
+  }
+  close $stream
+  # The shapes of a routed net: layer and box of each wire segment, and of
+  # each via's rectangle on its layers
+  proc net_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          # A via's shapes on its layers, as rectangles about its point
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set point [$piece cget -point]
+          set x [$point getX]
+          set y [$point getY]
+          foreach box [$via getBoxes] {
+            lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          set box [$shape getBox]
+          lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    return $shapes
+  }
+  # Every other net is held: it becomes special, each of its shapes a
+  # special shape of the same net, which the router keeps as it is. A net
+  # that lies on M1 to M4 alone and has a shape in a region of the change
+  # stays free: the router may move it, on M2 to M4, to make room.
+  set low_layers {M1 V1 M2 V2 M3 V3 M4}
+  set held 0
+  set free 0
+  set freed {}
+  set shape_count 0
+  foreach net [$block getNets] {
+    if {[$net getName] in $changed} continue
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      # Unrouted in the base (a single pin, or pins joined by abutment)
+      $net setSpecial
+      continue
+    }
+    set shapes [net_shapes $wire]
+    set low 1
+    set near 0
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getName] ni $low_layers} { set low 0; break }
+      if {!$near} {
+        foreach region $regions {
+          lassign $region r0 s0 r1 s1
+          if {$x1 >= $r0 && $x0 <= $r1 && $y1 >= $s0 && $y0 <= $s1} { set near 1; break }
+        }
+      }
+    }
+    if {$low && $near} {
+      lappend freed [$net getName]
+      incr free
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+    incr shape_count [llength $shapes]
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  set stream [open $build/eco_free_nets.txt w]
+  foreach name $freed { puts $stream $name }
+  close $stream
+  puts "eco_fn: $held nets held as special ($shape_count shapes), $free free nets near the change, [llength $changed] to route"
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+  global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
+  detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1
+  write_def $build/eco_routed.def
+}
+
+# ----------------------------------------------------------------------------
+# Final pass: database, netlist, extraction
+# ----------------------------------------------------------------------------
+if {$pass eq "final"} {
+  read_timing
+  read_physical
+  read_def $build/final.def
+  set block [ord::get_db_block]
+  # DEF carries no dont_touch: the spares that the ECO leaves unused get it
+  # back, as the base has them
+  set stream [open $build/reports/eco_fn_spares.txt]
+  set used {}
+  foreach line [split [read $stream] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend used [lindex [split $line] 0]
+  }
+  close $stream
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "eco_fn: $kept unused spares keep dont_touch"
+  read_constraints
+  restore_gate_ties
+  write_db $build/final.odb
+  write_sdc -no_timestamp $build/final.sdc
+  write_verilog $build/final.v
+  lift_gate_ties
+  extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+  write_spef $build/final.spef
+  foreach corner [session_corners] {
+    read_spef -corner $corner $build/final.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -through [get_nets eco_*] -group_path_count 10 -digits 1 \
+    > $build/reports/eco_fn_setup.rpt
+  report_checks -path_delay min -through [get_nets eco_*] -group_path_count 10 -digits 1 \
+    > $build/reports/eco_fn_hold.rpt
+}
