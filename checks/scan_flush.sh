@@ -3,12 +3,25 @@
 # scan_flush.sh : flush of every scan chain of a netlist
 # ============================================================================
 # Usage: checks/scan_flush.sh LEVEL [NETLIST [BLOCK_NETLIST]]   (from the project's root)
-#   LEVEL tiac_tile or tiac_top; netlists default to the sign-off runs' final.v.
+#   LEVEL tiac_tile or tiac_top; netlists default to the sign-off runs' final.v
+#   under SIGNOFF_TOP (build/signoff/tiac_top; the ECO top's is
+#   build/signoff/tiac_top_eco) and SIGNOFF_TILE (build/signoff/tiac_tile).
 #   SCAN_CYCLES sets the shift cycles (4096), WORK the build folder.
+#   CHAIN_LIST names a chain list written by the flow (scan_chains.txt:
+#   "chain N LENGTH CLOCK", then one flop a line); each chain it lists must
+#   flush at its listed length. Without it no list is read.
+#
+# The chains are learnt from the netlist by simulation: random bits go in
+# at every scan input, and each chain's length is the lag after which its
+# scan output gives them back. A chain that the ECO makes longer (the
+# ring_clk chain 39 with a spare flop put to use) is measured as it is.
 
 level=${1:-tiac_tile}
 work=${WORK:-build/checks/scan_flush/$level}
 cycles=${SCAN_CYCLES:-4096}
+signoff_top=${SIGNOFF_TOP:-build/signoff/tiac_top}
+signoff_tile=${SIGNOFF_TILE:-build/signoff/tiac_tile}
+chain_list=${CHAIN_LIST:-}
 
 fail() {
   echo "scan_flush: $1"
@@ -21,14 +34,14 @@ fail() {
 # ----------------------------------------------------------------------------
 case "$level" in
   tiac_tile)
-    netlist=${2:-build/signoff/tiac_tile/layout/final.v}
+    netlist=${2:-$signoff_tile/layout/final.v}
     block_netlist=""
     chains=4
     wrapper=tests/checks/scan_flush_tile_dut.sv
     ;;
   tiac_top)
-    netlist=${2:-build/signoff/tiac_top/layout/final.v}
-    block_netlist=${3:-build/signoff/tiac_tile/layout/final.v}
+    netlist=${2:-$signoff_top/layout/final.v}
+    block_netlist=${3:-$signoff_tile/layout/final.v}
     chains=40
     wrapper=tests/checks/scan_flush_top_dut.sv
     ;;
@@ -37,9 +50,11 @@ case "$level" in
     ;;
 esac
 
-for file in $netlist $block_netlist $wrapper tests/checks/scan_flush_tb.sv; do
+for file in $netlist $block_netlist $chain_list $wrapper tests/checks/scan_flush_tb.sv; do
   [ -f "$file" ] || fail "no $file" "cannot run"
 done
+echo "scan_flush: $level, netlists $netlist $block_netlist"
+[ -n "$chain_list" ] && echo "scan_flush: chain list $chain_list"
 mkdir -p "$work" || fail "cannot make $work" "cannot run"
 
 # ----------------------------------------------------------------------------
@@ -67,7 +82,7 @@ grep -q "SCAN FLUSH DONE" "$work/sim.log" || fail "the shift did not finish; see
 # Judge: each chain gives back its input after its length, every stage
 # inverting, and the chains hold every scan flop of the netlist
 # ----------------------------------------------------------------------------
-python3 - "$work/trace.txt" "$chains" "$level" $netlist $block_netlist <<'EOF'
+python3 - "$work/trace.txt" "$chains" "$level" "$chain_list" $netlist $block_netlist <<'EOF'
 import re
 import sys
 
@@ -76,8 +91,8 @@ import numpy
 sys.path.insert(0, "checks")
 import slvt_share
 
-trace, chains, level = sys.argv[1], int(sys.argv[2]), sys.argv[3]
-netlists = sys.argv[4:]
+trace, chains, level, chain_list = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
+netlists = sys.argv[5:]
 
 # The shortest run of bits that must agree after the lag
 COMPARED = 256
@@ -103,28 +118,117 @@ applied = numpy.array(applied, dtype=numpy.int8)
 seen = numpy.array(seen, dtype=numpy.int8)
 cycles = len(applied)
 
-# Scan flops of the flattened netlist. Spare flops (instances named
-# spare_*, scripts/spare_cells.tcl) stand outside the chains with their
-# inputs tied: each module counts them as a cell of their own, so that the
-# flattening multiplies them by the module's copies.
-SPARE_FLOP = re.compile(r"\b(SDFH\w*)\s+\\?spare_[\w$]*\s*\(")
-MODULE = re.compile(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", re.S)
+# Scan flops of the flattened netlist. A spare flop (scripts/spare_cells.tcl:
+# an instance named spare_*) stands outside the chains while its clock pin
+# is tied: its CLK net is driven by a tie cell, or is a constant, as
+# checks/flat_timing.tcl reads it. Each module counts those as a cell of
+# their own, so that the flattening multiplies them by the module's copies.
+# A spare flop with a clock (one that a metal-only ECO has put to use) is a
+# scan flop and must be on a chain.
+DECLARATIONS = slvt_share.DECLARATIONS | {"module"}
+CONSTANT = re.compile(r"^[0-9]*'[sS]?[bB][01]+$")
+
+
+def instances(text):
+    """(module, master, name, {pin: net}) of every instance of a netlist."""
+    stream = list(slvt_share.tokens(text))
+    module = None
+    index = 0
+    while index < len(stream):
+        if stream[index] == "endmodule":
+            module = None
+            index += 1
+            continue
+        end = index
+        depth = 0
+        while end < len(stream) and (stream[end] != ";" or depth):
+            if stream[end] in "({[":
+                depth += 1
+            elif stream[end] in ")}]":
+                depth -= 1
+            end += 1
+        statement = stream[index:end]
+        index = end + 1
+        if not statement:
+            continue
+        if statement[0] == "module":
+            module = statement[1]
+            continue
+        if statement[0] in DECLARATIONS or module is None or len(statement) < 3 or statement[1] == "#":
+            continue
+        pins = {}
+        position = 3
+        while position < len(statement):
+            if statement[position] == "." and position + 2 < len(statement) and statement[position + 2] == "(":
+                depth = 0
+                net = []
+                for cursor in range(position + 2, len(statement)):
+                    if statement[cursor] == "(":
+                        depth += 1
+                        if depth == 1:
+                            continue
+                    elif statement[cursor] == ")":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    net.append(statement[cursor])
+                pins[statement[position + 1]] = "".join(net)
+                position = cursor + 1
+            else:
+                position += 1
+        yield module, statement[0], statement[1].lstrip("\\"), pins
+
+
 text = "".join(open(path).read() for path in netlists)
+tied_spares = {}
+used_spares = []
 try:
     modules = slvt_share.parse_verilog(text)
-    for found in MODULE.finditer(text):
-        spares = len(SPARE_FLOP.findall(found.group(2)))
-        if spares and found.group(1) in modules:
-            modules[found.group(1)]["spare SDFH"] = spares
+    tie_nets = {}
+    flops = []
+    for module, master, name, pins in instances(text):
+        if master.startswith("TIE"):
+            tie_nets.setdefault(module, set()).update(net for net in pins.values() if net)
+        elif master.startswith("SDFH") and name.split("/")[-1].startswith("spare_"):
+            flops.append((module, name, pins.get("CLK", "")))
+    for module, name, clock in flops:
+        if clock and (clock in tie_nets.get(module, set()) or CONSTANT.match(clock)):
+            tied_spares[module] = tied_spares.get(module, 0) + 1
+        else:
+            used_spares.append(f"{module}/{name}")
+    for module, count in tied_spares.items():
+        if module in modules:
+            modules[module]["spare SDFH"] = count
     _, cells = slvt_share.flatten_verilog(modules, level)
 except (slvt_share.CannotJudge, IndexError) as error:
     print(f"scan_flush: cannot count the scan flops: {error}")
     finish("FAIL", "no figure (cannot run)")
 spare_flops = cells.get("spare SDFH", 0)
 scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDFH")) - spare_flops
+for name in used_spares:
+    print(f"scan_flush: spare flop {name} has a clock, counted as a scan flop")
+
+# The chain list, where given: {chain: length}
+listed = {}
+if chain_list:
+    try:
+        with open(chain_list) as stream:
+            for line in stream:
+                found = re.match(r"^chain (\d+) (\d+) (\S+)$", line)
+                if found:
+                    listed[int(found.group(1))] = int(found.group(2))
+                elif not re.match(r"^\s+\S+$", line):
+                    raise ValueError(f"unparsed line {line.strip()!r}")
+    except (OSError, ValueError) as error:
+        print(f"scan_flush: cannot read the chain list {chain_list}: {error}")
+        finish("FAIL", "no figure (cannot run)")
+    if not listed or max(listed) >= chains:
+        print(f"scan_flush: the chain list {chain_list} lists chains {sorted(listed)}, not within 0 to {chains - 1}")
+        finish("FAIL", "no figure (cannot run)")
 
 lengths = []
 broken = []
+off_list = []
 for chain in range(chains):
     found = None
     for lag in range(1, cycles - COMPARED + 1):
@@ -145,11 +249,18 @@ for chain in range(chains):
         continue
     lengths.append(lag)
     print(f"scan_flush: chain {chain}: length {lag}, {'inverted' if inverted else 'not inverted'}")
+    if chain in listed and listed[chain] != lag:
+        off_list.append(chain)
+        print(f"scan_flush: chain {chain}: length {lag}, the chain list gives {listed[chain]}")
 
 total = sum(lengths)
 print(f"scan_flush: {total} flops on the chains, {scan_flops} scan flops in the netlist, {spare_flops} spare flops apart")
+if listed:
+    print(f"scan_flush: {len(listed)} chains of the chain list compared with their flushed length")
 if broken:
     finish("FAIL", f"{len(broken)} of {chains} chains broken, first {broken[0]}")
+if off_list:
+    finish("FAIL", f"{len(off_list)} of {len(listed)} listed chains off their listed length, first {off_list[0]}")
 if total != scan_flops:
     finish("FAIL", f"chains hold {total} of {scan_flops} scan flops ({spare_flops} spare flops apart)")
 finish("PASS", f"{chains} chains flushed, {total} flops, longest {max(lengths)}, {spare_flops} spare flops apart")

@@ -3,8 +3,14 @@
 # ============================================================================
 # Checks utilization, outline, keep-outs, pin sides and layers, macro
 # orientation, scan chains and the routing layers that the flow sets.
+# Environment: LEVEL, BUILD and THREADS as for the flow's stages; STAGE
+# names the database read, $BUILD/$STAGE.odb (default place, so final on
+# the ECO top's build/tiac_top_eco); the chain list is
+# $BUILD/scan_chains.txt.
 source [file dirname [info script]]/../flow/load.tcl
-read_db $build/place.odb
+set stage place
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} { set stage $::env(STAGE) }
+read_db $build/$stage.odb
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set faults {}
@@ -127,6 +133,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set chains 0
 set on_chain 0
+set chained [dict create]
 set file [open $build/scan_chains.txt]
 set last ""
 while {[gets $file line] >= 0} {
@@ -136,28 +143,56 @@ while {[gets $file line] >= 0} {
     set last ""
   } elseif {[regexp {^\s+(\S+)$} $line -> last]} {
     incr on_chain
+    dict incr chained $last
   }
 }
 if {$last ne "" && [regexp {sync[^/]*[./]meta} $last]} { lappend faults "a chain ends on $last" }
 close $file
-# Spare flops (scripts/spare_cells.tcl) stand outside the chains with
-# their inputs tied, and are counted apart
+
+# A spare flop (scripts/spare_cells.tcl: named spare_*) stands outside the
+# chains while its clock pin is tied: its clock net is driven by a tie cell,
+# as checks/flat_timing.tcl reads it. A spare flop that a metal-only ECO has
+# put to use has a clock, and is counted as a scan flop that must be on a
+# chain.
+proc spare_tied_clock {inst} {
+  if {![string match spare_* [lindex [split [$inst getName] /] end]]} { return 0 }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set used_spares 0
+set off_chain {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+  if {[string match SDFH* $name] && [spare_tied_clock $inst]} {
     incr spare_flops
   } elseif {[string match SDFH* $name]} {
     incr scan_flops
+    if {[string match spare_* [lindex [split [$inst getName] /] end]]} { incr used_spares }
     if {[[$inst findITerm SI] getNet] eq "NULL"} { lappend faults "[$inst getName] has an open SI" }
+    if {[dict exists $chained [$inst getName]]} {
+      dict unset chained [$inst getName]
+    } else {
+      lappend off_chain [$inst getName]
+    }
   }
   if {[string match DFFHQN* $name]} { incr plain_flops }
 }
-puts "check_targets: $chains chains, $on_chain flops on chains, $scan_flops scan flops, $plain_flops plain flops, $spare_flops spare flops"
+puts "check_targets: $chains chains, $on_chain flops on chains, $scan_flops scan flops ($used_spares spare flops in use), $plain_flops plain flops, $spare_flops spare flops with a tied clock"
 if {$chains != $chain_count} { lappend faults "$chains chains, wanted $chain_count" }
 if {$on_chain != $scan_flops} { lappend faults "$on_chain flops on chains of $scan_flops scan flops" }
+if {[llength $off_chain]} {
+  lappend faults "[llength $off_chain] scan flops on no chain, first [lindex $off_chain 0]"
+}
+if {[dict size $chained]} {
+  lappend faults "[dict size $chained] chain entries name no scan flop, first [lindex [dict keys $chained] 0]"
+}
 if {$plain_flops} { lappend faults "$plain_flops flops without scan" }
 
 # ----------------------------------------------------------------------------

@@ -40,6 +40,31 @@ expect_failure() {
   esac
 }
 
+# Runs one check, given its name and command, on a good input that a
+# changed check must still pass
+expect_pass() {
+  name=$1
+  shift
+  log=$work/$name.log
+  "$@" > "$log" 2>&1
+  status=$?
+  line=$(grep "^CHECK \|^FIGURE " "$log" | tail -1)
+  case "$line" in
+    "CHECK "*" PASS "*)
+      if [ $status -eq 0 ]; then
+        echo "GOOD $name: passed as expected: $line"
+      else
+        echo "GOOD $name: printed PASS but exited $status"
+        missed=$((missed + 1))
+      fi
+      ;;
+    *)
+      echo "GOOD $name: did not pass: ${line:-no CHECK line}; see $log"
+      missed=$((missed + 1))
+      ;;
+  esac
+}
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -90,6 +115,22 @@ expect_failure clock_cells python3 scripts/clock_cells.py $cases/clock_and_gate.
 expect_failure scan_flush_spare env SCAN_CYCLES=512 WORK=$work/scan_flush_spare \
   sh checks/scan_flush.sh tiac_tile $cases/scan_spare_tile.v
 
+# A spare flop with its clock connected that no chain holds: counted as a
+# scan flop, not set apart
+expect_failure scan_flush_clocked_spare env SCAN_CYCLES=512 WORK=$work/scan_flush_clocked_spare \
+  sh checks/scan_flush.sh tiac_tile $cases/scan_clocked_spare_tile.v
+
+# A spare flop in use on chain 1, against a chain list that misses it
+expect_failure scan_flush_chain_list env SCAN_CYCLES=512 WORK=$work/scan_flush_chain_list \
+  CHAIN_LIST=$cases/scan_used_spare_tile.chains \
+  sh checks/scan_flush.sh tiac_tile $cases/scan_used_spare_tile.v
+
+# The same netlist against the list that holds the spare flop at its place
+# must pass: a used spare flop is counted on its chain
+expect_pass scan_flush_used_spare env SCAN_CYCLES=512 WORK=$work/scan_flush_used_spare \
+  CHAIN_LIST=$cases/scan_used_spare_tile_good.chains \
+  sh checks/scan_flush.sh tiac_tile $cases/scan_used_spare_tile.v
+
 # Tile drop of 1.8%, over its 1.5% share
 expect_failure ir_split python3 checks/ir_split.py $cases/ir_tile_over.json $cases/ir_top_within.json
 
@@ -106,11 +147,41 @@ else
   missed=$((missed + 1))
 fi
 
+# The same netlist placed, against the chain list that misses the spare
+# flop in use: scripts/check_targets.tcl prints no CHECK line, and its
+# small case breaks the tile's other targets too, so the scan fault itself
+# is looked for. With the list that holds the flop, no scan fault may show.
+for list in scan_used_spare_tile scan_used_spare_tile_good; do
+  dir=$work/check_targets_$list
+  rm -rf "$dir" && mkdir -p "$dir" && cp $cases/$list.chains "$dir/scan_chains.txt"
+  NETLIST=$cases/scan_used_spare_tile.v TOP=tiac_tile UTILIZATION=30 OUT=$dir/place.odb \
+    openroad -no_init -exit tests/checks/make_placed_case.tcl > "$dir.case.log" 2>&1
+  LEVEL=tiac_tile BUILD=$dir THREADS=1 openroad -no_init -exit scripts/check_targets.tcl > "$dir.log" 2>&1
+  status=$?
+  counted=$(grep -c "check_targets: 4 chains, .* 9 scan flops (1 spare flops in use), 0 plain flops, 1 spare flops with a tied clock" "$dir.log")
+  faults=$(grep "check_targets: FAIL .*\(scan flops\|chain entries\)" "$dir.log")
+  if [ $list = scan_used_spare_tile ]; then
+    if [ $status -ne 0 ] && [ "$counted" = 1 ] && echo "$faults" | grep -q "FAIL 1 scan flops on no chain, first spare_g01_dff_0"; then
+      echo "BAD check_targets_spare: failed as expected: $(echo "$faults" | tr '\n' ';')"
+    else
+      echo "BAD check_targets_spare: did not fail on a spare flop in use that the chain list misses; see $dir.log"
+      missed=$((missed + 1))
+    fi
+  else
+    if [ "$counted" = 1 ] && [ -z "$faults" ]; then
+      echo "GOOD check_targets_used_spare: the spare flop in use is counted on its chain"
+    else
+      echo "GOOD check_targets_used_spare: did not count the spare flop in use on its chain; see $dir.log"
+      missed=$((missed + 1))
+    fi
+  fi
+done
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 if [ $missed -ne 0 ]; then
-  echo "BAD INPUTS FAIL: $missed checks did not fail on their bad input"
+  echo "BAD INPUTS FAIL: $missed checks did not fail on their bad input or pass on their good one"
   exit 1
 fi
 echo "BAD INPUTS PASS: every check failed on its bad input"
