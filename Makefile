@@ -28,7 +28,7 @@ TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed t
                            $(wildcard rtl/*.sv))
 TOP_RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
+.PHONY: all tile top signoff figures figures-eco excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -272,6 +272,61 @@ build/checks/fig_flat_%.log: FORCE
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
 	grep "^CHECK \|^FIGURE " $(FIGURES_LOG)
+
+# The same own checks on the ECO top of release 1.4 (flow/eco_fn.tcl writes
+# build/tiac_top_eco from release 1.3's routed top; sign-off of
+# signoff/tiac_top_eco.toml writes build/signoff/tiac_top_eco), with the
+# tile's netlist and parasitics from the tile's own sign-off: make -j4
+# figures-eco. The tile does not change, so its figures are not repeated.
+# Each check takes the ECO's paths from its arguments or from SIGNOFF_TOP;
+# every log is in build/checks/eco/ and figures.log gathers their CHECK
+# lines. The scan flush compares each flushed chain with the ECO's chain
+# list; the clock cells are counted on ring_clk too, where the ECO clocks
+# the spare flop; the commit alignment runs the ECO's patched bench and
+# model (ECO_SRC) on the netlists.
+ECO_TOP          ?= build/tiac_top_eco
+ECO_SIGNOFF      ?= build/signoff/tiac_top_eco
+ECO_SRC          ?= build/eco/src
+TILE_SIGNOFF     ?= build/signoff/tiac_tile
+ECO_CHECKS       ?= build/checks/eco
+ECO_FIGURES_LOG  := $(ECO_CHECKS)/figures.log
+ECO_ENV           = SIGNOFF_TOP=$(ECO_SIGNOFF) SIGNOFF_TILE=$(TILE_SIGNOFF)
+ECO_FIGURE_LOGS  := $(ECO_CHECKS)/fig_slvt.log $(ECO_CHECKS)/fig_ir_split.log \
+                    $(ECO_CHECKS)/fig_flush_idle.log $(ECO_CHECKS)/fig_clock_cells.log \
+                    $(ECO_CHECKS)/fig_clock_over_tiles.log $(ECO_CHECKS)/fig_alignment.log \
+                    $(addprefix $(ECO_CHECKS)/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
+
+$(ECO_CHECKS)/fig_slvt.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-python3 checks/slvt_share.py $(ECO_SIGNOFF)/layout/final.v > $@ 2>&1
+$(ECO_CHECKS)/fig_ir_split.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-$(ECO_ENV) python3 checks/ir_split.py > $@ 2>&1
+$(ECO_CHECKS)/fig_flush_idle.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-$(ECO_ENV) CHAIN_LIST=$(ECO_TOP)/scan_chains.txt WORK=$(ECO_CHECKS)/scan_flush/tiac_top \
+	  sh checks/scan_flush.sh tiac_top > $@ 2>&1
+	-$(ECO_ENV) WORK=$(ECO_CHECKS)/idle_ratio sh checks/idle_ratio.sh >> $@ 2>&1
+	-$(ECO_ENV) WORK=$(ECO_CHECKS)/xprop_netlist sh checks/xprop_netlist.sh >> $@ 2>&1
+$(ECO_CHECKS)/fig_clock_cells.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(ECO_TOP)/final.v > $@ 2>&1
+	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(ECO_TOP)/final.v --clock ring_clk >> $@ 2>&1
+$(ECO_CHECKS)/fig_clock_over_tiles.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-ODB=$(ECO_TOP)/final.odb $(OPENROAD) scripts/clock_over_tiles.tcl > $@ 2>&1
+$(ECO_CHECKS)/fig_alignment.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-ALIGN_SRC=$(ECO_SRC) ALIGN_WORK=$(ECO_CHECKS)/alignment \
+	  sh tests/unit/top/alignment.sh --netlist $(ECO_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v > $@ 2>&1
+$(ECO_CHECKS)/fig_flat_%.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-$(ECO_ENV) CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=$(ECO_CHECKS)/flat_timing/$* \
+	  sta -no_init -exit checks/flat_timing.tcl > $@ 2>&1
+
+figures-eco: $(ECO_FIGURE_LOGS)
+	cat $(ECO_FIGURE_LOGS) > $(ECO_FIGURES_LOG)
+	grep "^CHECK \|^FIGURE " $(ECO_FIGURES_LOG)
 
 # Report excerpts in runs/ from a run's final databases and sign-off
 # reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off

@@ -7,10 +7,13 @@
 #   CORNER        SS, TT or FF                (SS)
 #   MODE          func or shift               (func)
 #   TOP, BLOCK    top and block design names  (tiac_top, tiac_tile)
-#   TOP_NETLIST   build/signoff/$TOP/layout/final.v
-#   BLOCK_NETLIST build/signoff/$BLOCK/layout/final.v
-#   TOP_SPEF      build/signoff/$TOP/parasitics/$CORNER.spef
-#   BLOCK_SPEF    build/signoff/$BLOCK/parasitics/$CORNER.spef
+#   SIGNOFF_TOP   the top's sign-off folder   (build/signoff/$TOP; the
+#                 ECO top's is build/signoff/tiac_top_eco)
+#   SIGNOFF_BLOCK the block's sign-off folder (build/signoff/$BLOCK)
+#   TOP_NETLIST   $SIGNOFF_TOP/layout/final.v
+#   BLOCK_NETLIST $SIGNOFF_BLOCK/layout/final.v
+#   TOP_SPEF      $SIGNOFF_TOP/parasitics/$CORNER.spef
+#   BLOCK_SPEF    $SIGNOFF_BLOCK/parasitics/$CORNER.spef
 #   SDC           constraints/$TOP.$MODE.sdc, and constraints/$TOP.${MODE}_scan.sdc
 #                 after it where that exists (sign-off's func mode reads both)
 #   LIBERTY_EXTRA Liberty files of macros   (the SRAM's)
@@ -45,10 +48,12 @@ set corner        [setting CORNER SS]
 set mode          [setting MODE func]
 set top           [setting TOP tiac_top]
 set block         [setting BLOCK tiac_tile]
-set top_netlist   [setting TOP_NETLIST build/signoff/$top/layout/final.v]
-set block_netlist [setting BLOCK_NETLIST build/signoff/$block/layout/final.v]
-set top_spef      [setting TOP_SPEF build/signoff/$top/parasitics/$corner.spef]
-set block_spef    [setting BLOCK_SPEF build/signoff/$block/parasitics/$corner.spef]
+set signoff_top   [setting SIGNOFF_TOP build/signoff/$top]
+set signoff_block [setting SIGNOFF_BLOCK build/signoff/$block]
+set top_netlist   [setting TOP_NETLIST $signoff_top/layout/final.v]
+set block_netlist [setting BLOCK_NETLIST $signoff_block/layout/final.v]
+set top_spef      [setting TOP_SPEF $signoff_top/parasitics/$corner.spef]
+set block_spef    [setting BLOCK_SPEF $signoff_block/parasitics/$corner.spef]
 set sdc_default   [list constraints/$top.$mode.sdc]
 if {[file exists constraints/$top.${mode}_scan.sdc]} { lappend sdc_default constraints/$top.${mode}_scan.sdc }
 set sdc           [setting SDC $sdc_default]
@@ -65,6 +70,8 @@ if {$block_view ne ""} {
   set block_spef    $block_view
 }
 
+puts "flat_timing: top netlist $top_netlist, parasitics $top_spef"
+puts "flat_timing: block netlist $block_netlist, parasitics $block_spef"
 if {$corner ni {SS TT FF}} { cannot_run "CORNER is $corner, not SS, TT or FF" }
 foreach file [list $top_netlist $block_netlist $top_spef $block_spef {*}$sdc {*}$extra_libs] {
   if {![file readable $file]} { cannot_run "no file $file" }

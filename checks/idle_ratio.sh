@@ -3,7 +3,11 @@
 # idle_ratio.sh : link-down power over workload power
 # ============================================================================
 # Usage: checks/idle_ratio.sh   (from the project's root)
-#   TOP_NETLIST, BLOCK_NETLIST  netlists (default: the sign-off runs' final.v)
+#   TOP_NETLIST, BLOCK_NETLIST  netlists (default: the sign-off runs' final.v
+#                               under SIGNOFF_TOP and SIGNOFF_TILE)
+#   SIGNOFF_TOP, SIGNOFF_TILE   the levels' sign-off folders
+#                               (build/signoff/tiac_top, build/signoff/tiac_tile;
+#                               the ECO top's is build/signoff/tiac_top_eco)
 #   STIM                        stimulus (default: build/vectors/workload/stim.hex,
 #                               else random samples of the bench's own)
 #   CYCLES, LINK_DOWN, WINDOW   run length, link drop and start of the
@@ -11,8 +15,10 @@
 #   WORK                        build folder (build/checks/idle_ratio)
 #   CELLS                       cell models folder (build/checks/cells)
 
-top_netlist=${TOP_NETLIST:-build/signoff/tiac_top/layout/final.v}
-block_netlist=${BLOCK_NETLIST-build/signoff/tiac_tile/layout/final.v}
+signoff_top=${SIGNOFF_TOP:-build/signoff/tiac_top}
+signoff_tile=${SIGNOFF_TILE:-build/signoff/tiac_tile}
+top_netlist=${TOP_NETLIST:-$signoff_top/layout/final.v}
+block_netlist=${BLOCK_NETLIST-$signoff_tile/layout/final.v}
 stim=${STIM-build/vectors/workload/stim.hex}
 cycles=${CYCLES:-2950}
 link_down=${LINK_DOWN:-2000}
@@ -45,6 +51,7 @@ for file in $top_netlist $block_netlist $sdc tests/checks/idle_ratio_tb.sv; do
   [ -f "$file" ] || fail "no $file" "cannot run"
 done
 mkdir -p "$work" || fail "cannot make $work" "cannot run"
+echo "idle_ratio: netlists $top_netlist $block_netlist"
 
 # Both runs share the stimulus; the link-down run holds link_active low
 # from LINK_DOWN on, with the ADC inputs still toggling. The window opens

@@ -3,8 +3,12 @@
 # ir_split.py : static IR drop of tile and top, shared
 # ============================================================================
 # Usage: checks/ir_split.py [TILE_REPORT TOP_REPORT]   (from the project's root)
+# The reports default to report.json in the levels' sign-off folders:
+# SIGNOFF_TILE (build/signoff/tiac_tile) and SIGNOFF_TOP
+# (build/signoff/tiac_top; the ECO top's is build/signoff/tiac_top_eco).
 
 import json
+import os
 import re
 import sys
 
@@ -13,8 +17,8 @@ import sys
 LEVEL_LIMIT_PCT = 1.5
 
 DEFAULT_REPORTS = [
-    ("tiac_tile", "build/signoff/tiac_tile/report.json"),
-    ("tiac_top",  "build/signoff/tiac_top/report.json"),
+    ("tiac_tile", os.path.join(os.environ.get("SIGNOFF_TILE") or "build/signoff/tiac_tile", "report.json")),
+    ("tiac_top",  os.path.join(os.environ.get("SIGNOFF_TOP") or "build/signoff/tiac_top", "report.json")),
 ]
 
 
@@ -76,6 +80,7 @@ def main(argv):
     passed = True
     try:
         for level, path in reports:
+            print(f"ir_split: {level} report {path}")
             rails = worst_drop(level, path)
             for rail, share in sorted(rails.items()):
                 print(f"ir_split: {level} {rail} {share:.3f}% of the supply")

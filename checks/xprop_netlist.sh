@@ -3,7 +3,11 @@
 # xprop_netlist.sh : the four-state check on the final netlists
 # ============================================================================
 # Usage: checks/xprop_netlist.sh   (from the project's root)
-#   TOP_NETLIST, BLOCK_NETLIST  netlists (default: the sign-off runs' final.v)
+#   TOP_NETLIST, BLOCK_NETLIST  netlists (default: the sign-off runs' final.v
+#                               under SIGNOFF_TOP and SIGNOFF_TILE)
+#   SIGNOFF_TOP, SIGNOFF_TILE   the levels' sign-off folders
+#                               (build/signoff/tiac_top, build/signoff/tiac_tile;
+#                               the ECO top's is build/signoff/tiac_top_eco)
 #   CELLS                       cell models folder (build/checks/cells)
 #   WORK                        build folder (build/checks/xprop_netlist)
 #
@@ -12,8 +16,10 @@
 # place of the RTL. The bench imports the package, so the package's RTL
 # file comes first. The design file that xprop.sh reads is written here,
 # in the work folder.
-top_netlist=${TOP_NETLIST:-build/signoff/tiac_top/layout/final.v}
-block_netlist=${BLOCK_NETLIST-build/signoff/tiac_tile/layout/final.v}
+signoff_top=${SIGNOFF_TOP:-build/signoff/tiac_top}
+signoff_tile=${SIGNOFF_TILE:-build/signoff/tiac_tile}
+top_netlist=${TOP_NETLIST:-$signoff_top/layout/final.v}
+block_netlist=${BLOCK_NETLIST-$signoff_tile/layout/final.v}
 cells=${CELLS:-build/checks/cells}
 work=${WORK:-build/checks/xprop_netlist}
 

@@ -27,12 +27,15 @@ lane when every moved edge gives outputs that differ from the record.
 
 import argparse
 import copy
+import os
 import sys
 from pathlib import Path
 
 import numpy as np
 
-ROOT = Path(__file__).resolve().parents[3]
+# The model is read from ALIGN_SRC where set (the ECO's patched copy of the
+# tree, build/eco/src), else from the project's root.
+ROOT = Path(os.environ.get("ALIGN_SRC") or Path(__file__).resolve().parents[3]).resolve()
 sys.path.insert(0, str(ROOT / "model"))
 
 from tiac_model import (COMMIT_DELAY, LANES, LATENCY, RingTiming,  # noqa: E402

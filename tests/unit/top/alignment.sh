@@ -11,6 +11,9 @@
 #   ALIGN_WORK          build folder (default build/topctl/alignment)
 #   ALIGN_RUNS          bench runs (default "workload overload")
 #   ALIGN_JOBS          Verilator build jobs (default 4)
+#   ALIGN_SRC           tree that holds the bench (tb/tiac_tb.sv) and the
+#                       model (model/vectors.py) (default the project's
+#                       root; the ECO's patched copy is build/eco/src)
 #
 # The top-level bench plays its own runs with alignment_rec.sv bound into
 # it, which records cor_valid, cor_ovr and cor_data of every cycle.
@@ -46,6 +49,9 @@ work=${ALIGN_WORK:-build/topctl/alignment}
 runs=${ALIGN_RUNS:-workload overload}
 bench=tests/unit/top
 jobs=${ALIGN_JOBS:-4}
+src=${ALIGN_SRC:-.}
+# alignment.py reads the model from the same tree
+export ALIGN_SRC="$src"
 mkdir -p "$work" || exit 1
 work=$(cd "$work" && pwd)
 
@@ -54,6 +60,10 @@ fail() {
   echo "CHECK alignment FAIL no figure (cannot run)"
   exit 1
 }
+
+for file in "$src/model/vectors.py" "$src/tb/tiac_tb.sv"; do
+  [ -f "$file" ] || fail "no $file"
+done
 
 # ----------------------------------------------------------------------------
 # Vectors of the runs, in the work folder's own build/vectors
@@ -65,7 +75,7 @@ for run in $runs; do
   run_args="$run_args --run $run"
 done
 # shellcheck disable=SC2086
-python3 model/vectors.py --out "$work/build/vectors" $run_args > "$work/vectors.log" 2>&1 ||
+python3 "$src/model/vectors.py" --out "$work/build/vectors" $run_args > "$work/vectors.log" 2>&1 ||
   fail "vector generation failed; see $work/vectors.log"
 
 # ----------------------------------------------------------------------------
@@ -101,7 +111,7 @@ rm -rf "$work/obj"
 verilator --binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT --x-initial unique --x-assign unique --top-module tiac_tb \
   --output-split 20000 --output-split-cfuncs 1000 $options \
-  --Mdir "$work/obj" -o tiac_tb $design tb/tiac_tb.sv $bench/alignment_rec.sv \
+  --Mdir "$work/obj" -o tiac_tb $design "$src/tb/tiac_tb.sv" $bench/alignment_rec.sv \
   > "$work/build.log" 2>&1
 [ -x "$work/obj/tiac_tb" ] || fail "Verilator failed; see $work/build.log"
 echo "alignment: $level bench built in $(( $(date +%s) - began )) s"
