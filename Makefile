@@ -294,6 +294,7 @@ ECO_ENV           = SIGNOFF_TOP=$(ECO_SIGNOFF) SIGNOFF_TILE=$(TILE_SIGNOFF)
 ECO_FIGURE_LOGS  := $(ECO_CHECKS)/fig_slvt.log $(ECO_CHECKS)/fig_ir_split.log \
                     $(ECO_CHECKS)/fig_flush_idle.log $(ECO_CHECKS)/fig_clock_cells.log \
                     $(ECO_CHECKS)/fig_clock_over_tiles.log $(ECO_CHECKS)/fig_alignment.log \
+                    $(ECO_CHECKS)/fig_targets.log \
                     $(addprefix $(ECO_CHECKS)/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
 
 $(ECO_CHECKS)/fig_slvt.log: FORCE
@@ -315,6 +316,13 @@ $(ECO_CHECKS)/fig_clock_cells.log: FORCE
 $(ECO_CHECKS)/fig_clock_over_tiles.log: FORCE
 	mkdir -p $(ECO_CHECKS)
 	-ODB=$(ECO_TOP)/final.odb $(OPENROAD) scripts/clock_over_tiles.tcl > $@ 2>&1
+# Floorplan, pin, scan and routing-layer targets on the ECO's final
+# database, its chains against the ECO's chain list (no CHECK line: its
+# verdict line is gathered)
+$(ECO_CHECKS)/fig_targets.log: FORCE
+	mkdir -p $(ECO_CHECKS)
+	-LEVEL=tiac_top BUILD=$(abspath $(ECO_TOP)) STAGE=final THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_targets.tcl > $@ 2>&1
 $(ECO_CHECKS)/fig_alignment.log: FORCE
 	mkdir -p $(ECO_CHECKS)
 	-ALIGN_SRC=$(ECO_SRC) ALIGN_WORK=$(ECO_CHECKS)/alignment \
@@ -326,7 +334,7 @@ $(ECO_CHECKS)/fig_flat_%.log: FORCE
 
 figures-eco: $(ECO_FIGURE_LOGS)
 	cat $(ECO_FIGURE_LOGS) > $(ECO_FIGURES_LOG)
-	grep "^CHECK \|^FIGURE " $(ECO_FIGURES_LOG)
+	grep "^CHECK \|^FIGURE \|^check_targets: \(PASS\|FAIL\)" $(ECO_FIGURES_LOG)
 
 # Report excerpts in runs/ from a run's final databases and sign-off
 # reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off

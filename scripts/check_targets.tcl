@@ -235,19 +235,28 @@ set route_script [open $project/flow/route.tcl]
 set text [read $route_script]
 close $route_script
 if {![regexp "set top_layer $top_layer" $text]} { lappend faults "route.tcl does not route $level up to $top_layer" }
+# A routed database (STAGE final) is read by path and shape, as
+# scripts/clock_over_tiles.tcl reads it; a placed one has no wires.
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireShapeItr]
-  $decoder begin $wire
-  while {[$decoder next shape]} {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
-      lappend faults "net [$net getName] on [$layer getName]"
-      break
+  set above ""
+  $paths begin $wire
+  while {$above eq "" && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set layer [$piece cget -layer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set above [$layer getName]
+        break
+      }
     }
   }
+  if {$above ne ""} { lappend faults "net [$net getName] on $above" }
 }
 
 # ----------------------------------------------------------------------------
