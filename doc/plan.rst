@@ -1154,8 +1154,13 @@ check                      spares
 =========================  ==================================================
 checks/utilization.tcl     counted as cells, so the tile's band includes them
 checks/slvt_share.py       counted as cells, none of them SLVT
-checks/scan_flush.sh       spare flops counted apart from the chains
-scripts/check_targets.tcl  spare flops counted apart from the chains
+checks/scan_flush.sh       a spare flop whose clock pin is tied (its CLK net
+                           driven by a tie cell, or a constant) is counted
+                           apart from the chains; a spare flop with a clock
+                           is a scan flop and must be on a chain
+scripts/check_targets.tcl  the same rule; every scan flop must be named in
+                           the chain list, and every entry of the list must
+                           name a scan flop
 checks/flat_timing.tcl     a spare flop with a tied clock is counted apart
                            as untimed, and any other flop without a clock
                            edge fails the check
@@ -1171,3 +1176,88 @@ Sign-off needs no entry for the spares. Its early run (``signoff run
 --early``) on both spared placements passes the constrained, sdc,
 exceptions and placement checks. The routed and signed-off levels with
 spares have not been run.
+
+A spare flop that a metal-only ECO connects as a register (release 1.4:
+its clock from a ``ring_clk`` leaf, its D from new logic, on chain 39 at
+its place) is no longer set apart by any of these checks: its clock pin is
+on a clock net, not on a tie net. Up to release 1.3 checks/scan_flush.sh
+and scripts/check_targets.tcl set apart every flop named ``spare_*``, so
+such a flop would have been counted apart while on a chain (one flop more
+on the chains than scan flops), and a clocked spare flop left off every
+chain would have passed. Both now read the clock pin, as
+checks/flat_timing.tcl does.
+
+checks/scan_flush.sh learns the chains from the netlist by simulation:
+each chain's length is the lag after which its scan output gives back the
+bits shifted in, so a chain that the ECO makes longer is measured as it is,
+and the chain count (40 at the top) does not change. With ``CHAIN_LIST``
+set to a chain list of the flow (``scan_chains.txt``) it also compares
+each listed chain's flushed length with the listed one; ``make
+figures-eco`` gives it ``build/tiac_top_eco/scan_chains.txt``.
+scripts/check_targets.tcl reads ``$BUILD/scan_chains.txt``, matches the
+scan flops by name against it, and with ``STAGE=final`` reads a final
+database in place of the placement.
+
+Each changed check was seen to fail on a bad input
+(tests/checks/run_bad_inputs.sh, cases in tests/cases/checks/): a clocked
+spare flop on no chain (scan_clocked_spare_tile.v: ``CHECK scan_flush FAIL
+chains hold 8 of 9 scan flops``), and a spare flop in use on chain 1
+against a chain list that misses it (scan_used_spare_tile.v with
+scan_used_spare_tile.chains: ``CHECK scan_flush FAIL 1 of 4 listed chains
+off their listed length``; check_targets.tcl on the same netlist placed by
+tests/checks/make_placed_case.tcl: ``FAIL 1 scan flops on no chain, first
+spare_g01_dff_0``). With the list that holds the flop
+(scan_used_spare_tile_good.chains) both count it on its chain: ``CHECK
+scan_flush PASS 4 chains flushed, 9 flops, longest 4, 1 spare flops
+apart``, and no scan fault from check_targets.tcl. Release 1.3's versions
+of the two checks pass the first case and fail the good one.
+
+On release 1.3's build (run release_1_3, read only) the changed checks
+give release 1.3's figures: scripts/check_targets.tcl 20 spare flops with a
+tied clock on the tile's placement and 67 on the top's, PASS at both levels
+(and on both final databases with ``STAGE=final``); checks/scan_flush.sh
+with each level's chain list: tile 4 chains, 2,904 flops, 20 spare flops
+apart, PASS; top 40 chains, 30,458 flops, longest 1,017, 227 spare flops
+apart, PASS, every listed chain at its listed length. Each chain's line is
+the same as in release 1.3's log.
+
+The own checks run on the ECO top with ``make -j4 figures-eco``: the same
+scripts as ``make figures``, pointed at ``build/tiac_top_eco`` and
+``build/signoff/tiac_top_eco``, with the tile's netlist, parasitics and
+report from ``build/signoff/tiac_tile`` (the tile does not change, so its
+own figures are not repeated). Logs are in ``build/checks/eco/``, gathered
+in ``build/checks/eco/figures.log``. Each script takes the ECO's files as
+follows; every default is the path that it read up to release 1.3.
+
+============================  =================================================
+check                         ECO top's files
+============================  =================================================
+checks/flat_timing.tcl        ``SIGNOFF_TOP`` (netlist and each corner's
+                              parasitics) and ``SIGNOFF_BLOCK``; func and
+                              shift at SS and FF
+checks/scan_flush.sh          ``SIGNOFF_TOP``, ``SIGNOFF_TILE``, ``CHAIN_LIST``
+checks/idle_ratio.sh          ``SIGNOFF_TOP``, ``SIGNOFF_TILE``
+checks/xprop_netlist.sh       ``SIGNOFF_TOP``, ``SIGNOFF_TILE``
+checks/ir_split.py            ``SIGNOFF_TOP``, ``SIGNOFF_TILE`` (each folder's
+                              report.json)
+checks/slvt_share.py          the netlist, as its argument
+scripts/clock_cells.py        ``build/tiac_top_eco/final.v``, as its argument;
+                              clk and ring_clk
+scripts/clock_over_tiles.tcl  ``ODB=build/tiac_top_eco/final.odb``
+scripts/check_targets.tcl     ``BUILD=build/tiac_top_eco STAGE=final``
+tests/unit/top/alignment.sh   ``--netlist`` with both netlists, and
+                              ``ALIGN_SRC=build/eco/src`` for the ECO's
+                              patched bench and model
+============================  =================================================
+
+Through these paths pointed at release 1.3's build, flat timing func SS
+gave release 1.3's lines unchanged (setup +10.0 ps, hold +24.9 ps, skew
+36.2 ps, insertion 466.2 ps, 227 spare flops with a tied clock, PASS), and
+the SLVT share (11.7% of 54,953 cells), IR split (0.243% and 1.323%),
+clock cells (clk: 1,210 cells, 65 delay buffers; ring_clk: 33 cells, 115
+register clock pins, 0 delay buffers), clock wire over the tiles (PASS)
+and check_targets.tcl on the top's final database (PASS) gave release
+1.3's figures. The other three flat runs, the idle ratio, the four-state
+check and the alignment were not run through the new paths. No ECO top
+existed when these were run, so ``make figures-eco`` itself has not run on
+one.

@@ -431,6 +431,16 @@ checks/xprop_netlist.sh runs xprop.sh's bench and judgement on the final
 netlists; it failed on run release_1_1's netlists (858 unknown bits, all on
 scan_out[37] to [39]) before the scan outputs were gated.
 
+The three rows on spare flops (release 1.4; design review record, row
+RV4-1) were run with ``tests/checks/run_bad_inputs.sh`` on commit 3eb8a9e,
+on the cases ``scan_clocked_spare_tile.v``, ``scan_used_spare_tile.v`` and
+its two chain lists; their last column is release_1_3's build or the good
+chain list. A spare flop is set apart only while its clock pin is tied;
+doc/plan.rst section 6.5 gives the rule and the checks' runs on the ECO top
+(``make figures-eco``). Beside the bad inputs, the script runs two good
+ones that a changed check must pass (lines ``GOOD``): the spare flop in use
+with the chain list that holds it, for scan_flush.sh and check_targets.tcl.
+
 ==================  ==============================  ===============================  ===============================
 check               bad input                       bad input result                 release_1_2
 ==================  ==============================  ===============================  ===============================
@@ -449,9 +459,18 @@ checks/             registers that keep running     FAIL, 100.0%                
 idle_ratio.sh       with the link down                                               mW)
 checks/             chain 3 cut at the scan output  FAIL, 1 of 4 chains broken       PASS, tile 4 chains, top 40
 scan_flush.sh                                                                        chains, 30,458 flops
+checks/             a spare flop with its clock     FAIL, chains hold 8 of 9 scan    release_1_3's netlists: 20
+scan_flush.sh       connected on no chain           flops (1 spare flops apart)      spare flops apart (tile), 227
+                                                                                     (top), as before
+checks/             a spare flop in use on chain    FAIL, 1 of 4 listed chains off   with the list that holds it:
+scan_flush.sh       1, against a chain list that    their listed length              PASS, 9 flops, 1 spare flops
+                    misses it                                                        apart
 checks/ir_split.py  tile drop of 1.8%               FAIL, tiac_tile 1.800%           PASS, 0.243% and 1.323%
 scripts/            lane 0 moved out of its         FAIL, lane 0 placed in column 3  PASS (CI placement)
 check_targets.tcl   column, one supply pin open
+scripts/            a placed netlist with a spare   FAIL, 1 scan flops on no chain,  with the list that holds it:
+check_targets.tcl   flop in use, against a chain    first spare_g01_dff_0            no scan fault; release_1_3:
+                    list that misses it                                              20 and 67 spare flops apart
 ==================  ==============================  ===============================  ===============================
 
 10. Coverage and mutants

@@ -112,6 +112,7 @@ The project needs these installed tools:
 | `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a, 26 minutes beside sign-off on run release_1_3's build) |
 | `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
 | `make boundary-table RUN=NAME` | the ECO's boundary setup table (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
+| `make figures-eco` | the own checks on release 1.4's ECO top (`build/tiac_top_eco`, `build/signoff/tiac_top_eco`) with the tile's own sign-off: SLVT share, IR split, scan flush against the ECO's chain list, idle ratio, four-state check, clock cells on clk and ring_clk, clock wire over the tiles, scan and layer targets on the final database, commit alignment on the netlists with the ECO's patched bench and model (`build/eco/src`), flat timing in both modes at SS and FF; logs in `build/checks/eco/`, gathered in `build/checks/eco/figures.log` (doc/plan.rst, section 6.5). The tile's figures are not repeated |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each (tile 4 minutes, top 15 minutes in run release_1_3), then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
 
