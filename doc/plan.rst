@@ -1221,6 +1221,39 @@ apart, PASS; top 40 chains, 30,458 flops, longest 1,017, 227 spare flops
 apart, PASS, every listed chain at its listed length. Each chain's line is
 the same as in release 1.3's log.
 
+The ECO's shape was tried at full size on copies of release 1.3's top
+(outputs in ``build/checks/eco_case/``, not committed):
+tests/cases/checks/make_eco_spare_case.py writes the top's netlist with
+``spare_ring0_dff_0`` clocked from a ``ring_clk`` leaf net
+(``clknet_4_14__leaf_ring_clk_free``), its D and SE from the first flop of
+chain 39, and first on chain 39, with the chain list written again;
+tests/cases/checks/make_eco_spare_db.tcl does the same on the final
+database. Each can leave the flop clocked but off every chain.
+
+=========================  ==============================  ==============================
+check                      flop first on chain 39          flop clocked, on no chain
+=========================  ==============================  ==============================
+checks/scan_flush.sh       PASS, 40 chains, 30,459 flops,  FAIL, chains hold 30,458 of
+                           chain 39 114, 226 spare flops   30,459 scan flops
+                           apart
+scripts/check_targets.tcl  PASS, 7,227 flops on chains,    FAIL, 7,226 flops on chains of
+(``STAGE=final``)          1 spare flop in use, 66 with a  7,227; first off chain
+                           tied clock                      spare_ring0_dff_0
+release 1.3's              FAIL, chains hold 30,459 of     not run
+scan_flush.sh              30,458 scan flops
+release 1.3's              7,227 flops on chains of 7,226  7,226 of 7,226 (no fault)
+check_targets.tcl          (a fault)
+=========================  ==============================  ==============================
+
+Release 1.3's check_targets.tcl reads ``place.odb`` only: it was given the
+copy under that name, and its count line is quoted. Its routing-layer
+section called ``odb::dbWireShapeItr``, which this OpenROAD lacks, and
+stopped there on every routed database; a placed database has no wires, so
+that section had never run. It now reads each wire by path and shape, as
+scripts/clock_over_tiles.tcl does: on release 1.3's tile final database
+with the top layer set to M3 in a copy of the script it lists 3,774 nets
+on M4 and 239 on M5.
+
 The own checks run on the ECO top with ``make -j4 figures-eco``: the same
 scripts as ``make figures``, pointed at ``build/tiac_top_eco`` and
 ``build/signoff/tiac_top_eco``, with the tile's netlist, parasitics and
