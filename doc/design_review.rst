@@ -630,3 +630,242 @@ full run then showed (runs/release_1_3.rst, section 3).
      - Plan sections out of order and section 4.3's budget out of date.
      - watch
      - Open: section 4.3 keeps release 1.0's figures as a record.
+
+5. Review of the release 1.4 ECO patches
+========================================
+
+One reviewer who had no part in the patches worked cases through them
+before the ECO runs. The material was the RTL patch (eco/rtl.patch), the
+interface specification (sections 3 to 6), the bench patch
+(eco/bench.patch) with eco/bench_eco.sh, signoff/tiac_top_eco.toml with its
+includes, and the draft of the ECO's edit pass (flow/eco_fn.tcl, not
+committed when it was read). The structural assumptions of the edit pass
+were checked on release 1.3's final netlist, DEF and chain list (run
+release_1_3's build). No ECO database existed, so nothing below was timed
+or routed.
+
+These were run, all in the review's build folder (``build/review/`` of its
+worktree, scripts not committed):
+
+- the combinational cones of release 1.3's final netlist, evaluated from the
+  kit's Liberty functions (TT views) with flop outputs and ports as sources,
+  for every net and register that the edit pass reads or changes;
+- the edit pass's choices (spare flop, ``ring_clk`` leaf, place in the
+  chain, nets destroyed and routed again) emulated from the DEF placement;
+- ``tiac_ring`` alone with the RTL patch (Verilator 5.046), four F-1 cases:
+  0 errors;
+- ``sh eco/bench_eco.sh eco`` and ``rel13``: 12 of 12 runs pass on the
+  patched RTL with 31 ECO tests passing; on release 1.3's RTL 7 of 12 runs
+  fail, with 25 of the 31 ECO tests failing and 6 passing;
+- the same bench on two mutants of the RTL patch: M1, F-3's set without
+  ``commit_mode``, and M2, the plan's draft that RV4-4 names (the clear at
+  ``seq_commit_req`` with ``link_idle`` instead of ``commit_launch``);
+- the patched bench with probes in ``tiac_seq`` and ``tiac_ring`` (runs
+  ``linkdown``, ``ring``, ``anticorr`` and ``resets``, seeds 11 to 13), for
+  the cycles in which the tests' cases actually fall.
+
+5.1 Rows of the plan review
+---------------------------
+
+The design review record, section "Review of the release 1.4 plan", holds
+rows RV4-1 to RV4-6. Their state after the patches is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - id
+     - state
+     - test or run
+   * - RV4-1
+     - Open. checks/scan_flush.sh and scripts/check_targets.tcl still set
+       apart every SDFH flop named ``spare_*``, not only those with a tied
+       clock pin. The edit pass puts ``spare_ring0_dff_1`` on chain 39, so
+       the flush of the ECO's netlist would count 30,459 chained flops
+       against 30,458 scan flops and fail. ``make figures-eco`` is a
+       placeholder that fails.
+     - None yet.
+   * - RV4-2
+     - Done in the edit pass. Every net that matches
+       ``clknet_*leaf_ring_clk*`` is one of the 16 leaves of
+       ``ring_clk_free``. The emulated pass takes ``spare_ring0_dff_1``
+       (99.414, 32.670 um) and leaf ``clknet_4_13__leaf_ring_clk_free``,
+       whose driver is 0.81 um away. It inserts the flop on chain 39
+       between ``u_ring/ctrl[1]`` and ``u_ring/step[4]`` with that chain's
+       scan enable (``u_ring/net7630``). The chain list is in shift order:
+       for all 113 members, each SI comes from the previous member's QN with
+       no inverter between them.
+     - Emulation on release 1.3's DEF; the shift hold of the two new hops
+       (leaf 4_14 to 4_13, 4_13 to 4_11) is not timed.
+   * - RV4-3
+     - Open. The route pass routes signal and clock nets on M2 to M4, but
+       the edit pass removes wiring above M4 (RV4-7).
+     - ECO sign-off, ``[frozen]`` (not run).
+   * - RV4-4
+     - Fixed. The patch keeps the clear at ``commit_launch``. A CMD commit
+       during a running ring commit gives COMMITS 2. The probe puts the CMD
+       write's ``acc_stage`` 1 at x+15 and the second launch at x+38.
+     - Test ``F-3 second-commit``. It passes on the patch and on release
+       1.3, as the specification states. It fails on mutant M2 with
+       "COMMITS 1, expected 2".
+   * - RV4-5
+     - Done by reading. The Makefile's ``signoff`` target runs
+       ``tiac_tile`` and ``tiac_top`` without ``--record``. Only
+       ``tiac_top_eco`` records.
+     - Not run.
+   * - RV4-6
+     - Partly met. The tests of F-1 to F-3 fail on release 1.3, except the
+       two whose outcome is the same in both releases (``F-3 link x+36``,
+       ``F-3 second-commit``). The tests of F-4 and F-5 pass on both. The
+       F-4 test shows nothing of the design (RV4-9).
+     - ``bench_eco.sh rel13``: ``F-1 case6``, ``F-1 random``, ``F-2
+       power-up`` and ``compute-reset`` (3 seeds), ``F-3 link x+20`` to
+       ``x+35`` and ``F-3 window`` fail.
+
+5.2 Findings
+------------
+
+The table below gives each fault that the review found, with its case,
+its severity and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 38
+
+   * - id
+     - case and result
+     - severity
+     - test or run
+   * - RV4-7
+     - The edit pass destroys the whole wire of every net that gains or loses
+       a pin, then routes the net again on M2 to M4. The emulated pass
+       touches 108 nets, not counting the spares' tie nets. Three of them
+       have M5 wire and VIA45 cuts in release 1.3's DEF: ``net305``
+       (``ring_in_data[8]`` after its input buffer), and ``u_ring/_0741_``
+       and ``u_ring/_0783_`` (the old D nets of ``ring_out_data[11]`` and
+       ``[0]``). Those shapes disappear, so the ECO's ``[frozen]`` check on
+       V4 and up fails. Fix: keep the base wiring of a net that only gains
+       or loses a pin, or keep its shapes on V4 and up fixed, and route only
+       the new connections.
+     - blocks release
+     - ECO sign-off ``[frozen]`` (not run). Found from the DEF's NETS
+       section.
+   * - RV4-8
+     - F-2's and F-3's gates read net ``rst`` (``u_rst_sync`` copy 0,
+       which resets the tiles, the time base and the ring node).
+       ``tiac_seq``'s registers reset on ``rst_seq`` (copy 2). The copies
+       have the same D, clock and asynchronous reset, so they hold the same
+       value in every cycle. The new D of ``commit_pending`` matched the
+       patched RTL in 100,000 random samples with the copies equal. It
+       differed in 2,256 of 100,000 samples with the copies unequal.
+       Equivalence then rests on sign-off proving the copies equal, and
+       the ECO joins fanout that the copies keep apart. Fix: read
+       ``rst_seq``.
+     - watch
+     - ECO sign-off equiv (not run).
+   * - RV4-9
+     - Test ``F-4`` cannot fail. It counts the CMD spur start and the spur
+       reads in the stimulus, and the updates in the model's list, and
+       reads nothing from the design. Its line says that spur reads are
+       granted outside W+29 to W+60, but no check measures this. A design
+       that stalls spur reads for the whole update passes it. The vector
+       run compares the spur results.
+     - must fix
+     - None. The grant (``sp_rd_gnt`` against ``lts_read``) needs a check
+       that reaches inside the design, as ``gate_check.sh`` does.
+   * - RV4-10
+     - No test starts a window update at x+35, x+36 or x+37 of a dropped ring
+       commit. Mutant M1 passes all 12 runs. M1 drops the ``commit_mode``
+       term, so it sets the request again although a window update that
+       started at x+36 carries it. The result is a second ring commit and
+       COMMITS one too high. By reading, the patched RTL gives the specified
+       outcome in each case. At x+35 ``seq_commit_req`` does not rise. At
+       x+36 it rises with ``commit_mode`` low in x+37. At x+37
+       ``seq_start`` is high in the same cycle.
+     - must fix
+     - None. A window that holds 255 accepted samples before the link
+       drops can close at W = x+14 to x+16 once the link returns.
+   * - RV4-11
+     - ``F-3 second-commit`` does not check that the CMD write's
+       ``acc_stage`` 1 falls in x+1 to x+37. If the write came after x+37,
+       the RV4-4 fault would also give COMMITS 2. The probe measures x+15,
+       and one ``ring_clk`` cycle is 11.25 ``clk`` cycles.
+     - watch
+     - Probe run ``linkdown``.
+   * - RV4-12
+     - No new test has a ring reset during a skid. The skid is reached once
+       in each of runs ``resets`` seeds 11 and 13, and F-1's random test
+       has no ring reset. In the ``tiac_ring`` simulation, the held word
+       is dropped, ``ring_out_valid`` is low from the edge after
+       ``ring_rst`` rises, and a request after the reset is served. The
+       edit pass gates ``cap`` and ``sel`` with ``ring_rst``. The request
+       set again after a second link return during the relaunch (y+20 to
+       y+35) was checked by reading only.
+     - watch
+     - Review's ``tiac_ring`` simulation, case 3.
+   * - RV4-13
+     - The ECO phases run by run name and do nothing for a run that they do
+       not know. Neither the bench nor eco/bench_eco.sh counts the ECO
+       tests (31 in the five runs), so a test that stops running does not
+       fail.
+     - watch
+     - None.
+   * - RV4-14
+     - Chain 39 grows from 113 to 114 flops. SDFHx1 has only QN, so its
+       scan output no longer inverts the input. checks/scan_flush.sh
+       derives the expected inversion from the measured length, so it
+       holds. The test equipment's patterns must come from the ECO's chain
+       list, which the edit pass writes again.
+     - watch
+     - ``make figures-eco`` (not written yet).
+   * - RV4-15
+     - The nets that only gain a load are routed again whole, and their
+       delays change at every existing load: ``ring_rst`` (31 loads),
+       ``rst``, ``seq_start``, ``seq_commit_req``, ``forward_word`` (16
+       loads), the scan enable ``u_ring/net7630`` and the leaf
+       ``clknet_4_13__leaf_ring_clk_free``.
+     - watch
+     - ECO sign-off timing (not run).
+
+5.3 Checked with no fault found
+-------------------------------
+
+The cases below were worked through and gave the outcome that the
+specification states.
+
+- The F-1 gate mapping holds on release 1.3's netlist. ``state`` is one-hot
+  and ``state[1]`` is SEND_DATA. Its D reads only ``state[4]`` (SEND_HEAD),
+  ``ring_in_valid`` and the ring reset. The valid register's OA21 reads
+  ``state[1]`` or ``state[4]`` with ``ring_in_valid`` low. The AND2 on that
+  OA21's A1 equals ``forward_word`` in all 256 combinations of its 8
+  sources. Each ``response`` bit has an inverter on its QN. Each
+  ``ring_in_data`` bit has one input buffer. The old D of every
+  ``ring_out_data`` bit equals ``response`` in the SEND_DATA cycle (3,000
+  random samples a bit). ``cap``, ``sel`` and the skid flop's D are gated
+  by ``ring_rst``. The old D nets of ``response``, ``ring_out_data`` and
+  ``ring_out_valid`` carry the ring reset already.
+- The F-3 gate mapping holds with the reset copies equal (RV4-8). The QN
+  of ``commit_mode`` is its inverse: its D matched the RTL in 200,000
+  random samples. ``seq_start``, ``link_idle`` and ``seq_commit_req`` are
+  true-polarity nets, the same ones that ``tiac_ctl``'s ``commit_ring``
+  reads.
+- F-2's AND2 with the inverted reset matches the patch. A word-0 read in
+  the first cycle after a compute reset is held to r+35 and loads all 46
+  bits from the cleared SRAMs, so a word-1 read then returns 0, as in
+  release 1.3. A word-1 or word-2 read first returns 0 only with the
+  patch (tests ``F-2 power-up`` and ``compute-reset``).
+- F-1 back to back. From the SEND_DATA cycle h+4, four packets in eight
+  consecutive cycles each leave two cycles after they arrive, in order. A
+  request header for this node that ends a skid finds ``state`` IDLE and is
+  served. A response packet in the SEND_DATA cycle takes the skid. Traffic
+  after an idle cycle takes the direct path again. ``skid_valid`` is never
+  high in CROSS or SEND_HEAD, so the skid never meets CROSS's write of
+  ``response``. The probe counts 79 skid cycles that continue and 8 local
+  headers that end a skid in run ``anticorr``.
+- F-3 with the link returning in y+20 to y+35 of a relaunch: the request
+  is set again at y+37 and relaunched once ``link_idle`` is high, and
+  COMMITS counts only the ``ctl_commit`` that carries it.
+- The spare pools hold every gate that the edit pass takes. ``u_ring``
+  gives 1 of 2 SDFHx1, 32 of 66 AO22, 4 of 6 INV, 4 of 6 NOR2, 2 of 2
+  NAND2 and 1 of 4 OR2. ``u_seq`` gives 30 of 60 AND2 and 2 of 2 INV.
+  ``u_ctl`` gives 3 of 4 NOR2, 1 of 2 AND2 and 1 of 2 AOI21.
