@@ -793,9 +793,10 @@ its severity and the test or run that covers it.
      - watch
      - Probe run ``linkdown``.
    * - RV4-12
-     - No new test has a ring reset during a skid. The skid is reached once
-       in each of runs ``resets`` seeds 11 and 13, and F-1's random test
-       has no ring reset. In the ``tiac_ring`` simulation, the held word
+     - No new test has a ring reset during a skid. The probe finds one ring
+       reset during a skid in each of runs ``resets`` seeds 11 and 13, where
+       no ECO test looks at the ring output, and F-1's random test has no
+       ring reset. In the ``tiac_ring`` simulation, the held word
        is dropped, ``ring_out_valid`` is low from the edge after
        ``ring_rst`` rises, and a request after the reset is served. The
        edit pass gates ``cap`` and ``sel`` with ``ring_rst``. The request
