@@ -255,7 +255,7 @@ $(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb
 	  $(ECO_STAGE_ENV) PASS=edit $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_edit.log 2>&1 && \
 	  $(ECO_STAGE_ENV) PASS=route $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_route.log 2>&1 && \
 	  $(PYTHON_EXE) scripts/eco_splice.py $(ECO)/eco_edit.def $(ECO)/eco_routed.def \
-	    $(ECO)/eco_nets.txt $(ECO)/final.def > $(ECO)/eco_splice.log 2>&1 && \
+	    $(ECO)/eco_nets.txt $(ECO)/eco_free_nets.txt $(ECO)/final.def > $(ECO)/eco_splice.log 2>&1 && \
 	  $(ECO_STAGE_ENV) PASS=final $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_final.log 2>&1 && \
 	  cp $< $(ECO)/final.done; }
 

@@ -9,36 +9,43 @@
 #
 # The registers and nets are found by query on the base database. The base
 # netlist has SDFHx1 scan flops: D carries the register's next state and QN
-# its inverse. The patch's gates take the old D net of each changed register
-# as one input and drive the register's D pin:
+# its inverse. A changed register's old D net becomes an input of the
+# patch's gate, which drives the register's D pin:
 #
 #   F-1 (u_ring, ring_clk)
 #     skid_valid    spare flop, D = cap, QN = skid_n; clock from the nearest
 #                   ring_clk leaf; on the ring_clk scan chain at its place
-#     busy          NAND2(state[1]_QN, skid_n)       SEND_DATA or skid
+#     busy          NAND2(SEND_DATA_QN, skid_n)        SEND_DATA or skid
 #     cap_n         NAND2(forward_word, busy)
-#     cap           NOR2(cap_n, ring_rst), two copies    word into the skid
+#     cap           NOR2(cap_n, ring_rst), two copies  word into the skid
 #     cap_b         INV(cap), two copies
-#     sel           NOR2(skid_n, ring_rst), two copies   skid word out
-#     sel_b         INV(sel), two copies
 #     response[i]   AO22(cap, ring_in_data[i], cap_b, D_old)
-#     ring_out_data[i]  AO22(sel, response[i], sel_b, D_old)
-#     ring_out_valid    OR2(D_old, sel)
+#     skid          INV(skid_n)
+#     out_busy      OR2(SEND_DATA, skid), two copies
+#     out_busy_b    AND2(SEND_DATA_QN, skid_n), two copies
+#   The output register needs no new gate: each bit's D logic reads
+#   SEND_DATA on two pins (the OA211's !SEND_DATA and the SEND_DATA term of
+#   its C input, or the send OR2 of ring_out_valid), which move to out_busy
+#   and out_busy_b, so that the register takes the response whenever the
+#   output is busy.
 #   F-2 (u_seq, clk)
-#     rst_b         INV(rst), two copies
+#     rst_b         INV(rst_seq), two copies
 #     holding[i]    AND2(D_old, rst_b), i = 16 to 45
-#   F-3 (u_seq, clk; gates in the u_ctl pool)
-#     quiet         NOR2(seq_start, rst)
+#   F-3 (u_seq, clk)
+#     quiet         NOR2(seq_start, rst_seq)
 #     link_up       NOR2(commit_mode_QN, link_idle)   ring commit, link up
 #     missed        AND2(quiet, link_up)
 #     next_b        AOI21(missed, seq_commit_req, D_old)
 #     commit_pending    NOR2(next_b, 0)
+#   F-1's capture gates and AO22s come from the u_ring pool; every other
+#   gate is the nearest free spare of its kind in any group.
 #
 # The one-hot bit of SEND_DATA is state[1] (Yosys's recoding of the node's
 # state register); forward_word is the AND2 whose output enables both the
 # forwarded header and the forwarded data word into the output register.
-# Both are asserted below by structure, and sign-off's equiv and rtl checks
-# prove the result against the patched RTL.
+# These and the output bits' D logic are asserted below by structure, and
+# sign-off's equiv and rtl checks prove the result against the patched RTL.
+# No existing net that the ECO touches has wire above M4 (asserted).
 #
 # Routing (signoff help closing, ECO notes: the detailed router on a routed
 # database rips up and reroutes its neighbours on every layer): the changed
@@ -190,6 +197,30 @@ proc centre {insts} {
 }
 set ::eco_gates {}
 set changed_d {}
+set changed_cells {}
+
+# Whether a net has wire or vias above M4 (V4 and up), which the ECO must
+# leave as the base has them
+proc high_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      if {[[$piece cget -layer] getName] ni {M1 V1 M2 V2 M3 V3 M4}} { return 1 }
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getTopLayer] getName] ni {M1 M2 M3 M4}} { return 1 }
+      }
+    }
+  }
+  return 0
+}
 
 # ----------------------------------------------------------------------------
 # F-1: skid in the ring node
@@ -198,21 +229,58 @@ set ring_pool spare_ring
 set ring_rst  [net_named ring_rst]
 set send_data [register u_ring/state\[1\]]
 set valid_reg [register u_ring/ring_out_valid]
+set sd_n      [pin_net $send_data QN]
+# SEND_DATA true: the inverter on state[1]'s QN
+set sd ""
+foreach iterm [$sd_n getITerms] {
+  if {[$iterm isInputSignal] && [string match INV* [master_of $iterm]]} {
+    set sd [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$sd eq ""} { error "eco_fn: no inverter on state\[1\]'s QN" }
 
-# forward_word: the valid register's D is OA21(forward_word, other, !rst)
-set valid_d [pin_net $valid_reg D]
-set valid_drv [driver $valid_d]
+# forward_word: the valid register's D is OA21(forward_word, send, !rst),
+# send = OR2(SEND_DATA, SEND_HEAD and no input)
+set valid_drv [driver [pin_net $valid_reg D]]
 if {![string match OA21* [master_of $valid_drv]]} { error "eco_fn: ring_out_valid D is not an OA21" }
 set forward_word [pin_net [$valid_drv getInst] A1]
 if {![string match AND2* [master_of [driver $forward_word]]]} { error "eco_fn: forward_word is not an AND2" }
+set send_or [driver [pin_net [$valid_drv getInst] A2]]
+if {![string match OR2* [master_of $send_or]]} { error "eco_fn: ring_out_valid's send term is not an OR2" }
 
+# Each output data bit's D is OA211(response, !SEND_DATA, !rst, C) with C
+# high in SEND_DATA: C is an AO221 whose C pin is SEND_DATA, or (bit 12) an
+# AO21 whose B pin is the send OR2 above. With busy = SEND_DATA or skid in
+# place of SEND_DATA on those pins, the bit takes the response whenever
+# busy, as the patched RTL's output register does; the register's own D
+# nets do not change.
+set data_a2 {}
+set data_c {}
 set data_regs {}
-set resp_regs {}
 for {set i 0} {$i < 16} {incr i} {
-  lappend data_regs [register u_ring/ring_out_data\[$i\]]
-  lappend resp_regs [register u_ring/response\[$i\]]
+  set reg [register u_ring/ring_out_data\[$i\]]
+  lappend data_regs $reg
+  set drv [[driver [pin_net $reg D]] getInst]
+  if {![string match OA211* [[$drv getMaster] getName]]} { error "eco_fn: ring_out_data\[$i\] D is not an OA211" }
+  if {[[pin_net $drv A2] getName] ne [$sd_n getName]} { error "eco_fn: ring_out_data\[$i\] A2 is not !SEND_DATA" }
+  lappend data_a2 [$drv findITerm A2]
+  set c_drv [[driver [pin_net $drv C]] getInst]
+  set c_master [[$c_drv getMaster] getName]
+  if {[string match AO221* $c_master] && [[pin_net $c_drv C] getName] eq [$sd getName]} {
+    lappend data_c [$c_drv findITerm C]
+  } elseif {[string match AO21* $c_master] && [[pin_net $c_drv B] getName] eq [[$send_or getNet] getName]} {
+    # through the send OR2, whose SEND_DATA pin moves below
+  } else {
+    error "eco_fn: ring_out_data\[$i\] C term has no SEND_DATA pin"
+  }
 }
-lassign [centre [concat $data_regs $resp_regs]] rx ry
+set sd_pins [concat $data_c [list [[$send_or getInst] findITerm A]]]
+if {[[pin_net [$send_or getInst] A] getName] ne [$sd getName]} { error "eco_fn: the send OR2's A is not SEND_DATA" }
+lassign [centre $data_regs] ox oy
+
+set resp_regs {}
+for {set i 0} {$i < 16} {incr i} { lappend resp_regs [register u_ring/response\[$i\]] }
+lassign [centre $resp_regs] rx ry
 
 # The skid flop, on the ring_clk leaf whose driver is nearest
 set skid [take_spare $ring_pool SDFHx1_ASAP7_75t_L $rx $ry]
@@ -234,72 +302,65 @@ connect $skid QN $skid_n
 lappend ::eco_gates [list [$skid getName] SDFHx1_ASAP7_75t_L eco_f1_skid_n]
 puts "eco_fn: skid flop [$skid getName] on [$leaf_net getName]"
 
-set busy  [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy \
-             [list A [pin_net $send_data QN] B $skid_n] eco_f1_busy]
-set cap_n [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy \
-             [list A $forward_word B $busy] eco_f1_cap_n]
+# Capture: a word to forward while busy, out of ring reset (near the skid
+# flop and the response registers)
+set busy_r [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy [list A $sd_n B $skid_n] eco_f1_busy]
+set cap_n  [gate $ring_pool NAND2x1_ASAP7_75t_R $sx $sy [list A $forward_word B $busy_r] eco_f1_cap_n]
 set caps {}
 set cap_bs {}
-set sels {}
-set sel_bs {}
 foreach copy {0 1} {
   set cap [gate $ring_pool NOR2x1_ASAP7_75t_R $rx $ry [list A $cap_n B $ring_rst] eco_f1_cap_$copy]
   lappend caps $cap
   lappend cap_bs [gate $ring_pool INVx1_ASAP7_75t_R $rx $ry [list A $cap] eco_f1_cap_b_$copy]
-  set sel [gate $ring_pool NOR2x1_ASAP7_75t_R $rx $ry [list A $skid_n B $ring_rst] eco_f1_sel_$copy]
-  lappend sels $sel
-  lappend sel_bs [gate $ring_pool INVx1_ASAP7_75t_R $rx $ry [list A $sel] eco_f1_sel_b_$copy]
 }
 connect $skid D [lindex $caps 0]
 
-# Output valid
-set valid_old [take_d $valid_reg]
-set valid_new [gate $ring_pool OR2x2_ASAP7_75t_R $rx $ry \
-                 [list A $valid_old B [lindex $sels 0]] eco_f1_out_valid]
-connect $valid_reg D $valid_new
-lappend changed_d $valid_reg
+# Output select: busy and its inverse near the output registers' D logic,
+# from the nearest groups
+set skid_t [gate spare_ INVx1_ASAP7_75t_R $ox $oy [list A $skid_n] eco_f1_skid]
+set busys {}
+set busy_ns {}
+foreach copy {0 1} {
+  lappend busys   [gate spare_ OR2x2_ASAP7_75t_R $ox $oy [list A $sd B $skid_t] eco_f1_out_busy_$copy]
+  lappend busy_ns [gate spare_ AND2x2_ASAP7_75t_R $ox $oy [list A $sd_n B $skid_n] eco_f1_out_busy_b_$copy]
+}
+set index 0
+foreach iterm $data_a2 {
+  set inst [$iterm getInst]
+  connect $inst A2 [lindex $busy_ns [expr {$index % 2}]]
+  lappend changed_cells $inst
+  incr index
+}
+set index 0
+foreach iterm $sd_pins {
+  set inst [$iterm getInst]
+  connect $inst [[$iterm getMTerm] getName] [lindex $busys [expr {$index % 2}]]
+  lappend changed_cells $inst
+  incr index
+}
 
-# Per bit: the response register takes the input word when cap is high, the
-# output register takes the response when sel is high. Bits 0 to 7 use the
-# first copies, 8 to 15 the second.
+# Response: the input word when cap is high. Bits 0 to 7 use the first
+# copies, 8 to 15 the second. The input bit is taken after its input buffer,
+# or at the port where the buffered net has wire above M4.
 for {set i 0} {$i < 16} {incr i} {
   set copy [expr {$i / 8}]
   set resp [lindex $resp_regs $i]
-  set data [lindex $data_regs $i]
-  # The response bit's true value: the inverter on its QN
-  set resp_true ""
-  foreach iterm [[pin_net $resp QN] getITerms] {
-    if {[$iterm isInputSignal] && [string match INV* [master_of $iterm]]} {
-      set resp_true [[$iterm getInst] findITerm Y]
-      set resp_true [$resp_true getNet]
-      break
-    }
-  }
-  if {$resp_true eq ""} {
-    lassign [inst_xy $resp] x y
-    set resp_true [gate $ring_pool INVx1_ASAP7_75t_R $x $y [list A [pin_net $resp QN]] eco_f1_resp_$i]
-  }
-  # The input word bit after its input buffer
   set port [$block findBTerm "ring_in_data\[$i\]"]
   if {$port eq "NULL"} { error "eco_fn: no port ring_in_data\[$i\]" }
   set in_net [$port getNet]
   set loads {}
   foreach iterm [$in_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
   if {[llength $loads] == 1 && [string match BUF* [master_of [lindex $loads 0]]]} {
-    set in_net [[[lindex $loads 0] getInst] findITerm Y]
-    set in_net [$in_net getNet]
+    set buffered [[[lindex $loads 0] getInst] findITerm Y]
+    set buffered [$buffered getNet]
+    if {![high_wire $buffered]} { set in_net $buffered }
   }
   lassign [inst_xy $resp] x y
   set old [take_d $resp]
   set new [gate $ring_pool AO22x1_ASAP7_75t_R $x $y \
              [list A1 [lindex $caps $copy] A2 $in_net B1 [lindex $cap_bs $copy] B2 $old] eco_f1_resp_d_$i]
   connect $resp D $new
-  lassign [inst_xy $data] x y
-  set old [take_d $data]
-  set new [gate $ring_pool AO22x1_ASAP7_75t_R $x $y \
-             [list A1 [lindex $sels $copy] A2 $resp_true B1 [lindex $sel_bs $copy] B2 $old] eco_f1_out_d_$i]
-  connect $data D $new
-  lappend changed_d $resp $data
+  lappend changed_d $resp
 }
 
 # ----------------------------------------------------------------------------
@@ -357,20 +418,59 @@ close $stream
 # ----------------------------------------------------------------------------
 # F-2: compute reset of holding[45:16]
 # ----------------------------------------------------------------------------
-set seq_pool spare_seq
-set rst [net_named rst]
+# Each gate is the nearest free spare of its kind in any group: the u_seq
+# pool stands 20 to 30 um from the holding registers, and the band groups
+# below them are nearer.
+# The sequencer's own reset copy (rst_seq): commit_pending's D takes it
+# through buffers, which is checked here
+proc buffer_root {net} {
+  while {1} {
+    set drv [driver $net]
+    if {$drv eq "" || ![string match BUF* [master_of $drv]]} { return $net }
+    set net [pin_net [$drv getInst] A]
+  }
+}
+set pending [register u_seq/commit_pending]
+set pending_drv [[driver [pin_net $pending D]] getInst]
+set found 0
+foreach iterm [$pending_drv getITerms] {
+  if {[$iterm isInputSignal] && [[buffer_root [$iterm getNet]] getName] eq "rst_seq"} { set found 1 }
+}
+if {!$found} { error "eco_fn: commit_pending's D logic does not read rst_seq" }
+# The copies of rst_seq behind its buffers; a gate reads the nearest copy
+# that lies on M1 to M4
+proc reset_copy {x y} {
+  set todo [list [net_named rst_seq]]
+  set best ""
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {![high_wire $net]} {
+      lassign [inst_xy [[driver $net] getInst]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [master_of $iterm]]} {
+        lappend todo [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {$best eq ""} { error "eco_fn: no copy of rst_seq on M1 to M4" }
+  return [lindex $best 1]
+}
 set holding {}
 for {set i 16} {$i < 46} {incr i} { lappend holding [register u_seq/holding\[$i\]] }
 lassign [centre $holding] hx hy
 set rst_bs {}
 foreach copy {0 1} {
-  lappend rst_bs [gate $seq_pool INVx1_ASAP7_75t_R $hx $hy [list A $rst] eco_f2_rst_b_$copy]
+  lappend rst_bs [gate spare_ INVx1_ASAP7_75t_R $hx $hy [list A [reset_copy $hx $hy]] eco_f2_rst_b_$copy]
 }
 set bit 0
 foreach reg $holding {
   lassign [inst_xy $reg] x y
   set old [take_d $reg]
-  set new [gate $seq_pool AND2x2_ASAP7_75t_R $x $y \
+  set new [gate spare_ AND2x2_ASAP7_75t_R $x $y \
              [list A $old B [lindex $rst_bs [expr {$bit % 2}]]] eco_f2_hold_d_[expr {$bit + 16}]]
   connect $reg D $new
   lappend changed_d $reg
@@ -380,13 +480,11 @@ foreach reg $holding {
 # ----------------------------------------------------------------------------
 # F-3: a ring commit that meets the link up is pending again
 # ----------------------------------------------------------------------------
-set ctl_pool spare_ctl
-set pending [register u_seq/commit_pending]
-set link_idle_reg [register u_ctl/link_idle]
+set ctl_pool spare_
 lassign [inst_xy $pending] px py
 set commit_mode [register u_seq/commit_mode]
 set quiet  [gate $ctl_pool NOR2x1_ASAP7_75t_R $px $py \
-              [list A [net_named seq_start] B $rst] eco_f3_quiet]
+              [list A [net_named seq_start] B [reset_copy $px $py]] eco_f3_quiet]
 set link_up [gate $ctl_pool NOR2x1_ASAP7_75t_R $px $py \
               [list A [pin_net $commit_mode QN] B [net_named link_idle]] eco_f3_link_up]
 set missed [gate $ctl_pool AND2x2_ASAP7_75t_R $px $py \
@@ -422,6 +520,13 @@ puts "eco_fn: [llength $::eco_gates] spares used, [llength $changed_d] registers
 set changed [dict create]
 foreach net $new_nets { dict set changed [$net getName] $net }
 dict for {name net} $touched { dict set changed $name $net }
+# Every existing net that the ECO touches must lie on M1 to M4, so that its
+# new wiring leaves the masks above M4 as they are
+set high {}
+dict for {name net} $changed {
+  if {[high_wire $net]} { lappend high $name }
+}
+if {[llength $high] > 0} { error "eco_fn: [llength $high] changed nets have wire above M4: $high" }
 set stream [open $build/eco_nets.txt w]
 dict for {name net} $changed { puts $stream $name }
 close $stream
@@ -431,6 +536,7 @@ puts "eco_fn: [dict size $changed] nets to route"
 set stream [open $build/eco_insts.txt w]
 foreach name $used_spares { puts $stream $name }
 foreach reg $changed_d { puts $stream [$reg getName] }
+foreach inst $changed_cells { puts $stream [$inst getName] }
 puts $stream [$next_inst getName]
 close $stream
 
@@ -533,7 +639,7 @@ if {$pass eq "route"} {
         }
       }
     }
-    if {$low && $near} {
+    if {$low && $near && ![info exists ::env(ECO_NO_FREE)]} {
       lappend freed [$net getName]
       incr free
       continue
@@ -554,7 +660,9 @@ if {$pass eq "route"} {
   puts "eco_fn: $held nets held as special ($shape_count shapes), $free free nets near the change, [llength $changed] to route"
   set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
   global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
-  detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1
+  set end_iter {}
+  if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
+  detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 {*}$end_iter
   write_def $build/eco_routed.def
 }
 

@@ -2,19 +2,21 @@
 # ============================================================================
 # eco_splice.py : the ECO's routed nets into the edited DEF
 # ============================================================================
-# Usage: eco_splice.py EDIT_DEF ROUTED_DEF NETS OUT_DEF
+# Usage: eco_splice.py EDIT_DEF ROUTED_DEF NETS FREE OUT_DEF
 #   EDIT_DEF    the edit pass's DEF (flow/eco_fn.tcl): every net of the base
 #               with its wiring, the changed nets without wiring
 #   ROUTED_DEF  the route pass's DEF: the changed nets routed as regular nets,
 #               every other net special
 #   NETS        the changed nets' names, one a line (eco_nets.txt)
-#   OUT_DEF     EDIT_DEF with each changed net's entry taken from ROUTED_DEF,
-#               and the via definitions that the router added
+#   FREE        the nets near the change that the router was free to move
+#               on M2 to M4 (eco_free_nets.txt)
+#   OUT_DEF     EDIT_DEF with each changed and free net's entry taken from
+#               ROUTED_DEF, and the via definitions that the router added
 #
 # Both DEFs come from OpenROAD's writer, so a net's entry starts with a line
-# "- NAME" inside NETS and ends with a line ";". Every changed net must be
-# found once in each DEF, and ROUTED_DEF's NETS section must hold no other
-# net; anything else stops the script.
+# "- NAME" inside NETS and ends with a line ";". Every changed and free net
+# must be found once in each DEF, and ROUTED_DEF's NETS section must hold no
+# other net; anything else stops the script.
 
 import sys
 
@@ -57,28 +59,31 @@ def entries(lines, start, end):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: eco_splice.py EDIT_DEF ROUTED_DEF NETS OUT_DEF")
-    edit_path, routed_path, nets_path, out_path = sys.argv[1:]
+    if len(sys.argv) != 6:
+        fail("usage: eco_splice.py EDIT_DEF ROUTED_DEF NETS FREE OUT_DEF")
+    edit_path, routed_path, nets_path, free_path, out_path = sys.argv[1:]
     with open(edit_path) as stream:
         edit = stream.read().split("\n")
     with open(routed_path) as stream:
         routed = stream.read().split("\n")
     with open(nets_path) as stream:
         changed = [line.strip() for line in stream if line.strip()]
+    with open(free_path) as stream:
+        free = [line.strip() for line in stream if line.strip()]
+    spliced = changed + free
 
     # The routed nets, by name
     start, end = section(routed, "NETS")
     routed_nets = {}
     for name, first, last in entries(routed, start, end):
         routed_nets[name] = routed[first:last + 1]
-    missing = [name for name in changed if name not in routed_nets]
+    missing = [name for name in spliced if name not in routed_nets]
     if missing:
-        fail(f"{len(missing)} changed nets not in the routed DEF, first {missing[0]}")
-    extra = [name for name in routed_nets if name not in changed]
+        fail(f"{len(missing)} changed or free nets not in the routed DEF, first {missing[0]}")
+    extra = [name for name in routed_nets if name not in spliced]
     if extra:
-        fail(f"{len(extra)} nets of the routed DEF are not changed nets, first {extra[0]}")
-    unrouted = [name for name in changed if not any("ROUTED" in line for line in routed_nets[name])]
+        fail(f"{len(extra)} nets of the routed DEF are neither changed nor free, first {extra[0]}")
+    unrouted = [name for name in spliced if not any("ROUTED" in line for line in routed_nets[name])]
 
     # Via definitions that the router added
     routed_vias = {}
@@ -102,9 +107,9 @@ def main():
             if name in replace:
                 fail(f"net {name} appears twice in the edited DEF")
             replace[name] = (first, last)
-    if len(replace) != len(changed):
-        lost = [name for name in changed if name not in replace]
-        fail(f"{len(lost)} changed nets not in the edited DEF, first {lost[0]}")
+    if len(replace) != len(spliced):
+        lost = [name for name in spliced if name not in replace]
+        fail(f"{len(lost)} changed or free nets not in the edited DEF, first {lost[0]}")
     by_first = {first: (name, last) for name, (first, last) in replace.items()}
     out = []
     index = 0
@@ -132,7 +137,7 @@ def main():
     print(f"eco_splice: {len(replace)} nets spliced, {len(unrouted)} without wiring, "
           f"{len(new_vias)} via definitions added")
     if unrouted:
-        fail(f"{len(unrouted)} changed nets have no wiring, first {unrouted[0]}")
+        fail(f"{len(unrouted)} spliced nets have no wiring, first {unrouted[0]}")
     print("eco_splice: PASS")
 
 
