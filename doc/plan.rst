@@ -1031,65 +1031,73 @@ The top's groups stand in three sets:
   ``u_sram_1`` at about y = 42.8 um and west of ``u_sram_2`` at
   (192.0, 31.4 um).
 
-The pools are sized from drafted patches for the findings F-1, F-2 and F-3
-of the interface specification (doc/interface.rst, section 6), with twice
-the gates of each kind at hand. The patches are written against the RTL
-(rtl/tiac_ring.sv, rtl/tiac_seq.sv, rtl/tiac_ctl.sv) and checked against the
-structure of release 1.2's synthesized netlist. They are a later release's
-work, and none is applied here.
+The pools were sized from drafted patches for the findings F-1, F-2 and F-3
+of the interface specification (doc/interface.rst, section 6), checked
+against release 1.2's synthesized netlist, with twice the gates of each
+kind at hand: ``u_ring`` 88 cells (2 flops, 66 AO22, 6 INV, 2 AND2, 6 NOR2,
+4 OR2, 2 NAND2), ``u_seq`` 62 (60 AND2, 2 INV) and ``u_ctl`` 8 (2 AND2,
+4 NOR2, 2 AOI21). The drafts' F-3 cleared the request at the commit instead
+of the launch, which loses a CMD commit written during a running ring
+commit (design review, row RV4-4); the patch as written keeps that clear.
 
-**F-1** (``tiac_ring``, forwarded header lost under the response data word).
-A skid flag ``skid_valid`` is set when a word to forward (a header for
-another node, or the data word of a forwarded packet) arrives while the
-output is taken by the response data word (``state`` = SEND_DATA) or by the
-skid itself. The word is then held in ``response``, which is free after
-SEND_DATA, and leaves one cycle later. A forwarded packet that meets the
-response data word is delayed by one cycle, and the delay ends at the next
-idle input cycle. In the netlist, ``response`` and the output register take
-their D inputs through complex gates, so both need an AO22 mux on each bit.
+Release 1.4 applies the patch as written (eco/rtl.patch) to release 1.3's
+routed top by the ECO stage flow/eco_fn.tcl, which finds the registers and
+nets by query and maps each function onto a spare. Against release 1.3's
+netlist the patch needs the gates below (the stage's edit pass, run eco_1;
+its list is reports/eco_fn_spares.txt of the ECO's build folder).
 
-**F-2** (``tiac_seq``, LTS holding register without reset). ``holding[45:16]``
-is cleared by ``rst``. Words 1 and 2 return only these bits, and a word-0
-read reloads all 46 bits before it returns bits 15:0.
+=================================  ====  ====  ===  ====  ====  ===  =====  =====  ==================
+function                           flop  AO22  INV  AND2  NOR2  OR2  NAND2  AOI21  groups
+=================================  ====  ====  ===  ====  ====  ===  =====  =====  ==================
+F-1 ``skid_valid``                 1                                                ring0
+F-1 busy for the capture                                               1            ring7
+F-1 capture, inverse                                                   1            ring7
+F-1 capture, two copies                               2                             ring6
+F-1 capture's inverse, two copies        2                                          ring5, ring6
+F-1 ``response`` D mux, 16 bits          16                                         ring0 to ring3
+F-1 skid, true                           1                                          b24
+F-1 output busy, two copies                                 2                       b02, b24
+F-1 output busy's inverse, two                         2                            b02, b24
+F-2 reset inverse, two copies            2                                          b10
+F-2 reset of ``holding[45:16]``                        30                           seq0 to seq4 (23),
+                                                                                    b09 to b12, b32,
+                                                                                    b33, h30 (7)
+F-3 no start, no reset                                      1                       ctl0
+F-3 ring commit with the link up                            1                       ctl0
+F-3 missed commit                                      1                            ctl0
+F-3 next state, inverse                                                       1     ctl0
+F-3 next state                                              1                       ctl0
+total                              1     16    5    33    5     2    2      1
+=================================  ====  ====  ===  ====  ====  ===  =====  =====  ==================
 
-**F-3** (``tiac_seq``, ring commit dropped when the link returns).
-``commit_pending`` is cleared by ``seq_start`` or by ``seq_commit_req`` with
-``link_idle`` (the commit that ``tiac_ctl`` makes), and no longer by
-``commit_launch``. A ring commit whose ``ctl_commit`` does not come stays
-pending, is launched again once the link is idle, or is merged into the next
-window update with the link up. STATUS bit 7 then reads 1 until the commit.
-In release 1.2's netlist only the AND2 is new. The other gates rebuild the
-next state in case a later synthesis merges it differently.
+Release 1.3's netlist already holds four of the drafts' functions, so the
+patch needs fewer gates than drafted:
 
-The gates of each patch are listed below.
+- The output register's D logic reads SEND_DATA on two pins a bit: the
+  OA211's ``!SEND_DATA`` input and the SEND_DATA term of its C input (an
+  AO221's C pin, or for bit 12 the send OR2 of ``ring_out_valid``). Those
+  pins move to the output-busy nets (SEND_DATA or skid, and its inverse),
+  and the register takes the response whenever the output is busy. The
+  drafts' 16 output AO22s and the valid OR2 are not needed, and the
+  registers' own D nets do not change.
+- ``state[1]`` is the one-hot SEND_DATA bit, with its inverse on QN and an
+  inverter for the true value; ``forward_word`` is an existing AND2 output.
+- The response registers' true values exist as inverters on their QN.
+- F-3 reads ``link_idle``, ``seq_start``, ``seq_commit_req`` and
+  ``commit_mode``'s QN as nets of the needed polarity.
 
-==================================  ====  ====  ===  ====  ====  ===  =====  =====
-patch and function                  flop  AO22  INV  AND2  NOR2  OR2  NAND2  AOI21
-==================================  ====  ====  ===  ====  ====  ===  =====  =====
-F-1 skid flag and its true output   1           1
-F-1 SEND_DATA decode                                 1     1
-F-1 output busy                                                  1
-F-1 word to forward                       1     1
-F-1 capture                                                1          1
-F-1 skid output and its inverse                 1          1
-F-1 ``response`` D mux, 16 bits           16
-F-1 output data mux, 16 bits              16
-F-1 output valid                                                 1
-F-2 reset of ``holding[45:16]``                 1    30
-F-3 commit seen, clear, next state                   1     2                 1
-total of the three patches          1     33    4    32    5     2    1      1
-pools (twice the total)             2     66    8    64    10    4    2      2
-==================================  ====  ====  ===  ====  ====  ===  =====  =====
-
-The pools split by unit: ``u_ring`` holds twice F-1 (88 cells: 2 flops,
-66 AO22, 6 INV, 2 AND2, 6 NOR2, 4 OR2, 2 NAND2), ``u_seq`` twice F-2 (62
-cells: 60 AND2, 2 INV) and ``u_ctl`` twice F-3 (8 cells: 2 AND2, 4 NOR2,
-2 AOI21). F-3's gates read ``u_ctl``'s ``link_idle`` and ``u_seq``'s
-``seq_commit_req``. Its pool stands at ``u_ctl``, about 34 um from
-``u_seq``'s pool along x and y. The patches assume
-that ``response``, ``state``, ``forward_packet``, ``link_idle`` and
-``seq_commit_req`` exist as nets of their true polarity, as they do in
-release 1.2's netlist.
+The capture gates and the AO22s come from the ``u_ring`` pool, which
+stands beside the response registers (x = 86 to 98 um). The output
+registers stand 35 to 50 um west of it (x = 51 to 65 um), so their
+output-busy gates come from the band groups b02 and b24 (x = 59.2 um).
+The holding registers stand at x = 241 to 251 um and y = 19 to 30 um, 20
+to 30 um from the ``u_seq`` pool; each AND2 is the nearest free one, so
+seven come from the band and channel groups there. F-2 and F-3 read the
+sequencer's own reset copy ``rst_seq`` behind its buffers, at the nearest
+copy that lies on M1 to M4 (design review, row RV4-8). The ECO uses 65
+spares; the pools keep 1 flop, 50 AO22, 4 INV, 2 AND2, 4 NOR2, 4 OR2 at
+``u_ring``, 37 AND2 and 2 INV at ``u_seq``, and 1 AND2, 1 NOR2 and 1 AOI21
+at ``u_ctl``.
 
 6.4 Placement results
 ---------------------

@@ -52,15 +52,19 @@
 # nets lose their wires in the edit pass; the route pass reads the edited
 # DEF in a scratch session, turns every other routed net into a special net
 # whose shapes the router cannot move, and routes the changed nets on M2 to
-# M4 alone; scripts/eco_splice.py puts their wiring into the edited DEF; the
-# final pass reads that DEF and writes the database, netlist and extraction.
+# M4 alone (scripts/eco_route.sh repeats it with the nets in the way of the
+# last violations left free); scripts/eco_wires.py copies the routed wires
+# into the edited database, which keeps the design's hierarchy (a DEF does
+# not); the final pass writes the database, DEF, netlist and extraction.
 #
 #   PASS    reads                      writes
-#   edit    $BASE/final.odb            eco_edit.def, eco_nets.txt,
-#                                      scan_chains.txt, reports/eco_fn_*.txt
-#   route   eco_edit.def, eco_nets.txt eco_routed.def
-#   final   final.def (spliced)        final.odb, final.v, final.sdc,
-#                                      final.spef, reports/eco_fn_*.rpt
+#   edit    $BASE/final.odb            eco_edit.odb, eco_edit.def,
+#                                      eco_nets.txt, scan_chains.txt,
+#                                      reports/eco_fn_spares.txt
+#   route   eco_edit.def, eco_nets.txt eco_routed.odb, eco_free_nets.txt,
+#           ECO_FREE (optional)        reports/eco_fn_drc.rpt
+#   final   eco_wired.odb              final.odb, .def, .v, .sdc, .spef,
+#                                      reports/eco_fn_setup.rpt, _hold.rpt
 source [file dirname [info script]]/load.tcl
 set pass      $::env(PASS)
 set top_layer M4
@@ -69,6 +73,8 @@ file mkdir $build/reports
 if {$pass eq "edit"} {
 set base      $::env(BASE)
 
+# The tree is built: the constraints propagate the clocks
+set ::clock_tree_built 1
 read_timing
 read_db $base/final.odb
 read_constraints
@@ -197,7 +203,6 @@ proc centre {insts} {
 }
 set ::eco_gates {}
 set changed_d {}
-set changed_cells {}
 
 # Whether a net has wire or vias above M4 (V4 and up), which the ECO must
 # leave as the base has them
@@ -328,14 +333,12 @@ set index 0
 foreach iterm $data_a2 {
   set inst [$iterm getInst]
   connect $inst A2 [lindex $busy_ns [expr {$index % 2}]]
-  lappend changed_cells $inst
   incr index
 }
 set index 0
 foreach iterm $sd_pins {
   set inst [$iterm getInst]
   connect $inst [[$iterm getMTerm] getName] [lindex $busys [expr {$index % 2}]]
-  lappend changed_cells $inst
   incr index
 }
 
@@ -531,14 +534,6 @@ set stream [open $build/eco_nets.txt w]
 dict for {name net} $changed { puts $stream $name }
 close $stream
 puts "eco_fn: [dict size $changed] nets to route"
-# The cells whose pins changed: the spares used, the registers with a new
-# D, the flop after the skid flop on its chain
-set stream [open $build/eco_insts.txt w]
-foreach name $used_spares { puts $stream $name }
-foreach reg $changed_d { puts $stream [$reg getName] }
-foreach inst $changed_cells { puts $stream [$inst getName] }
-puts $stream [$next_inst getName]
-close $stream
 
 set destroyed 0
 dict for {name net} $changed {
@@ -550,6 +545,7 @@ dict for {name net} $changed {
 }
 puts "eco_fn: $destroyed wires destroyed"
 write_def $build/eco_edit.def
+write_db $build/eco_edit.odb
 }
 
 # ----------------------------------------------------------------------------
@@ -565,19 +561,15 @@ if {$pass eq "route"} {
   foreach name $changed {
     if {[$block findNet $name] eq "NULL"} { error "eco_fn: changed net $name not in the edited DEF" }
   }
-  # Regions of the change: 5 um around each cell whose pins changed
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {5 * $dbu}]
-  set regions {}
-  set stream [open $build/eco_insts.txt]
-  foreach name [split [string trim [read $stream]] \n] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco_fn: changed cell $name not in the edited DEF" }
-    set b [$inst getBBox]
-    lappend regions [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
-                          [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}]]
+  # Nets that a previous round found in the way of the changed nets
+  # (ECO_FREE, from scripts/eco_free.py) stay free when they lie on M1 to
+  # M4: the router may move them, on M2 to M4
+  set free_names {}
+  if {[info exists ::env(ECO_FREE)] && $::env(ECO_FREE) ne ""} {
+    set stream [open $::env(ECO_FREE)]
+    set free_names [split [string trim [read $stream]] \n]
+    close $stream
   }
-  close $stream
   # The shapes of a routed net: layer and box of each wire segment, and of
   # each via's rectangle on its layers
   proc net_shapes {wire} {
@@ -609,12 +601,9 @@ if {$pass eq "route"} {
     return $shapes
   }
   # Every other net is held: it becomes special, each of its shapes a
-  # special shape of the same net, which the router keeps as it is. A net
-  # that lies on M1 to M4 alone and has a shape in a region of the change
-  # stays free: the router may move it, on M2 to M4, to make room.
+  # special shape of the same net, which the router keeps as it is
   set low_layers {M1 V1 M2 V2 M3 V3 M4}
   set held 0
-  set free 0
   set freed {}
   set shape_count 0
   foreach net [$block getNets] {
@@ -627,22 +616,15 @@ if {$pass eq "route"} {
       continue
     }
     set shapes [net_shapes $wire]
-    set low 1
-    set near 0
-    foreach shape $shapes {
-      lassign $shape layer x0 y0 x1 y1
-      if {[$layer getName] ni $low_layers} { set low 0; break }
-      if {!$near} {
-        foreach region $regions {
-          lassign $region r0 s0 r1 s1
-          if {$x1 >= $r0 && $x0 <= $r1 && $y1 >= $s0 && $y0 <= $s1} { set near 1; break }
-        }
+    if {[$net getName] in $free_names} {
+      set low 1
+      foreach shape $shapes {
+        if {[[lindex $shape 0] getName] ni $low_layers} { set low 0 }
       }
-    }
-    if {$low && $near && ![info exists ::env(ECO_NO_FREE)]} {
-      lappend freed [$net getName]
-      incr free
-      continue
+      if {$low} {
+        lappend freed [$net getName]
+        continue
+      }
     }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
@@ -657,44 +639,28 @@ if {$pass eq "route"} {
   set stream [open $build/eco_free_nets.txt w]
   foreach name $freed { puts $stream $name }
   close $stream
-  puts "eco_fn: $held nets held as special ($shape_count shapes), $free free nets near the change, [llength $changed] to route"
+  puts "eco_fn: $held nets held as special ($shape_count shapes), [llength $freed] free, [llength $changed] to route"
   set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
   global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
   detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 {*}$end_iter
-  write_def $build/eco_routed.def
+  write_db $build/eco_routed.odb
 }
 
 # ----------------------------------------------------------------------------
 # Final pass: database, netlist, extraction
 # ----------------------------------------------------------------------------
 if {$pass eq "final"} {
+  set ::clock_tree_built 1
   read_timing
-  read_physical
-  read_def $build/final.def
-  set block [ord::get_db_block]
-  # DEF carries no dont_touch: the spares that the ECO leaves unused get it
-  # back, as the base has them
-  set stream [open $build/reports/eco_fn_spares.txt]
-  set used {}
-  foreach line [split [read $stream] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lappend used [lindex [split $line] 0]
-  }
-  close $stream
-  set kept 0
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-  puts "eco_fn: $kept unused spares keep dont_touch"
+  read_db $build/eco_wired.odb
   read_constraints
   restore_gate_ties
+  global_connect
   write_db $build/final.odb
   write_sdc -no_timestamp $build/final.sdc
+  write_def $build/final.def
   write_verilog $build/final.v
   lift_gate_ties
   extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
