@@ -7,6 +7,9 @@
 #           RTL (every eco/*.patch except eco/rtl.patch)
 #   eco     every eco/*.patch, the RTL patch included
 #   FOLDER  work folder (default build/eco_bench/VARIANT)
+#   ECO_EXTRA_PATCH=FILE  a patch applied after those of eco/, for a bad
+#           input of the ECO tests (tests/cases/eco/*.patch); the run must
+#           then fail
 #
 # The copy is the tree as it stands, without build/ and .git. The bench is
 # built with Verilator as the sign-off bench check builds it and played once
@@ -26,6 +29,10 @@ case "$variant" in
 esac
 work=${2:-build/eco_bench/$variant}
 jobs=${ECO_JOBS:-4}
+
+# ECO tests over all runs: ring 7, anticorr 1, linkdown 18, reset 4,
+# resets 2 in each of three runs
+expected_tests=36
 
 fail() {
   echo "bench_eco: $1"
@@ -56,6 +63,11 @@ for file in $patches; do
   patch -p1 -s -d "$src" < "$file" > "$work/patch.log" 2>&1 || fail "$file does not apply; see $work/patch.log"
   echo "bench_eco: applied $file"
 done
+if [ -n "${ECO_EXTRA_PATCH:-}" ]; then
+  patch -p1 -s -d "$src" < "$ECO_EXTRA_PATCH" > "$work/patch.log" 2>&1 ||
+    fail "$ECO_EXTRA_PATCH does not apply; see $work/patch.log"
+  echo "bench_eco: applied $ECO_EXTRA_PATCH (bad input)"
+fi
 
 # ----------------------------------------------------------------------------
 # Vectors and bench build
@@ -84,6 +96,7 @@ echo "bench_eco: bench built in $(( $(date +%s) - began )) s"
 failed=0
 total_ms=0
 number=0
+tests=0
 while read -r plusargs; do
   number=$((number + 1))
   log=$work/run_$number.log
@@ -93,6 +106,7 @@ while read -r plusargs; do
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   total_ms=$((total_ms + ms))
   grep "^ECO " "$log" | sed "s/^/  /"
+  tests=$((tests + $(grep -c "^ECO .* \(PASS\|FAIL\) " "$log")))
   if [ "$(grep -v '^- ' "$log" | grep -v '^ *$' | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "run $number ($plusargs): BENCH PASS, $ms ms"
   else
@@ -100,6 +114,7 @@ while read -r plusargs; do
     failed=$((failed + 1))
   fi
 done < "$work/runs.txt"
-echo "bench_eco $variant: $number runs, $failed failed, runs took $total_ms ms together (logs in $work)"
+echo "bench_eco $variant: $number runs, $failed failed, $tests of $expected_tests ECO tests reported, runs took $total_ms ms together (logs in $work)"
 [ "$number" -gt 0 ] || exit 1
+[ "$tests" = "$expected_tests" ] || exit 1
 [ $failed = 0 ]

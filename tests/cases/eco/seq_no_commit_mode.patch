@@ -1,0 +1,11 @@
+--- a/rtl/tiac_seq.sv
++++ b/rtl/tiac_seq.sv
+@@ -1052,7 +1052,7 @@
+       // window update. A window update whose seq_start falls in the last two
+       // cycles of the ring commit carries it already: commit_mode is low in
+       // the cycle after that seq_start, and seq_start is high in its own.
+-      if (seq_commit_req && commit_mode && !link_idle && !seq_start) begin
++      if (seq_commit_req && !link_idle && !seq_start) begin
+         commit_pending <= 1'b1;
+       end
+       if (spur_busy) begin
