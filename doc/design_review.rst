@@ -707,7 +707,8 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
        write's ``acc_stage`` 1 at x+15 and the second launch at x+38.
      - Test ``F-3 second-commit``. It passes on the patch and on release
        1.3, as the specification states. It fails on mutant M2 with
-       "COMMITS 1, expected 2".
+       "COMMITS 1, expected 2". Since RV4-11 the test itself shows the
+       launch at x+38.
    * - RV4-5
      - Done by reading. The Makefile's ``signoff`` target runs
        ``tiac_tile`` and ``tiac_top`` without ``--record``. Only
@@ -720,7 +721,11 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
        F-4 test shows nothing of the design (RV4-9).
      - ``bench_eco.sh rel13``: ``F-1 case6``, ``F-1 random``, ``F-2
        power-up`` and ``compute-reset`` (3 seeds), ``F-3 link x+20`` to
-       ``x+35`` and ``F-3 window`` fail.
+       ``x+35`` and ``F-3 window`` fail. With the tests of RV4-9 to RV4-13
+       (36 in all), 27 fail on release 1.3 and 9 pass: ``F-4 results``,
+       ``F-4 pass-length``, the three F-5 tests, and ``F-3 link x+36``,
+       ``second-commit`` and ``window x+35`` to ``x+37``, whose outcome the
+       specification gives as release 1.3's (build/eco_bench/rel13).
 
 5.2 Findings
 ------------
@@ -771,8 +776,17 @@ its severity and the test or run that covers it.
        that stalls spur reads for the whole update passes it. The vector
        run compares the spur results.
      - must fix
-     - None. The grant (``sp_rd_gnt`` against ``lts_read``) needs a check
-       that reaches inside the design, as ``gate_check.sh`` does.
+     - Fixed in the bench patch. ``F-4 results`` states only the vector
+       run's compare: 4 spur results, read after a pass in whose first 1,550
+       cycles 4 window updates start, equal the model's. ``F-4
+       pass-length`` (run ``ring``) times two passes from the ports, from
+       the CMD write to the first STATUS read with bit 2 low: 1,688 cycles
+       with no window, 1,800 cycles over 5 window updates. The bound is 32
+       cycles an update plus the measure's resolution (137 cycles). With
+       spur grants stopped for the whole update
+       (tests/cases/eco/seq_spur_stall_update.patch) the pass takes 2,138
+       cycles and the test fails (450 cycles longer, bound 297). Both pass
+       on release 1.3.
    * - RV4-10
      - No test starts a window update at x+35, x+36 or x+37 of a dropped ring
        commit. Mutant M1 passes all 12 runs. M1 drops the ``commit_mode``
@@ -783,15 +797,33 @@ its severity and the test or run that covers it.
        x+36 it rises with ``commit_mode`` low in x+37. At x+37
        ``seq_start`` is high in the same cycle.
      - must fix
-     - None. A window that holds 255 accepted samples before the link
-       drops can close at W = x+14 to x+16 once the link returns.
+     - Fixed in the bench patch: ``F-3 window x+35``, ``x+36`` and
+       ``x+37`` (run ``reset``). The window holds 255 accepted samples when
+       the link drops, the ring commit launches at x = d+17, and the link
+       returns in x+13 to x+15, so W = x+14 to x+16 and seq_start = x+35
+       to x+37. The link is then up through x+20 to x+35. A link that
+       returns in x+20 or later cannot close the window before W = x+21,
+       so these starts are reached only with the earlier return. Each test
+       checks the written lane's switch at sample W+120 (x+134 to x+136),
+       COMMITS 1, WINDOWS 1, STATUS bit 7 clear after the update, and
+       COMMITS still 1 after 59 cycles of link down. M1
+       (tests/cases/eco/seq_no_commit_mode.patch) fails ``x+36``: STATUS
+       0091, COMMITS 2 after a relaunch. The set without ``!seq_start``
+       (seq_no_seq_start.patch) fails ``x+37``. All three pass on release
+       1.3, as section 5.4 of the interface specification states.
    * - RV4-11
      - ``F-3 second-commit`` does not check that the CMD write's
        ``acc_stage`` 1 falls in x+1 to x+37. If the write came after x+37,
        the RV4-4 fault would also give COMMITS 2. The probe measures x+15,
        and one ``ring_clk`` cycle is 11.25 ``clk`` cycles.
      - watch
-     - Probe run ``linkdown``.
+     - Fixed in the bench patch. ``F-3 second-commit`` returns the link in
+       x+74 with the inputs valid. The second commit then gets its
+       ``ctl_commit`` only if it launched at x+38, which needs the CMD
+       write's stage 1 in x+1 to x+37: a write before x merges into the
+       first commit and a later one launches after x+38. COMMITS 2 shows
+       the case from the ports. M2
+       (tests/cases/eco/seq_clear_at_commit_req.patch) fails with COMMITS 1.
    * - RV4-12
      - No new test has a ring reset during a skid. The probe finds one ring
        reset during a skid in each of runs ``resets`` seeds 11 and 13, where
@@ -803,14 +835,31 @@ its severity and the test or run that covers it.
        set again after a second link return during the relaunch (y+20 to
        y+35) was checked by reading only.
      - watch
-     - Review's ``tiac_ring`` simulation, case 3.
+     - Fixed in the bench patch: ``F-1 ring-reset`` (run ``ring``). The
+       ring player takes a ring reset in mid-traffic: ``ring_out_valid``
+       must be low from the edge after ``ring_rst_n`` falls to the end of
+       q+2, and a forwarded word not yet out is dropped. Case one:
+       ``ring_rst_n`` low from h+5 with the header of a packet for another
+       node in the skid. Case two: from h+7 in a train of three packets.
+       Words to forward come in every cycle to q+1 and are ignored. Each
+       case drops one word (the held header), the train's first packet
+       leaves whole in h+6 and h+7, and an ID read in q+2 is served. Fails
+       on release 1.3, where the train's first header is lost. A skid flag
+       without the ring reset (tests/cases/eco/ring_skid_no_reset.patch)
+       stays set through the ignored words and sends a stale word in q+3:
+       run ``ring`` fails ("ring packet of one word").
    * - RV4-13
      - The ECO phases run by run name and do nothing for a run that they do
        not know. Neither the bench nor eco/bench_eco.sh counts the ECO
        tests (31 in the five runs), so a test that stops running does not
        fail.
      - watch
-     - None.
+     - Fixed in the bench patch. Each run's ECO phase names its count
+       (``ring`` 7, ``anticorr`` 1, ``linkdown`` 18, ``reset`` 4,
+       ``resets`` 2) and fails on another. eco/bench_eco.sh checks the
+       total of 36. With one window test left out
+       (tests/cases/eco/bench_meet_skipped.patch) run ``reset`` fails: "ECO:
+       run reset played 3 release 1.4 tests, 4 expected".
    * - RV4-14
      - Chain 39 grows from 113 to 114 flops. SDFHx1 has only QN, so its
        scan output no longer inverts the input. checks/scan_flush.sh
@@ -870,3 +919,55 @@ specification states.
   gives 1 of 2 SDFHx1, 32 of 66 AO22, 4 of 6 INV, 4 of 6 NOR2, 2 of 2
   NAND2 and 1 of 4 OR2. ``u_seq`` gives 30 of 60 AND2 and 2 of 2 INV.
   ``u_ctl`` gives 3 of 4 NOR2, 1 of 2 AND2 and 1 of 2 AOI21.
+
+5.4 Bench runs after the fixes
+------------------------------
+
+The bench patch that answers RV4-9 to RV4-13 plays 36 ECO tests in five
+runs (``ring`` 7, ``anticorr`` 1, ``linkdown`` 18, ``reset`` 4, ``resets``
+2 in each of three runs). The runs below were made with eco/bench_eco.sh,
+eco/bench_bad.sh and sign-off on ``make eco-src eco-vectors``; logs are in
+``build/eco_bench/`` and ``build/signoff_eco_cov/``.
+
+==========================================  =====================================
+run                                         result
+==========================================  =====================================
+``sh eco/bench_eco.sh eco``                 12 of 12 runs pass, 36 of 36 ECO tests
+                                            pass, 6.8 s of runs (7.8 s before the
+                                            fixes, 31 tests)
+``sh eco/bench_eco.sh rel13``               7 of 12 runs fail, 27 of 36 ECO tests
+                                            fail, 9 pass (RV4-6 row), 7.2 s
+``sh eco/bench_bad.sh``                     9 bad inputs of tests/cases/eco, each
+                                            fails a run, 0 missed
+``signoff run signoff/tiac_top_eco.toml``   design, bench, coverage and mutants
+``--only design,bench,coverage,mutants``    pass (SIGNOFF PARTIAL)
+==========================================  =====================================
+
+Coverage of the patched RTL reaches 98.6% of lines (1,071 of 1,086) and
+97.8% of branches (438 of 448), against bars of 90%. No uncovered line or
+branch lies in the patched logic. Mutants: 27 of 30 caught over all
+modules (bar 85%) and 17 of 20 in control logic (bar 70%). The default
+draw holds no mutant in the patched lines. Its six survivors lie in
+release 1.3's logic (``tiac_spur`` line 116, ``tiac_sram`` line 15,
+``tiac_seq`` lines 314 and 498, ``tiac_ring`` line 155, ``tiac_ctl`` line
+203). The patched logic was mutated by hand instead, with one bad input for
+each term below.
+
+=================================  ==========================================
+bad input (tests/cases/eco/)       failing test or check
+=================================  ==========================================
+seq_no_commit_mode.patch (M1)      ``F-3 window x+36``: STATUS 0091 after the
+                                   update, COMMITS 2 after a relaunch
+seq_no_seq_start.patch             ``F-3 window x+37``: the same
+seq_clear_at_commit_req.patch      ``F-3 second-commit``: COMMITS 1
+(M2)
+seq_spur_stall_update.patch        ``F-4 pass-length``: 450 cycles longer,
+                                   bound 297
+ring_busy_no_skid.patch            ``F-1 ring-reset``, ``F-1 case6``, ``F-1
+                                   random``
+ring_capture_send_data.patch       the same three
+ring_skid_stuck_low.patch          the same three
+ring_skid_no_reset.patch           run ``ring``: ring packet of one word
+bench_meet_skipped.patch           run ``reset``: 3 ECO tests played, 4
+                                   expected
+=================================  ==========================================

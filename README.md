@@ -118,6 +118,8 @@ The project needs these installed tools:
 | `make eco-vectors` | the patched model's vectors; its new runs join `build/vectors`, and a run of the release's own scenarios must come out unchanged |
 | `make eco-synth` | the patched RTL synthesized with the top's settings into `build/tiac_top_eco/synth.v` (about 1.5 minutes) |
 | `make eco` | the top's metal-only ECO (`flow/eco_fn.tcl`) on `build/tiac_top/final.odb`, its GDS and its hand-off views in `build/tiac_top_eco/` |
+| `sh eco/bench_eco.sh eco` and `sh eco/bench_eco.sh rel13` | the ECO's bench on a patched copy of the tree, with the patched RTL or with release 1.3's; prints each ECO test's line (36 in five runs) and fails when a run fails or a test is missing (about 30 s each) |
+| `sh eco/bench_bad.sh` | the ECO's bench on each bad input of `tests/cases/eco/` (mutants of the RTL patch, a skipped test); each must fail a run (about 5 minutes) |
 | `signoff run signoff/tiac_top_eco.toml -D tree=base --only bench,gatesim --out build/signoff_eco_base` | the patched bench on release 1.3's RTL and netlists (after `make eco-src eco-vectors`); the ECO's new tests must fail there |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each without `--record`, so that their figures are compared with release 1.3's record (tile 4 minutes, top 15 minutes in run release_1_3); then the ECO (`make eco`) and `signoff run signoff/tiac_top_eco.toml --record`; then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) and the ECO's (`make figures-eco`) |
 
@@ -133,7 +135,7 @@ committed, so that every release run starts empty.
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds simulation models of the kit's clock gates (ICGx1, ICGx4) and SRAM |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tb/` | the top-level bench |
-| `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks |
+| `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks and of the ECO's bench (`tests/cases/eco/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | synthesis settings and the OpenROAD stages, scan insertion |
 | `checks/` | the project's own checks for what `signoff` does not measure |
