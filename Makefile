@@ -240,7 +240,7 @@ $(ECO)/synth.v: $(ECO)/synth.key
 
 # Metal-only ECO on the top's final database (flow/eco_fn.tcl, three
 # passes): edit (spares connected, the changed nets' wires removed;
-# eco_edit.def), route (the changed nets alone on M2 to M4, every other wire
+# eco_edit.def), route (the changed nets alone on M1 to M4, every other wire
 # held; eco_routed.odb; scripts/eco_route.sh repeats it with the nets in
 # the way of the last violations left free), then scripts/eco_wires.py
 # (eco_wired.odb: the routed wires in the edited database) and final

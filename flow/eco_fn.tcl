@@ -51,7 +51,7 @@
 # database rips up and reroutes its neighbours on every layer): the changed
 # nets lose their wires in the edit pass; the route pass reads the edited
 # DEF in a scratch session, turns every other routed net into a special net
-# whose shapes the router cannot move, and routes the changed nets on M2 to
+# whose shapes the router cannot move, and routes the changed nets on M1 to
 # M4 alone (scripts/eco_route.sh repeats it with the nets in the way of the
 # last violations left free); scripts/eco_wires.py copies the routed wires
 # into the edited database, which keeps the design's hierarchy (a DEF does
@@ -130,14 +130,36 @@ proc inst_xy {inst} {
 # ----------------------------------------------------------------------------
 # The unused spares of a pool (name prefix) and master, the nearest to a
 # point first. A used spare loses dont_touch and its input ties.
+# Whether one of a spare's input nets has wire above M4 (cached by net)
+set high_cache [dict create]
+proc tie_high_wire {inst} {
+  global high_cache
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $high_cache $name]} { dict set high_cache $name [high_wire $net] }
+    if {[dict get $high_cache $name]} { return 1 }
+  }
+  return 0
+}
+# At most group_cap spares of one sub-group serve the patch, so that the
+# new pins spread over the pool's sub-groups
 set used_spares {}
+set group_use [dict create]
+set group_cap 3
 proc take_spare {prefix master x y} {
-  global used_spares
+  global used_spares group_use group_cap
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "${prefix}*" [$inst getName]]} continue
     if {[[$inst getMaster] getName] ne $master} continue
     if {[$inst getName] in $used_spares} continue
+    regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
+    if {[dict exists $group_use $label] && [dict get $group_use $label] >= $group_cap} continue
+    # A spare whose tie net reaches above M4 would move that wire
+    if {[tie_high_wire $inst]} continue
     lassign [inst_xy $inst] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
@@ -145,6 +167,8 @@ proc take_spare {prefix master x y} {
   if {$best eq ""} { error "eco_fn: no $master left in pool $prefix" }
   set inst [lindex $best 1]
   lappend used_spares [$inst getName]
+  regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
+  dict incr group_use $label
   $inst setDoNotTouch 0
   return $inst
 }
@@ -519,7 +543,7 @@ puts "eco_fn: [llength $::eco_gates] spares used, [llength $changed_d] registers
 # The changed nets: the new ones, and every net that gained or lost a pin
 # (the old D nets, the nets that the spares now read, the spares' tie nets,
 # the ring_clk leaf, the scan nets). Their wires are destroyed and routed
-# again on M2 to $top_layer.
+# again on M1 to $top_layer.
 set changed [dict create]
 foreach net $new_nets { dict set changed [$net getName] $net }
 dict for {name net} $touched { dict set changed $name $net }
@@ -563,7 +587,7 @@ if {$pass eq "route"} {
   }
   # Nets that a previous round found in the way of the changed nets
   # (ECO_FREE, from scripts/eco_free.py) stay free when they lie on M1 to
-  # M4: the router may move them, on M2 to M4
+  # M4: the router may move them, on M1 to M4
   set free_names {}
   if {[info exists ::env(ECO_FREE)] && $::env(ECO_FREE) ne ""} {
     set stream [open $::env(ECO_FREE)]
@@ -640,7 +664,7 @@ if {$pass eq "route"} {
   foreach name $freed { puts $stream $name }
   close $stream
   puts "eco_fn: $held nets held as special ($shape_count shapes), [llength $freed] free, [llength $changed] to route"
-  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+  set_routing_layers -signal M1-$top_layer -clock M1-$top_layer
   global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }

@@ -8,7 +8,7 @@
 #   FREE        the free nets of the round before, if any
 # Prints, one a line, every net named in a violation that is neither a
 # changed net nor a supply net, together with FREE's nets: the next route
-# round leaves them free to move on M2 to M4 (flow/eco_fn.tcl, route pass).
+# round leaves them free to move on M1 to M4 (flow/eco_fn.tcl, route pass).
 # A report line that names a source the script cannot read stops it.
 
 import re

@@ -9,7 +9,7 @@
 #
 # Round 1 routes the changed nets with every other net held. When the
 # router ends with violations, the nets that they name (scripts/eco_free.py)
-# are left free in the next round, on M2 to M4, from the edited DEF again.
+# are left free in the next round, on M1 to M4, from the edited DEF again.
 # At most three rounds; violations after the third stop the stage. Each
 # round's log and report are kept (eco_route_N.log, eco_fn_drc_N.rpt).
 
@@ -27,7 +27,8 @@ free=""
 : > "$build/eco_free_nets.txt"
 for round in $(seq 1 $rounds); do
   log="$build/eco_route_$round.log"
-  env $stage_env PASS=route ECO_FREE="$free" ECO_DRT_END_ITER=$iterations $openroad flow/eco_fn.tcl > "$log" 2>&1 || {
+  env $stage_env PASS=route ECO_FREE="$free" ECO_DRT_END_ITER=$iterations \
+    $openroad flow/eco_fn.tcl > "$log" 2>&1 || {
     echo "eco_route: round $round failed, see $log"
     exit 1
   }
