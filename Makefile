@@ -215,7 +215,7 @@ ECO_PATCHES   = $(wildcard eco/rtl.patch) $(filter-out eco/rtl.patch,$(sort $(wi
 ECO_SOURCES   = $(shell find rtl tb model constraints tests/cases -type f -not -path '*/__pycache__/*' | sort) \
                 flow/tiac_top/config.mk design.json
 # Scripts of the ECO stage besides flow/eco_fn.tcl
-ECO_SCRIPTS  := flow/load.tcl scripts/eco_route.sh scripts/eco_free.py scripts/eco_wires.py
+ECO_SCRIPTS  := flow/load.tcl scripts/eco_route.sh scripts/eco_free.py
 
 # Source copies, redone when a patch or a source changes
 build/eco/tree.key: FORCE
@@ -240,12 +240,10 @@ $(ECO)/synth.v: $(ECO)/synth.key
 
 # Metal-only ECO on the top's final database (flow/eco_fn.tcl, three
 # passes): edit (spares connected, the changed nets' wires removed;
-# eco_edit.def), route (the changed nets alone on M1 to M4, every other wire
+# eco_edit.odb), route (the changed nets alone on M1 to M4, every other wire
 # held; eco_routed.odb; scripts/eco_route.sh repeats it with the nets in
-# the way of the last violations left free), then scripts/eco_wires.py
-# (eco_wired.odb: the routed wires in the edited database) and final
-# (final.odb, .def, .v, .sdc, .spef). The chain list is written again in
-# the edit pass.
+# the way of the last violations left free), then final (final.odb, .def,
+# .v, .sdc, .spef). The chain list is written again in the edit pass.
 ECO_STAGE_ENV = LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(THREADS)
 # The stage follows the RTL patch alone: a bench change does not redo it.
 $(ECO)/final.key: $(TOP)/final.key FORCE
@@ -256,10 +254,6 @@ $(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb
 	  mkdir -p $(ECO) && \
 	  $(ECO_STAGE_ENV) PASS=edit $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_edit.log 2>&1 && \
 	  bash scripts/eco_route.sh $(ECO) "$(ECO_STAGE_ENV)" "$(OPENROAD)" && \
-	  EDIT_ODB=$(ECO)/eco_edit.odb ROUTED_ODB=$(ECO)/eco_routed.odb NETS=$(ECO)/eco_nets.txt \
-	    FREE=$(ECO)/eco_free_nets.txt OUT_ODB=$(ECO)/eco_wired.odb \
-	    openroad -python -no_init -exit scripts/eco_wires.py > $(ECO)/eco_wires.log 2>&1 && \
-	  grep -q "^eco_wires: PASS" $(ECO)/eco_wires.log && \
 	  $(ECO_STAGE_ENV) PASS=final $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_final.log 2>&1 && \
 	  cp $< $(ECO)/final.done; }
 

@@ -49,21 +49,22 @@
 #
 # Routing (signoff help closing, ECO notes: the detailed router on a routed
 # database rips up and reroutes its neighbours on every layer): the changed
-# nets lose their wires in the edit pass; the route pass reads the edited
-# DEF in a scratch session, turns every other routed net into a special net
-# whose shapes the router cannot move, and routes the changed nets on M1 to
-# M4 alone (scripts/eco_route.sh repeats it with the nets in the way of the
-# last violations left free); scripts/eco_wires.py copies the routed wires
-# into the edited database, which keeps the design's hierarchy (a DEF does
-# not); the final pass writes the database, DEF, netlist and extraction.
+# nets lose their wires in the edit pass. The route pass reads the edited
+# database, sets every other routed net's wire aside and gives the net its
+# shapes as special wires, which the router cannot move, routes the changed
+# nets on M1 to M4 alone, and gives the held nets their wires back
+# (scripts/eco_route.sh repeats the pass with the nets in the way of the
+# last violations left free). The database keeps the design's hierarchy,
+# which a DEF round trip would lose. The final pass writes the database,
+# DEF, netlist and extraction.
 #
 #   PASS    reads                      writes
-#   edit    $BASE/final.odb            eco_edit.odb, eco_edit.def,
-#                                      eco_nets.txt, scan_chains.txt,
+#   edit    $BASE/final.odb            eco_edit.odb, eco_nets.txt,
+#                                      scan_chains.txt,
 #                                      reports/eco_fn_spares.txt
-#   route   eco_edit.def, eco_nets.txt eco_routed.odb, eco_free_nets.txt,
+#   route   eco_edit.odb, eco_nets.txt eco_routed.odb, eco_free_nets.txt,
 #           ECO_FREE (optional)        reports/eco_fn_drc.rpt
-#   final   eco_wired.odb              final.odb, .def, .v, .sdc, .spef,
+#   final   eco_routed.odb             final.odb, .def, .v, .sdc, .spef,
 #                                      reports/eco_fn_setup.rpt, _hold.rpt
 source [file dirname [info script]]/load.tcl
 set pass      $::env(PASS)
@@ -568,7 +569,6 @@ dict for {name net} $changed {
   }
 }
 puts "eco_fn: $destroyed wires destroyed"
-write_def $build/eco_edit.def
 write_db $build/eco_edit.odb
 }
 
@@ -576,9 +576,12 @@ write_db $build/eco_edit.odb
 # Route pass: the changed nets alone, every other wire held
 # ----------------------------------------------------------------------------
 if {$pass eq "route"} {
-  read_physical
-  read_def $build/eco_edit.def
+  # The edited database itself, so that the design keeps its hierarchy
+  read_db $build/eco_edit.odb
   set block [ord::get_db_block]
+  # Guides of the base's routing would bind the router: only the global
+  # route of this pass gives guides
+  foreach net [$block getNets] { $net clearGuides }
   set stream [open $build/eco_nets.txt]
   set changed [split [string trim [read $stream]] \n]
   close $stream
@@ -628,6 +631,7 @@ if {$pass eq "route"} {
   # special shape of the same net, which the router keeps as it is
   set low_layers {M1 V1 M2 V2 M3 V3 M4}
   set held 0
+  set kept_wires [dict create]
   set freed {}
   set shape_count 0
   foreach net [$block getNets] {
@@ -656,7 +660,9 @@ if {$pass eq "route"} {
       odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
     incr shape_count [llength $shapes]
-    odb::dbWire_destroy $wire
+    # The wire is kept aside and given back after the route
+    $wire detach
+    dict set kept_wires [$net getName] $wire
     $net setSpecial
     incr held
   }
@@ -669,6 +675,14 @@ if {$pass eq "route"} {
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
   detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 {*}$end_iter
+  # The held nets get their own wires back
+  dict for {name wire} $kept_wires {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "eco_fn: [dict size $kept_wires] held nets have their wires back"
   write_db $build/eco_routed.odb
 }
 
@@ -678,7 +692,7 @@ if {$pass eq "route"} {
 if {$pass eq "final"} {
   set ::clock_tree_built 1
   read_timing
-  read_db $build/eco_wired.odb
+  read_db $build/eco_routed.odb
   read_constraints
   restore_gate_ties
   global_connect
