@@ -678,13 +678,17 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
      - state
      - test or run
    * - RV4-1
-     - Open. checks/scan_flush.sh and scripts/check_targets.tcl still set
-       apart every SDFH flop named ``spare_*``, not only those with a tied
-       clock pin. The edit pass puts ``spare_ring0_dff_1`` on chain 39, so
-       the flush of the ECO's netlist would count 30,459 chained flops
-       against 30,458 scan flops and fail. ``make figures-eco`` is a
-       placeholder that fails.
-     - None yet.
+     - Done in the checks. checks/scan_flush.sh and
+       scripts/check_targets.tcl set a spare flop apart only while its
+       clock pin is tied; scan_flush measures each chain by shifting and
+       compares it with the chain list (``CHAIN_LIST``); release 1.3's
+       figures are unchanged (227 spare flops apart, 30,458 flops on 40
+       chains). ``make figures-eco`` runs the checks on the ECO top.
+     - tests/checks/run_bad_inputs.sh (a clocked spare on no chain fails
+       scan_flush 8 of 9; a chain list that misses it fails both checks);
+       a copy of release 1.3's top with ``spare_ring0_dff_0`` on chain 39:
+       scan_flush PASS at 30,459 flops, release 1.3's version FAIL.
+       Not yet run on a routed ECO.
    * - RV4-2
      - Done in the edit pass. Every net that matches
        ``clknet_*leaf_ring_clk*`` is one of the 16 leaves of
@@ -698,9 +702,12 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
      - Emulation on release 1.3's DEF; the shift hold of the two new hops
        (leaf 4_14 to 4_13, 4_13 to 4_11) is not timed.
    * - RV4-3
-     - Open. The route pass routes signal and clock nets on M2 to M4, but
-       the edit pass removes wiring above M4 (RV4-7).
-     - ECO sign-off, ``[frozen]`` (not run).
+     - Open. The route pass routes every changed net, the ``ring_clk``
+       stub included, on M1 to M4 with every other wire held, and no
+       touched net has wiring above M4 (RV4-7); the router has not yet
+       ended without violations (best trial: 5, in the ``u_ring`` pool).
+     - runs/release_1_4.rst, section 4; ECO sign-off ``[frozen]`` (not
+       run).
    * - RV4-4
      - Fixed. The patch keeps the clear at ``commit_launch``. A CMD commit
        during a running ring commit gives COMMITS 2. The probe puts the CMD
@@ -753,8 +760,11 @@ its severity and the test or run that covers it.
        or loses a pin, or keep its shapes on V4 and up fixed, and route only
        the new connections.
      - blocks release
-     - ECO sign-off ``[frozen]`` (not run). Found from the DEF's NETS
-       section.
+     - Answered in the edit pass: the output register's D nets no longer
+       change (its SEND_DATA pins move instead), an input word bit whose
+       buffered net reaches above M4 (``net305``) is taken at its port,
+       the pass stops when a touched net has wiring above M4 and passes
+       over spares whose tie net does. ECO sign-off ``[frozen]`` not run.
    * - RV4-8
      - F-2's and F-3's gates read net ``rst`` (``u_rst_sync`` copy 0,
        which resets the tiles, the time base and the ring node).
@@ -767,7 +777,10 @@ its severity and the test or run that covers it.
        the ECO joins fanout that the copies keep apart. Fix: read
        ``rst_seq``.
      - watch
-     - ECO sign-off equiv (not run).
+     - Fixed in the edit pass: F-2 and F-3 read the nearest copy of
+       ``rst_seq`` behind its buffers that lies on M1 to M4, and the pass
+       checks that ``commit_pending``'s D logic reads ``rst_seq``. ECO
+       sign-off equiv not run.
    * - RV4-9
      - Test ``F-4`` cannot fail. It counts the CMD spur start and the spur
        reads in the stimulus, and the updates in the model's list, and

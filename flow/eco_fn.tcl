@@ -576,8 +576,14 @@ write_db $build/eco_edit.odb
 # Route pass: the changed nets alone, every other wire held
 # ----------------------------------------------------------------------------
 if {$pass eq "route"} {
-  # The edited database itself, so that the design keeps its hierarchy
-  read_db $build/eco_edit.odb
+  # The edited database itself, so that the design keeps its hierarchy; a
+  # later round (ECO_FROM) starts from the last round's routed database
+  set continued [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""}]
+  if {$continued} {
+    read_db $::env(ECO_FROM)
+  } else {
+    read_db $build/eco_edit.odb
+  }
   set block [ord::get_db_block]
   # Guides of the base's routing would bind the router: only the global
   # route of this pass gives guides
@@ -651,6 +657,8 @@ if {$pass eq "route"} {
       }
       if {$low} {
         lappend freed [$net getName]
+        # In a later round the free net is routed again from its pins
+        if {$continued} { odb::dbWire_destroy $wire }
         continue
       }
     }
@@ -671,7 +679,41 @@ if {$pass eq "route"} {
   close $stream
   puts "eco_fn: $held nets held as special ($shape_count shapes), [llength $freed] free, [llength $changed] to route"
   set_routing_layers -signal M1-$top_layer -clock M1-$top_layer
-  global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
+  if {$continued} {
+    # The changed nets keep the last round's wires, and each changed or
+    # free net gets guides on M1 to M4 over its pins and wire, 1.5 um
+    # around, so that the router mends the violations where they are
+    set margin [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
+    set tech [ord::get_db_tech]
+    foreach name [concat $changed $freed] {
+      set net [$block findNet $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set b [$iterm getBBox]
+        lappend xs [$b xMin] [$b xMax]
+        lappend ys [$b yMin] [$b yMax]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        foreach shape [net_shapes $wire] {
+          lassign $shape layer x0 y0 x1 y1
+          lappend xs $x0 $x1
+          lappend ys $y0 $y1
+        }
+      }
+      if {[llength $xs] < 4} continue
+      set rect [odb::Rect]
+      $rect init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                 [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+      foreach layer_name {M1 M2 M3 M4} {
+        set layer [$tech findLayer $layer_name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+    }
+  } else {
+    global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
+  }
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
   detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 {*}$end_iter

@@ -78,3 +78,55 @@ forwarded word adef (in at 18) expected, got ca3f``; ``final/test=linkdown:
 ECO F-3 link x+20 FAIL [STATUS 0001 after x+38: bit 7 expected 1] ...
 [COMMITS 0, expected 1]``; ``final/test=resets ...: ECO F-2 power-up FAIL
 [LTS(0,S1) word 1 5e5b, word 2 10b2]``). The other runs pass.
+
+3. The ECO stage
+================
+
+flow/eco_fn.tcl maps the patch onto release 1.3's routed top
+(doc/plan.rst, section 6.3, gives the gates and groups): 65 spares, 47
+registers with a new D net (16 ``response`` bits, 30 ``holding`` bits,
+``commit_pending``), 32 D-logic pins of the output register moved from
+SEND_DATA to the output-busy nets, the skid flop on ``ring_clk`` leaf
+``clknet_4_13__leaf_ring_clk_free`` and on chain 39 after
+``u_ring/ctrl[1]`` (114 flops), 178 changed nets, 113 of them with a wire
+in the base. No existing net that the ECO touches has wire above M4: the
+edit pass stops otherwise, and passes over a spare whose tie net reaches
+above M4 (design review, RV4-7).
+
+4. Routing on M1 to M4
+======================
+
+The target is that no wire, via or fill above M4 changes. Every trial
+below started from the same edit of release 1.3's top at 8 threads unless
+given, and counts the detailed router's violations.
+
+=======  ==========================================  ==========================================
+trial    method                                      result
+=======  ==========================================  ==========================================
+t1, t2   incremental global route, wires of the      with the router's layer range set to M4
+         changed nets destroyed, detailed route on    the router stops (DRT-0415, nets routed
+         the routed database                          above it); without it, 1,153 violations
+                                                      after iteration 0, on every layer from
+                                                      M2 to M7: the router rips up and routes
+                                                      again neighbours above M4. Stopped.
+t3, t5   scratch session from the edited DEF, every  2,002 violations after iteration 0, 15
+         other routed net special (its shapes as     at iteration 32, all in the ``u_ring``
+         special wires), changed nets on M2 to M4    pool (x = 97 to 100 um, y = 32 to 35 um):
+                                                      shorts with held M2 wires over the
+                                                      pool's pins. 4 threads to 7.
+t4, t6   as t3, with every M1-to-M4 net within 5 um  3,051 and 3,209 violations after
+         of a changed cell free to move               iteration 0, 1,347 and 1,891 after 5;
+                                                      stopped.
+t8       as t5, AO22s at most three a pool            20 violations at iteration 37, M2 to M4
+         sub-group                                    (6 threads).
+t10      as t8, changed nets on M1 to M4              5 violations from iteration 20 to 40
+t11      as t10, the 2 held nets named in t10's      94 violations at iteration 10: routing
+         violations left free, from the edited DEF   again from scratch does not keep t10's
+         again                                        result.
+t12      as t10, on the edited database itself       28 to 40 violations at iterations 14 to
+         (wires set aside and given back), 6 threads  17; stopped.
+=======  ==========================================  ==========================================
+
+A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
+then leaves nets without parasitics (STA-1650, net names with hierarchy
+dividers not found), so the route pass works on the edited database.

@@ -8,8 +8,9 @@
 #   OPENROAD  the OpenROAD command line
 #
 # Round 1 routes the changed nets with every other net held. When the
-# router ends with violations, the nets that they name (scripts/eco_free.py)
-# are left free in the next round, on M1 to M4, from the edited DEF again.
+# router ends with violations, the next round starts from that routing:
+# the nets that the violations name (scripts/eco_free.py) are routed again
+# from their pins, on M1 to M4, and the changed nets keep their wires.
 # At most three rounds; violations after the third stop the stage. Each
 # round's log and report are kept (eco_route_N.log, eco_fn_drc_N.rpt).
 
@@ -24,10 +25,11 @@ rounds=3
 iterations=30
 
 free=""
+from=""
 : > "$build/eco_free_nets.txt"
 for round in $(seq 1 $rounds); do
   log="$build/eco_route_$round.log"
-  env $stage_env PASS=route ECO_FREE="$free" ECO_DRT_END_ITER=$iterations \
+  env $stage_env PASS=route ECO_FREE="$free" ECO_FROM="$from" ECO_DRT_END_ITER=$iterations \
     $openroad flow/eco_fn.tcl > "$log" 2>&1 || {
     echo "eco_route: round $round failed, see $log"
     exit 1
@@ -50,6 +52,9 @@ for round in $(seq 1 $rounds); do
     exit 1
   }
   free=$next
+  # The next round starts from this round's routing
+  cp "$build/eco_routed.odb" "$build/eco_routed_$round.odb"
+  from="$build/eco_routed_$round.odb"
 done
 echo "eco_route: FAIL $count violations after $rounds rounds"
 exit 1

@@ -9,6 +9,25 @@ with six two-port SRAMs.
 
 ![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_3)](doc/images/tiac_top_final.png)
 
+## Release 1.4 (in progress)
+
+Release 1.4 fixes the interface specification's findings F-1 to F-3
+(doc/interface.rst, section 6) as a metal-only ECO of release 1.3's routed
+top, with spare cells only; F-4 and F-5 are settled in the specification.
+The tile does not change. Release 1.3's RTL, bench, model, scenarios and
+constraints stay locked; the changes are patches in eco/ applied to a copy
+of the tree (`make eco-src`). The record is runs/release_1_4.rst.
+
+| item | state |
+|---|---|
+| specification | doc/interface.rst states each outcome (sections 3 to 6); F-1 to F-3 fixed by the ECO, F-4 and F-5 settled in the text |
+| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); `tiac_ctl` unchanged |
+| tests | eco/bench.patch: 36 tests in the locked bench's runs; 27 fail on release 1.3's RTL, and the 7 runs that carry them fail on its synthesized and final netlists (sign-off gatesim, run eco_base); all pass on the patched RTL; coverage 98.6% lines, mutants 27 of 30 |
+| ECO stage | flow/eco_fn.tcl maps the patch onto 65 spares by query (doc/plan.rst, section 6.3); no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39 |
+| routing on M1 to M4 | **open**: the changed nets route alone with every other wire held; best trial 5 router violations (t10), in the `u_ring` pool; runs/release_1_4.rst, section 4 |
+| ECO sign-off (`signoff/tiac_top_eco.toml`, [frozen] above M4) | not run on a routed ECO |
+| release run | not made |
+
 ## Release 1.3
 
 | item | state |
@@ -235,8 +254,9 @@ items stay open by decision or as a known margin:
   register has no reset (F-2), a ring commit is dropped without a count
   when the link returns during its broadcast (F-3), spur reads stall only
   during the update's SRAM reads (F-4), and a data word in the first cycle
-  after ring reset is taken as a header (F-5). None is fixed; the RTL is
-  frozen and none breaks a bench run.
+  after ring reset is taken as a header (F-5). Release 1.3 fixes none; the
+  release 1.4 ECO fixes F-1 to F-3 and the specification settles F-4 and
+  F-5 (section "Release 1.4").
 - The clock-gate and SRAM read checks run outside sign-off
   (`tests/unit/top/gate_check.sh`, in CI): sign-off's bench may not reach
   inside the design, so the three gate-only mutants stay survivors there.
