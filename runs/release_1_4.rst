@@ -125,6 +125,15 @@ t11      as t10, the 2 held nets named in t10's      94 violations at iteration 
          again                                        result.
 t12      as t10, on the edited database itself       28 to 40 violations at iterations 14 to
          (wires set aside and given back), 6 threads  17; stopped.
+t13      as t12, router seed 7                        84 violations at iteration 10; stopped.
+t14      as t12, every M1-to-M4 net over a used       981 nets free; 676 violations at
+         spare's sub-group free as well (12 threads)  iteration 3; stopped.
+t15      as t12, 12 threads, 40 iterations            11 violations from iteration 35; the
+                                                      router then crashed writing its access
+                                                      points into the database (signal 11 in
+                                                      dbITerm::setAccessPoint), the trap that
+                                                      signoff help closing names for a route
+                                                      from a database.
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
