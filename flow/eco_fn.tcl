@@ -145,8 +145,10 @@ proc tie_high_wire {inst} {
   }
   return 0
 }
-# At most group_cap spares of one sub-group serve the patch, so that the
-# new pins spread over the pool's sub-groups
+# At most group_cap spares of one sub-group of the u_ring pool serve the
+# patch, so that the new pins spread over the pool's sub-groups (trials t8
+# to t16 capped every group, which sent F-3's gates to band groups b08,
+# b29 and b30)
 set used_spares {}
 set group_use [dict create]
 set group_cap 3
@@ -158,7 +160,8 @@ proc take_spare {prefix master x y} {
     if {[[$inst getMaster] getName] ne $master} continue
     if {[$inst getName] in $used_spares} continue
     regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
-    if {[dict exists $group_use $label] && [dict get $group_use $label] >= $group_cap} continue
+    if {[string match spare_ring* $label] && [dict exists $group_use $label] &&
+        [dict get $group_use $label] >= $group_cap} continue
     # A spare whose tie net reaches above M4 would move that wire
     if {[tie_high_wire $inst]} continue
     lassign [inst_xy $inst] ix iy
@@ -716,7 +719,10 @@ if {$pass eq "route"} {
   }
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
-  detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 {*}$end_iter
+  # The database holds every pin's access points from the base's route;
+  # computing them again and writing them back crashed the router here
+  # (run t15, signal 11 in dbITerm::setAccessPoint)
+  detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 -no_pin_access {*}$end_iter
   # The held nets get their own wires back
   dict for {name wire} $kept_wires {
     set net [$block findNet $name]

@@ -134,6 +134,16 @@ t15      as t12, 12 threads, 40 iterations            11 violations from iterati
                                                       dbITerm::setAccessPoint), the trap that
                                                       signoff help closing names for a route
                                                       from a database.
+t16      as t15, the router on the database's own     9 violations from iteration 33 to 40, no
+         access points (-no_pin_access), 14 threads   crash. Their nets: the capture gates'
+                                                      nets and a tie net against VDD on M1 and
+                                                      M3 and against ``clknet_0_clk_free`` on
+                                                      M1 at x = 100.19 um, and two held nets
+                                                      on M1 and M2, all in the ``u_ring`` pool
+t16 r2   round 2 from t16's routing: the one held    see below
+         M1-to-M4 net named (``u_ring/_0555_``)
+         routed again from its pins, the changed
+         nets keep their wires (30 iterations)
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
