@@ -572,6 +572,23 @@ dict for {name net} $changed {
   }
 }
 puts "eco_fn: $destroyed wires destroyed"
+
+# Access points. The base's router computed them only for connected pins,
+# so the spares' outputs have none (tile: 240 of 280 spare outputs on the
+# routed database), and the route pass's router reads the points that the
+# database holds (-no_pin_access). They are computed here for every pin
+# of the edited database, and every pin of a changed net must have one.
+pin_access
+set no_access {}
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      lappend no_access "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $no_access] > 0} { error "eco_fn: [llength $no_access] pins without access point: $no_access" }
+puts "eco_fn: every pin of the changed nets has an access point"
 write_db $build/eco_edit.odb
 }
 
