@@ -32,7 +32,7 @@ TOP_RTL     = $(wildcard rtl/*.sv)
 # Level of a build folder: the ECO's folder holds the top
 level_of    = $(patsubst %_eco,%,$(notdir $(1)))
 
-.PHONY: all tile top signoff figures figures-eco excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
+.PHONY: all tile top signoff figures figures-eco eco-images excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
 .PHONY: eco-src eco-vectors eco-synth eco
 all: tile
 
@@ -244,7 +244,10 @@ $(ECO)/synth.v: $(ECO)/synth.key
 # held; eco_routed.odb; scripts/eco_route.sh repeats it with the nets in
 # the way of the last violations left free), then final (final.odb, .def,
 # .v, .sdc, .spef). The chain list is written again in the edit pass.
-ECO_STAGE_ENV = LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(THREADS)
+# The detailed router's result follows its thread count, so the ECO stage
+# runs at a fixed count: release 1.4's route was made at 7 (trial t18)
+ECO_THREADS  := 7
+ECO_STAGE_ENV = LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(ECO_THREADS)
 # The stage follows the RTL patch alone: a bench change does not redo it.
 $(ECO)/final.key: $(TOP)/final.key FORCE
 	mkdir -p $(ECO)
@@ -420,6 +423,20 @@ $(ECO_CHECKS)/fig_flat_%.log: FORCE
 	mkdir -p $(ECO_CHECKS)
 	-$(ECO_ENV) CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=$(ECO_CHECKS)/flat_timing/$* \
 	  sta -no_init -exit checks/flat_timing.tcl > $@ 2>&1
+
+# Pictures of the ECO's windows (scripts/eco_image.py): the u_ring pool
+# (F-1) and the holding registers with the u_seq and u_ctl pools (F-2, F-3)
+ECO_IMAGE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+                 $(TILE)/views/tiac_tile.lef $(ASAP7_LEF)/fakeregfile_32x46.lef
+doc/images/tiac_top_eco_ring.png: $(ECO_TOP)/final.odb
+	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd lefs="$(ECO_IMAGE_LEFS)" \
+	  -rd nets=$(ECO_TOP)/eco_nets.txt -rd spares=$(ECO_TOP)/reports/eco_fn_spares.txt \
+	  -rd window="86 24 108 42" -rd out=$@ -r scripts/eco_image.py
+doc/images/tiac_top_eco_seq.png: $(ECO_TOP)/final.odb
+	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd lefs="$(ECO_IMAGE_LEFS)" \
+	  -rd nets=$(ECO_TOP)/eco_nets.txt -rd spares=$(ECO_TOP)/reports/eco_fn_spares.txt \
+	  -rd window="186 14 256 50" -rd out=$@ -r scripts/eco_image.py
+eco-images: doc/images/tiac_top_eco_ring.png doc/images/tiac_top_eco_seq.png
 
 figures-eco: $(ECO_FIGURE_LOGS)
 	cat $(ECO_FIGURE_LOGS) > $(ECO_FIGURES_LOG)

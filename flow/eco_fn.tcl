@@ -145,28 +145,74 @@ proc tie_high_wire {inst} {
   }
   return 0
 }
-# At most group_cap spares of one sub-group of the u_ring pool serve the
-# patch, so that the new pins spread over the pool's sub-groups (trials t8
-# to t16 capped every group, which sent F-3's gates to band groups b08,
-# b29 and b30)
+# At most group_cap spares of one sub-group serve the patch, so that the
+# new pins spread over the groups. The u_ctl pool is one sub-group of 8
+# cells sized for F-3's five gates, and is not capped (trials t8 to t16
+# capped it, which sent F-3's gates to band groups b08, b29 and b30).
 set used_spares {}
 set group_use [dict create]
 set group_cap 3
+# The top grid's M5 straps (VDD and VSS pairs every 2.7 um) reach the M2
+# rails by via stacks at every row, whose M3 and M4 pads take those
+# tracks. Every router violation of trial t17 (10) and of trial t16 (9) lay
+# within 0.5 um of such a strap pair, in the u_ring and u_seq pools: a
+# spare whose box comes within strap_margin of an M5 strap is taken only
+# when no other spare of its kind is left.
+set strap_spans {}
+foreach supply {VDD VSS} {
+  foreach swire [[net_named $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] ne "M5"} continue
+      lappend strap_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {[llength $strap_spans] == 0} { error "eco_fn: no M5 strap found on VDD or VSS" }
+set strap_margin [expr {int(0.1 * $dbu)}]
+proc near_strap {inst} {
+  global strap_spans strap_margin
+  set box [$inst getBBox]
+  foreach span $strap_spans {
+    lassign $span x0 y0 x1 y1
+    if {[$box xMax] > $x0 - $strap_margin && [$box xMin] < $x1 + $strap_margin &&
+        [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+  }
+  return 0
+}
+# A spare is taken in this order: the nearest one clear of the straps in a
+# sub-group under its cap; then clear of the straps in any sub-group; then
+# at a strap. Each step past the first is noted in the log.
 proc take_spare {prefix master x y} {
   global used_spares group_use group_cap
-  set best ""
+  set tiers [list "" "" ""]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "${prefix}*" [$inst getName]]} continue
     if {[[$inst getMaster] getName] ne $master} continue
     if {[$inst getName] in $used_spares} continue
-    regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
-    if {[string match spare_ring* $label] && [dict exists $group_use $label] &&
-        [dict get $group_use $label] >= $group_cap} continue
     # A spare whose tie net reaches above M4 would move that wire
     if {[tie_high_wire $inst]} continue
+    regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
+    set capped [expr {![string match spare_ctl* $label] && [dict exists $group_use $label] &&
+                      [dict get $group_use $label] >= $group_cap}]
+    if {[near_strap $inst]} {
+      set tier 2
+    } elseif {$capped} {
+      set tier 1
+    } else {
+      set tier 0
+    }
     lassign [inst_xy $inst] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    set best [lindex $tiers $tier]
+    if {$best eq "" || $distance < [lindex $best 0]} { lset tiers $tier [list $distance $inst] }
+  }
+  set best ""
+  foreach tier {0 1 2} note {"" "over its sub-group's cap" "at an M5 strap"} {
+    if {[lindex $tiers $tier] eq ""} continue
+    set best [lindex $tiers $tier]
+    if {$note ne ""} { puts "eco_fn: note: [[lindex $best 1] getName] ($master) taken $note" }
+    break
   }
   if {$best eq ""} { error "eco_fn: no $master left in pool $prefix" }
   set inst [lindex $best 1]

@@ -140,10 +140,33 @@ t16      as t15, the router on the database's own     9 violations from iteratio
                                                       M3 and against ``clknet_0_clk_free`` on
                                                       M1 at x = 100.19 um, and two held nets
                                                       on M1 and M2, all in the ``u_ring`` pool
-t16 r2   round 2 from t16's routing: the one held    see below
-         M1-to-M4 net named (``u_ring/_0555_``)
+t16 r2   round 2 from t16's routing: the one held    10 violations at iteration 3, when the
+         M1-to-M4 net named (``u_ring/_0555_``)      machine was replaced; no result
          routed again from its pins, the changed
          nets keep their wires (30 iterations)
+t17      as t16, access points computed on the       round 1: 10 violations at iteration 30,
+         edited database (pin_access; the base's     every one within 0.5 um of an M5 supply
+         route had left 240 of the tile's 280 spare  strap pair (x = 99.8 to 100.4 um in the
+         outputs without one), the three-spare cap   ``u_ring`` pool, x = 221.3 to 224.3 um in
+         on ``u_ring`` sub-groups only; 8 threads,   the ``u_seq`` pool): shorts and spacing
+         the ECO stage of commit cb0da95 on the      against VDD's M2-to-M5 via stacks on M3
+         rebuilt base                                and against held M1 and M2 wires beside
+                                                     them. Round 2 (2 of the 4 held nets
+                                                     named free): 2 violations at iteration
+                                                     30, both at the strap pair at x = 99.8
+                                                     um (``u_ring/_0234_`` against
+                                                     ``u_ring/_0555_`` on M2, the response
+                                                     mux net of bit 6 against VDD on M3).
+                                                     Round 3 stopped for t18.
+t18      as t17, with every spare that comes within  round 1: 1 violation at iteration 30, a
+         0.1 um of an M5 strap taken last, and the   short on M2 between two changed nets of
+         cap on every sub-group but the ``u_ctl``    ``u_ring`` at (99.2, 34.1 um); round 2,
+         pool's (7 threads)                          with the one held net that it names
+                                                     (``u_ring/net5651``) free: 65 violations
+                                                     at iteration 0, **0 at iteration 1**. The
+                                                     skid flop stands at a strap (both of the
+                                                     pool's flops do); one AO22 is a fourth in
+                                                     its sub-group (ring2).
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
