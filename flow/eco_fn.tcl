@@ -29,7 +29,8 @@
 #   and out_busy_b, so that the register takes the response whenever the
 #   output is busy.
 #   F-2 (u_seq, clk)
-#     rst_b         INV(rst_seq), two copies
+#     rst_b         INV(rst_seq), four copies, one for each quarter of
+#                   the registers by place
 #     holding[i]    AND2(D_old, rst_b), i = 16 to 45
 #   F-3 (u_seq, clk)
 #     quiet         NOR2(seq_start, rst_seq)
@@ -182,10 +183,14 @@ proc near_strap {inst} {
 }
 # A spare is taken in this order: the nearest one clear of the straps in a
 # sub-group under its cap; then clear of the straps in any sub-group; then
-# at a strap. Each step past the first is noted in the log.
+# at a strap; first among the spares within spare_reach of the point, then
+# among all. Each step past the first is noted in the log. Without the
+# reach, trial t18 took gates of F-2 and F-3 up to 110 um from their
+# registers, on clk.
+set spare_reach [expr {30.0 * $dbu}]
 proc take_spare {prefix master x y} {
-  global used_spares group_use group_cap
-  set tiers [list "" "" ""]
+  global used_spares group_use group_cap spare_reach
+  set tiers [list "" "" "" "" "" ""]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "${prefix}*" [$inst getName]]} continue
     if {[[$inst getMaster] getName] ne $master} continue
@@ -204,11 +209,14 @@ proc take_spare {prefix master x y} {
     }
     lassign [inst_xy $inst] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance > $spare_reach} { incr tier 3 }
     set best [lindex $tiers $tier]
     if {$best eq "" || $distance < [lindex $best 0]} { lset tiers $tier [list $distance $inst] }
   }
   set best ""
-  foreach tier {0 1 2} note {"" "over its sub-group's cap" "at an M5 strap"} {
+  foreach tier {0 1 2 3 4 5} note {"" "over its sub-group's cap" "at an M5 strap"
+                                   "beyond 30 um" "beyond 30 um, over its sub-group's cap"
+                                   "beyond 30 um, at an M5 strap"} {
     if {[lindex $tiers $tier] eq ""} continue
     set best [lindex $tiers $tier]
     if {$note ne ""} { puts "eco_fn: note: [[lindex $best 1] getName] ($master) taken $note" }
@@ -536,22 +544,33 @@ proc reset_copy {x y} {
   if {$best eq ""} { error "eco_fn: no copy of rst_seq on M1 to M4" }
   return [lindex $best 1]
 }
+# The 30 registers, in four quarters by place (sorted by x, then cut):
+# each quarter's AND2s read one reset inverse, taken at the quarter's
+# centre. Two inverses for all 30 spread over the pools put 15 far loads
+# on each INVx1 (trial t18: 525 ps in the inverse, setup -616 ps at SS).
 set holding {}
-for {set i 16} {$i < 46} {incr i} { lappend holding [register u_seq/holding\[$i\]] }
-lassign [centre $holding] hx hy
-set rst_bs {}
-foreach copy {0 1} {
-  lappend rst_bs [gate spare_ INVx1_ASAP7_75t_R $hx $hy [list A [reset_copy $hx $hy]] eco_f2_rst_b_$copy]
-}
-set bit 0
-foreach reg $holding {
+for {set i 16} {$i < 46} {incr i} {
+  set reg [register u_seq/holding\[$i\]]
   lassign [inst_xy $reg] x y
-  set old [take_d $reg]
-  set new [gate spare_ AND2x2_ASAP7_75t_R $x $y \
-             [list A $old B [lindex $rst_bs [expr {$bit % 2}]]] eco_f2_hold_d_[expr {$bit + 16}]]
-  connect $reg D $new
-  lappend changed_d $reg
-  incr bit
+  lappend holding [list $x $y $i $reg]
+}
+set holding [lsort -real -index 0 $holding]
+set quarters 4
+set per_quarter [expr {int(ceil([llength $holding] / double($quarters)))}]
+for {set q 0} {$q < $quarters} {incr q} {
+  set members [lrange $holding [expr {$q * $per_quarter}] [expr {($q + 1) * $per_quarter - 1}]]
+  if {[llength $members] == 0} continue
+  set regs {}
+  foreach member $members { lappend regs [lindex $member 3] }
+  lassign [centre $regs] qx qy
+  set rst_b [gate spare_ INVx1_ASAP7_75t_R $qx $qy [list A [reset_copy $qx $qy]] eco_f2_rst_b_$q]
+  foreach member $members {
+    lassign $member x y i reg
+    set old [take_d $reg]
+    set new [gate spare_ AND2x2_ASAP7_75t_R $x $y [list A $old B $rst_b] eco_f2_hold_d_$i]
+    connect $reg D $new
+    lappend changed_d $reg
+  }
 }
 
 # ----------------------------------------------------------------------------
