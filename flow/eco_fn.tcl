@@ -558,13 +558,13 @@ set holding [lsort -real -index 0 $holding]
 set quarters 4
 set per_quarter [expr {int(ceil([llength $holding] / double($quarters)))}]
 for {set q 0} {$q < $quarters} {incr q} {
-  set members [lrange $holding [expr {$q * $per_quarter}] [expr {($q + 1) * $per_quarter - 1}]]
-  if {[llength $members] == 0} continue
+  set quarter [lrange $holding [expr {$q * $per_quarter}] [expr {($q + 1) * $per_quarter - 1}]]
+  if {[llength $quarter] == 0} continue
   set regs {}
-  foreach member $members { lappend regs [lindex $member 3] }
+  foreach member $quarter { lappend regs [lindex $member 3] }
   lassign [centre $regs] qx qy
   set rst_b [gate spare_ INVx1_ASAP7_75t_R $qx $qy [list A [reset_copy $qx $qy]] eco_f2_rst_b_$q]
-  foreach member $members {
+  foreach member $quarter {
     lassign $member x y i reg
     set old [take_d $reg]
     set new [gate spare_ AND2x2_ASAP7_75t_R $x $y [list A $old B $rst_b] eco_f2_hold_d_$i]
