@@ -146,10 +146,11 @@ proc tie_high_wire {inst} {
   }
   return 0
 }
-# At most group_cap spares of one sub-group serve the patch, so that the
-# new pins spread over the groups. The u_ctl pool is one sub-group of 8
-# cells sized for F-3's five gates, and is not capped (trials t8 to t16
-# capped it, which sent F-3's gates to band groups b08, b29 and b30).
+# At most group_cap spares of one sub-group of the u_ring pool serve the
+# patch, so that F-1's 23 gates spread over the pool's eight sub-groups
+# (trial t8). The cap binds no other pool: on the band groups and the
+# u_seq pool it sent F-2's AND2s up to 95 um from their registers (the
+# edit of commit 43826b1), since a band group holds one AND2.
 set used_spares {}
 set group_use [dict create]
 set group_cap 3
@@ -198,7 +199,7 @@ proc take_spare {prefix master x y} {
     # A spare whose tie net reaches above M4 would move that wire
     if {[tie_high_wire $inst]} continue
     regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> label
-    set capped [expr {![string match spare_ctl* $label] && [dict exists $group_use $label] &&
+    set capped [expr {[string match spare_ring* $label] && [dict exists $group_use $label] &&
                       [dict get $group_use $label] >= $group_cap}]
     if {[near_strap $inst]} {
       set tier 2
