@@ -14,10 +14,17 @@ tile does not change. Release 1.3's RTL, bench, model, scenarios and
 constraints stay as they are; every change is a patch in eco/ (eco/rtl.patch,
 eco/bench.patch) that make applies to a copy of the tree (build/eco/src).
 
-The runs below were made on a copy of run release_1_3's build (its tile
-and top folders and its sign-off reports, /var/cache build folder of the
-work), at 8 threads unless a figure says otherwise. The release run itself
-(``make signoff`` from an empty build) is not yet made.
+The runs up to trial t16 were made on a copy of run release_1_3's build
+(its tile and top folders and its sign-off reports), at 8 threads unless a
+figure says otherwise. From trial t17 on, the runs stand on a rebuilt base
+(run eco_rebuild): ``make -j2 top THREADS=8`` from an empty build at commit
+5f8bf0e, whose base stages are release 1.3's, took 102 min; ``signoff run
+signoff/tiac_tile.toml`` and ``signoff run signoff/tiac_top.toml -j 6`` on
+it (without --record) give SIGNOFF PASS, 28 and 30 checks, with the record
+check passed at both levels (19 and 20 items): the rebuilt levels give
+release 1.3's recorded figures (top: setup +10.0 ps, hold +12.0 ps, 200.43
+mW). The release run itself (``make signoff`` from an empty build) is not
+yet made.
 
 1. Specification
 ================
@@ -166,7 +173,20 @@ t18      as t17, with every spare that comes within  round 1: 1 violation at ite
                                                      at iteration 0, **0 at iteration 1**. The
                                                      skid flop stands at a strap (both of the
                                                      pool's flops do); one AO22 is a fourth in
-                                                     its sub-group (ring2).
+                                                     its sub-group (ring2). Final pass on it:
+                                                     setup -616.3 ps at SS on
+                                                     ``u_seq/holding[45]``: F-2's two reset
+                                                     inverses (INVx1) drove 15 AND2s each,
+                                                     taken as far as b37 (x = 355 um, 110 um
+                                                     from the registers) by the cap and the
+                                                     strap rule: 525 ps in the inverse, 413
+                                                     ps in the AND2. Hold +35.0 ps.
+t19      as t18, spares first within 30 um of their  see section 5
+         point; F-2's reset inverse in four copies,
+         one for each quarter of the holding
+         registers by place; the cap on the
+         ``u_ring`` pool alone (commit of this run:
+         the ECO stage of ``make eco``)
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer

@@ -12,9 +12,15 @@
 # ECO uses in red, the changed nets' wires on M1 to M4 in black (M1, M3)
 # and blue (M2, M4), and the M5 supply straps as hollow outlines. Fill,
 # decap and tap cells are left out.
+import os
 import re
+import sys
 
 import pya
+
+# The shared view helpers lie beside this script
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import add_layer, new_view  # noqa: E402
 
 LEFS = lefs.split()  # noqa: F821 - set by -rd
 X0, Y0, X1, Y1 = (float(value) for value in window.split())  # noqa: F821
@@ -111,34 +117,14 @@ if drawn_used == 0 or drawn_wires == 0:
     raise SystemExit("eco_image: FAIL the window holds %d used spares and %d changed wires" % (drawn_used, drawn_wires))
 canvas.shapes(frame_layer).insert(clip)
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.create_layout(False)
-view.cellview(index).layout().assign(picture)
-view.cellview(index).cell_name = "picture"
-
-
-def add_layer(number, fill, dither, frame):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0" % number
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = dither
-    properties.width = 1
-    view.insert_layer(view.end_layers(), properties)
-
-
-# Dither 0 is solid fill, 1 is hollow
-view.clear_layers()
-add_layer(1, 0xDDDDDD, 0, 0xBBBBBB)
-add_layer(2, 0x8FD18F, 0, 0x2CA02C)
-add_layer(3, 0xE05050, 0, 0xB00000)
-add_layer(6, 0xFFFFFF, 1, 0x6080FF)
-add_layer(4, 0x000000, 0, 0x000000)
-add_layer(5, 0x1F4FD0, 0, 0x1F4FD0)
-add_layer(7, 0xFFFFFF, 1, 0x000000)
+view = new_view(picture, "picture")
+add_layer(view, 1, 0xDDDDDD, 0, 0xBBBBBB)
+add_layer(view, 2, 0x8FD18F, 0, 0x2CA02C)
+add_layer(view, 3, 0xE05050, 0, 0xB00000)
+add_layer(view, 6, 0xFFFFFF, 1, 0x6080FF)
+add_layer(view, 4, 0x000000, 0, 0x000000)
+add_layer(view, 5, 0x1F4FD0, 0, 0x1F4FD0)
+add_layer(view, 7, 0xFFFFFF, 1, 0x000000)
 view.max_hier()
 view.zoom_box(pya.DBox(X0, Y0, X1, Y1))
 scale = 1600.0 / max(X1 - X0, Y1 - Y0)

@@ -8,7 +8,14 @@
 # outlined boxes. Fill, decap and tap cells, and wiring, are left out.
 import re
 
+import os
+import sys
+
 import pya
+
+# The shared view helpers lie beside this script
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import add_layer, new_view  # noqa: E402
 
 # Units by instance name: pattern, label, fill colour
 UNITS = [
@@ -84,33 +91,12 @@ for inst in top.each_inst():
 canvas.shapes(outline_layer).insert(pya.Box(top.bbox()))
 
 # View: solid fills without frames, no text
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-text-transform", "false")
-index = view.create_layout(False)
-view.cellview(index).layout().assign(picture)
-view.cellview(index).cell_name = "picture"
-
-
-def add_layer(layer_number, colour, dither, frame):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0" % layer_number
-    properties.fill_color = colour
-    properties.frame_color = frame
-    properties.dither_pattern = dither
-    properties.width = 1
-    view.insert_layer(view.end_layers(), properties)
-
-
-# Dither 0 is solid fill, 1 is hollow
-view.clear_layers()
-add_layer(1, OTHER_COLOUR, 0, OTHER_COLOUR)
+view = new_view(picture, "picture")
+add_layer(view, 1, OTHER_COLOUR, 0, OTHER_COLOUR)
 for index, (_, _, colour) in enumerate(UNITS):
-    add_layer(index + 10, colour, 0, colour)
-add_layer(2, 0xE8E8E8, 0, MACRO_COLOUR)
-add_layer(3, 0xFFFFFF, 1, 0x000000)
+    add_layer(view, index + 10, colour, 0, colour)
+add_layer(view, 2, 0xE8E8E8, 0, MACRO_COLOUR)
+add_layer(view, 3, 0xFFFFFF, 1, 0x000000)
 view.max_hier()
 view.zoom_fit()
 
