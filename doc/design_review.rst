@@ -704,10 +704,11 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
    * - RV4-3
      - Open. The route pass routes every changed net, the ``ring_clk``
        stub included, on M1 to M4 with every other wire held, and no
-       touched net has wiring above M4 (RV4-7); the router has not yet
-       ended without violations (best trial: 5, in the ``u_ring`` pool).
-     - runs/release_1_4.rst, section 4; ECO sign-off ``[frozen]`` (not
-       run).
+       touched net has wiring above M4 (RV4-7). The router ends with no
+       violation (trials t18 to t20), and sign-off's ``[frozen]`` passes
+       on trial t19; sign-off's routing check still reads 149 violations
+       there (RV4-17).
+     - runs/release_1_4.rst, sections 4 and 5; run eco_t19.
    * - RV4-4
      - Fixed. The patch keeps the clear at ``commit_launch``. A CMD commit
        during a running ring commit gives COMMITS 2. The probe puts the CMD
@@ -888,7 +889,25 @@ its severity and the test or run that covers it.
        loads), the scan enable ``u_ring/net7630`` and the leaf
        ``clknet_4_13__leaf_ring_clk_free``.
      - watch
-     - ECO sign-off timing (not run).
+     - Run eco_t19: the ECO's worst setup and hold paths are F-2's;
+       hold +12.0 ps, as release 1.3.
+   * - RV4-16
+     - F-2's gates cannot stand beside the holding registers: the
+       ``u_seq`` pool lies north of ``u_sram_1``, the registers
+       south-east of it, and M1 to M4 do not cross the SRAM. Each F-2
+       wire runs round it: setup -115.9 ps at SS on trial t19 (reset
+       inverse), -74.9 ps on trial t20 (the registers' own data path).
+     - open
+     - runs/release_1_4.rst, section 5; doc/images/tiac_top_eco_seq.png.
+   * - RV4-17
+     - The detailed router does not check corner spacing or end-of-line
+       keep-out between its wires and the held nets' special shapes:
+       sign-off's routing check reads 149 violations on trial t19 (DRC
+       136 markers, the same places), each between a changed net and a
+       held net, where the router read none. The router's checker in a
+       session of its own reads them (154 on t19, 146 on t20).
+     - open
+     - runs/release_1_4.rst, sections 4 and 5.
 
 5.3 Checked with no fault found
 -------------------------------

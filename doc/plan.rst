@@ -1043,8 +1043,9 @@ commit (design review, row RV4-4); the patch as written keeps that clear.
 Release 1.4 applies the patch as written (eco/rtl.patch) to release 1.3's
 routed top by the ECO stage flow/eco_fn.tcl, which finds the registers and
 nets by query and maps each function onto a spare. Against release 1.3's
-netlist the patch needs the gates below (the stage's edit pass, run eco_1;
-its list is reports/eco_fn_spares.txt of the ECO's build folder).
+netlist the patch needs the gates below (the stage's edit pass in trial
+t20, runs/release_1_4.rst; its list is reports/eco_fn_spares.txt of the
+ECO's build folder).
 
 =================================  ====  ====  ===  ====  ====  ===  =====  =====  ==================
 function                           flop  AO22  INV  AND2  NOR2  OR2  NAND2  AOI21  groups
@@ -1053,21 +1054,23 @@ F-1 ``skid_valid``                 1                                            
 F-1 busy for the capture                                               1            ring7
 F-1 capture, inverse                                                   1            ring7
 F-1 capture, two copies                               2                             ring6
-F-1 capture's inverse, two copies        2                                          ring5, ring6
-F-1 ``response`` D mux, 16 bits          16                                         ring0 to ring3
-F-1 skid, true                           1                                          b24
-F-1 output busy, two copies                                 2                       b02, b24
+F-1 capture's inverse, two copies        2                                          ring5
+F-1 ``response`` D mux, 16 bits          16                                         ring0 to ring5
+F-1 skid, true                           1                                          b23
+F-1 output busy, two copies                                 2                       b23, b24
 F-1 output busy's inverse, two                         2                            b02, b24
-F-2 reset inverse, two copies            2                                          b10
-F-2 reset of ``holding[45:16]``                        30                           seq0 to seq4 (23),
-                                                                                    b09 to b12, b32,
-                                                                                    b33, h30 (7)
+F-2 reset inverse, one for each          8                                          seq5, b09, b12,
+four AND2s                                                                          b30 (2), b32 (2),
+                                                                                    b33
+F-2 reset of ``holding[45:16]``                        30                           seq0 to seq4 (24),
+                                                                                    b10, b11, b12, b32,
+                                                                                    b33, h30 (6)
 F-3 no start, no reset                                      1                       ctl0
 F-3 ring commit with the link up                            1                       ctl0
-F-3 missed commit                                      1                            ctl0
+F-3 missed commit                                      1                            b08
 F-3 next state, inverse                                                       1     ctl0
 F-3 next state                                              1                       ctl0
-total                              1     16    5    33    5     2    2      1
+total                              1     16    11   33    5     2    2      1
 =================================  ====  ====  ===  ====  ====  ===  =====  =====  ==================
 
 Release 1.3's netlist already holds four of the drafts' functions, so the
@@ -1089,15 +1092,28 @@ patch needs fewer gates than drafted:
 The capture gates and the AO22s come from the ``u_ring`` pool, which
 stands beside the response registers (x = 86 to 98 um). The output
 registers stand 35 to 50 um west of it (x = 51 to 65 um), so their
-output-busy gates come from the band groups b02 and b24 (x = 59.2 um).
-The holding registers stand at x = 241 to 251 um and y = 19 to 30 um, 20
-to 30 um from the ``u_seq`` pool; each AND2 is the nearest free one, so
-seven come from the band and channel groups there. F-2 and F-3 read the
+output-busy gates come from the band groups b02, b23 and b24. The holding
+registers stand at x = 241 to 251 um and y = 19 to 30 um, south-east of
+``u_sram_1``; the ``u_seq`` pool stands north of that SRAM, and M1 to M4
+do not cross it, so each F-2 wire between the pool and a register runs
+round the SRAM (doc/images/tiac_top_eco_seq.png, run eco_t19). Each register takes the nearest AND2;
+the AND2s, sorted by place, fall in groups of four, and each group reads
+its own reset inverse, taken at the group. F-2 and F-3 read the
 sequencer's own reset copy ``rst_seq`` behind its buffers, at the nearest
-copy that lies on M1 to M4 (design review, row RV4-8). The ECO uses 65
-spares; the pools keep 1 flop, 50 AO22, 4 INV, 2 AND2, 4 NOR2, 4 OR2 at
-``u_ring``, 37 AND2 and 2 INV at ``u_seq``, and 1 AND2, 1 NOR2 and 1 AOI21
-at ``u_ctl``.
+copy that lies on M1 to M4 (design review, row RV4-8).
+
+The stage takes each gate's spare in this order (trials t17 to t20,
+runs/release_1_4.rst, section 4): within 30 um of its point first; clear of
+the top grid's M5 strap pairs, whose M2-to-M5 via stacks took the tracks
+at every router violation of trials t16 and t17; in the ``u_ring`` pool, at
+most three from one sub-group. Three gates stand at a strap, where no
+other spare of their kind lay within reach: the skid flop (both of the
+pool's flops do), one output-busy OR2 and one F-2 AND2. 26 of F-2's AND2s
+lie beyond 30 um of their registers. The ECO uses 71 spares; the pools
+keep 1 flop, 50 AO22, 4 INV, 2 AND2, 4 NOR2 and 4 OR2 at ``u_ring``, 36
+AND2 and 1 INV at ``u_seq``, and 2 AND2, 1 NOR2 and 1 AOI21 at ``u_ctl``.
+Trial t20's worst setup path (-74.9 ps at SS) is a holding register's own
+data path through its AND2 in the pool (runs/release_1_4.rst, section 5).
 
 6.4 Placement results
 ---------------------

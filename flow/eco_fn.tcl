@@ -29,8 +29,8 @@
 #   and out_busy_b, so that the register takes the response whenever the
 #   output is busy.
 #   F-2 (u_seq, clk)
-#     rst_b         INV(rst_seq), four copies, one for each quarter of
-#                   the registers by place
+#     rst_b         INV(rst_seq), one for each cluster of four AND2s
+#                   by place
 #     holding[i]    AND2(D_old, rst_b), i = 16 to 45
 #   F-3 (u_seq, clk)
 #     quiet         NOR2(seq_start, rst_seq)
@@ -65,12 +65,46 @@
 #                                      reports/eco_fn_spares.txt
 #   route   eco_edit.odb, eco_nets.txt eco_routed.odb, eco_free_nets.txt,
 #           ECO_FREE (optional)        reports/eco_fn_drc.rpt
+#   check   eco_routed.odb,            reports/eco_fn_check.rpt (the
+#           eco_nets.txt,              router's checker, violations on a
+#           eco_free_nets.txt          changed or rerouted net)
 #   final   eco_routed.odb             final.odb, .def, .v, .sdc, .spef,
 #                                      reports/eco_fn_setup.rpt, _hold.rpt
 source [file dirname [info script]]/load.tcl
 set pass      $::env(PASS)
 set top_layer M4
 file mkdir $build/reports
+
+# The shapes of a routed net: layer and box of each wire segment, and of
+# each via's rectangle on its layers
+proc net_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        # A via's shapes on its layers, as rectangles about its point
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set point [$piece cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
 
 if {$pass eq "edit"} {
 set base      $::env(BASE)
@@ -545,30 +579,39 @@ proc reset_copy {x y} {
   if {$best eq ""} { error "eco_fn: no copy of rst_seq on M1 to M4" }
   return [lindex $best 1]
 }
-# The 30 registers, in four quarters by place (sorted by x, then cut):
-# each quarter's AND2s read one reset inverse, taken at the quarter's
-# centre. Two inverses for all 30 spread over the pools put 15 far loads
-# on each INVx1 (trial t18: 525 ps in the inverse, setup -616 ps at SS).
+# Each register's AND2 is the nearest spare (take_spare's order). The
+# AND2s, sorted by place (x, then y), fall in clusters of at most four,
+# and each cluster's AND2s read one reset inverse taken at the cluster's
+# centre, so that an inverse drives four near loads. Trial t19 took one
+# inverse for each quarter of the registers, at the registers: its AND2s
+# stood 20 to 40 um away, in the u_seq pool (275 ps in the inverse, 224
+# ps in the AND2, setup -115.9 ps at SS).
 set holding {}
 for {set i 16} {$i < 46} {incr i} {
   set reg [register u_seq/holding\[$i\]]
   lassign [inst_xy $reg] x y
-  lappend holding [list $x $y $i $reg]
+  set and2 [take_spare spare_ AND2x2_ASAP7_75t_R $x $y]
+  lassign [inst_xy $and2] ax ay
+  lappend holding [list $ax $ay $i $reg $and2]
 }
 set holding [lsort -real -index 0 $holding]
-set quarters 4
-set per_quarter [expr {int(ceil([llength $holding] / double($quarters)))}]
-for {set q 0} {$q < $quarters} {incr q} {
-  set quarter [lrange $holding [expr {$q * $per_quarter}] [expr {($q + 1) * $per_quarter - 1}]]
-  if {[llength $quarter] == 0} continue
-  set regs {}
-  foreach member $quarter { lappend regs [lindex $member 3] }
-  lassign [centre $regs] qx qy
-  set rst_b [gate spare_ INVx1_ASAP7_75t_R $qx $qy [list A [reset_copy $qx $qy]] eco_f2_rst_b_$q]
-  foreach member $quarter {
-    lassign $member x y i reg
+set cluster_size 4
+set copy 0
+for {set k 0} {$k < [llength $holding]} {incr k $cluster_size} {
+  set cluster [lrange $holding $k [expr {$k + $cluster_size - 1}]]
+  set insts {}
+  foreach member $cluster { lappend insts [lindex $member 4] }
+  lassign [centre $insts] cx cy
+  set rst_b [gate spare_ INVx1_ASAP7_75t_R $cx $cy [list A [reset_copy $cx $cy]] eco_f2_rst_b_$copy]
+  incr copy
+  foreach member $cluster {
+    lassign $member ax ay i reg and2
     set old [take_d $reg]
-    set new [gate spare_ AND2x2_ASAP7_75t_R $x $y [list A $old B $rst_b] eco_f2_hold_d_$i]
+    connect $and2 A $old
+    connect $and2 B $rst_b
+    set new [new_net eco_f2_hold_d_$i]
+    connect $and2 Y $new
+    lappend ::eco_gates [list [$and2 getName] AND2x2_ASAP7_75t_R eco_f2_hold_d_$i]
     connect $reg D $new
     lappend changed_d $reg
   }
@@ -689,36 +732,6 @@ if {$pass eq "route"} {
     set free_names [split [string trim [read $stream]] \n]
     close $stream
   }
-  # The shapes of a routed net: layer and box of each wire segment, and of
-  # each via's rectangle on its layers
-  proc net_shapes {wire} {
-    set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          # A via's shapes on its layers, as rectangles about its point
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          set point [$piece cget -point]
-          set x [$point getX]
-          set y [$point getY]
-          foreach box [$via getBoxes] {
-            lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        } else {
-          set box [$shape getBox]
-          lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    return $shapes
-  }
   # Every other net is held: it becomes special, each of its shapes a
   # special shape of the same net, which the router keeps as it is
   set low_layers {M1 V1 M2 V2 M3 V3 M4}
@@ -814,7 +827,93 @@ if {$pass eq "route"} {
     $wire attach $net
   }
   puts "eco_fn: [dict size $kept_wires] held nets have their wires back"
+
   write_db $build/eco_routed.odb
+}
+
+# ----------------------------------------------------------------------------
+# Check pass: the router's checker on the routed database, in a session of
+# its own
+# ----------------------------------------------------------------------------
+# The router does not check corner spacing or end-of-line keep-out between
+# the changed nets and the held nets' special shapes: on run eco_t19,
+# sign-off's routing check read 149 such violations, each between a changed
+# net and a held net, where the router read none; its checker in the route
+# session itself, which still holds the special shapes, read 2 on trial
+# t20. Here every wire is a regular wire, and the checker runs over the box
+# of the changed nets' wires, 2 um around (scripts/eco_route.sh takes its
+# count and report with the router's).
+if {$pass eq "check"} {
+  read_db $build/eco_routed.odb
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  $block setMaxRoutingLayer [$tech getRoutingLayerCount]
+  foreach net [$block getNets] { $net clearGuides }
+  # The changed nets, and the nets that the last route round left free
+  # and routed again (eco_free_nets.txt)
+  set changed {}
+  foreach list [list $build/eco_nets.txt $build/eco_free_nets.txt] {
+    if {![file exists $list]} continue
+    set stream [open $list]
+    foreach name [split [string trim [read $stream]] \n] {
+      if {$name ne ""} { lappend changed $name }
+    }
+    close $stream
+  }
+  set xs {}
+  set ys {}
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [net_shapes $wire] {
+      lassign $shape layer x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+  }
+  if {[llength $xs] == 0} { error "eco_fn: the changed nets have no wire to check" }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  file delete -force $build/reports/eco_fn_check_all.rpt
+  drt::check_drc -box $box -output_file $build/reports/eco_fn_check_all.rpt -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if {$category eq "NULL"} { error "eco_fn: the checker left no marker category" }
+  # The base's routing breaks some of the checker's rules too (153 of the
+  # 307 violations in the box on run eco_t19 name no changed net): only the
+  # violations that name a changed or rerouted net count, and go into
+  # eco_fn_check.rpt
+  set stream [open $build/reports/eco_fn_check_all.rpt]
+  set text [read $stream]
+  close $stream
+  set kept {}
+  set item {}
+  foreach line [split $text \n] {
+    if {[string match "violation type:*" $line] && [llength $item] > 0} {
+      lappend kept $item
+      set item {}
+    }
+    if {[string trim $line] ne ""} { lappend item $line }
+  }
+  if {[llength $item] > 0} { lappend kept $item }
+  set counted 0
+  set stream [open $build/reports/eco_fn_check.rpt w]
+  foreach item $kept {
+    set named 0
+    foreach line $item {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach source $sources {
+        if {[string match "net:*" $source] && [string range $source 4 end] in $changed} { set named 1 }
+      }
+    }
+    if {$named} {
+      puts $stream [join $item \n]
+      incr counted
+    }
+  }
+  close $stream
+  puts "eco_fn: check_drc: [$category getMarkerCount] violations in the changed nets' box, $counted of them on a changed net"
+  puts "eco_fn: check violations: $counted"
 }
 
 # ----------------------------------------------------------------------------

@@ -181,14 +181,100 @@ t18      as t17, with every spare that comes within  round 1: 1 violation at ite
                                                      from the registers) by the cap and the
                                                      strap rule: 525 ps in the inverse, 413
                                                      ps in the AND2. Hold +35.0 ps.
-t19      as t18, spares first within 30 um of their  see section 5
-         point; F-2's reset inverse in four copies,
-         one for each quarter of the holding
-         registers by place; the cap on the
-         ``u_ring`` pool alone (commit of this run:
-         the ECO stage of ``make eco``)
+t19      as t18, spares first within 30 um of their  round 1: 1 violation at iteration 30
+         point; F-2's reset inverse in four copies,  (M3 spacing, a ring tie net against VDD
+         one for each quarter of the holding         at the strap at x = 99.8 um); round 2:
+         registers by place; the cap on the          **0**. Final pass: setup -115.9 ps at SS
+         ``u_ring`` pool alone (``make eco`` at      on ``u_seq/holding[41]`` (275.5 ps in the
+         commit eb580d1, run eco_t19)                reset inverse, 224.4 ps in the AND2),
+                                                     hold +12.0 ps. Signed off below
+                                                     (section 5).
+t20      as t19, F-2's AND2s taken first, then one   round 1: 1 violation; round 2: **0**.
+         reset inverse for each cluster of four      Final pass: setup -74.9 ps at SS on
+         AND2s by place, at the cluster (7 threads)  ``u_seq/holding[41]``, now on its data
+                                                     path: the old D net and the AND2's output
+                                                     each run round ``u_sram_1`` between the
+                                                     register and the ``u_seq`` pool (AND2
+                                                     with its wire 124.8 ps); hold +12.0 ps.
+                                                     Slew at SS (report_check_types on its
+                                                     final database and extraction): 5 pins
+                                                     over 320 ps, worst 380.1 ps, the one
+                                                     group whose four AND2s stand in band
+                                                     and channel groups (b10, b11, b32, h30)
+t21      t20's routing, then the router's checker    check on t20: 146 violations on changed
+         in a session of its own (check pass), and   nets (299 in the box). Round 2: the
+         one route round (ECO_FROM) with the 82 of   router ends with 0; the check reads 128
+         its 129 named held nets that lie on M1 to   violations on changed or rerouted nets
+         M4 free (7 threads)                         (279 in the box): the freed nets, routed
+                                                     again against the other held nets'
+                                                     special shapes, take on the same kind of
+                                                     violation. The held-shape method does
+                                                     not converge against these rules.
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
 then leaves nets without parasitics (STA-1650, net names with hierarchy
 dividers not found), so the route pass works on the edited database.
+
+5. Sign-off of trial t19 (run eco_t19)
+======================================
+
+``make eco`` at commit eb580d1 on the rebuilt base (run eco_rebuild): the
+stage of trial t19 (edit, two route rounds, final pass), the ECO's GDS and
+its views. ``signoff run signoff/tiac_top_eco.toml -j 7`` on it, without
+--record, took 35 min 46 s: SIGNOFF FAIL, 26 checks passed.
+
+===========  ==========  ================================================================
+check        verdict     figure or cause
+===========  ==========  ================================================================
+frozen       PASS        15 of 15 items: base layers, pins, outline and every layer from
+                         V4 up as release 1.3's final database has them
+goals        PASS        cells added, removed, moved and resized: 0 each; bench figures
+bench        PASS        16 of 16 items, the 36 ECO tests included
+gatesim      PASS        24 of 24 items: the ECO tests pass on the ECO's synthesized and
+                         final netlists (they fail on release 1.3's: run eco_base)
+equiv, rtl   PASS        ECO netlist against the resynthesized patched RTL, and against
+                         the patched RTL
+mutants,     PASS
+coverage
+power, ir    PASS        200.44 mW at TT (release 1.3: 200.43 mW)
+slack        FAIL        setup -115.9 ps at SS, 23 of 16,213 endpoints, all
+                         ``u_seq/holding``: F-2's reset inverses; hold +12.0 ps
+electrical   FAIL        slew at SS: 25 pins over 320 ps, the F-2 reset inverses'
+                         nets (worst 583.9 ps); capacitance passes
+routing      FAIL        149 violations: 145 corner spacing on M2 to M4, 4 end-of-line
+                         on M4; each one between a changed net and a held net
+drc          FAIL        136 markers in 4 rules that stock blocks do not break: M2.S.6
+                         (45) and M3.S.6 (88), corner-to-corner spacing; M4.S.2 (2);
+                         V1.S.3 (1); the same places as the routing check
+record       error       runs/signoff.csv has no row for tiac_top_eco: the ECO's
+                         configuration records once, in the release run
+===========  ==========  ================================================================
+
+Causes and next steps:
+
+- Routing and DRC: the route pass holds every other net as special shapes,
+  and the detailed router does not check corner spacing or end-of-line
+  keep-out between its wires and special shapes. The router's own checker
+  (``drt::check_drc``) in a session of its own, on the routed database
+  with every wire regular, reads 307 violations in the box of the changed
+  nets on t19, 154 of them on a changed net (the other 153 are the base's,
+  on rules that stock blocks break too), and 299 (146) on t20. The same
+  checker run inside the route session reads 2 on t20: it still sees the
+  held nets as special. The route rounds now end on that check pass,
+  so that the stage stops on them (scripts/eco_route.sh); one round with
+  the named neighbours free took t20's 146 to 128 (trial t21). The next
+  attempt is a non-default rule with twice the spacing on M1 to M4 for
+  the changed nets, so that their corners keep more than the 20 nm of
+  M2.S.6 and M3.S.6 from a held shape, if the router applies a net's own
+  spacing to special shapes; that is not yet tried.
+- F-2 timing: the ``u_seq`` pool stands north of ``u_sram_1`` (y = 42.8
+  um), the holding registers south-east of it (x = 241 to 251 um, y = 19
+  to 30 um), and M1 to M4 do not cross the SRAM: each F-2 wire runs round
+  it (doc/images/tiac_top_eco_seq.png). Trial t20 gives each group of four
+  AND2s its own inverse: 5 pins stay over the slew limit at SS (worst
+  380.1 ps, one group spread over four band and channel groups), and its
+  worst path is then the register's own data path through the AND2 (-74.9 ps at SS). Closing it
+  needs AND functions on the registers' side of the SRAM (band groups b10,
+  b11 and b32 hold an AND2 and an AO22 each) for the registers with least
+  slack, or wires over the SRAM on M5, which the frozen table holds.

@@ -7,12 +7,15 @@
 #   ENV       the stage's environment (LEVEL, BASE, BUILD, THREADS)
 #   OPENROAD  the OpenROAD command line
 #
-# Round 1 routes the changed nets with every other net held. When the
-# router ends with violations, the next round starts from that routing:
-# the nets that the violations name (scripts/eco_free.py) are routed again
-# from their pins, on M1 to M4, and the changed nets keep their wires.
-# At most three rounds; violations after the third stop the stage. Each
-# round's log and report are kept (eco_route_N.log, eco_fn_drc_N.rpt).
+# Round 1 routes the changed nets with every other net held. Each round
+# ends with the router's checker in a session of its own (flow/eco_fn.tcl,
+# check pass), which sees the changed nets against the held nets' wires.
+# When the router or the checker leaves violations, the next round starts
+# from that routing: the nets that the violations name (scripts/eco_free.py)
+# are routed again from their pins, on M1 to M4, and the changed nets keep
+# their wires. At most three rounds; violations after the third stop the
+# stage. Each round's logs and reports are kept (eco_route_N.log,
+# eco_check_N.log, reports/eco_fn_round_N.rpt).
 
 set -u
 build=$1
@@ -27,6 +30,9 @@ iterations=30
 free=""
 from=""
 : > "$build/eco_free_nets.txt"
+# Files of an earlier run's rounds would read as this run's
+rm -f "$build"/eco_route_[0-9]*.log "$build"/eco_routed_[0-9]*.odb "$build"/eco_free_[0-9]*.txt \
+  "$build"/eco_check_[0-9]*.log "$build"/reports/eco_fn_round_[0-9]*.rpt
 for round in $(seq 1 $rounds); do
   log="$build/eco_route_$round.log"
   env $stage_env PASS=route ECO_FREE="$free" ECO_FROM="$from" ECO_DRT_END_ITER=$iterations \
@@ -37,13 +43,25 @@ for round in $(seq 1 $rounds); do
   # The router's last count; its report may be left out when it is 0
   count=$(grep "DRT-0199" "$log" | tail -1 | sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p')
   [ -n "$count" ] || { echo "eco_route: round $round gives no violation count, see $log"; exit 1; }
-  report="$build/reports/eco_fn_drc.rpt"
+  report="$build/reports/eco_fn_round_$round.rpt"
+  : > "$report"
   if [ "$count" -gt 0 ]; then
-    [ -f "$report" ] || { echo "eco_route: round $round wrote no $report"; exit 1; }
-    cp "$report" "$build/reports/eco_fn_drc_$round.rpt"
+    [ -f "$build/reports/eco_fn_drc.rpt" ] || { echo "eco_route: round $round wrote no router report"; exit 1; }
+    cat "$build/reports/eco_fn_drc.rpt" >> "$report"
   fi
-  echo "eco_route: round $round, $count violations"
-  if [ "$count" -eq 0 ]; then
+  # The router's checker in a session of its own (flow/eco_fn.tcl, check
+  # pass) sees what the route session cannot: the changed nets against
+  # the held nets' wires
+  check_log="$build/eco_check_$round.log"
+  env $stage_env PASS=check $openroad flow/eco_fn.tcl > "$check_log" 2>&1 || {
+    echo "eco_route: check of round $round failed, see $check_log"
+    exit 1
+  }
+  checked=$(sed -n 's/^eco_fn: check violations: \([0-9]*\)$/\1/p' "$check_log")
+  [ -n "$checked" ] || { echo "eco_route: check of round $round gives no count, see $check_log"; exit 1; }
+  cat "$build/reports/eco_fn_check.rpt" >> "$report"
+  echo "eco_route: round $round, $count router violations, $checked checker violations on changed nets"
+  if [ "$count" -eq 0 ] && [ "$checked" -eq 0 ]; then
     exit 0
   fi
   next="$build/eco_free_$((round + 1)).txt"
@@ -56,5 +74,5 @@ for round in $(seq 1 $rounds); do
   cp "$build/eco_routed.odb" "$build/eco_routed_$round.odb"
   from="$build/eco_routed_$round.odb"
 done
-echo "eco_route: FAIL $count violations after $rounds rounds"
+echo "eco_route: FAIL $count router and $checked checker violations after $rounds rounds"
 exit 1

@@ -23,9 +23,10 @@ of the tree (`make eco-src`). The record is runs/release_1_4.rst.
 | specification | doc/interface.rst states each outcome (sections 3 to 6); F-1 to F-3 fixed by the ECO, F-4 and F-5 settled in the text |
 | RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); `tiac_ctl` unchanged |
 | tests | eco/bench.patch: 36 tests in the locked bench's runs; 27 fail on release 1.3's RTL, and the 7 runs that carry them fail on its synthesized and final netlists (sign-off gatesim, run eco_base); all pass on the patched RTL; coverage 98.6% lines, mutants 27 of 30 |
-| ECO stage | flow/eco_fn.tcl maps the patch onto 65 spares by query (doc/plan.rst, section 6.3); no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39 |
-| routing on M1 to M4 | **open**: the changed nets route alone with every other wire held; best trial 5 router violations (t10), in the `u_ring` pool; runs/release_1_4.rst, section 4 |
-| ECO sign-off (`signoff/tiac_top_eco.toml`, [frozen] above M4) | not run on a routed ECO |
+| ECO stage | flow/eco_fn.tcl maps the patch onto 71 spares by query (doc/plan.rst, section 6.3): each gate within 30 um of its point first, clear of the M5 supply straps' via stacks; no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39 |
+| routing on M1 to M4 | the changed nets route alone with every other wire held: 0 router violations in two rounds (trials t18 to t20, runs/release_1_4.rst, section 4); **open**: sign-off's routing check reads 149 violations on trial t19 (corner spacing and end-of-line rules between a changed net and a held net, which the router does not check against held shapes); a check pass in a session of its own is being added to the route rounds |
+| ECO sign-off (`signoff/tiac_top_eco.toml`) on trial t19 (run eco_t19) | frozen PASS (nothing above M4, no cell added, removed, moved or resized), bench, gatesim, equiv, rtl, design, coverage PASS; **FAIL**: slack (setup -115.9 ps at SS on F-2's reset path), electrical (slew on F-2's reset inverses), routing (149 violations); runs/release_1_4.rst, section 5 |
+| F-2 timing | **open**: the `u_seq` pool stands north of `u_sram_1` and the holding registers south-east of it, so every F-2 wire runs round the SRAM; trial t20 (one reset inverse for four AND2s) reaches -74.9 ps at SS on the registers' own data path |
 | release run | not made |
 
 ## Release 1.3
