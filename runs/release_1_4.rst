@@ -278,3 +278,47 @@ Causes and next steps:
   needs AND functions on the registers' side of the SRAM (band groups b10,
   b11 and b32 hold an AND2 and an AO22 each) for the registers with least
   slack, or wires over the SRAM on M5, which the frozen table holds.
+
+6. Own checks on run eco_t19
+============================
+
+``make -j4 figures-eco`` on run eco_t19's sign-off netlists and extraction,
+with the tile's from its own sign-off (``signoff run
+signoff/tiac_tile.toml`` on the rebuilt base). Release 1.3's figures are
+from run release_1_3.
+
+==============================  ========================  ========================  ===============
+check                           release 1.3               run eco_t19               target
+==============================  ========================  ========================  ===============
+flat setup, func SS             +10.0 ps                  **-116.7 ps** (FAIL)      > 0
+flat setup, func FF             PASS                      +239.7 ps                 > 0
+flat setup, shift SS / FF       PASS                      +570.9 / +731.8 ps        > 0
+flat hold, SS / FF              +24.9 / +11.8 ps          +24.8 / +11.8 ps          > 0
+insertion through both levels,  466.2 / 298.7 ps          467.0 / 299.2 ps          at most 520 ps
+SS / FF
+skew through both levels,       36.2 / 36.0 ps            36.2 / 36.1 ps            at most 75 ps
+SS / FF
+IR drop, tile / top             0.243% / 1.323%           0.243% / 1.323%           1.5% each
+SLVT share, top                 11.7% of 54,953 cells     11.7% of 54,953 cells     at most 25%
+clock cells on clk              65 delay buffers of       65 of 1,210               at most 300
+                                1,210
+clock cells on ring_clk         (not counted)             33 cells, 0 delay
+                                                          buffers
+clock over the tiles            0                         0 (PASS)                  none
+scan flush                      40 chains, 30,458 flops   40 chains, 30,459 flops,  PASS
+                                                          226 spare flops apart;
+                                                          8 chains of the chain
+                                                          list compared (PASS)
+floorplan and scan targets      PASS                      PASS (1 spare flop in
+(scripts/check_targets.tcl)                               use, 66 with a tied
+                                                          clock)
+idle ratio                      8.1% (9.694 mW against    8.1% (9.694 mW against    at most 15%
+                                119.335 mW)               119.334 mW)
+four-state check                0 unknown output bits     0 unknown output bits     0
+                                in 400 cycles             in 400 cycles
+commit alignment, workload on   PASS                      PASS (the patched bench   PASS
+the netlists                                              and model)
+==============================  ========================  ========================  ===============
+
+The ECO's flat setup miss is the sign-off slack row's: F-2's reset paths
+(section 5). The worst path is in runs/tiac_top_eco_t19_paths.txt.
