@@ -215,7 +215,7 @@ ECO_PATCHES   = $(wildcard eco/rtl.patch) $(filter-out eco/rtl.patch,$(sort $(wi
 ECO_SOURCES   = $(shell find rtl tb model constraints tests/cases -type f -not -path '*/__pycache__/*' | sort) \
                 flow/tiac_top/config.mk design.json
 # Scripts of the ECO stage besides flow/eco_fn.tcl
-ECO_SCRIPTS  := flow/load.tcl scripts/eco_route.sh scripts/eco_free.py scripts/eco_patches.py
+ECO_SCRIPTS  := flow/load.tcl scripts/eco_route.sh scripts/eco_free.py scripts/eco_count.py
 
 # Source copies, redone when a patch or a source changes
 build/eco/tree.key: FORCE
@@ -240,12 +240,10 @@ $(ECO)/synth.v: $(ECO)/synth.key
 
 # Metal-only ECO on the top's final database (flow/eco_fn.tcl, three
 # passes): edit (spares connected, the changed nets' wires removed;
-# eco_edit.odb), route (the changed nets alone on M1 to M4, every other wire
-# held as special segments and vias, with the patches that
-# scripts/eco_patches.py reads from the base's DEF; eco_routed.odb;
-# scripts/eco_route.sh repeats it with the nets in the way of the last
-# violations left free), then final (final.odb, .def,
-# .v, .sdc, .spef). The chain list is written again in the edit pass.
+# eco_edit.odb), route (the changed nets alone on M1 to M4, every other
+# wire held, typed FIXED; eco_routed.odb; scripts/eco_route.sh repeats it
+# with the nets in the way of the last violations left free), then final
+# (final.odb, .def, .v, .sdc, .spef). The chain list is written again in the edit pass.
 # The detailed router's result follows its thread count, so the ECO stage
 # runs at a fixed count: release 1.4's route was made at 7 (trial t18)
 ECO_THREADS  := 7
@@ -258,7 +256,6 @@ $(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb
 	$(KEPT) $< $(ECO)/final.done $@ || { \
 	  mkdir -p $(ECO) && \
 	  $(ECO_STAGE_ENV) PASS=edit $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_edit.log 2>&1 && \
-	  python3 scripts/eco_patches.py $(TOP)/final.def > $(ECO)/eco_patches.txt && \
 	  bash scripts/eco_route.sh $(ECO) "$(ECO_STAGE_ENV)" "$(OPENROAD)" && \
 	  $(ECO_STAGE_ENV) PASS=final $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_final.log 2>&1 && \
 	  cp $< $(ECO)/final.done; }

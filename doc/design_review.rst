@@ -902,10 +902,19 @@ its severity and the test or run that covers it.
        and on the OAI21's A2 or A1, off that path (doc/plan.rst, section
        6.3). Trial t30: setup -24.7 ps at SS on three endpoints, now on
        the reset's path to QN OR gates 44 to 58 um away, behind a loaded
-       ``rst_seq`` copy (196.2 ps); every other endpoint meets. A copy
-       chosen by estimated arrival instead fed a far inverse (trial t31,
-       -218.0 ps).
-     - open
+       ``rst_seq`` copy (196.2 ps); every other endpoint meets. Trial t31
+       meant to choose the copy by estimated arrival, but the edit pass
+       read every arrival as -INF (the clock gates' tied enables pass no
+       clock edge in the timer) and took the first copy, a far one
+       (-218.0 ps). The edit pass now reads slacks and arrivals with the
+       enables lifted, each group's buffer reads the copy of least
+       estimated arrival (seven of ten read the BUFx5 ``place5823``, 712
+       ps in the base, against 825 ps at ``place5821``), and the group's
+       inverse reads that buffer. The reset paths then met; two AO22s
+       missed by 15.5 and 6.5 ps on their data paths (trial t37), and with
+       the AO22's estimated extra loss at 60 ps every F-2 register meets,
+       the least +11.8 ps (trial t38).
+     - closed
      - runs/release_1_4.rst, sections 4 and 5; doc/images/tiac_top_eco_seq.png.
    * - RV4-17
      - The route pass held every other net as special shapes with each
@@ -919,8 +928,14 @@ its severity and the test or run that covers it.
        at a held net's patch, which the route session does not hold. With
        the base's patches added as special boxes the count does not fall
        (170 without them on trial t27's edit, 171 with them on trial t28).
-       Freeing the named nets for two more rounds left 45 (t26).
-     - open
+       Freeing the named nets for two more rounds left 45 (t26). Check x2:
+       the checker does not read a corner-spacing violation when either
+       net is special, and does when the held net keeps its regular wire
+       typed FIXED. The route pass now holds every net but the 708 port
+       nets above M4 so; the router's incremental mode leaves them as they
+       are (trial t32: no held wire changed, 7 checker violations after
+       round 1 against 168 on t30).
+     - closed
      - runs/release_1_4.rst, section 4.
 
 5.3 Checked with no fault found

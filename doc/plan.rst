@@ -1044,8 +1044,8 @@ Release 1.4 applies the patch as written (eco/rtl.patch) to release 1.3's
 routed top by the ECO stage flow/eco_fn.tcl, which finds the registers and
 nets by query and maps each function onto a spare. Against release 1.3's
 netlist the patch needs the gates below (the stage's edit pass in trial
-t30, runs/release_1_4.rst; its list is reports/eco_fn_spares.txt of the
-ECO's build folder): 120 spares.
+t37, runs/release_1_4.rst; its list is reports/eco_fn_spares.txt of the
+ECO's build folder): 122 spares.
 
 ====================================  ===================================  ====================
 function                              spares                               groups
@@ -1065,8 +1065,8 @@ F-2 data term AND NOT reset, 29 bits  18 direct (13 AND2, 5 AO22); 11      b09 t
                                       OAI21 as the NOR)
 F-2 reset inverse, one a group        7 INV, 1 NAND2                       b09 to b12, b32 to
                                                                            b34, seq5
-F-2 reset buffer, one a group         8 BUF                                b09 to b12, b31 to
-                                                                           b33, h30
+F-2 reset buffer, one a group         10 BUF                               b09 to b12, b30 to
+                                                                           b34, h30
 F-2 load OR reset, 11 bits            1 OR2                                b10
 F-2 QN OR reset, 18 bits              7 OR2; 11 pairs (3 NOR2, 5 AOI21,    b09, b11, b12, b31
                                       3 OAI21; 4 INV, 4 NAND2, 3 XOR2)     to b33, h30
@@ -1122,8 +1122,17 @@ Each AND is the form of least estimated loss among the spares left, the
 tightest path first (45 + 2.3 ps a um for a direct AND2, 65 + 2.3 ps a um
 for an inverse and NOR, more for the weaker kinds; fitted on trials t20,
 t24 and t25), each OR the nearest spares left. Each group's gates read the
-reset through a spare buffer and an inverse of their own, taken from the
-nearest base copy of ``rst_seq`` on M1 to M4 (design review, row RV4-8).
+reset through a spare buffer of their own, and its direct ANDs through
+one inverse of that buffer's output (design review, row RV4-8). The
+buffer reads the base copy of ``rst_seq`` on M1 to M4 of least estimated
+arrival at the buffer: the copy's arrival at SS in the base, and 2.3 ps a
+um from the copy's driver. The holding registers' reset leaves
+``u_rst_sync`` at 531 ps and reaches the BUFx5 copy ``u_seq/place5823``
+at 712 ps and the BUFx2 copy ``u_seq/place5821`` beside the registers at
+825 ps; trial t30 fed every group from the nearest copy, which put
+``place5821`` at 921.7 ps and three QN ORs 44 to 58 um away under 0 ps
+of setup slack. Now seven of the ten buffers read ``place5823``, two
+``place5821`` and one ``u_seq/place5854``.
 The skid flop and the F-3 gates are taken in this order (trials t17 to
 t20): within 30 um of their point first; clear of the top grid's M5 strap
 pairs; in the ``u_ring`` pool, at most three from one sub-group.

@@ -61,16 +61,13 @@
 # Routing (signoff help closing, ECO notes: the detailed router on a routed
 # database rips up and reroutes its neighbours on every layer): the changed
 # nets lose their wires in the edit pass. The route pass reads the edited
-# database, sets every other routed net's wire aside and gives the net its
-# shapes as special wires, which the router cannot move, routes the changed
-# nets on M1 to M4 alone, and gives the held nets their wires back. The
-# database's path iterator gives a wire's segments and vias but not its
-# patches, so each held net also takes the patches that the base's DEF
-# lists (scripts/eco_patches.py, eco_patches.txt). The check pass runs the router's checker on the routed database in a session
-# of its own, where every wire is a regular wire again.
-# scripts/eco_route.sh repeats the route pass from the last routing, with
-# the nets named in the last violations left free. The database keeps the
-# design's hierarchy,
+# database, types every other routed net's wire FIXED, which the router in
+# its incremental mode leaves as it is, routes the changed nets on M1 to
+# M4 alone, and types the held wires ROUTED again (the route pass below
+# gives the trials behind this). The check pass runs the router's checker
+# on the routed database in a session of its own. scripts/eco_route.sh
+# repeats the route pass from the last routing, with the nets named in the
+# last violations left free. The database keeps the design's hierarchy,
 # which a DEF round trip would lose. The final pass writes the database,
 # DEF, netlist and extraction.
 #
@@ -79,8 +76,7 @@
 #           $BASE/final.spef           scan_chains.txt,
 #                                      reports/eco_fn_spares.txt
 #   route   eco_edit.odb, eco_nets.txt eco_routed.odb, eco_free_nets.txt,
-#           eco_patches.txt,           reports/eco_fn_drc.rpt
-#           ECO_FREE, ECO_FROM
+#           ECO_FREE, ECO_FROM         reports/eco_fn_drc.rpt
 #   check   eco_routed.odb,            reports/eco_fn_check.rpt (the
 #           eco_nets.txt,              router's checker, violations on a
 #           eco_free_nets.txt          changed or rerouted net)
@@ -142,8 +138,6 @@ set ::clock_tree_built 1
 read_timing
 read_db $base/final.odb
 read_constraints
-# The clock gates' ties stay as routed (flow/load.tcl lifts them for timing)
-restore_gate_ties
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -235,6 +229,40 @@ for {set i 16} {$i < 46} {incr i} {
   dict set f2_logic $i [dict create reg $reg oai $oai and3 $and3 data_pin $data_pin \
     data_slack [expr {max($slack_b, $slack_c)}] d_slack [pin_slack $reg D]]
 }
+
+# The copies of rst_seq behind the base's buffers, with each copy's
+# arrival at SS at its driver's output, read before any edit (the ECO's
+# own buffers are no copies: trial t29 chained four of them, 515 ps)
+set rst_arrival [dict create]
+set todo [list [net_named rst_seq]]
+while {[llength $todo] > 0} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  set drv [driver $net]
+  if {$drv eq ""} { error "eco_fn: the rst_seq copy [$net getName] has no driver" }
+  set pin [get_pins "[[$drv getInst] getName]/[[$drv getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} { error "eco_fn: no arrival at the rst_seq copy [$net getName]" }
+  # A copy whose arrival is not a finite number is no candidate
+  if {$arrival > -1e9 && $arrival < 1e9} {
+    dict set rst_arrival [$net getName] $arrival
+  } else {
+    puts "eco_fn: rst_seq copy [$net getName] has no finite arrival ($arrival), left out"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [master_of $iterm]]} {
+      lappend todo [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
+
+# The slacks and arrivals above are read with the clock gates' tied
+# enables lifted (flow/load.tcl), as the final pass and sign-off time
+# them: with the ties in place OpenSTA passes no clock edge through those
+# gates, and the rst_seq copies read no arrival (-INF). The ties are
+# restored before any edit, so that they stay as routed.
+restore_gate_ties
 
 # ----------------------------------------------------------------------------
 # Spares
@@ -650,6 +678,28 @@ proc reset_copy {x y} {
   if {$best eq ""} { error "eco_fn: no copy of rst_seq on M1 to M4" }
   return [lindex $best 1]
 }
+# A spare group's reset buffer reads the copy of rst_seq with the least
+# estimated arrival at the buffer: the copy's arrival at SS in the base
+# and 2.3 ps a um from the copy's driver. The group's inverse and gates
+# then read the buffer's output, a short wire: trial t31 let gates read a
+# far copy directly, and a NAND2 so fed took 522 ps. Trial t30 fed every
+# group from the nearest copy, u_seq/place5821 (BUFx2, 825 ps in the
+# base), and the groups' buffers loaded it to 921.7 ps
+proc reset_source {x y} {
+  global rst_arrival dbu
+  set best ""
+  dict for {name arrival} $rst_arrival {
+    set net [net_named $name]
+    if {[high_wire $net]} continue
+    lassign [inst_xy [[driver $net] getInst]] dx dy
+    set estimate [expr {$arrival + 2.3 * (abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$best eq "" || $estimate < [lindex $best 0]} { set best [list $estimate $net] }
+  }
+  if {$best eq ""} { error "eco_fn: no copy of rst_seq on M1 to M4" }
+  puts [format "eco_fn: F-2 reset buffer at (%.1f, %.1f) reads %s, estimated %.1f ps" \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [[lindex $best 1] getName] [lindex $best 0]]
+  return [lindex $best 1]
+}
 # The reset enters each register's next state on pins whose paths have
 # slack to spare, so that the critical path through the load enable
 # (AND3 A, the inverter, OAI21 B) is left as it is:
@@ -676,10 +726,12 @@ proc reset_copy {x y} {
 #           it with rst_seq (NOR2; AOI21 with A2 = 1; OAI21 with B = 1)
 # An OR of x and rst_seq: OR2, or a NOR of them and an inverse.
 # The loss of an AND at distance d from its load (manhattan, um) is
-# estimated at 45 + 2.3 d ps (direct) and 65 + 2.3 d ps (pair), and 30
+# estimated at 45 + 2.3 d ps (direct) and 65 + 2.3 d ps (pair), and 60
 # ps more for an AO22, 25 for an OAI21 and 15 for an AOI21 (trials t20,
-# t24 and t25 against the base's slack); a spare at an M5 strap counts 15
-# ps more. Each AND takes the form of least estimated loss among the
+# t24 and t25 against the base's slack; the AO22's 60 ps from trial t37,
+# where its five AO22s lost 38 ps more than estimated on average and the
+# two over 70 ps missed setup by 15.5 and 6.5 ps); a spare at an M5 strap
+# counts 15 ps more. Each AND takes the form of least estimated loss among the
 # spares left, the tightest path first; each OR the nearest spares left.
 
 # The free spares of each group by role. A spare whose tie net reaches
@@ -771,7 +823,7 @@ proc f2_nor {label a b output} {
   lappend ::eco_gates [list [$inst getName] $master $output]
   return $out
 }
-set f2_kind_loss [dict create AO22x1_ASAP7_75t_R 30.0 OAI21x1_ASAP7_75t_R 25.0 AOI21x1_ASAP7_75t_R 15.0]
+set f2_kind_loss [dict create AO22x1_ASAP7_75t_R 60.0 OAI21x1_ASAP7_75t_R 25.0 AOI21x1_ASAP7_75t_R 15.0]
 set f2_rst_b [dict create]
 # Each group's gates read rst_seq through a buffer of their own (a spare
 # BUF of the group, or of the nearest group with one left), and rst_b
@@ -786,7 +838,7 @@ proc f2_rst {label x y} {
     if {[llength [f2_spares $label buf]] == 0} { set from [f2_nearest_group buf $x $y] }
     set inst [f2_take $from buf]
     lassign [inst_xy $inst] bx by
-    connect $inst A [reset_copy $bx $by]
+    connect $inst A [reset_source $bx $by]
     set out [new_net eco_f2_rst_[string range $label 6 end]]
     connect $inst Y $out
     lappend ::eco_gates [list [$inst getName] [[$inst getMaster] getName] [$out getName]]
@@ -830,7 +882,7 @@ proc f2_and {input x y output} {
       lassign [inst_xy $first] gx gy
       set from $label
       if {[llength [f2_spares $label inverse]] == 0} { set from [f2_nearest_group inverse $gx $gy] }
-      dict set f2_rst_b $label [f2_inverse $from [reset_copy $gx $gy] eco_f2_rst_b_[string range $label 6 end]]
+      dict set f2_rst_b $label [f2_inverse $from [f2_rst $label $gx $gy] eco_f2_rst_b_[string range $label 6 end]]
     }
     set gate [f2_take $label and]
     set master [[$gate getMaster] getName]
@@ -1040,6 +1092,18 @@ write_db $build/eco_edit.odb
 # ----------------------------------------------------------------------------
 # Route pass: the changed nets alone, every other wire held
 # ----------------------------------------------------------------------------
+# Every other routed net keeps its regular wire, typed FIXED: the detailed
+# router runs in its incremental mode and neither rips up nor reroutes a
+# FIXED net, and its checker reads the held wires as sign-off reads them.
+# Trial t32 so held every net (55,436): the router ended round 1 with 1
+# violation and the checker with 7, and no held net's wire changed; with
+# the held nets as special shapes (trials t26 to t31) the router could not
+# see corner spacing against them (the one violation probed disappears
+# when either net is special) and the checker read 82 to 168.
+# A net whose port has pins above M4 stops the router when it is routed
+# and the router's top layer is M4 (DRT-0415): those nets (708 at the
+# top) are held as special shapes, each segment a special box and each
+# via a special via, and get their wires back after the route.
 if {$pass eq "route"} {
   # The edited database itself, so that the design keeps its hierarchy; a
   # later round (ECO_FROM) starts from the last round's routed database
@@ -1050,61 +1114,44 @@ if {$pass eq "route"} {
     read_db $build/eco_edit.odb
   }
   set block [ord::get_db_block]
-  # Guides of the base's routing would bind the router: only the global
-  # route of this pass gives guides
+  set tech  [ord::get_db_tech]
+  # Guides of the base's routing would bind the router: only this pass
+  # gives guides, to the nets that it routes
   foreach net [$block getNets] { $net clearGuides }
   set stream [open $build/eco_nets.txt]
   set changed [split [string trim [read $stream]] \n]
   close $stream
   foreach name $changed {
-    if {[$block findNet $name] eq "NULL"} { error "eco_fn: changed net $name not in the edited DEF" }
+    if {[$block findNet $name] eq "NULL"} { error "eco_fn: changed net $name not in the edited database" }
   }
   # Nets that a previous round found in the way of the changed nets
-  # (ECO_FREE, from scripts/eco_free.py) stay free when they lie on M1 to
-  # M4: the router may move them, on M1 to M4
+  # (ECO_FREE, from scripts/eco_free.py) are routed again from their pins
+  # when they lie on M1 to M4
   set free_names {}
   if {[info exists ::env(ECO_FREE)] && $::env(ECO_FREE) ne ""} {
     set stream [open $::env(ECO_FREE)]
     set free_names [split [string trim [read $stream]] \n]
     close $stream
   }
-  # The patches of the held nets (scripts/eco_patches.py on the base's
-  # DEF; the held nets are the base's): the path iterator that gives their
-  # segments and vias gives no patches
-  set patches [dict create]
-  set stream [open $build/eco_patches.txt]
-  while {[gets $stream line] >= 0} {
-    if {[llength $line] != 6} { error "eco_fn: unread patch line: $line" }
-    dict lappend patches [lindex $line 0] [lrange $line 1 end]
-  }
-  close $stream
-  if {[dict size $patches] == 0} { error "eco_fn: no patches in $build/eco_patches.txt" }
-  set tech [ord::get_db_tech]
-  set patch_count 0
-  # Every other net is held: it becomes special, each of its segments a
-  # special box and each of its vias a special via of the same net, which
-  # the router keeps as it is. Vias given as their three boxes instead hid
-  # the held nets' corners from the router's checker: on trial t24's
-  # routing it read 3 violations against 132 with special vias and 138 on
-  # regular wires (runs/release_1_4.rst, section 4, check x1)
   set low_layers {M1 V1 M2 V2 M3 V3 M4}
-  set held 0
+  set fixed {}
+  set unrouted {}
   set kept_wires [dict create]
   set freed {}
-  set shape_count 0
   foreach net [$block getNets] {
     if {[$net getName] in $changed} continue
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-      # Unrouted in the base (a single pin, or pins joined by abutment)
+      # Unrouted in the base (a single pin, or pins joined by abutment):
+      # special while the routers run, so that they leave it
       $net setSpecial
+      lappend unrouted $net
       continue
     }
-    set items [net_items $wire]
     if {[$net getName] in $free_names} {
       set low 1
-      foreach item $items {
+      foreach item [net_items $wire] {
         if {[lindex $item 0] eq "via"} {
           set top_name [[[lindex $item 1] getTopLayer] getName]
         } else {
@@ -1119,8 +1166,22 @@ if {$pass eq "route"} {
         continue
       }
     }
+    set port_high 0
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getRoutingLevel] > 4} { set port_high 1 }
+        }
+      }
+    }
+    if {!$port_high} {
+      $net setWireType FIXED
+      lappend fixed $net
+      continue
+    }
+    # A port net above M4: special segments and vias, its wire set aside
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $items {
+    foreach item [net_items $wire] {
       if {[lindex $item 0] eq "via"} {
         lassign $item kind via x y
         odb::dbSBox_create $swire $via $x $y NONE
@@ -1129,31 +1190,35 @@ if {$pass eq "route"} {
         odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
     }
-    incr shape_count [llength $items]
-    if {[dict exists $patches [$net getName]]} {
-      foreach patch [dict get $patches [$net getName]] {
-        lassign $patch layer_name x0 y0 x1 y1
-        odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 NONE
-        incr patch_count
-      }
-    }
-    # The wire is kept aside and given back after the route
     $wire detach
     dict set kept_wires [$net getName] $wire
     $net setSpecial
-    incr held
+  }
+  # A changed net that the last violations name is routed again from its
+  # pins, like a free net
+  set rerouted 0
+  if {$continued} {
+    foreach name $changed {
+      if {$name ni $free_names} continue
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
   }
   set stream [open $build/eco_free_nets.txt w]
   foreach name $freed { puts $stream $name }
   close $stream
-  puts "eco_fn: $held nets held as special ($shape_count segments and vias, $patch_count patches), [llength $freed] free, [llength $changed] to route"
+  puts "eco_fn: $rerouted changed nets routed again from their pins"
+  puts "eco_fn: [llength $fixed] nets held as FIXED wires, [dict size $kept_wires] port nets as special shapes,\
+        [llength $unrouted] unrouted, [llength $freed] free, [llength $changed] to route"
   set_routing_layers -signal M1-$top_layer -clock M1-$top_layer
   if {$continued} {
     # The changed nets keep the last round's wires, and each changed or
     # free net gets guides on M1 to M4 over its pins and wire, 1.5 um
     # around, so that the router mends the violations where they are
     set margin [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
-    set tech [ord::get_db_tech]
     foreach name [concat $changed $freed] {
       set net [$block findNet $name]
       set xs {}
@@ -1181,7 +1246,11 @@ if {$pass eq "route"} {
       }
     }
   } else {
+    # The global router routes every regular net: the FIXED nets are
+    # special while it runs, so that only the changed nets take guides
+    foreach net $fixed { $net setSpecial }
     global_route -congestion_report_file $build/reports/congestion_eco_fn.rpt
+    foreach net $fixed { $net clearSpecial }
   }
   set end_iter {}
   if {[info exists ::env(ECO_DRT_END_ITER)]} { set end_iter [list -droute_end_iter $::env(ECO_DRT_END_ITER)] }
@@ -1189,15 +1258,16 @@ if {$pass eq "route"} {
   # computing them again and writing them back crashed the router here
   # (run t15, signal 11 in dbITerm::setAccessPoint)
   detailed_route -output_drc $build/reports/eco_fn_drc.rpt -verbose 1 -no_pin_access {*}$end_iter
-  # The held nets get their own wires back
+  # The held nets as they were: regular wires, typed ROUTED
+  foreach net $fixed { $net setWireType ROUTED }
   dict for {name wire} $kept_wires {
     set net [$block findNet $name]
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
     $wire attach $net
   }
-  puts "eco_fn: [dict size $kept_wires] held nets have their wires back"
-
+  foreach net $unrouted { $net clearSpecial }
+  puts "eco_fn: [llength $fixed] FIXED nets and [dict size $kept_wires] port nets held as they were"
   write_db $build/eco_routed.odb
 }
 
@@ -1205,14 +1275,12 @@ if {$pass eq "route"} {
 # Check pass: the router's checker on the routed database, in a session of
 # its own
 # ----------------------------------------------------------------------------
-# The route session sees the held nets as special shapes, which are not
-# the same to the router's checker as their wires: with each via as three
-# boxes it read 3 of the 138 violations on trial t24's routing, with
-# special vias 132 (check x1), and some violations at held nets' patches
-# stay out of its sight (trial t26). Here every wire is a regular wire, as
-# sign-off reads it, and the checker runs over the box of the changed
-# nets' wires, 2 um around (scripts/eco_route.sh takes its count and
-# report with the router's).
+# The router's checker over the box of the changed nets' wires, 2 um
+# around, on the routed database as sign-off reads it (scripts/eco_route.sh
+# takes its count and report with the router's). The route session holds
+# the port nets above M4 as special shapes, which the router's checker
+# does not read as it reads their wires (check x1 and trials t26 to t31,
+# runs/release_1_4.rst, section 4).
 if {$pass eq "check"} {
   read_db $build/eco_routed.odb
   set block [ord::get_db_block]
@@ -1266,23 +1334,65 @@ if {$pass eq "check"} {
     if {[string trim $line] ne ""} { lappend item $line }
   }
   if {[llength $item] > 0} { lappend kept $item }
+  # A violation of one net against itself whose box lies inside a single
+  # shape of that net on the layer, as the database's path iterator gives
+  # the wire, marks no gap in the metal: the checker misread the wire
+  # there. Trial t37 left one such place in three rounds, a tie net's M3
+  # between two stacked VIA23 36 nm apart, whose M3 segment covers the 8
+  # nm that the checker reads as a gap. Those go into eco_fn_check_self.rpt
+  # and do not count; any other violation counts.
+  proc inside_own_shape {name layer_name x0 y0 x1 y1} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bx0 [expr {round($x0 * $dbu)}]
+    set by0 [expr {round($y0 * $dbu)}]
+    set bx1 [expr {round($x1 * $dbu)}]
+    set by1 [expr {round($y1 * $dbu)}]
+    foreach shape [net_shapes [$net getWire]] {
+      lassign $shape layer sx0 sy0 sx1 sy1
+      if {[$layer getName] ne $layer_name} continue
+      if {$sx0 <= $bx0 && $sy0 <= $by0 && $sx1 >= $bx1 && $sy1 >= $by1} { return 1 }
+    }
+    return 0
+  }
   set counted 0
+  set misread 0
   set stream [open $build/reports/eco_fn_check.rpt w]
+  set self_stream [open $build/reports/eco_fn_check_self.rpt w]
   foreach item $kept {
     set named 0
+    set nets {}
+    set others 0
+    set box ""
     foreach line $item {
+      regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+        bx0 by0 bx1 by1 blayer
+      if {[info exists blayer]} { set box [list $blayer $bx0 $by0 $bx1 $by1]; unset blayer }
       if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
       foreach source $sources {
-        if {[string match "net:*" $source] && [string range $source 4 end] in $changed} { set named 1 }
+        if {[string match "net:*" $source]} {
+          set name [string map {\\ ""} [string range $source 4 end]]
+          if {$name in $changed} { set named 1 }
+          if {$name ni $nets} { lappend nets $name }
+        } else {
+          incr others
+        }
       }
     }
-    if {$named} {
-      puts $stream [join $item \n]
-      incr counted
+    if {!$named} continue
+    if {[llength $nets] == 1 && $others == 0 && [llength $box] == 5 &&
+        [inside_own_shape [lindex $nets 0] {*}$box]} {
+      puts $self_stream [join $item \n]
+      incr misread
+      continue
     }
+    puts $stream [join $item \n]
+    incr counted
   }
   close $stream
-  puts "eco_fn: check_drc: [$category getMarkerCount] violations in the changed nets' box, $counted of them on a changed net"
+  close $self_stream
+  puts "eco_fn: check_drc: [$category getMarkerCount] violations in the changed nets' box, [expr {$counted + $misread}] of them on a changed net, $misread of those inside the net's own shape (eco_fn_check_self.rpt)"
   puts "eco_fn: check violations: $counted"
 }
 

@@ -269,11 +269,52 @@ t30      as t29, the copy search on the base's       round 1: 6 router and 168 c
                                                      buffers) to QN OR gates 44 to 58 um
                                                      away (h30, b09). Hold +12.0 ps.
 t31      as t30, each gate on the ``rst_seq`` copy   round 1: 4 router and 155 checker
-         with the least estimated arrival (base      violations. Final pass: setup -218.0 ps
-         arrival at SS and 2.3 ps a um)              at SS on ``u_seq/holding[31]``: a far
-                                                     copy (``u_seq/place5854``) fed b11's
-                                                     reset inverse, a NAND2 that took 522 ps.
-                                                     The stage keeps t30's nearest copy.
+         with the least estimated arrival (base      violations. Final pass: setup -218.0 ps at
+         arrival at SS and 2.3 ps a um)              SS on ``u_seq/holding[31]``: a far copy
+                                                     (``u_seq/place5854``) fed b11's reset
+                                                     inverse, a NAND2 that took 522 ps. The
+                                                     edit pass read every copy's arrival as
+                                                     -INF (the clock gates' tied enables pass
+                                                     no clock edge in the timer), so each
+                                                     estimate was -INF and the first copy in
+                                                     the list won: the trial did not test its
+                                                     rule.
+t32      t30's edit; every held net keeps its        round 1: 1 router and 7 checker
+         regular wire, typed FIXED; the global       violations; no held net's wire changed
+         router skips them (special while it runs);  (wires of the 55,436 held nets compared
+         the detailed router's range M1 to M7 (7     with the edited database). The changed
+         threads)                                    nets took 160 M5 and 41 M6 segments: the
+                                                     router left their M1-to-M4 guides.
+t34      as t32, the range M1 to M4; the 708 port    37 violations from iteration 11; at
+         nets with pins above M4, on which the       iteration 17 the router ripped up held
+         router stops otherwise (DRT-0415), held as  FIXED nets and could not route them again
+         special shapes                              on M1 to M4 (DRT-0255). Stopped.
+t35      as t32, with an obstruction on V4 over the  19,741 violations at 70% of iteration 0
+         die                                         (the obstruction against the held V4
+                                                     vias). Stopped.
+t36      as t34, on the edit of this commit (t33:    11 violations from iteration 13, 10 of
+         the reset buffers by estimated arrival      them between held shapes at the die's top
+         with the tied enables lifted, the inverses  edge (end-of-line keep-out on M3 and M6,
+         on the buffers; 122 spares)                 port nets against held nets), 1 a short of
+                                                     a changed net; DRT-0255 at iteration 17 as
+                                                     in t34.
+t37      ``make eco`` on t36's stage, the router     round 1: 1 router violation on a changed
+         stopped after iteration 16, its count       net (11 in all) and 7 checker violations;
+         taken on the changed and free nets alone    round 2: 0 and 4; round 3: 0 and 4. The 4
+         (scripts/eco_count.py), a changed net       are one tie net's M3 against itself where
+         named by the last violations routed again   its segment joins two stacked VIA23: the
+         from its pins (7 threads)                   segment covers the 8 nm that the checker
+                                                     reads as a gap. No held net's wire
+                                                     changed. Final pass on round 1 (trial
+                                                     t37r1): setup -15.5 ps at SS on
+                                                     ``holding[42]`` and -6.5 ps on
+                                                     ``holding[27]``, both through an AO22
+                                                     (143.2 and 110.0 ps); the reset paths
+                                                     meet; hold +12.0 ps.
+t38      t37's stage with the AO22's extra loss at   ``holding[42]`` takes a pair in b10. Setup
+         60 ps (the five AO22s of t37 lost 38 ps     +10.0 ps at SS (the base's worst path),
+         more than estimated on average); one route  hold +11.9 ps; the F-2 registers +11.8 ps
+         round, final pass (7 threads)               (``holding[27]``) and more.
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
@@ -288,9 +329,31 @@ are special vias, and the router ends each round with 0 to 9 violations;
 the checker on the routed database still reads 82 (t26) to 168 (t30), and
 the trial that traced one found a held net's patch, which adding the
 base's patches (t25, t28, t30) does not cure. Steering blockages (t23)
-and a spacing rule (t22) did not converge. The target (no wire, via or
-fill above M4 changes) stands; the stage stops on the checker's
-violations, and no round of t22 to t30 reached 0.
+and a spacing rule (t22) did not converge; no round of t22 to t31 reached
+0.
+
+Check x2 found the rest. On run eco_000a396's round-2 routing the
+router's checker, over a 2 um box, reads the corner spacing between
+``eco_f1_resp_d_12`` and ``u_ring/_0510_`` on M3 (line ends 2 nm apart
+on adjacent tracks) with both nets' regular wires, and with the held
+net's wire typed FIXED; it does not read it when either net is given as
+special shapes, vias as special vias or not. The router cannot mend what
+its checker does not read against a special net. Since trial t32 the
+route pass keeps every held net's regular wire and types it FIXED, which
+the router in its incremental mode neither rips up nor reroutes: in
+trial t32 no held net's wire changed, and the checker read 7 violations
+after round 1 against 168 (t30). The port nets with pins above M4 stay
+special shapes (DRT-0415 otherwise); the router then reads 10 violations
+between held shapes at the die's top edge, which no route can change and
+which name no routed net: scripts/eco_count.py leaves them out of the
+round's count. The router's 17th iteration rips up held FIXED nets and
+cannot route them again on M1 to M4 (DRT-0255 in t34 and t36), so it
+stops after the 16th. The check pass sets apart a violation of one net
+against itself whose box lies inside one of that net's own shapes (t37:
+a tie net's M3 between two stacked VIA23, whose segment covers the 8 nm
+that the checker reads as a gap; eco_fn_check_self.rpt); a probe on
+t37's routing gave 1 for that box and 0 for the same box moved 0.1 um or
+read on M2.
 
 ``make eco`` at commit 000a396 on the rebuilt base (run eco_000a396, 7
 threads) repeated trial t30's edit (120 spares, 252 changed nets) and its

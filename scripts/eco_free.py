@@ -6,9 +6,11 @@
 #   DRC_REPORT  the route pass's violations (reports/eco_fn_drc.rpt)
 #   NETS        the changed nets (eco_nets.txt)
 #   FREE        the free nets of the round before, if any
-# Prints, one a line, every net named in a violation that is neither a
-# changed net nor a supply net, together with FREE's nets: the next route
-# round leaves them free to move on M1 to M4 (flow/eco_fn.tcl, route pass).
+# Prints, one a line, every net named in a violation but the supply nets,
+# together with FREE's nets: the next route round routes them again from
+# their pins on M1 to M4 (flow/eco_fn.tcl, route pass), a changed net too
+# (a tie net's violations against itself stayed through the route rounds
+# of trial t37).
 # A report line that names a source the script cannot read stops it.
 
 import re
@@ -32,7 +34,7 @@ def main():
             for source in line.split()[1:]:
                 kind, _, name = source.partition(":")
                 if kind == "net":
-                    if name not in changed and name not in ("VDD", "VSS") and name not in free:
+                    if name not in ("VDD", "VSS") and name not in free:
                         free.append(name)
                 elif kind not in ("inst", "iterm", "bterm", "obs", "blockage"):
                     print(f"eco_free: FAIL unread source {source}")

@@ -22,10 +22,12 @@ build=$1
 stage_env=$2
 openroad=$3
 rounds=3
-# The router's count stops falling after 20 to 25 iterations when every
-# other net is held (run eco_dev on release 1.3's top: 15 violations left
-# from iteration 24 to 32); the next round frees the nets in the way
-iterations=30
+# The router stops after its 16th iteration: its 17th, an optimization
+# pass that rips up every net in its tiles, also rips up held FIXED nets
+# and cannot route them again on M1 to M4 (DRT-0255 on held nets in
+# trials t34 and t36, whose counts had stopped falling by then at 37 and
+# 11); the next round frees the nets in the way
+iterations=16
 
 free=""
 from=""
@@ -41,12 +43,20 @@ for round in $(seq 1 $rounds); do
     exit 1
   }
   # The router's last count; its report may be left out when it is 0
-  count=$(grep "DRT-0199" "$log" | tail -1 | sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p')
-  [ -n "$count" ] || { echo "eco_route: round $round gives no violation count, see $log"; exit 1; }
+  total=$(grep "DRT-0199" "$log" | tail -1 | sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p')
+  [ -n "$total" ] || { echo "eco_route: round $round gives no violation count, see $log"; exit 1; }
   report="$build/reports/eco_fn_round_$round.rpt"
   : > "$report"
-  if [ "$count" -gt 0 ]; then
+  count=0
+  if [ "$total" -gt 0 ]; then
     [ -f "$build/reports/eco_fn_drc.rpt" ] || { echo "eco_route: round $round wrote no router report"; exit 1; }
+    # Only the violations on a changed or free net count: the held shapes
+    # cannot change (scripts/eco_count.py)
+    count=$(python3 scripts/eco_count.py "$build/reports/eco_fn_drc.rpt" \
+              "$build/eco_nets.txt" "$build/eco_free_nets.txt") || {
+      echo "eco_route: scripts/eco_count.py failed: $count"
+      exit 1
+    }
     cat "$build/reports/eco_fn_drc.rpt" >> "$report"
   fi
   # The router's checker in a session of its own (flow/eco_fn.tcl, check
@@ -60,7 +70,7 @@ for round in $(seq 1 $rounds); do
   checked=$(sed -n 's/^eco_fn: check violations: \([0-9]*\)$/\1/p' "$check_log")
   [ -n "$checked" ] || { echo "eco_route: check of round $round gives no count, see $check_log"; exit 1; }
   cat "$build/reports/eco_fn_check.rpt" >> "$report"
-  echo "eco_route: round $round, $count router violations, $checked checker violations on changed nets"
+  echo "eco_route: round $round, $count router violations on changed or free nets ($total in all), $checked checker violations on changed nets"
   if [ "$count" -eq 0 ] && [ "$checked" -eq 0 ]; then
     exit 0
   fi
