@@ -708,7 +708,7 @@ rows RV4-1 to RV4-6. Their state after the patches is given below.
        violation (trials t18 to t20), and sign-off's ``[frozen]`` passes
        on trial t19; sign-off's routing check still reads 149 violations
        there (RV4-17).
-     - runs/release_1_4.rst, sections 4 and 5; run eco_t19.
+     - runs/release_1_4.rst, sections 4 and 6; run eco_t19.
    * - RV4-4
      - Fixed. The patch keeps the clear at ``commit_launch``. A CMD commit
        during a running ring commit gives COMMITS 2. The probe puts the CMD
@@ -913,7 +913,10 @@ its severity and the test or run that covers it.
        inverse reads that buffer. The reset paths then met; two AO22s
        missed by 15.5 and 6.5 ps on their data paths (trial t37), and with
        the AO22's estimated extra loss at 60 ps every F-2 register meets,
-       the least +11.8 ps (trial t38).
+       the least +11.8 ps (trial t38). Sign-off on run eco_d51d1b1: every
+       timing item passes (setup +10.0 ps, hold +11.9 ps); the seven
+       buffers on ``place5823`` put its far branches over the slew limit
+       (473.2 ps at SS), an open electrical item.
      - closed
      - runs/release_1_4.rst, sections 4 and 5; doc/images/tiac_top_eco_seq.png.
    * - RV4-17
@@ -934,8 +937,12 @@ its severity and the test or run that covers it.
        typed FIXED. The route pass now holds every net but the 708 port
        nets above M4 so; the router's incremental mode leaves them as they
        are (trial t32: no held wire changed, 7 checker violations after
-       round 1 against 168 on t30).
-     - closed
+       round 1 against 168 on t30). Run eco_d51d1b1 ends its second round
+       with none, and sign-off's routing check reads 1: a patch that the
+       router added to a FIXED net beside a port net held as special
+       shapes, which the router's checker does not read. The next step
+       restores each held net's wire after the route.
+     - open
      - runs/release_1_4.rst, section 4.
 
 5.3 Checked with no fault found

@@ -1044,8 +1044,8 @@ Release 1.4 applies the patch as written (eco/rtl.patch) to release 1.3's
 routed top by the ECO stage flow/eco_fn.tcl, which finds the registers and
 nets by query and maps each function onto a spare. Against release 1.3's
 netlist the patch needs the gates below (the stage's edit pass in trial
-t37, runs/release_1_4.rst; its list is reports/eco_fn_spares.txt of the
-ECO's build folder): 122 spares.
+t39, run eco_d51d1b1, runs/release_1_4.rst; its list is
+reports/eco_fn_spares.txt of the ECO's build folder): 123 spares.
 
 ====================================  ===================================  ====================
 function                              spares                               groups
@@ -1059,17 +1059,17 @@ F-1 ``response`` D mux, 16 bits       16 AO22                              ring0
 F-1 skid, true                        1 INV                                b23
 F-1 output busy, two copies           2 OR2                                b23, b24
 F-1 output busy's inverse, two        2 AND2                               b02, b24
-F-2 data term AND NOT reset, 29 bits  18 direct (13 AND2, 5 AO22); 11      b09 to b12, b32 to
-                                      pairs (5 INV, 3 NAND2, 3 XOR2 as     b34, seq3
-                                      the inverse; 5 NOR2, 3 AOI21, 3
+F-2 data term AND NOT reset, 29 bits  19 direct (15 AND2, 4 AO22); 10      b09 to b12, b32 to
+                                      pairs (5 INV, 2 NAND2, 3 XOR2 as     b34, seq3, seq4
+                                      the inverse; 4 NOR2, 3 AOI21, 3
                                       OAI21 as the NOR)
-F-2 reset inverse, one a group        7 INV, 1 NAND2                       b09 to b12, b32 to
-                                                                           b34, seq5
-F-2 reset buffer, one a group         10 BUF                               b09 to b12, b30 to
+F-2 reset inverse, one a group        8 INV, 1 NAND2                       b09 to b12, b29,
+                                                                           b32 to b34, seq5
+F-2 reset buffer, one a group         11 BUF                               b09 to b12, b29 to
                                                                            b34, h30
 F-2 load OR reset, 11 bits            1 OR2                                b10
-F-2 QN OR reset, 18 bits              7 OR2; 11 pairs (3 NOR2, 5 AOI21,    b09, b11, b12, b31
-                                      3 OAI21; 4 INV, 4 NAND2, 3 XOR2)     to b33, h30
+F-2 QN OR reset, 18 bits              7 OR2; 11 pairs (4 NOR2, 4 AOI21,    b09, b11, b12, b31
+                                      3 OAI21; 3 INV, 5 NAND2, 3 XOR2)     to b33, h30
 F-2 D AND NOT reset, bit 17           1 AND2                               b10
 F-3 no start, no reset                1 NOR2                               ctl0
 F-3 ring commit with the link up      1 NOR2                               ctl0
@@ -1121,7 +1121,8 @@ slack, and the load path keeps its cells and wires:
 Each AND is the form of least estimated loss among the spares left, the
 tightest path first (45 + 2.3 ps a um for a direct AND2, 65 + 2.3 ps a um
 for an inverse and NOR, more for the weaker kinds; fitted on trials t20,
-t24 and t25), each OR the nearest spares left. Each group's gates read the
+t24 and t25, the AO22's 60 ps on trial t37), each OR the nearest spares
+left. Each group's gates read the
 reset through a spare buffer of their own, and its direct ANDs through
 one inverse of that buffer's output (design review, row RV4-8). The
 buffer reads the base copy of ``rst_seq`` on M1 to M4 of least estimated
@@ -1131,8 +1132,8 @@ um from the copy's driver. The holding registers' reset leaves
 at 712 ps and the BUFx2 copy ``u_seq/place5821`` beside the registers at
 825 ps; trial t30 fed every group from the nearest copy, which put
 ``place5821`` at 921.7 ps and three QN ORs 44 to 58 um away under 0 ps
-of setup slack. Now seven of the ten buffers read ``place5823``, two
-``place5821`` and one ``u_seq/place5854``.
+of setup slack. Now seven of the eleven buffers read ``place5823``, two
+``place5821`` and two ``u_seq/place5854``.
 The skid flop and the F-3 gates are taken in this order (trials t17 to
 t20): within 30 um of their point first; clear of the top grid's M5 strap
 pairs; in the ``u_ring`` pool, at most three from one sub-group.

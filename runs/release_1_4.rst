@@ -315,6 +315,21 @@ t38      t37's stage with the AO22's extra loss at   ``holding[42]`` takes a pai
          60 ps (the five AO22s of t37 lost 38 ps     +10.0 ps at SS (the base's worst path),
          more than estimated on average); one route  hold +11.9 ps; the F-2 registers +11.8 ps
          round, final pass (7 threads)               (``holding[27]``) and more.
+t39      ``make eco`` at commit d51d1b1 (run         123 spares, 258 changed nets. Round 1: 1
+         eco_d51d1b1): t37's stage with t38's AO22   router violation on a changed net (11 in
+         loss and the check pass's own-shape rule    all), 1 checker violation (a short of
+         (7 threads)                                 ``u_seq/_03117_`` against the held
+                                                     ``u_seq/_11472_``); round 2, with both
+                                                     routed again: **0** and **0** (7 of the
+                                                     net's own shape set apart). Final pass:
+                                                     setup +10.0 ps, hold +11.9 ps at SS. 50
+                                                     min from edit to views. Signed off in
+                                                     section 5.
+t40      t39's stage with at most two group buffers  round 1: 12 router and 4 checker
+         a ``rst_seq`` copy and a spare buffer       violations. Final pass: setup -27.2 ps at
+         between ``ring_in_data[8]`` and its AO22;   SS: the far groups took far copies
+         one route round, final pass (7 threads)     (``spare_h30_buf_0`` 244.2 ps behind
+                                                     ``u_seq/place5826``). Not kept.
 =======  ==========================================  ==========================================
 
 A DEF round trip (t3 to t11) loses the design's hierarchy, and the timer
@@ -366,7 +381,89 @@ Trials t24 to t30 also changed F-2's mapping (doc/plan.rst, section 6.3).
 Each final pass ran on its round-1 routing, which carries the checker's
 violations; their timing counts the routed wires as they are.
 
-5. Sign-off of trial t19 (run eco_t19)
+5. Sign-off of trial t39 (run eco_d51d1b1)
+==========================================
+
+``make eco`` at commit d51d1b1 on the rebuilt base (run eco_d51d1b1,
+section 4), then ``signoff run signoff/tiac_top_eco.toml -j 7`` on it,
+without --record, 37 min: SIGNOFF FAIL, 26 checks passed. The two FAILs
+are the pending rows of slack and drc, under which nothing failed any
+more; those rows are removed, so the same results now read OPEN on
+routing, electrical and record.
+
+===========  ==========  ================================================================
+check        verdict     figure or cause
+===========  ==========  ================================================================
+frozen       PASS        15 of 15 items: base layers, pins, outline, and every layer from
+                         V4 up as release 1.3's final database has them
+goals        PASS        cells added, removed, moved and resized: 0 each; bench figures
+slack        FAIL        the stale pending row alone; every timing item passes: setup
+                         +10.0 ps, hold +11.9 ps (33,262 endpoints; the base's worst
+                         paths)
+drc          FAIL        the stale pending row alone; every rule passes on the deck's
+                         184 windows of 918
+routing      OPEN        1 violation: corner spacing on M3 between the held nets
+                         ``cor_data[286]`` and ``port_out_net_242`` at (449.811,
+                         168.649) um, at the die's top edge
+electrical   OPEN        slew over 320 ps on 6 pins at SS (5 at TT and FF): the inputs
+                         of five F-2 reset buffers on the seven long branches of
+                         ``u_seq/place5823`` (worst ``spare_b34_buf_0/A`` 473.2 ps) and
+                         a base load of that net (333.5 ps); port buffers:
+                         ``ring_in_data[8]`` reaches its AO22 without a buffer
+bench,       PASS        the 36 ECO tests included; gatesim 24 of 24
+gatesim
+equiv, rtl   PASS        against the resynthesized patched RTL and the patched RTL
+mutants,     PASS        as on run eco_t19
+coverage
+power, ir    PASS        200.44 mW at TT (release 1.3: 200.43 mW)
+lvs, clocks  PASS
+record       open        no row before the release run
+===========  ==========  ================================================================
+
+Causes:
+
+- Routing: ``port_out_net_242`` and ``cor_data[286]`` are release 1.3's
+  wires, but the ECO's DEF gives ``port_out_net_242`` one more M3 patch,
+  ``RECT ( -9 -34 9 -17 )`` at (449.829, 168.684) um, which the router
+  added while the net was held as a FIXED wire; ``cor_data[286]`` is a
+  port net above M4, held as special shapes, against which the router's
+  checker does not read corner spacing (check x2). Compared net by net,
+  the base's DEF and the ECO's DEF differ, besides the changed and free
+  nets, in 14 held nets, all FIXED wires, each by one patch on M2 to M4
+  that the router added; no held net's segment or via changed. ``signoff run
+  signoff/tiac_top.toml --only routing`` on release 1.3's database, same
+  session, passes. Next: each held net's wire restored after the route.
+- Slew: the edit pass's choice of copy by estimated arrival put seven
+  group buffers on ``place5823``. Trial t40 (at most two group buffers a
+  copy, and a spare buffer between ``ring_in_data[8]`` and its AO22) took
+  far copies for the far groups and read setup -27.2 ps at SS
+  (``spare_h30_buf_0`` 244.2 ps behind ``u_seq/place5826``): not kept.
+
+Own checks on run eco_d51d1b1 (``make -j4 figures-eco`` on its sign-off
+netlists and extraction, the tile's from its own sign-off):
+
+==============================  ========================  ========================  ===============
+check                           release 1.3               run eco_d51d1b1           target
+==============================  ========================  ========================  ===============
+flat setup / hold, func SS      +10.0 / +24.9 ps          +10.0 / +24.7 ps          > 0
+flat setup / hold, func FF      PASS / +11.8 ps           +240.3 / +11.8 ps         > 0
+flat setup, shift SS / FF       PASS                      +586.9 / +738.9 ps        > 0
+insertion through both levels,  466.2 / 298.7 ps          466.4 / 298.8 ps          at most 520 ps
+SS / FF
+skew through both levels,       36.2 / 36.0 ps            36.2 / 36.0 ps            at most 75 ps
+SS / FF
+IR drop, tile / top             0.243% / 1.323%           0.243% / 1.323%           1.5% each
+SLVT share, top                 11.7% of 54,953 cells     11.7% of 54,953 cells     at most 25%
+clock cells on clk              65 delay buffers of       65 of 1,210               at most 300
+                                1,210
+clock over the tiles            0                         0 (PASS)                  none
+floorplan and scan targets      PASS                      PASS                      PASS
+scan flush, idle ratio,         PASS                      not finished when this    PASS
+four-state check, commit                                  record was written; no
+alignment                                                 figure
+==============================  ========================  ========================  ===============
+
+6. Sign-off of trial t19 (run eco_t19)
 ======================================
 
 ``make eco`` at commit eb580d1 on the rebuilt base (run eco_rebuild): the
@@ -429,7 +526,7 @@ Causes and next steps:
   b11 and b32 hold an AND2 and an AO22 each) for the registers with least
   slack, or wires over the SRAM on M5, which the frozen table holds.
 
-6. Own checks on run eco_t19
+7. Own checks on run eco_t19
 ============================
 
 ``make -j4 figures-eco`` on run eco_t19's sign-off netlists and extraction,
@@ -471,4 +568,4 @@ the netlists                                              and model)
 ==============================  ========================  ========================  ===============
 
 The ECO's flat setup miss is the sign-off slack row's: F-2's reset paths
-(section 5). The worst path is in runs/tiac_top_eco_t19_paths.txt.
+(section 6). The worst path is in runs/tiac_top_eco_t19_paths.txt.

@@ -23,14 +23,15 @@ of the tree (`make eco-src`). The record is runs/release_1_4.rst.
 | specification | doc/interface.rst states each outcome (sections 3 to 6); F-1 to F-3 fixed by the ECO, F-4 and F-5 settled in the text |
 | RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); `tiac_ctl` unchanged |
 | tests | eco/bench.patch: 36 tests in the locked bench's runs; 27 fail on release 1.3's RTL, and the 7 runs that carry them fail on its synthesized and final netlists (sign-off gatesim, run eco_base); all pass on the patched RTL; coverage 98.6% lines, mutants 27 of 30 |
-| ECO stage | flow/eco_fn.tcl maps the patch onto 120 spares by query (doc/plan.rst, section 6.3): F-2's reset enters each holding register on its data term and its hold term, off the critical load path; no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39. The stage of this commit is trial t30 (runs/release_1_4.rst, section 4); `make eco` stops on the route rounds' violations |
-| routing on M1 to M4 | the changed nets route alone with every other wire held; since trial t26 the held vias are special vias, which let the router see the corner-spacing violations it left before (check x1: 3 of 138 seen with vias as boxes, 132 with special vias; review row RV4-17). **open**: the router ends each round with 0 to 9 violations, but its checker on the routed database reads 82 (t26) to 168 (t30, round 1); three rounds with the named nets free left 45 (t26). A spacing rule (t22), steering blockages (t23) and the base's patches (t25, t28, t30) did not converge |
-| ECO sign-off (`signoff/tiac_top_eco.toml`) on trial t19 (run eco_t19, commit eb580d1's stage) | SIGNOFF FAIL, 26 checks passed: frozen (nothing from V4 up changes; no cell added, removed, moved or resized), goals, bench, gatesim, equiv, rtl, mutants, coverage, power, ir, clocks, lvs PASS; **FAIL**: slack (setup -115.9 ps at SS on F-2's paths, hold +12.0 ps), electrical (slew on F-2's reset inverses), routing (149), drc (136 markers, corner spacing on M2 and M3), record (no row before the release run); each listed in signoff/pending; runs/release_1_4.rst, section 5 |
-| F-2 timing | **open**: an AND on each holding register's D put the spare's wire on the critical load path (-74.9 ps at SS on trial t20, -24.4 ps with spares chosen by slack on t25; review row RV4-16). The stage now brings the reset in on the AND3's data input and the OAI21's A2 or A1: trial t30 reads -24.7 ps at SS on three endpoints (the reset's path to QN OR gates 44 to 58 um away), every other endpoint met, hold +12.0 ps |
+| ECO stage | flow/eco_fn.tcl maps the patch onto 123 spares by query (doc/plan.rst, section 6.3): F-2's reset enters each holding register on its data term and its hold term, off the critical load path, through one spare buffer a group that reads the `rst_seq` copy of least estimated arrival; no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39. The stage of this commit is trial t39: `make eco` at commit d51d1b1 (run eco_d51d1b1, 50 min at 7 threads) ends its second route round with 0 router and 0 checker violations (runs/release_1_4.rst, section 4) |
+| routing on M1 to M4 | the changed nets route alone; every other net keeps its regular wire, typed FIXED, which the router in its incremental mode leaves as it is and its checker reads (check x2: the checker does not read corner spacing against special shapes, the cause of the 82 to 168 violations of trials t26 to t31); the 708 port nets above M4 stay special shapes. Sign-off's frozen check passes: nothing from V4 up changes. **open**: 1 routing violation, a patch that the router added to a held FIXED net beside a special port net (review row RV4-17) |
+| ECO sign-off (`signoff/tiac_top_eco.toml`) on trial t39 (run eco_d51d1b1, commit d51d1b1's stage) | SIGNOFF FAIL, 26 checks passed: frozen, goals, bench, gatesim, equiv, rtl, mutants, coverage, power (200.44 mW), ir, clocks, lvs PASS; slack and drc FAIL only on their stale pending rows (every timing item passes: setup +10.0 ps, hold +11.9 ps at SS; every deck rule passes), rows removed; **open**: routing (1 violation, above), electrical (slew on five F-2 reset buffers' inputs, worst 473.2 ps at SS, and `ring_in_data[8]` without a buffer before its AO22), record (no row before the release run); signoff/pending; runs/release_1_4.rst, section 5. Run eco_t19 (section 6) is the earlier sign-off |
+| F-2 timing | met: every F-2 register meets at SS in sign-off (run eco_d51d1b1); the reset buffers read the copy of least estimated arrival, and the AO22's estimated loss is 60 ps (review row RV4-16). Trial t31's copy choice had read every arrival as -INF (the clock gates' tied enables) |
+| own checks on run eco_d51d1b1 (`make -j4 figures-eco`) | flat timing through both levels PASS: func SS setup +10.0 ps, hold +24.7 ps; func FF setup +240.3 ps, hold +11.8 ps; shift SS and FF PASS; insertion 466.4 ps at SS and 298.8 ps at FF, skew 36.2 and 36.0 ps; IR split (0.243% / 1.323%), SLVT share (11.7%), clock cells (clk 1,210 with 65 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush, idle ratio, four-state check and commit alignment: not finished when this commit was made (about 25 min into the run), so no figure is given |
 | own checks on run eco_t19 (`make -j4 figures-eco`) | flat timing: func SS FAIL (setup -116.7 ps), func FF, shift SS and FF PASS; insertion 467.0 ps at SS, skew 36.2 ps; IR split, SLVT share, clock cells, clock over tiles, floorplan and scan targets PASS; scan flush (40 chains, 30,459 flops, the skid flop on chain 39), idle ratio (8.1%), four-state check (0 unknown bits) and commit alignment on the netlists PASS |
 | release run | not made |
 
-![F-2's window of the ECO top, run eco_t19: used spares red, other spares green, changed nets' wires black (M1, M3) and blue (M2, M4), M5 supply straps as outlines; the u_seq pool (top middle) stands north-west of u_sram_0, the holding registers east of it](doc/images/tiac_top_eco_seq.png)
+![F-2's window of the ECO top, run eco_d51d1b1: used spares red, other spares green, changed nets' wires black (M1, M3) and blue (M2, M4), M5 supply straps as outlines; the u_seq pool (top middle) stands north-west of u_sram_0, the holding registers east of it](doc/images/tiac_top_eco_seq.png)
 
 ## Release 1.3
 
