@@ -23,17 +23,17 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TILE       := build/tiac_tile
 TOP        := build/tiac_top
-ECO        := build/tiac_top_eco
+# The patched sources from which the top is built (section "Patched sources")
+ECO_SRC    := build/eco/src
 FLOW_TCL   := flow/load.tcl
 TILE_RTL    = $(filter-out $(addprefix rtl/,$(addsuffix .sv,tiac_top tiac_feed tiac_ctl tiac_seq tiac_tree_add tiac_sram tiac_spur tiac_ring tiac_rst_sync tiac_sync)), \
                            $(wildcard rtl/*.sv))
-TOP_RTL     = $(wildcard rtl/*.sv)
 
-# Level of a build folder: the ECO's folder holds the top
-level_of    = $(patsubst %_eco,%,$(notdir $(1)))
+# Level of a build folder
+level_of    = $(notdir $(1))
 
-.PHONY: all tile top signoff figures figures-eco eco-images excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
-.PHONY: eco-src eco-vectors eco-synth eco
+.PHONY: all tile top signoff figures excerpts ci images clean vectors lane-columns view-probe clock-probes boundary-table FORCE
+.PHONY: eco-src eco-vectors
 all: tile
 
 # ----------------------------------------------------------------------------
@@ -42,8 +42,11 @@ all: tile
 # Each key names the stage's scripts, settings and the previous key.
 $(TILE)/synth.key: FORCE
 	$(STAMP) $@ $(TILE_RTL) flow/tiac_tile/config.mk constraints/tiac_tile.func.sdc
-$(TOP)/synth.key: FORCE
-	$(STAMP) $@ $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top.func.sdc
+# The top is synthesized from the patched sources (section "Patched
+# sources" below): release 1.3's RTL with eco/rtl.patch.
+$(TOP)/synth.key: $(ECO_SRC)/design.json FORCE
+	$(STAMP) $@ $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/flow/tiac_top/config.mk \
+	  $(ECO_SRC)/constraints/tiac_top.func.sdc
 
 # The top's stages read the tile's views from the floorplan on: its key
 # holds their content, so a tile run that leaves the views unchanged does not
@@ -91,8 +94,12 @@ define synth
 	  cp $< $(@D)/synth.done; }
 endef
 
-%/synth.v: %/synth.key
-	$(call synth,flow/$(notdir $*)/config.mk,$(notdir $*))
+$(TILE)/synth.v: $(TILE)/synth.key
+	$(call synth,flow/tiac_tile/config.mk,tiac_tile)
+# config.mk takes the project's folder from its own place, so it reads the
+# copy's RTL and constraints; BUILD_DIR points it at this build's tile views.
+$(TOP)/synth.v: $(TOP)/synth.key
+	$(call synth,$(ECO_SRC)/flow/tiac_top/config.mk,tiac_top,BUILD_DIR=$(CURDIR)/build)
 
 # ----------------------------------------------------------------------------
 # OpenROAD stages
@@ -126,15 +133,13 @@ endef
 # (scripts/gds_prefix.py); its key holds that copy's inputs.
 # The tile's GDS stays keyed by its final stage alone: KLayout writes a new
 # date into every GDS, and sign-off judges the top against the very GDS that
-# the tile's own run judged. The ECO's build folder (tiac_top_eco) holds a
-# database of the level tiac_top.
-$(TOP)/gds.key $(ECO)/gds.key: %/gds.key: %/final.key FORCE
+# the tile's own run judged.
+$(TOP)/gds.key: %/gds.key: %/final.key FORCE
 	$(STAMP) $@ $< scripts/gds_prefix.py $(TILE)/final.gds
 $(TILE)/final_merge.gds: $(TILE)/final.gds scripts/gds_prefix.py
 	klayout -zz -rd in_gds=$(TILE)/final.gds -rd out_gds=$@ -rd prefix=tiac_tile_ \
 	  -r scripts/gds_prefix.py
 $(TOP)/final.gds: $(TOP)/gds.key $(TILE)/final_merge.gds
-$(ECO)/final.gds: $(ECO)/gds.key $(TILE)/final_merge.gds
 gds_key = $*/$(if $(filter tiac_top,$(call level_of,$*)),gds,final).key
 %/final.gds: %/final.odb
 	$(KEPT) $(gds_key) $*/gds.done $@ || { \
@@ -201,21 +206,18 @@ $(TOP)/views/tiac_top.v: $(TOP)/final.odb
 views: $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/views/$(notdir $(level)),.lef .gds .v))
 
 # ----------------------------------------------------------------------------
-# Functional ECO of the top
+# Patched sources
 # ----------------------------------------------------------------------------
 # Release 1.3's RTL, bench, model, scenarios and constraints stay as they
 # are. Each change is a patch in eco/ (patch -p1), applied to a copy of the
 # sources in build/eco/src: eco/rtl.patch first, then the others by name.
 # build/eco/base holds release 1.3's RTL with the patched bench, model and
-# scenarios, on which the new tests must fail. The ECO changes the top's
-# final database in metal only (flow/eco_fn.tcl) and writes
-# build/tiac_top_eco; signoff/tiac_top_eco.toml judges it.
-ECO_SRC      := build/eco/src
+# scenarios, on which the new tests must fail. The top is synthesized and
+# laid out from build/eco/src; signoff/tiac_top.toml judges it with the
+# patched bench.
 ECO_PATCHES   = $(wildcard eco/rtl.patch) $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_SOURCES   = $(shell find rtl tb model constraints tests/cases -type f -not -path '*/__pycache__/*' | sort) \
                 flow/tiac_top/config.mk design.json
-# Scripts of the ECO stage besides flow/eco_fn.tcl
-ECO_SCRIPTS  := flow/load.tcl scripts/eco_route.sh scripts/eco_free.py scripts/eco_count.py
 
 # Source copies, redone when a patch or a source changes
 build/eco/tree.key: FORCE
@@ -229,50 +231,7 @@ $(ECO_SRC)/design.json: build/eco/tree.key
 eco-vectors: $(ECO_SRC)/design.json vectors
 	bash scripts/eco_vectors.sh $(ECO_SRC) build/eco/vectors build/vectors
 
-# Synthesis of the patched RTL with the top's frozen settings. config.mk
-# takes the project's folder from its own place, so it reads the copy's
-# RTL and constraints; BUILD_DIR points it at this build's tile views.
-$(ECO)/synth.key: $(ECO_SRC)/design.json FORCE
-	$(STAMP) $@ $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/flow/tiac_top/config.mk \
-	  $(ECO_SRC)/constraints/tiac_top.func.sdc
-$(ECO)/synth.v: $(ECO)/synth.key
-	$(call synth,$(ECO_SRC)/flow/tiac_top/config.mk,tiac_top,BUILD_DIR=$(CURDIR)/build)
-
-# Metal-only ECO on the top's final database (flow/eco_fn.tcl, three
-# passes): edit (spares connected, the changed nets' wires removed;
-# eco_edit.odb), route (the changed nets alone on M1 to M4, every other
-# wire held, typed FIXED; eco_routed.odb; scripts/eco_route.sh repeats it
-# with the nets in the way of the last violations left free), then final
-# (final.odb, .def, .v, .sdc, .spef). The chain list is written again in the edit pass.
-# The detailed router's result follows its thread count, so the ECO stage
-# runs at a fixed count: release 1.4's route was made at 7 (trial t18)
-ECO_THREADS  := 7
-ECO_STAGE_ENV = LEVEL=tiac_top BASE=$(CURDIR)/$(TOP) BUILD=$(CURDIR)/$(ECO) THREADS=$(ECO_THREADS)
-# The stage follows the RTL patch alone: a bench change does not redo it.
-$(ECO)/final.key: $(TOP)/final.key FORCE
-	mkdir -p $(ECO)
-	$(STAMP) $@ $(TOP)/final.key flow/eco_fn.tcl eco/rtl.patch $(ECO_SCRIPTS)
-$(ECO)/final.odb: $(ECO)/final.key $(TOP)/final.odb
-	$(KEPT) $< $(ECO)/final.done $@ || { \
-	  mkdir -p $(ECO) && \
-	  $(ECO_STAGE_ENV) PASS=edit $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_edit.log 2>&1 && \
-	  bash scripts/eco_route.sh $(ECO) "$(ECO_STAGE_ENV)" "$(OPENROAD)" && \
-	  $(ECO_STAGE_ENV) PASS=final $(OPENROAD) flow/eco_fn.tcl > $(ECO)/eco_final.log 2>&1 && \
-	  cp $< $(ECO)/final.done; }
-
-# Hand-off views of the ECO, as the top's
-$(ECO)/views/tiac_top.lef: $(ECO)/views.key $(ECO)/final.odb
-	$(call views,$(ECO))
-$(ECO)/views/tiac_top.gds: $(ECO)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
-$(ECO)/views/tiac_top.v: $(ECO)/final.odb
-	mkdir -p $(@D)
-	cp $(ECO)/final.v $@
-
 eco-src:   $(ECO_SRC)/design.json
-eco-synth: $(ECO)/synth.v
-eco:       $(ECO)/final.gds $(addprefix $(ECO)/views/tiac_top,.lef .gds .v)
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -306,18 +265,14 @@ doc/images/tiac_tile_lane_fences.png: build/lane_columns/fenced/place.def
 vectors: FORCE
 	python3 model/vectors.py --out build/vectors
 
-# Both levels, then the top's ECO, then the project's own checks. A failing
-# level does not stop the rest: every miss is listed in signoff/pending.
-# Release 1.3's levels are rebuilt and judged against their recorded
-# figures (runs/signoff.csv), so only the ECO records its own.
+# Both levels, then the project's own checks. A failing level does not
+# stop the rest: every miss is listed in signoff/pending. Each level is
+# judged against its recorded figures (runs/signoff.csv).
 signoff: tile top vectors
+	-$(MAKE) eco-vectors
 	-signoff run signoff/tiac_tile.toml
 	-signoff run signoff/tiac_top.toml
-	-$(MAKE) eco-vectors
-	-$(MAKE) eco
-	-signoff run signoff/tiac_top_eco.toml --record
 	$(MAKE) -j4 figures
-	$(MAKE) figures-eco
 
 # The project's own figures, from the sign-off runs' netlists and
 # parasitics. Each check writes its own log in build/checks/, so that
@@ -329,7 +284,8 @@ FIGURES_LOG := build/checks/figures.log
 FLAT_RUNS   := func.SS func.FF shift.SS shift.FF
 FIGURE_LOGS := build/checks/fig_utilization.log build/checks/fig_spares.log build/checks/fig_slvt.log \
                build/checks/fig_ir_split.log build/checks/fig_flush_idle.log \
-               build/checks/fig_clock_cells.log \
+               build/checks/fig_clock_cells.log build/checks/fig_clock_over_tiles.log \
+               build/checks/fig_alignment.log build/checks/fig_targets.log \
                $(addprefix build/checks/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
 
 build/checks/fig_utilization.log: FORCE
@@ -357,6 +313,22 @@ build/checks/fig_flush_idle.log: FORCE
 build/checks/fig_clock_cells.log: FORCE
 	mkdir -p build/checks
 	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(TOP)/final.v > $@ 2>&1
+	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(TOP)/final.v --clock ring_clk >> $@ 2>&1
+build/checks/fig_clock_over_tiles.log: FORCE
+	mkdir -p build/checks
+	-ODB=$(TOP)/final.odb $(OPENROAD) scripts/clock_over_tiles.tcl > $@ 2>&1
+# The commit alignment runs the patched bench and model on the netlists
+build/checks/fig_alignment.log: FORCE
+	mkdir -p build/checks
+	-ALIGN_SRC=$(ECO_SRC) ALIGN_WORK=build/checks/alignment \
+	  sh tests/unit/top/alignment.sh --netlist build/signoff/tiac_top/layout/final.v \
+	  build/signoff/tiac_tile/layout/final.v > $@ 2>&1
+# Floorplan, pin, scan and routing-layer targets on the top's final
+# database (no CHECK line: its verdict line is gathered)
+build/checks/fig_targets.log: FORCE
+	mkdir -p build/checks
+	-LEVEL=tiac_top BUILD=$(CURDIR)/$(TOP) STAGE=final THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/check_targets.tcl > $@ 2>&1
 build/checks/fig_flat_%.log: FORCE
 	mkdir -p build/checks
 	-CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=build/checks/flat_timing/$* \
@@ -364,83 +336,7 @@ build/checks/fig_flat_%.log: FORCE
 
 figures: $(FIGURE_LOGS)
 	cat $(FIGURE_LOGS) > $(FIGURES_LOG)
-	grep "^CHECK \|^FIGURE " $(FIGURES_LOG)
-
-# The same own checks on the ECO top of release 1.4 (flow/eco_fn.tcl writes
-# build/tiac_top_eco from release 1.3's routed top; sign-off of
-# signoff/tiac_top_eco.toml writes build/signoff/tiac_top_eco), with the
-# tile's netlist and parasitics from the tile's own sign-off: make -j4
-# figures-eco. The tile does not change, so its figures are not repeated.
-# Each check takes the ECO's paths from its arguments or from SIGNOFF_TOP;
-# every log is in build/checks/eco/ and figures.log gathers their CHECK
-# lines. The scan flush compares each flushed chain with the ECO's chain
-# list; the clock cells are counted on ring_clk too, where the ECO clocks
-# the spare flop; the commit alignment runs the ECO's patched bench and
-# model (ECO_SRC) on the netlists.
-ECO_TOP          ?= build/tiac_top_eco
-ECO_SIGNOFF      ?= build/signoff/tiac_top_eco
-TILE_SIGNOFF     ?= build/signoff/tiac_tile
-ECO_CHECKS       ?= build/checks/eco
-ECO_FIGURES_LOG  := $(ECO_CHECKS)/figures.log
-ECO_ENV           = SIGNOFF_TOP=$(ECO_SIGNOFF) SIGNOFF_TILE=$(TILE_SIGNOFF)
-ECO_FIGURE_LOGS  := $(ECO_CHECKS)/fig_slvt.log $(ECO_CHECKS)/fig_ir_split.log \
-                    $(ECO_CHECKS)/fig_flush_idle.log $(ECO_CHECKS)/fig_clock_cells.log \
-                    $(ECO_CHECKS)/fig_clock_over_tiles.log $(ECO_CHECKS)/fig_alignment.log \
-                    $(ECO_CHECKS)/fig_targets.log \
-                    $(addprefix $(ECO_CHECKS)/fig_flat_,$(addsuffix .log,$(FLAT_RUNS)))
-
-$(ECO_CHECKS)/fig_slvt.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-python3 checks/slvt_share.py $(ECO_SIGNOFF)/layout/final.v > $@ 2>&1
-$(ECO_CHECKS)/fig_ir_split.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-$(ECO_ENV) python3 checks/ir_split.py > $@ 2>&1
-$(ECO_CHECKS)/fig_flush_idle.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-$(ECO_ENV) CHAIN_LIST=$(ECO_TOP)/scan_chains.txt WORK=$(ECO_CHECKS)/scan_flush/tiac_top \
-	  sh checks/scan_flush.sh tiac_top > $@ 2>&1
-	-$(ECO_ENV) WORK=$(ECO_CHECKS)/idle_ratio sh checks/idle_ratio.sh >> $@ 2>&1
-	-$(ECO_ENV) WORK=$(ECO_CHECKS)/xprop_netlist sh checks/xprop_netlist.sh >> $@ 2>&1
-$(ECO_CHECKS)/fig_clock_cells.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(ECO_TOP)/final.v > $@ 2>&1
-	-FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/clock_cells.py $(ECO_TOP)/final.v --clock ring_clk >> $@ 2>&1
-$(ECO_CHECKS)/fig_clock_over_tiles.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-ODB=$(ECO_TOP)/final.odb $(OPENROAD) scripts/clock_over_tiles.tcl > $@ 2>&1
-# Floorplan, pin, scan and routing-layer targets on the ECO's final
-# database, its chains against the ECO's chain list (no CHECK line: its
-# verdict line is gathered)
-$(ECO_CHECKS)/fig_targets.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-LEVEL=tiac_top BUILD=$(abspath $(ECO_TOP)) STAGE=final THREADS=$(THREADS) \
-	  $(OPENROAD) scripts/check_targets.tcl > $@ 2>&1
-$(ECO_CHECKS)/fig_alignment.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-ALIGN_SRC=$(ECO_SRC) ALIGN_WORK=$(ECO_CHECKS)/alignment \
-	  sh tests/unit/top/alignment.sh --netlist $(ECO_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v > $@ 2>&1
-$(ECO_CHECKS)/fig_flat_%.log: FORCE
-	mkdir -p $(ECO_CHECKS)
-	-$(ECO_ENV) CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) WORK=$(ECO_CHECKS)/flat_timing/$* \
-	  sta -no_init -exit checks/flat_timing.tcl > $@ 2>&1
-
-# Pictures of the ECO's windows (scripts/eco_image.py): the u_ring pool
-# (F-1) and the holding registers with the u_seq and u_ctl pools (F-2, F-3)
-ECO_IMAGE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-                 $(TILE)/views/tiac_tile.lef $(ASAP7_LEF)/fakeregfile_32x46.lef
-doc/images/tiac_top_eco_ring.png: $(ECO_TOP)/final.odb
-	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd lefs="$(ECO_IMAGE_LEFS)" \
-	  -rd nets=$(ECO_TOP)/eco_nets.txt -rd spares=$(ECO_TOP)/reports/eco_fn_spares.txt \
-	  -rd window="86 24 108 42" -rd out=$@ -r scripts/eco_image.py
-doc/images/tiac_top_eco_seq.png: $(ECO_TOP)/final.odb
-	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd lefs="$(ECO_IMAGE_LEFS)" \
-	  -rd nets=$(ECO_TOP)/eco_nets.txt -rd spares=$(ECO_TOP)/reports/eco_fn_spares.txt \
-	  -rd window="186 14 256 50" -rd out=$@ -r scripts/eco_image.py
-eco-images: doc/images/tiac_top_eco_ring.png doc/images/tiac_top_eco_seq.png
-
-figures-eco: $(ECO_FIGURE_LOGS)
-	cat $(ECO_FIGURE_LOGS) > $(ECO_FIGURES_LOG)
-	grep "^CHECK \|^FIGURE \|^check_targets: \(PASS\|FAIL\)" $(ECO_FIGURES_LOG)
+	grep "^CHECK \|^FIGURE \|^check_targets: \(PASS\|FAIL\)" $(FIGURES_LOG)
 
 # Report excerpts in runs/ from a run's final databases and sign-off
 # reports: make excerpts RUN=NAME (SIGNOFF_DIR for another run's sign-off
@@ -560,20 +456,21 @@ view-probe: $(TILE)/final.odb
 	  echo "== $$name" && python3 scripts/lib_arcs.py $$dir/views/tiac_tile_fast.lib $(VIEW_PINS) || exit 1; \
 	done
 
-# CI: vectors, bench, the ECO's bench on the patched sources, the tile
-# through placement, its own checks, and the early sign-off of both levels.
-# The ECO's run needs the sources alone: CI builds no ECO database.
+# CI: vectors, the benches of both levels (the top's on the patched
+# sources), the top's unit tests of the mends in eco/rtl.patch with their
+# bad inputs, the tile through placement, its own checks, and the early
+# sign-off of both levels.
 ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v $(ECO_SRC)/design.json
 	python3 -m pytest -q tests/model
 	python3 model/vectors.py --out build/vectors
 	bash scripts/eco_vectors.sh $(ECO_SRC) build/eco/vectors build/vectors
 	signoff run signoff/tiac_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff_ci/top
-	signoff run signoff/tiac_top_eco.toml --only design,bench --out build/signoff_ci/top_eco
 	signoff run signoff/tiac_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tile
+	sh tests/unit/top/mends.sh
 	sh tests/checks/run_bad_inputs.sh
 	sh checks/xprop.sh
-	sh tests/unit/top/gate_check.sh
-	sh tests/unit/top/alignment.sh
+	sh tests/unit/top/gate_check.sh $(ECO_SRC)/rtl
+	ALIGN_SRC=$(ECO_SRC) sh tests/unit/top/alignment.sh --rtl $(ECO_SRC)/rtl
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/check_place.tcl > $(TILE)/check_place.log 2>&1
 	LEVEL=tiac_tile BUILD=$(CURDIR)/$(TILE) THREADS=$(THREADS) \
@@ -595,10 +492,10 @@ ci: $(TILE)/place.odb $(TOP)/synth_blackbox.v $(ECO_SRC)/design.json
 # The top's netlist for CI, with the tile as a black box, since CI does not
 # build the tile's views. A black box has no area, so every module keeps its
 # hierarchy here.
-$(TOP)/synth_blackbox.v: $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top.func.sdc
+$(TOP)/synth_blackbox.v: $(ECO_SRC)/design.json
 	rm -rf $(TOP)/orfs_blackbox
 	mkdir -p $(TOP)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tiac_top/config.mk \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/tiac_top/config.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP)/orfs_blackbox DONT_USE_CELLS="$(DONT_USE)" \
 	  ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	  ADDITIONAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
@@ -607,6 +504,6 @@ $(TOP)/synth_blackbox.v: $(TOP_RTL) flow/tiac_top/config.mk constraints/tiac_top
 	$(PYTHON_EXE) scripts/strip_parameters.py tiac_tile $@
 
 clean:
-	rm -rf $(TILE) $(TOP) $(ECO) build/eco
+	rm -rf $(TILE) $(TOP) build/eco
 
 .SECONDARY:

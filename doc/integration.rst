@@ -185,11 +185,12 @@ view.
 The ADC back end abuts the south edge and the equalizer the north edge.
 ``adc_*`` pins lie along the south edge and ``cor_*`` pins along the north
 edge, both in lane order with lane 0 at the west end. The ring, link and
-reset pins are on the west edge, and ``clk`` at the middle of the south
-edge. The scan ports of the tiles' chains (``scan_in`` and ``scan_out`` 0 to
-31) stand on the south edge under the middle of their tile, chains 4t to
-4t+3 under tile t, so the ADC back end carries them; the top's own chains
-(32 to 39), ``scan_en`` and ``test_mode`` are on the east edge.
+``ring_rst_n`` pins are on the west edge, and ``clk``, ``rst_n`` and
+``adc_valid`` at the middle of the south edge. The scan ports of the tiles'
+chains (``scan_in`` and ``scan_out`` 0 to 31) stand on the south edge under
+the middle of their tile, chains 4t to 4t+3 under tile t, so the ADC back
+end carries them; the top's own chains (32 to 39), ``scan_en`` and
+``test_mode`` are on the east edge.
 
 3. Clocks and budgets
 =====================

@@ -164,11 +164,12 @@ header bit  meaning
 A node forwards every packet that is a response or names another node,
 whole, in order and unchanged. It takes a request that names it off the ring
 and later sends a response: the header with bit 12 set, and as data the read
-value (a write returns the written value, all 16 bits). The response header
-waits for a cycle with ``ring_in_valid`` low and leaves in the next cycle,
-the data word one cycle after it. The ring master keeps one request
-outstanding at a time. A request that reaches a node while the node is still
-serving one is dropped.
+value (a write returns the written value, all 16 bits; an access acknowledged
+in compute reset returns 0, a write too). The response header waits for a
+cycle with ``ring_in_valid`` low and leaves in the next cycle, the data word
+one cycle after it. The ring master keeps one request outstanding at a time.
+A request that reaches a node while the node is still serving one is
+dropped.
 
 A forwarded word leaves one ``ring_clk`` cycle after it arrives. A word to
 forward that arrives in the SEND_DATA cycle (``state`` = SEND_DATA, the cycle
@@ -204,16 +205,18 @@ Let h be the ``ring_clk`` cycle in which a request header is on
 ``ring_in_data``, with the data word in h+1 and the input idle afterwards.
 The node's response times are given below.
 
-==========================  ==================================================
-register                    response on ``ring_out_data``
-==========================  ==================================================
-ID, CTRL, STEP, AVG         header in h+4, data in h+5; a write takes effect
-                            at the edge that ends h+2
-compute-domain registers    header in h+7 or h+8 (crossing phase) when the
-                            access is not held; an access held by an update
-                            and a following ring commit adds at most 140
-                            cycles of ``clk``
-==========================  ==================================================
+=========================================  ===================================
+register                                   response on ``ring_out_data``
+=========================================  ===================================
+ID, CTRL, STEP, AVG                        header in h+4, data in h+5; a
+                                           write takes effect at the edge
+                                           that ends h+2
+every address from 0x004 up, used or not   header in h+7 or h+8 (crossing
+                                           phase) when the access is not
+                                           held; an access held by an update
+                                           and a following ring commit adds
+                                           at most 140 cycles of ``clk``
+=========================================  ===================================
 
 The node takes the next request from the cycle in which its response data
 word leaves. The bench allows 1,000 ``ring_clk`` cycles for a response.
@@ -266,7 +269,8 @@ and 0x0004. All other registers live in the compute domain and are reset by
 STATUS reads 0x0008 plus the link bit while the SRAM clear runs, cycles r+3
 to r+34, and 0x0000 plus the link bit after it. Bit 0 is ``link_active``
 registered once (``link_q``), which has no reset. Bit 1 is high while an
-update or a ring commit runs (``active``).
+update or a ring commit runs (``active``). While bit 6 is low, bit 5 keeps
+the bank of the latest pass (0 after reset).
 
 The LTS words read 0 once the SRAM clear has ended. Words 1 and 2 read bits
 45:16 of the holding register ``holding``, which the compute reset clears.
@@ -426,10 +430,11 @@ The cases below meet at the ring node ``tiac_ring`` (``state``,
 -----------------------------------------
 
 The cases below meet in ``tiac_seq`` on the master coefficients, the counters
-and the command register. COEF and LTS accesses need the engine
-(``acc_needs_engine``). They are taken only with ``engine_free`` (no
-``active``, no ``clear_busy``) and no ``commit_launch`` in the same cycle.
-Every other compute-domain access is taken at once.
+and the command register. Accesses to 0x100 to 0x17F and 0x200 to 0x3FF,
+unused addresses included, need the engine (``acc_needs_engine``). They are
+taken only with ``engine_free`` (no ``active``, no ``clear_busy``) and no
+``commit_launch`` in the same cycle. Every other compute-domain access is
+taken at once.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +664,10 @@ whose ending edge ``ring_rst_n`` is high (section 3.1).
    * - Ring access against a compute reset
      - request seen in any cycle of the internal compute reset
      - Acknowledged in reset with data 0. An effect that an earlier stage
-       of the access had taken is undone by the reset.
+       of the access had taken is undone by the reset. The access registers
+       take the reset one ``clk`` edge after the domain (Puppis-TIAC unit
+       interfaces, section 7), so an access that the sequencer acknowledged
+       in the cycle in which the reset asserts completes with its answer.
    * - Access in the first cycles after a compute reset
      - request raised after the reset ends, or seen low since
      - Served. COEF and LTS accesses wait for the clear, to r+35.
@@ -681,8 +689,10 @@ whose ending edge ``ring_rst_n`` is high (section 3.1).
    * - Ring reset against the settings copy
      - any
      - The compute copy takes 0x0007, 0x0444 and 0x0004 within 12
-       ``ring_clk`` cycles. An update in between uses the old or the new
-       copy (order free).
+       ``ring_clk`` cycles after q. An update in between uses the old or the
+       new copy (order free), each word whole: the snapshot register takes
+       the reset one ``ring_clk`` edge after the node, at the same edge for
+       every bit.
    * - Compute reset against the settings copy
      - any
      - The copy holds the reset values until the next snapshot, within one

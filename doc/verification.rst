@@ -492,12 +492,60 @@ README (Surviving mutants). The three top survivors that only hold a clock
 gate or an SRAM read open are caught by ``tests/unit/top/gate_check.sh``
 (section 7), which runs in CI and outside sign-off.
 
-11. Not run
+11. Tests of the top's mends
+============================
+
+Three defects of the top's RTL are mended in eco/rtl.patch. Each mend has
+a test that fails with the mend taken out (its bad input) and passes with
+it:
+
+========================  =============================  =============================  ===========================
+mend                      test                           what it compares               bad input
+========================  =============================  =============================  ===========================
+``tiac_top`` passes       ``tests/unit/top/nstat.sh``:   words 0 to 2 of S1, S2 and C   tests/cases/mends/
+N_STAT to the tiles       ``tiac_top`` at N_STAT = 4     of all 32 lanes after windows  top_nstat_default.patch
+(specification 4.2)       and 2, random full-scale       0 and 1 with AVG = 0 and       (96 wrong words at
+                          samples                        reset coefficients, against    N_STAT = 4)
+                                                         the bench's sums of the
+                                                         samples it drove
+``tiac_seq`` selects      sign-off bench, run            COEF_O, COEF_G and COEF_S of   tests/cases/eco/
+lane 0 in the             ``smallsignal``, tests         all 32 lanes and COMMITS       seq_rd_lane_tick.patch
+``seq_start`` cycle       ``restart x+k``: window        after W+123 and after the      (13 of 19 fail: k = 2, 22
+(interface 5.4)           update whose ``seq_start``     next window, against the       to 24, 26 to 28, 30 to 32,
+                          falls in x+k of a ring         same window's ordinary         34 to 36)
+                          commit, k = 1, 2, 21 to 37,    update with no ring commit
+                          CTRL = 7                       (whose law the vector run
+                                                         compares with the model)
+``tiac_ring``'s crossing  tests/unit/top/                compute copy whole (old or     tests/cases/mends/
+source registers take     ``ring_reset.sh``: reset       reset word) at every ``clk``   ring_reset_async.patch
+the reset registered      rising 5 ps before a launch    edge; the response to an       (6 of 6 runs fail: mixed
+once more                 edge (ring) or an access       access in flight whole or 0    words and responses)
+(specification 8,         edge (compute), 6 clock
+interface 5.5)            settings
+========================  =============================  =============================  ===========================
+
+The values k = 3 to 20 cannot occur: a sample is accepted only with the
+link up in its cycle and its neighbours' (specification 3.2 and 4.1), and
+``link_idle`` needs the link down in the 16 cycles before, so W is at most
+x-19 or at least x.
+
+The reset test models the race: where a source register takes its reset
+value at the edge whose setup window holds the reset's rise, the bench
+forces some of its bits to the value they would take without the reset.
+With the mend no source register resets at that edge, because its reset
+term comes from a register of its own clock; the test does not prove the
+timing of that term, which sign-off's timing check covers as a register
+to register path. ``req_ring`` is a single bit into a synchronizer and is
+not split. ``tests/unit/top/mends.sh`` runs the two unit tests and their
+bad inputs in CI; eco/bench_bad.sh plays the sign-off bench's bad inputs.
+
+12. Not run
 ===========
 
-- The unit benches under ``tests/unit`` other than ``gate_check.sh`` and
-  ``alignment.sh`` run only by hand (``tests/unit/top/run_tests.sh``); they
-  were not run on the release commit.
+- The unit benches under ``tests/unit`` other than ``gate_check.sh``,
+  ``alignment.sh`` and ``mends.sh`` run only by hand
+  (``tests/unit/top/run_tests.sh``); they were not run on the release
+  commit.
 - The gate-level bench beyond sign-off's ``gatesim`` check is the
   project's alignment run on the final netlists (section 8.2) and the scan
   flush; no other gate-level run was made.

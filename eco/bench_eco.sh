@@ -31,8 +31,8 @@ work=${2:-build/eco_bench/$variant}
 jobs=${ECO_JOBS:-4}
 
 # ECO tests over all runs: ring 7, anticorr 1, linkdown 18, reset 4,
-# resets 2 in each of three runs
-expected_tests=36
+# smallsignal 19, resets 2 in each of three runs
+expected_tests=55
 
 fail() {
   echo "bench_eco: $1"

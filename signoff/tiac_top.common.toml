@@ -1,8 +1,8 @@
 # ============================================================================
 # tiac_top.common.toml : modes, macros, scan and crossings of the top
 # ============================================================================
-# Included by tiac_top.toml and by the ECO's tiac_top_eco.toml, which judge
-# the same top with the same modes and tiles.
+# Included by tiac_top.toml, and by tiac_top_eco.toml of the metal-only ECO
+# (commit ffb806f), which judge the same top with the same modes and tiles.
 
 # Modes
 [[mode]]
@@ -37,7 +37,7 @@ reason = "scan chains are stitched after placement by the project's own script, 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "the specification's resets are asserted asynchronously and released through tiac_rst_sync"
+reason = "the specification's resets are asserted asynchronously and released at an edge of their own clock through tiac_rst_sync; the registers that the other domain reads (req_ring, settings_ring, toggle_ring; ack_compute, read_compute and their access block) take the reset ANDed with its copy registered once more in the same domain, so their reset asserts one edge later from a register of their own clock and is timed like their data, and releases with the synchronized reset"
 
 # Handshake strobes between ring_clk and clk
 [[crossing]]

@@ -85,12 +85,14 @@ toward minus infinity.
 
 The differentiator reads raw samples, so the offset and gain mismatch of the
 eight neighbours enters y only through the product with s. With every
-neighbour offset error below |do| LSB and every neighbour gain error below
-|dg|, the error of d is at most (117+45+18+5)/128 * 2 * (|do| + |dg| * 128)
-LSB = 2.89 (|do| + 128 |dg|) LSB, and the error of y is that bound times |s|.
-At |s| = 2^-6, |do| = 2 LSB and |dg| = 2^-6 the bound is
-2.89 * 4 * 2^-6 = 0.18 LSB, and it falls with the neighbours' residual errors
-as the loop settles.
+neighbour offset error below ``|do|`` LSB and every neighbour gain error
+below ``|dg|``, the error of d is at most
+(117+45+18+5)/128 * 2 * (``|do|`` + ``|dg|`` * 128) LSB
+= 2.89 (``|do|`` + 128 ``|dg|``) LSB, and the error of y is that bound times
+``|s|``. At ``|s|`` = 2^-6, ``|do|`` = 2 LSB and ``|dg|`` = 2^-6 the bound is
+2.89 * 4 * 2^-6 = 0.18 LSB. It does not fall as the loop settles, because
+the loop corrects each lane's own samples only; its mean is taken up by the
+offset coefficient.
 
 3. Pipeline and latency
 =======================
@@ -283,8 +285,9 @@ and Csin(m) = round(16384 sin(2 pi m/32)). With r = sat24(R_b >>> 14) and
 i = sat24(I_b >>> 14), the energy E = r^2 + i^2 (49 bits) is stored as a
 16-bit float: bits 15:10 hold lead1(E) and bits 9:0 the ten bits below the
 leading one (truncated, zero-padded where lead1(E) < 10); E = 0 gives 0. One
-complex multiply-accumulate serves all 48 results. A pass takes about 1,600
-cycles.
+complex multiply-accumulate serves all 48 results. STATUS bit 2 is high for
+1,593 cycles of a pass, plus one for each cycle in which its SRAM read waits
+for an update's read or an LTS word-0 read.
 
 7. Clocks, gating and idle
 ==========================
@@ -324,7 +327,7 @@ in their own domain; the compute reset then passes one distribution register
 (section 4.4). Minimum lengths: ``rst_n`` 24 cycles of ``clk``,
 ``ring_rst_n`` 4 cycles of ``ring_clk``. A reset of one domain alone leaves
 the other domain's state unchanged. A ring access that reaches the compute
-domain while it is in reset completes with read data 0 and no effect.
+domain while it is in reset completes with data 0 and no effect.
 
 9. Scan
 =======

@@ -158,8 +158,8 @@ sp_rd_data[23:0]       out     bits 45:22 of the word, the cycle after
                                the grant
 sp_res_addr[5:0]       out     spur result select, 16q + b
 sp_res_data[15:0]      in      the cycle after the select
-cnt_window, cnt_commit in      counter pulses from tiac_ctl
-cnt_ovr                in
+cnt_window             in      counter pulses from tiac_ctl
+cnt_commit, cnt_ovr    in
 link_q                 in      for STATUS
 =====================  ======  ===========================================
 
@@ -217,19 +217,30 @@ acc_pending            out     ``acc_req`` for the gate control
 =====================  ======  ===========================================
 
 CTRL, STEP and AVG are copied to the compute domain continuously by a
-toggle handshake, so the copy follows a write, or a reset of either domain,
-within 12 ``ring_clk`` cycles. An access to any other address crosses by a
-four-phase request and acknowledge handshake, each through a two-flop
-synchronizer; the request's fields are held stable while the request is
-high. The compute side acts only on a request that it has seen low since
-its own reset ended.
+toggle handshake, so the copy follows a write or a compute reset within 12
+``ring_clk`` cycles, and a ring reset within 12 ``ring_clk`` cycles after q
+(the first ``ring_clk`` cycle at whose ending edge ``ring_rst_n`` is high).
+An access to any address from 0x004 up crosses by a four-phase request and
+acknowledge handshake, each through a two-flop synchronizer; the request's
+fields are held stable while the request is high. The compute side acts only
+on a request that it has seen low since its own reset ended.
+
+The registers that the other domain reads (``req_ring``, ``settings_ring``
+and ``toggle_ring`` on the ring side; ``ack_compute``, ``read_compute`` and
+the access registers of their block on the compute side) take their
+domain's reset ANDed with its copy registered once more in that domain
+(``ring_rst_cross``, ``rst_cross``). Each asserts at the first edge after
+the reset has been sampled high, from a register of its own clock, so every
+bit of such a register takes the reset at the same edge; it releases with
+the reset. ``toggle_compute`` takes ``toggle_seen`` in and out of reset.
 
 8. Rules settled during integration
 ===================================
 
 - ``seq_busy`` also covers a waiting commit request, so the sequencer's gate
   stays open until the request is served.
-- COEF and LTS accesses are held while an update or ring commit runs (to
+- Accesses to 0x100 to 0x17F and 0x200 to 0x3FF, unused addresses included,
+  need the engine. They are held while an update or ring commit runs (to
   s+101) and during the SRAM clear. Other addresses are served at once.
 - The feed gate is also held open by a pending ring access, so that a ring
   commit's broadcast reaches the tiles. The spur gate opens for a ring access
