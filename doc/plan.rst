@@ -1341,3 +1341,25 @@ and check_targets.tcl on the top's final database (PASS) gave release
 check and the alignment were not run through the new paths. No ECO top
 existed when these were run, so ``make figures-eco`` itself has not run on
 one.
+
+7. Release 1.4's layout of the top
+==================================
+
+Release 1.4 lays the top out from the patched sources (``make eco-src``:
+release 1.3's RTL with eco/rtl.patch), by the same scripts and settings as
+release 1.3: findings F-1 to F-3 and the three mended defects (the tiles'
+N_STAT, the totals' lane select in a restarting update, the crossing
+source registers' reset) are in its netlist. The tile does not change.
+
+The mends need two flops on two clock trees and a new reset term in the D
+logic of about 60 registers, where synthesis merges the synchronous reset
+with the data; the metal-only ECO of section 6.3 had two sign-off items
+open (routing and slew) after 40 trials (runs/release_1_4.rst, sections 4
+and 5). A new layout carries all the changes at once.
+
+The spare groups of section 6 are placed as before, the pools sized for
+F-1 to F-3 included; the new layout uses none of them. The ECO stage
+(flow/eco_fn.tcl, scripts/eco_route.sh, signoff/tiac_top_eco.toml) and the
+``make eco``, ``make figures-eco`` and ``make eco-images`` targets that ran
+it stand at commit ffb806f; the scripts stay in the tree, outside the build
+and CI.

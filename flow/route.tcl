@@ -107,7 +107,19 @@ source $project/scripts/pull_into_rows.tcl
 pull_into_rows
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+# The incremental pass reroutes only the nets that repair and legalization
+# changed. In the top's first layout from the patched sources it ended with
+# congestion (GRT-0116); the first global route's report there lists three
+# horizontal gcell edges one track over (y = 56.4 to 57.0 um, x = 345 to
+# 416 um), just below tiles 5 and 6, where the east trunk pair and the
+# feeders' tile inputs cross and where pull_into_rows puts the repair
+# buffers that stood over a tile (61 cells moved in that run). A full
+# global route rips up every net and routes it again; it must end with no
+# overflow (GRT-0116 stops the stage otherwise).
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt} message]} {
+  puts "route: incremental global route failed ($message); every net routed again"
+  global_route -congestion_report_file $build/reports/congestion_full.rpt
+}
 
 # Detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1

@@ -569,3 +569,90 @@ the netlists                                              and model)
 
 The ECO's flat setup miss is the sign-off slack row's: F-2's reset paths
 (section 6). The worst path is in runs/tiac_top_eco_t19_paths.txt.
+
+8. Mends of three RTL defects and the top's new layout
+======================================================
+
+8.1 Defects and mends
+---------------------
+
+Three cases in which the top's RTL (release 1.3 with the F-1 to F-3 patch)
+differed from the specification are mended in eco/rtl.patch:
+
+- N_STAT (specification 4.2, 5.3 and 5.4). ``tiac_top`` instantiated the
+  eight tiles without N_STAT, so at N_STAT = 4 each tile took the package
+  default 2: two statistics units on the parity schedule and a 101-bit
+  ``rd_data`` of which the top connected 73 bits. The tile read 0 for the
+  lane of each pair that the window did not measure. The mend passes
+  N_STAT to each tile; at N_STAT = 2 the netlist does not change. Every
+  other parameterized instance (``u_rst_sync``, ``u_feed``, ``u_seq``, the
+  tile's ``u_tctl`` and ``u_stat``, the 13 ``tiac_tree_add``) passes its
+  parameters; ``u_ring_rst_sync`` takes COPIES = 1 by design.
+- Restarted counter (interface 5.4). The totals pass adds the tiles'
+  ``rd_data`` at ticks 2 to 5, selected by ``rd_lane = tick[1:0]`` in the
+  ``seq_start`` cycle and at ticks 1 to 3. When ``seq_start`` restarts a
+  ring commit, tick reads 44 to 80 in its cycle; unless it is a multiple of
+  4 the totals took lane (tick mod 4) of every tile for lane 0, and one lane
+  twice. The mend selects lane 0 in the ``seq_start`` cycle. The other uses
+  of tick in that cycle are the update decodes, gated by ``update_on`` (low
+  in a ring commit), the broadcast decodes of the ring commit itself, and
+  the totals' enables, decoded from ``tick_next``. The ring commit's words
+  still in the broadcast pipeline reach the tiles' staged coefficients,
+  which the update's broadcast of all 32 lanes overwrites before its
+  commit; the re-centring registers are zero outside an update's broadcast
+  pass. No other state of the ring commit is read by the update.
+- Reset assertion at the crossings (specification 8, interface 5.5).
+  ``settings_ring``, ``toggle_ring`` and ``req_ring`` took ``ring_rst``, and
+  the access block with ``ack_compute`` and ``read_compute`` took ``rst``,
+  as a synchronous reset; both rise anywhere in a cycle, so the bits of a
+  register that the other domain reads could take the reset at different
+  edges. The mend gives those registers the reset ANDed with its copy
+  registered once more in their domain: it asserts one edge later, from a
+  register of their own clock, and releases with the reset.
+
+8.2 Tests
+---------
+
+Each test was played on the patched sources of commit 0390dfd and on the
+same sources with its bad input (doc/verification.rst, section 11):
+
+=================================  ===================================  ===================================
+test                               with the mend                        with the bad input
+=================================  ===================================  ===================================
+tests/unit/top/nstat.sh            PASS: 0 wrong words of S1, S2 and C  FAIL at N_STAT = 4: 96 wrong words;
+(tiac_top at N_STAT = 4 and 2)     words 0 to 2, 32 lanes, windows 0    S2 word 0 of lanes 0 to 3 reads
+                                   and 1, both N_STAT                   d940 0000 b9c0 0000 after window 0
+                                                                        (d940 5470 b9c0 a9d0 expected) and
+                                                                        0000 deb0 0000 3a10 after window 1;
+                                                                        N_STAT = 2 passes (same netlist)
+sign-off bench, run smallsignal,   19 of 19 PASS; 55 of 55 release      13 of 19 FAIL: k = 2, 22 to 24, 26
+tests restart x+k (k = 1, 2, 21    1.4 tests over the 12 runs; 21 to    to 28, 30 to 32, 34 to 36; k = 1,
+to 37, CTRL = 7, STEP = 0x222)     24 s of runs together                21, 25, 29, 33 and 37 (tick a
+                                                                        multiple of 4) pass. Example x+22:
+                                                                        lane 0 gain 1e8a against 1f7d, 56
+                                                                        of 97 values differ
+tests/unit/top/ring_reset.sh       6 of 6 runs PASS: no split, 8 ring   6 of 6 runs FAIL; clk 889 ps, phase
+(tiac_ring, 6 clock settings)      resets with no mixed word, 8         0: 314 mixed settings words in 2,024
+                                   compute resets answered 0            copy edges (c_644_7 between 9_310_5
+                                                                        and 4_444_7); 8 of 8 responses mixed
+=================================  ===================================  ===================================
+
+On release 1.3's RTL (``sh eco/bench_eco.sh rel13``) 8 of 12 runs fail
+and 39 of the 55 release 1.4 tests; run smallsignal fails the same 13 k.
+The sign-off bench passes with the N_STAT and reset bad inputs applied
+(12 of 12 runs): it builds N_STAT = 2 and samples each reset cleanly,
+which is why those two tests are unit benches. ``tests/unit/top/mends.sh``
+plays both unit tests and their bad inputs (PASS on commit 0390dfd) and
+runs in CI.
+
+What the reset test shows and what it cannot: it models the race (a
+register that takes its reset at the edge whose setup window holds the
+reset's rise may split bit by bit) and shows that with the mend no source
+register resets at that edge. It does not prove the timing of the
+registered reset term, which sign-off's timing check covers as a register
+to register path, and it does not split ``req_ring`` (one bit into a
+synchronizer).
+
+The values k = 3 to 20 cannot occur (doc/verification.rst, section 11).
+The restart trials take about 500,000 cycles of run smallsignal; the
+bench's watchdog reaches each trial's end.

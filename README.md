@@ -127,25 +127,23 @@ The project needs these installed tools:
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command (14 minutes on a clean clone at 4 threads on an idle machine, 25 minutes beside a sign-off run, before the ECO's bench was added): model tests, vectors, bench, coverage and mutants at both levels, the ECO's bench on the patched sources (`signoff run signoff/tiac_top_eco.toml --only design,bench`), the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks, the tile through placement, early sign-off of both levels |
+| `bash .ci/run` | the test command: model tests, vectors, bench, coverage and mutants at both levels (the top's on the patched sources), the unit tests of the mends with their bad inputs (`tests/unit/top/mends.sh`), the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks and the commit alignment on the patched RTL, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
-| `make top` | the top to GDS: floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
+| `make top` | the top from the patched sources (`build/eco/src`) to GDS: synthesis, floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
 | `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a, 26 minutes beside sign-off on run release_1_3's build) |
 | `make excerpts RUN=NAME` | the report excerpts in `runs/` from a run's final databases and sign-off reports |
-| `make boundary-table RUN=NAME` | the ECO's boundary setup table (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
-| `make figures-eco` | the own checks on release 1.4's ECO top (`build/tiac_top_eco`, `build/signoff/tiac_top_eco`) with the tile's own sign-off: SLVT share, IR split, scan flush against the ECO's chain list, idle ratio, four-state check, clock cells on clk and ring_clk, clock wire over the tiles, scan and layer targets on the final database, commit alignment on the netlists with the ECO's patched bench and model (`build/eco/src`), flat timing in both modes at SS and FF; logs in `build/checks/eco/`, gathered in `build/checks/eco/figures.log` (doc/plan.rst, section 6.5). The tile's figures are not repeated |
+| `make boundary-table RUN=NAME` | the boundary setup table of the top's ECO stage (flow/eco.tcl) (flow/tiac_top/boundary_setup.tcl) from a build's tile database and view and the top's sign-off results: derived gap by scripts/boundary_setup.tcl, views against flat timing by checks/flat_timing.tcl (about 15 minutes) |
 | `scripts/congestion_image.tcl` | the global route's congestion picture of a level (OpenROAD GUI, offscreen) |
-| `make eco-src` | the ECO's source copies: `build/eco/src/` with every patch of `eco/` applied (`eco/rtl.patch` first, then the others by name), and `build/eco/base/` with release 1.3's RTL and the patched bench, model and scenarios; each copy's `design.json` names its own files. Redone when a patch or a source changes |
+| `make eco-src` | the patched source copies: `build/eco/src/` with every patch of `eco/` applied (`eco/rtl.patch` first, then the others by name), and `build/eco/base/` with release 1.3's RTL and the patched bench, model and scenarios; each copy's `design.json` names its own files. Redone when a patch or a source changes |
 | `make eco-vectors` | the patched model's vectors; its new runs join `build/vectors`, and a run of the release's own scenarios must come out unchanged |
-| `make eco-synth` | the patched RTL synthesized with the top's settings into `build/tiac_top_eco/synth.v` (about 1.5 minutes) |
-| `make eco` | the top's metal-only ECO (`flow/eco_fn.tcl`) on `build/tiac_top/final.odb`, its GDS and its hand-off views in `build/tiac_top_eco/` |
-| `sh eco/bench_eco.sh eco` and `sh eco/bench_eco.sh rel13` | the ECO's bench on a patched copy of the tree, with the patched RTL or with release 1.3's; prints each ECO test's line (36 in five runs) and fails when a run fails or a test is missing (about 30 s each) |
-| `sh eco/bench_bad.sh` | the ECO's bench on each bad input of `tests/cases/eco/` (mutants of the RTL patch, a skipped test); each must fail a run (about 5 minutes) |
-| `signoff run signoff/tiac_top_eco.toml -D tree=base --only bench,gatesim --out build/signoff_eco_base` | the patched bench on release 1.3's RTL and netlists (after `make eco-src eco-vectors`); the ECO's new tests must fail there |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each without `--record`, so that their figures are compared with release 1.3's record (tile 4 minutes, top 15 minutes in run release_1_3); then the ECO (`make eco`) and `signoff run signoff/tiac_top_eco.toml --record`; then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) and the ECO's (`make figures-eco`) |
+| `sh eco/bench_eco.sh eco` and `sh eco/bench_eco.sh rel13` | the patched bench on a patched copy of the tree, with the patched RTL or with release 1.3's; prints each release 1.4 test's line (55 in six runs) and fails when a run fails or a test is missing (about 1 minute each) |
+| `sh eco/bench_bad.sh` | the patched bench on each bad input of `tests/cases/eco/` (mutants of the RTL patch, a skipped test); each must fail a run (about 10 minutes) |
+| `sh tests/unit/top/mends.sh` | the unit tests of the N_STAT and crossing-reset mends (`nstat.sh`, `ring_reset.sh`) on `build/eco/src/rtl`, and each on its bad input of `tests/cases/mends/`, which must fail (about 3 minutes) |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each without `--record`, so that their figures are compared with the recorded ones (runs/signoff.csv); then the own checks (`make -j4 figures`, one log a check in `build/checks/`; the top's scan flush, idle ratio and four-state check take the longest, 40 minutes in one job in run release_1_2) |
+| metal-only ECO of release 1.3's top | `make eco`, `make figures-eco`, `make eco-images` and `signoff run signoff/tiac_top_eco.toml` at commit ffb806f (flow/eco_fn.tcl, scripts/eco_route.sh, eco_free.py, eco_count.py, eco_image.py stay in the tree, outside the build and CI; runs/release_1_4.rst, sections 3 to 7) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that every release run starts empty.
@@ -159,11 +157,11 @@ committed, so that every release run starts empty.
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds simulation models of the kit's clock gates (ICGx1, ICGx4) and SRAM |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tb/` | the top-level bench |
-| `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks and of the ECO's bench (`tests/cases/eco/`) |
+| `tests/` | model tests, unit benches, scenarios (`tests/cases/`), bad inputs of the own checks, of the patched bench (`tests/cases/eco/`) and of the mends' unit tests (`tests/cases/mends/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | synthesis settings and the OpenROAD stages, scan insertion |
 | `checks/` | the project's own checks for what `signoff` does not measure |
-| `eco/` | the patches of the top's functional ECO (RTL, bench and model), applied to a copy of the sources by `make eco-src` |
+| `eco/` | the patches of release 1.4 (RTL, bench), applied to a copy of the sources by `make eco-src`; the top is built from that copy |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | the run table and the run records |
 
