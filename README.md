@@ -7,31 +7,32 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-![Routed top, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_3)](doc/images/tiac_top_final.png)
-
 ## Release 1.4 (in progress)
 
 Release 1.4 fixes the interface specification's findings F-1 to F-3
-(doc/interface.rst, section 6) as a metal-only ECO of release 1.3's routed
-top, with spare cells only; F-4 and F-5 are settled in the specification.
-The tile does not change. Release 1.3's RTL, bench, model, scenarios and
-constraints stay locked; the changes are patches in eco/ applied to a copy
-of the tree (`make eco-src`). The record is runs/release_1_4.rst.
+(doc/interface.rst, section 6) and mends three defects of the top's RTL:
+the tiles took the package's N_STAT, not the top's; a window update that
+restarts a ring commit summed the wrong lanes; the registers that feed a
+clock crossing took an asynchronously asserted reset as a synchronous one.
+F-4 and F-5 are settled in the specification. Release 1.3's RTL, bench,
+model, scenarios and constraints stay locked; the changes are patches in
+eco/ applied to a copy of the tree (`make eco-src`), and the top is
+synthesized and laid out again from that copy. The tile does not change.
+The record is runs/release_1_4.rst (section 8 for the mends and the new
+layout).
 
 | item | state |
 |---|---|
-| specification | doc/interface.rst states each outcome (sections 3 to 6); F-1 to F-3 fixed by the ECO, F-4 and F-5 settled in the text |
-| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); `tiac_ctl` unchanged |
-| tests | eco/bench.patch: 36 tests in the locked bench's runs; 27 fail on release 1.3's RTL, and the 7 runs that carry them fail on its synthesized and final netlists (sign-off gatesim, run eco_base); all pass on the patched RTL; coverage 98.6% lines, mutants 27 of 30 |
-| ECO stage | flow/eco_fn.tcl maps the patch onto 123 spares by query (doc/plan.rst, section 6.3): F-2's reset enters each holding register on its data term and its hold term, off the critical load path, through one spare buffer a group that reads the `rst_seq` copy of least estimated arrival; no cell added, removed, moved or resized; the skid flop on a `ring_clk` leaf and on chain 39. The stage of this commit is trial t39: `make eco` at commit d51d1b1 (run eco_d51d1b1, 50 min at 7 threads) ends its second route round with 0 router and 0 checker violations (runs/release_1_4.rst, section 4) |
-| routing on M1 to M4 | the changed nets route alone; every other net keeps its regular wire, typed FIXED, which the router in its incremental mode leaves as it is and its checker reads (check x2: the checker does not read corner spacing against special shapes, the cause of the 82 to 168 violations of trials t26 to t31); the 708 port nets above M4 stay special shapes. Sign-off's frozen check passes: nothing from V4 up changes. **open**: 1 routing violation, a patch that the router added to a held FIXED net beside a special port net (review row RV4-17) |
-| ECO sign-off (`signoff/tiac_top_eco.toml`) on trial t39 (run eco_d51d1b1, commit d51d1b1's stage) | SIGNOFF FAIL, 26 checks passed: frozen, goals, bench, gatesim, equiv, rtl, mutants, coverage, power (200.44 mW), ir, clocks, lvs PASS; slack and drc FAIL only on their stale pending rows (every timing item passes: setup +10.0 ps, hold +11.9 ps at SS; every deck rule passes), rows removed; **open**: routing (1 violation, above), electrical (slew on five F-2 reset buffers' inputs, worst 473.2 ps at SS, and `ring_in_data[8]` without a buffer before its AO22), record (no row before the release run); signoff/pending; runs/release_1_4.rst, section 5. Run eco_t19 (section 6) is the earlier sign-off |
-| F-2 timing | met: every F-2 register meets at SS in sign-off (run eco_d51d1b1); the reset buffers read the copy of least estimated arrival, and the AO22's estimated loss is 60 ps (review row RV4-16). Trial t31's copy choice had read every arrival as -INF (the clock gates' tied enables) |
-| own checks on run eco_d51d1b1 (`make -j4 figures-eco`) | flat timing through both levels PASS: func SS setup +10.0 ps, hold +24.7 ps; func FF setup +240.3 ps, hold +11.8 ps; shift SS and FF PASS; insertion 466.4 ps at SS and 298.8 ps at FF, skew 36.2 and 36.0 ps; IR split (0.243% / 1.323%), SLVT share (11.7%), clock cells (clk 1,210 with 65 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush, idle ratio, four-state check and commit alignment: not finished when this commit was made (about 25 min into the run), so no figure is given |
-| own checks on run eco_t19 (`make -j4 figures-eco`) | flat timing: func SS FAIL (setup -116.7 ps), func FF, shift SS and FF PASS; insertion 467.0 ps at SS, skew 36.2 ps; IR split, SLVT share, clock cells, clock over tiles, floorplan and scan targets PASS; scan flush (40 chains, 30,459 flops, the skid flop on chain 39), idle ratio (8.1%), four-state check (0 unknown bits) and commit alignment on the netlists PASS |
-| release run | not made |
+| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by the reset registered once more in their domain |
+| tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch, tests/cases/mends/) and passes on the patched RTL (runs/release_1_4.rst, section 8.2); eco/bench_bad.sh: 10 bad inputs, 0 missed |
+| layout | run release_1_4a: the top from the patched sources by release 1.3's scripts (`make top`), with one change: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116 in this run: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png). The full route left 5 gcell edges one track over; detailed routing ended with 0 violations after 8 iterations (54 min). 47,881 cells at synthesis (release 1.3: 47,646), 54,130 after finishing (54,774), SLVT 12.2%; ECO stage: SS setup +8.9 ps, FF hold +12.0 ps (runs/release_1_4.rst, section 8.3) |
+| `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (release 1.3's figures: setup +50.6 ps, hold +13.1 ps, 16.14 mW), on this build's tile (`signoff run signoff/tiac_tile.toml`) |
+| `tiac_top` | **SIGNOFF FAIL** on run release_1_4a, 28 checks passed (`signoff run signoff/tiac_top.toml --record`): setup +10.7 ps, hold +12.0 ps at SS; 199.49 mW at TT with the tiles; bench, gatesim, equiv, rtl, coverage (98.8% lines, 98.2% branches), mutants (27 of 30, 17 of 20 control), crossings, lvs, drc, ir, routing, levels PASS; **open**: electrical, 3 data pins over the 320 ps slew limit at SS (worst `u_ctl/g_tile[7].clk_en_copy` D, 391.2 ps: one BUFx2 repair buffer drives the clk_en copies of tiles 4 to 7 over 164 um), in signoff/pending with its cause and next step. `--record` wrote this run's figures to runs/signoff.csv |
+| own checks on run release_1_4a (`make figures` targets) | flat timing through both levels PASS in both modes at SS and FF: func SS setup +9.7 ps, hold +22.8 ps; func FF setup +262.4 ps, hold +11.4 ps; shift SS +617.6 ps, shift FF +742.8 ps; insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.7 ps; utilization 58.8% (tile), spare cells (tile 240, 1.07%; top 938, 1.89%), SLVT share (tile 20.9%, top 12.2% of 54,309), clock cells (clk 999 cells with 56 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush of the tile PASS (4 chains, 2,904 flops); IR split (tile 0.243%, top 1.323%) PASS; the top's scan flush, the idle ratio, the four-state check on the netlists and the commit alignment on the netlists had not finished when this commit was made, so no figure is given for them |
+| metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
+| release run | not made: run release_1_4a's build began empty on this machine, but its stages were made at commits ffb806f (tile), 0390dfd (top to the tree stage) and 948708e (the tile's route stage again with the same views; the top from routing on), not by one `make signoff`; later commits change no stage input (runs/release_1_4.rst, section 8.3) |
 
-![F-2's window of the ECO top, run eco_d51d1b1: used spares red, other spares green, changed nets' wires black (M1, M3) and blue (M2, M4), M5 supply straps as outlines; the u_seq pool (top middle) stands north-west of u_sram_0, the holding registers east of it](doc/images/tiac_top_eco_seq.png)
+![Routed top of release 1.4, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_4a)](doc/images/tiac_top_final.png)
 
 ## Release 1.3
 
@@ -93,22 +94,22 @@ Each is buildable from its commit with `make signoff` from an empty build.
 | commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_2 bench; per-lane alignment on the RTL and on the final netlists of release_1_2 (doc/verification.rst, section 8.2) |
 | estimator hold spread | 0 samples | 0 | release_1_3, bench (overload) |
 | tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 27 checks | release_1_3 |
-| top sign-off | SIGNOFF PASS | PASS: setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks | release_1_3 |
-| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +10.0 ps (func SS), hold +24.9 ps (SS) and +11.8 ps (FF) (checks/flat_timing.tcl) | release_1_3 |
-| clock skew through both levels | 100 ps | 36.2 ps at SS over the 30,357 clk flops and SRAM clock pins (227 spare flops with a tied clock apart); 36.0 ps at FF | release_1_3 |
-| insertion delay through both levels | 595 ps | 466.2 ps at SS with the late derate; 298.7 ps at FF | release_1_3 |
+| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4a: FAIL on electrical (3 slew pins at SS), setup +10.7 ps, hold +12.0 ps, 199.49 mW, 28 checks passed | release_1_3, release_1_4a |
+| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +9.7 ps (func SS), hold +22.8 ps (SS) and +11.4 ps (FF) (checks/flat_timing.tcl) | release_1_4a (release_1_3: +10.0, +24.9, +11.8 ps) |
+| clock skew through both levels | 100 ps | 46.2 ps at SS; 37.7 ps at FF (release_1_3: 36.2 and 36.0 ps) | release_1_4a |
+| insertion delay through both levels | 595 ps | 468.8 ps at SS with the late derate; 298.8 ps at FF (release_1_3: 466.2 and 298.7 ps) | release_1_4a |
 | tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 24,164 placed by sign-off's count, 240 spares among them | release_1_3 |
-| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,646 at synthesis; 54,774 routed, 938 spares among them | release_1_3 |
+| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,881 at synthesis; 54,130 routed, 938 spares among them | release_1_4a |
 | tile utilization | 58% +- 1 point | 58.8% after placement, spares included (checks/utilization.tcl) | release_1_3 |
 | die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_3 |
-| SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 11.7% of 54,953 (checks/slvt_share.py) | release_1_3 |
+| SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 12.2% of 54,309 (checks/slvt_share.py) | release_1_3 (tile), release_1_4a (top) |
 | idle standard-cell power | at most 15% of full load | 8.1%: 9.694 mW with the link down against 119.335 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_3 |
 | scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017; spare flops counted apart (checks/scan_flush.sh) | release_1_3 |
 | four-state check | no control output unknown after reset | 0 unknown bits in 400 cycles on every output, scan_out included (checks/xprop_netlist.sh on the final netlists; checks/xprop.sh on the RTL in CI) | release_1_3 |
-| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_3 |
-| power, typical corner | (no limit) | top 200.43 mW with the eight tiles at 16.14 mW each; the top's own clock cells 8.57 mW | release_1_3 |
-| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.6% and 97.5% | release_1_3 |
-| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% | release_1_3 |
+| static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_3, release_1_4a (the same figures) |
+| power, typical corner | (no limit) | top 199.49 mW with the eight tiles at 16.14 mW each (release_1_3: 200.43 mW; the top's own clock cells 8.57 mW there) | release_1_4a |
+| RTL line and branch coverage | 90% | tile 100% and 100%; top 98.8% and 98.2% on the patched RTL | release_1_3 (tile); CI sign-off run of commit 0390dfd (top) |
+| mutants caught | 85% of 30, 70% of 20 control | tile 96.7% and 90%; top 90% and 85% on the patched RTL | release_1_3 (tile); CI sign-off run of commit 0390dfd (top) |
 
 ## Tools
 
@@ -169,9 +170,9 @@ committed, so that every release run starts empty.
 
 ![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells, spares among them, grey (runs release_1_3a, release_1_3b and release_1_3: the same database)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (run release_1_3, scripts/congestion_image.tcl); the tiles read as full because their abstract blocks M1 to M5](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (run release_1_4a, scripts/congestion_image.tcl); the tiles read as full because their abstract blocks M1 to M5; the strip under the tiles' south edges is the congested one](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_3 (`make excerpts RUN=release_1_3`): `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_4a (`make excerpts RUN=release_1_4a`): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -192,14 +193,16 @@ final databases).
 ## Open items
 
 Both levels sign off in run release_1_3 (from an empty build), and every
-own check passes on its netlists; `signoff/pending` has no rows. These
-items stay open by decision or as a known margin:
+own check passes on its netlists. Release 1.4's top (run release_1_4a)
+has one sign-off item open, electrical (slew on three data pins at SS),
+in `signoff/pending` with its cause. These items stay open by decision or
+as a known margin:
 
 | class | item |
 |---|---|
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
 | timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps (scripts/trunk_slew.tcl), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
-| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
+| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Run release_1_4a has another route and was not measured again; its flat setup through both levels passes (+9.7 ps at SS). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
