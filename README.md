@@ -28,7 +28,7 @@ layout).
 | layout | run release_1_4a: the top from the patched sources by release 1.3's scripts (`make top`), with one change: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116 in this run: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png). The full route left 5 gcell edges one track over; detailed routing ended with 0 violations after 8 iterations (54 min). 47,881 cells at synthesis (release 1.3: 47,646), 54,130 after finishing (54,774), SLVT 12.2%; ECO stage: SS setup +8.9 ps, FF hold +12.0 ps (runs/release_1_4.rst, section 8.3) |
 | `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (release 1.3's figures: setup +50.6 ps, hold +13.1 ps, 16.14 mW), on this build's tile (`signoff run signoff/tiac_tile.toml`) |
 | `tiac_top` | **SIGNOFF FAIL** on run release_1_4a, 28 checks passed (`signoff run signoff/tiac_top.toml --record`): setup +10.7 ps, hold +12.0 ps at SS; 199.49 mW at TT with the tiles; bench, gatesim, equiv, rtl, coverage (98.8% lines, 98.2% branches), mutants (27 of 30, 17 of 20 control), crossings, lvs, drc, ir, routing, levels PASS; **open**: electrical, 3 data pins over the 320 ps slew limit at SS (worst `u_ctl/g_tile[7].clk_en_copy` D, 391.2 ps: one BUFx2 repair buffer drives the clk_en copies of tiles 4 to 7 over 164 um), in signoff/pending with its cause and next step. `--record` wrote this run's figures to runs/signoff.csv |
-| own checks on run release_1_4a (`make figures` targets) | flat timing through both levels PASS in both modes at SS and FF: func SS setup +9.7 ps, hold +22.8 ps; func FF setup +262.4 ps, hold +11.4 ps; shift SS +617.6 ps, shift FF +742.8 ps; insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.7 ps; utilization 58.8% (tile), spare cells (tile 240, 1.07%; top 938, 1.89%), SLVT share (tile 20.9%, top 12.2% of 54,309), clock cells (clk 999 cells with 56 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush of the tile PASS (4 chains, 2,904 flops); IR split (tile 0.243%, top 1.323%) PASS; the top's scan flush, the idle ratio, the four-state check on the netlists and the commit alignment on the netlists had not finished when this commit was made, so no figure is given for them |
+| own checks on run release_1_4a (`make figures` targets) | flat timing through both levels PASS in both modes at SS and FF: func SS setup +9.7 ps, hold +22.8 ps; func FF setup +262.4 ps, hold +11.4 ps; shift SS +617.6 ps, shift FF +742.8 ps; insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.7 ps; utilization 58.8% (tile), spare cells (tile 240, 1.07%; top 938, 1.89%), SLVT share (tile 20.9%, top 12.2% of 54,309), clock cells (clk 999 cells with 56 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush PASS (tile 4 chains, 2,904 flops; top 40 chains, 30,461 flops, longest 1,017, 227 spare flops apart); IR split (tile 0.243%, top 1.323%) PASS; the idle ratio, the four-state check on the netlists and the commit alignment on the netlists were stopped unfinished at the end of the session, so no figure is given for them |
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
 | release run | not made: run release_1_4a's build began empty on this machine, but its stages were made at commits ffb806f (tile), 0390dfd (top to the tree stage) and 948708e (the tile's route stage again with the same views; the top from routing on), not by one `make signoff`; later commits change no stage input (runs/release_1_4.rst, section 8.3) |
 
@@ -104,7 +104,7 @@ Each is buildable from its commit with `make signoff` from an empty build.
 | die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_3 |
 | SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 12.2% of 54,309 (checks/slvt_share.py) | release_1_3 (tile), release_1_4a (top) |
 | idle standard-cell power | at most 15% of full load | 8.1%: 9.694 mW with the link down against 119.335 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_3 |
-| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,458 flops (every scan flop of both netlists), longest 1,017; spare flops counted apart (checks/scan_flush.sh) | release_1_3 |
+| scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,461 flops (every scan flop of both netlists), longest 1,017; spare flops counted apart (checks/scan_flush.sh) | release_1_4a (release_1_3: 30,458 top flops) |
 | four-state check | no control output unknown after reset | 0 unknown bits in 400 cycles on every output, scan_out included (checks/xprop_netlist.sh on the final netlists; checks/xprop.sh on the RTL in CI) | release_1_3 |
 | static IR drop | 3% per rail, 1.5% per level | tile 0.243%, top 1.323% (sign-off); checks/ir_split.py passes | release_1_3, release_1_4a (the same figures) |
 | power, typical corner | (no limit) | top 199.49 mW with the eight tiles at 16.14 mW each (release_1_3: 200.43 mW; the top's own clock cells 8.57 mW there) | release_1_4a |
