@@ -267,11 +267,14 @@ vectors: FORCE
 
 # Both levels, then the project's own checks. A failing level does not
 # stop the rest: every miss is listed in signoff/pending. Each level is
-# judged against its recorded figures (runs/signoff.csv).
+# judged against its recorded figures (runs/signoff.csv). The two levels
+# are judged side by side on 4 and 8 cores; the tile's verdict is in
+# build/signoff_tiac_tile.log and in its report.json.
 signoff: tile top vectors
 	-$(MAKE) eco-vectors
-	-signoff run signoff/tiac_tile.toml
-	-signoff run signoff/tiac_top.toml
+	-signoff run signoff/tiac_tile.toml -j 4 > build/signoff_tiac_tile.log 2>&1 & \
+	  signoff run signoff/tiac_top.toml -j 8; \
+	  wait; tail -n 3 build/signoff_tiac_tile.log
 	$(MAKE) -j4 figures
 
 # The project's own figures, from the sign-off runs' netlists and

@@ -28,7 +28,8 @@
 #                                                    routed incrementally, eco.odb
 #   extract  slow     eco.odb                        eco_final.spef
 #   ends     fast     eco.odb, eco_final.spef        round 2: hold ends left at FF
-#   insert   slow     eco.odb, eco_final.spef        round 2: hold buffers only, eco.odb
+#   insert   slow     eco.odb, eco_final.spef        round 2: hold buffers and larger
+#                                                    data drivers, eco.odb
 #   extract  slow     eco.odb                        eco_final.spef (when round 2
 #                                                    inserted)
 #   check    fast     eco.odb, eco_final.spef        worst hold
@@ -282,6 +283,22 @@ proc worst {kind} {
   return [list [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
 }
 
+# Worst slew at SS of a driver's output and of every pin on its net, in ps.
+# The driver's own output can stand under a limit that its far pins break.
+proc net_worst_slew {driver_pin} {
+  set worst 0.0
+  set pins [list $driver_pin]
+  set net [get_nets -quiet -of_objects $driver_pin]
+  if {$net ne ""} {
+    set pins [concat $pins [get_pins -quiet -of_objects $net]]
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt 0
@@ -377,7 +394,8 @@ proc run_passes {} {
     }
     lassign [run_pass extract slow] failed text
     if {$failed} { puts "eco: pass extract failed, see $build/eco_extract.log"; exit 1 }
-    # Round 2: hold buffers only, on round 1's extraction. Run top_7's
+    # Round 2: hold buffers and larger data drivers, no splits and no
+    # repair_design, on round 1's extraction. Run top_7's
     # second ECO split eight clock leaf nets, and each split's twin, on a
     # longer input wire, clocked its half of the sinks later than the other
     # half: FF hold fell to -6.7 ps on scan paths between the halves (u_feed
@@ -879,28 +897,39 @@ switch $pass {
         lappend resizes $inst $master
       }
       close $stream
+    }
 
-      # Data drivers within 20 ps of the 320 ps slew limit at SS: the next
-      # larger inverter or buffer. Run top_7's first ECO left three INVx1 of
-      # u_feed, each driving a tile input 52 um away, at 322.6 to 325.7 ps;
-      # repair_design on the route stage's extraction did not take them.
-      set data_slew_guard 300.0
-      foreach inst [$block getInsts] {
-        if {![regexp {^((INV|BUF)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size kind flavour]} continue
-        if {![dict exists $larger $size]} continue
-        set out [$inst findITerm Y]
-        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-        # Clock nets are the slew pass's
-        if {[clock_root [$out getNet]] ne ""} continue
-        set pin [get_pins -quiet "[$inst getName]/Y"]
-        if {$pin eq ""} continue
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $data_slew_guard} continue
-        set master [[ord::get_db] findMaster "[dict get $larger $size]_ASAP7_75t_$flavour"]
-        if {$master eq "NULL"} continue
-        puts [format "eco: data driver %s at %.1f ps, %s to %s" [$inst getName] $slew $size [dict get $larger $size]]
-        lappend resizes $inst $master
+    # Data drivers within 20 ps of the 320 ps slew limit at SS, in both
+    # rounds: the next larger inverter or buffer, or two sizes larger
+    # beyond 1.25 times the guard. The slew is the worst of the driver's
+    # output and every pin that its net drives, as sign-off judges it. Run
+    # top_7's first ECO left three INVx1 of u_feed, each driving a tile
+    # input 52 um away, at 322.6 to 325.7 ps; repair_design on the route
+    # stage's extraction did not take them. In run release_1_4a round 1's
+    # repair_design put a BUFx2 (u_ctl/wire12217) in front of the clk_en
+    # copies of tiles 4 to 7, 164 um of wire, on an estimate; routed, the
+    # far pins read 383 to 391 ps at SS, while the buffer's own output
+    # stayed under the guard and round 2 measured no slew.
+    set data_slew_guard 300.0
+    foreach inst [$block getInsts] {
+      if {![regexp {^((INV|BUF)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size kind flavour]} continue
+      if {![dict exists $larger $size]} continue
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      # Clock nets are the slew pass's
+      if {[clock_root [$out getNet]] ne ""} continue
+      set pin [get_pins -quiet "[$inst getName]/Y"]
+      if {$pin eq ""} continue
+      set slew [net_worst_slew $pin]
+      if {$slew <= $data_slew_guard} continue
+      set next [dict get $larger $size]
+      if {$slew > 1.25 * $data_slew_guard && [dict exists $larger $next]} {
+        set next [dict get $larger $next]
       }
+      set master [[ord::get_db] findMaster "${next}_ASAP7_75t_$flavour"]
+      if {$master eq "NULL"} continue
+      puts [format "eco: data driver %s at %.1f ps on its net, %s to %s" [$inst getName] $slew $size $next]
+      lappend resizes $inst $master
     }
 
     # Boundary setup ends (top, round 1): a tile input pin whose setup slack
@@ -977,13 +1006,16 @@ switch $pass {
     # 315 ps at SS and 334 ps at FF after this stage, and sign-off's FF
     # slew check failed on 19 pins. This session loads the slow corner
     # only, so the fast corner's slew is covered by the SS margin.
-    if {$round == 1} { set_max_transition 288 [current_design] }
-    set slew_pins [expr {$round == 1 ? [sta::max_slew_violation_count] : 0}]
+    # Round 2 runs no repair_design: its count is reported, and its data
+    # drivers over the guard are enlarged above.
+    set_max_transition 288 [current_design]
+    set slew_pins [sta::max_slew_violation_count]
     puts "eco: [llength $plan] hold ends to buffer, [llength $splits] clock leaf nets to split, [expr {[llength $resizes] / 2}] drivers to enlarge, $slew_pins pins over the slew limit at SS"
     puts "eco: [llength $repeaters] repeaters for boundary setup ends"
     # At the top, round 1 always inserts: the scan outputs' gates
     set gates_due [expr {$round == 1 && $level eq "tiac_top"}]
-    if {![llength $plan] && ![llength $resizes] && ![llength $splits] && ![llength $repeaters] && $slew_pins == 0 && ![file exists $retry_file] && !$gates_due} {
+    set repair_due [expr {$round == 1 && $slew_pins > 0}]
+    if {![llength $plan] && ![llength $resizes] && ![llength $splits] && ![llength $repeaters] && !$repair_due && ![file exists $retry_file] && !$gates_due} {
       puts "eco: insert pass (round $round) has nothing to insert"
       if {$round == 1} {
         file copy -force $build/eco_swap.odb $build/eco.odb
@@ -1173,6 +1205,8 @@ switch $pass {
     read_spef $build/eco_final.spef
     lassign [worst max] slack end
     puts [format "eco: after, SS worst setup %.1f ps at %s" $slack $end]
+    # Pins over the kit's slew limits at SS, for the log; sign-off judges
+    puts "eco: after, [sta::max_slew_violation_count] pins over the slew limit at SS"
   }
 
   default { error "eco: unknown PASS $pass" }
