@@ -267,14 +267,15 @@ vectors: FORCE
 
 # Both levels, then the project's own checks. A failing level does not
 # stop the rest: every miss is listed in signoff/pending. Each level is
-# judged against its recorded figures (runs/signoff.csv). The two levels
-# are judged side by side on 4 and 8 cores; the tile's verdict is in
-# build/signoff_tiac_tile.log and in its report.json.
+# judged against its recorded figures (runs/signoff.csv). The top is
+# judged after the tile's run has ended: its levels check needs that run's
+# verdict on the same GDS, and its power takes the tile's power from it
+# (run release_1_4 judged them side by side: levels failed, and the top's
+# power read 70.36 mW without the tiles). Both on 8 cores.
 signoff: tile top vectors
 	-$(MAKE) eco-vectors
-	-signoff run signoff/tiac_tile.toml -j 4 > build/signoff_tiac_tile.log 2>&1 & \
-	  signoff run signoff/tiac_top.toml -j 8; \
-	  wait; tail -n 3 build/signoff_tiac_tile.log
+	-signoff run signoff/tiac_tile.toml -j 8
+	-signoff run signoff/tiac_top.toml -j 8
 	$(MAKE) -j4 figures
 
 # The project's own figures, from the sign-off runs' netlists and
