@@ -1363,3 +1363,14 @@ F-1 to F-3 included; the new layout uses none of them. The ECO stage
 ``make eco``, ``make figures-eco`` and ``make eco-images`` targets that ran
 it stand at commit ffb806f; the scripts stay in the tree, outside the build
 and CI.
+
+The ECO stage (flow/eco.tcl) enlarges a data inverter or buffer whose net
+reads over 300 ps of slew at SS, at its output or at any pin that it
+drives, in both of its rounds: by one size, or by two beyond 375 ps. The
+kit's limit is 320 ps. In run release_1_4a a BUFx2 that round 1's
+repair_design put in front of the clk_en copies of tiles 4 to 7, on a
+placement estimate, read 391.2 ps at the far pin once routed, while its
+own output stayed under 300 ps; sign-off's electrical check failed on it.
+In the release run round 1 enlarges three data drivers by this rule and
+round 2 one (``u_ctl/wire12217``, BUFx2 to BUFx6f), and the stage ends
+with no pin over the slew limit at SS (runs/release_1_4.rst, section 8.5).

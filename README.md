@@ -19,20 +19,21 @@ model, scenarios and constraints stay locked; the changes are patches in
 eco/ applied to a copy of the tree (`make eco-src`), and the top is
 synthesized and laid out again from that copy. The tile does not change.
 The record is runs/release_1_4.rst (section 8 for the mends and the new
-layout).
+layout, section 8.5 for the release run).
 
 | item | state |
 |---|---|
 | RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by the reset registered once more in their domain |
 | tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch, tests/cases/mends/) and passes on the patched RTL (runs/release_1_4.rst, section 8.2); eco/bench_bad.sh: 10 bad inputs, 0 missed |
-| layout | run release_1_4a: the top from the patched sources by release 1.3's scripts (`make top`), with one change: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116 in this run: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png). The full route left 5 gcell edges one track over; detailed routing ended with 0 violations after 8 iterations (54 min). 47,881 cells at synthesis (release 1.3: 47,646), 54,130 after finishing (54,774), SLVT 12.2%; ECO stage: SS setup +8.9 ps, FF hold +12.0 ps (runs/release_1_4.rst, section 8.3) |
-| `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (release 1.3's figures: setup +50.6 ps, hold +13.1 ps, 16.14 mW), on this build's tile (`signoff run signoff/tiac_tile.toml`) |
-| `tiac_top` | **SIGNOFF FAIL** on run release_1_4a, 28 checks passed (`signoff run signoff/tiac_top.toml --record`): setup +10.7 ps, hold +12.0 ps at SS; 199.49 mW at TT with the tiles; bench, gatesim, equiv, rtl, coverage (98.8% lines, 98.2% branches), mutants (27 of 30, 17 of 20 control), crossings, lvs, drc, ir, routing, levels PASS; **open**: electrical, 3 data pins over the 320 ps slew limit at SS (worst `u_ctl/g_tile[7].clk_en_copy` D, 391.2 ps: one BUFx2 repair buffer drives the clk_en copies of tiles 4 to 7 over 164 um), in signoff/pending with its cause and next step. `--record` wrote this run's figures to runs/signoff.csv |
-| own checks on run release_1_4a (`make figures` targets) | flat timing through both levels PASS in both modes at SS and FF: func SS setup +9.7 ps, hold +22.8 ps; func FF setup +262.4 ps, hold +11.4 ps; shift SS +617.6 ps, shift FF +742.8 ps; insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.7 ps; utilization 58.8% (tile), spare cells (tile 240, 1.07%; top 938, 1.89%), SLVT share (tile 20.9%, top 12.2% of 54,309), clock cells (clk 999 cells with 56 delay buffers; ring_clk 33), clock over tiles, floorplan and scan targets PASS; scan flush PASS (tile 4 chains, 2,904 flops; top 40 chains, 30,461 flops, longest 1,017, 227 spare flops apart); IR split (tile 0.243%, top 1.323%) PASS; the idle ratio, the four-state check on the netlists and the commit alignment on the netlists were stopped unfinished at the end of the session, so no figure is given for them |
+| release run | run release_1_4: `make signoff THREADS=8` at commit 3fc09eb in a clean clone with an empty build, 2026-12-27 19:03 UTC to 2026-12-28 00:47 UTC, stopped at the end of the session in the own checks (GDS of both levels at 22:42) |
+| layout | the top from the patched sources by release 1.3's scripts (`make top`) with two changes: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png; 5 gcell edges one track over after the full route; detailed route 17,972 to 0 violations in 8 iterations); the ECO stage enlarges a data driver whose net reads over 300 ps of slew at SS at any pin, in both rounds (4 drivers; doc/plan.rst, section 7). 47,881 cells at synthesis (release 1.3: 47,646), 54,128 after finishing (54,774), SLVT 12.2%; ECO: SS setup +8.8 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
+| `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW, release 1.3's figures), in run release_1_4 |
+| `tiac_top` | release run (`make signoff`, the levels judged side by side): **SIGNOFF FAIL**, 27 checks passed; electrical failed only on the stale row tiac_top:electrical of signoff/pending (every slew item passes: the ECO's data-driver rule mended the three pins of run release_1_4a); levels and record failed because the top's run read the tile's unfinished run (power 70.36 mW without the tiles, against 199.49 mW recorded). Setup +11.0 ps, hold +12.1 ps at SS; bench, gatesim, equiv, rtl, coverage, mutants, crossings, lvs, drc, ir, routing, goals PASS. A second run on the same build at commit 31f3cc7 (row removed), after the tile's run: no verdict: the run did not end before the session's end; 25 checks had passed by then (electrical, and power with the tiles at 16.14 mW each, among them; bench, coverage, mutants, gatesim, equiv, ir, lvs, routing, crossings, slack), and rtl, drc, levels, goals and record were still running |
+| own checks on run release_1_4 (`make figures`) | flat timing through both levels PASS in both modes at SS and FF (func SS setup +10.0 ps, hold +22.7 ps; func FF setup +262.0 ps, hold +11.5 ps; shift SS +617.6 ps, shift FF +742.8 ps); insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.6 ps; utilization 58.8% (tile); spare cells (tile 240, 1.07%; top 938, 1.89%); SLVT share (tile 20.9% of 24,164; top 12.2% of 54,307); clock cells (clk 999 cells, 56 delay buffers; ring_clk 33, 0); clock over tiles; floorplan and scan targets; tile scan flush (4 chains, 2,904 flops): all PASS. Not finished when the session ended, no figure: the top's scan flush, the idle ratio, the four-state check and the commit alignment on the netlists. The IR split read the top's first sign-off report, whose power left the tiles out (0.883% for the top): that figure is void, and the split on the second run's report was not made |
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
-| release run | not made: run release_1_4a's build began empty on this machine, but its stages were made at commits ffb806f (tile), 0390dfd (top to the tree stage) and 948708e (the tile's route stage again with the same views; the top from routing on), not by one `make signoff`; later commits change no stage input (runs/release_1_4.rst, section 8.3) |
+| `signoff/pending` | no rows |
 
-![Routed top of release 1.4, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_4a)](doc/images/tiac_top_final.png)
+![Routed top of release 1.4, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_4)](doc/images/tiac_top_final.png)
 
 ## Release 1.3
 
@@ -93,16 +94,16 @@ Each is buildable from its commit with `make signoff` from an empty build.
 | commit after window end | at most 128 cycles | 120 | release_1_3, bench |
 | commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_2 bench; per-lane alignment on the RTL and on the final netlists of release_1_2 (doc/verification.rst, section 8.2) |
 | estimator hold spread | 0 samples | 0 | release_1_3, bench (overload) |
-| tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 27 checks | release_1_3 |
-| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4a: FAIL on electrical (3 slew pins at SS), setup +10.7 ps, hold +12.0 ps, 199.49 mW, 28 checks passed | release_1_3, release_1_4a |
-| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +9.7 ps (func SS), hold +22.8 ps (SS) and +11.4 ps (FF) (checks/flat_timing.tcl) | release_1_4a (release_1_3: +10.0, +24.9, +11.8 ps) |
-| clock skew through both levels | 100 ps | 46.2 ps at SS; 37.7 ps at FF (release_1_3: 36.2 and 36.0 ps) | release_1_4a |
-| insertion delay through both levels | 595 ps | 468.8 ps at SS with the late derate; 298.8 ps at FF (release_1_3: 466.2 and 298.7 ps) | release_1_4a |
+| tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 28 checks | release_1_4 (release_1_3: the same figures) |
+| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4: FAIL in `make signoff` (a stale pending row, and levels and record from a top judged beside the tile's unfinished run), setup +11.0 ps, hold +12.1 ps; second run on the same build: no verdict: the run did not end before the session's end; 25 checks had passed by then (electrical, and power with the tiles at 16.14 mW each, among them; bench, coverage, mutants, gatesim, equiv, ir, lvs, routing, crossings, slack), and rtl, drc, levels, goals and record were still running | release_1_3, release_1_4 |
+| compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +10.0 ps (func SS), hold +22.7 ps (SS) and +11.5 ps (FF) (checks/flat_timing.tcl) | release_1_4 (release_1_3: +10.0, +24.9, +11.8 ps) |
+| clock skew through both levels | 100 ps | 46.2 ps at SS; 37.6 ps at FF (release_1_3: 36.2 and 36.0 ps) | release_1_4 |
+| insertion delay through both levels | 595 ps | 468.8 ps at SS with the late derate; 298.8 ps at FF (release_1_3: 466.2 and 298.7 ps) | release_1_4 |
 | tile cells | 24,000 planned | 23,230 at synthesis (N_STAT 2); 24,164 placed by sign-off's count, 240 spares among them | release_1_3 |
-| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,881 at synthesis; 54,130 routed, 938 spares among them | release_1_4a |
+| top cells (own logic) | 48,000 (plan corrected after the first synthesis) | 47,881 at synthesis; 54,128 routed, 938 spares among them | release_1_4 |
 | tile utilization | 58% +- 1 point | 58.8% after placement, spares included (checks/utilization.tcl) | release_1_3 |
 | die area | tile at most 5,900 um2, top at most 86,500 um2 | tile 5,832 um2 (54.0 x 108.0 um); top 86,322 um2 (505.872 x 170.64 um) | release_1_3 |
-| SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 12.2% of 54,309 (checks/slvt_share.py) | release_1_3 (tile), release_1_4a (top) |
+| SLVT share | at most 25% of cells | tile 20.9% of 24,164; top 12.2% of 54,307 (checks/slvt_share.py) | release_1_4 |
 | idle standard-cell power | at most 15% of full load | 8.1%: 9.694 mW with the link down against 119.335 mW on the workload, standard cells of both levels, activity from a simulation of the final netlists (checks/idle_ratio.sh; SRAMs left out) | release_1_3 |
 | scan chain flush | every chain shifts | tile 4 chains, 2,904 flops, longest 726; top 40 chains, 30,461 flops (every scan flop of both netlists), longest 1,017; spare flops counted apart (checks/scan_flush.sh) | release_1_4a (release_1_3: 30,458 top flops) |
 | four-state check | no control output unknown after reset | 0 unknown bits in 400 cycles on every output, scan_out included (checks/xprop_netlist.sh on the final netlists; checks/xprop.sh on the RTL in CI) | release_1_3 |
@@ -170,9 +171,9 @@ committed, so that every release run starts empty.
 
 ![Routed tile, cells coloured by unit: lanes 0 to 3 blue, green, purple, brown; statistics orange; coefficients red; tile control cyan; other cells, spares among them, grey (runs release_1_3a, release_1_3b and release_1_3: the same database)](doc/images/tiac_tile_final.png)
 
-![Top, global route congestion after the tree stage (run release_1_4a, scripts/congestion_image.tcl); the tiles read as full because their abstract blocks M1 to M5; the strip under the tiles' south edges is the congested one](doc/images/tiac_top_congestion.png)
+![Top, global route congestion after the tree stage (run release_1_4a, scripts/congestion_image.tcl; run release_1_4's route log is the same); the tiles read as full because their abstract blocks M1 to M5; the strip under the tiles' south edges is the congested one](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_4a (`make excerpts RUN=release_1_4a`): `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_4 (`make excerpts RUN=release_1_4`; the top's sign-off excerpt is that of `make signoff`'s run, with its three failed checks): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -193,16 +194,16 @@ final databases).
 ## Open items
 
 Both levels sign off in run release_1_3 (from an empty build), and every
-own check passes on its netlists. Release 1.4's top (run release_1_4a)
-has one sign-off item open, electrical (slew on three data pins at SS),
-in `signoff/pending` with its cause. These items stay open by decision or
+own check passes on its netlists. In release 1.4's release run
+(release_1_4) the tile signs off; the top's sign-off on that build has
+no SIGNOFF PASS yet (section "Release 1.4"). These items stay open by decision or
 as a known margin:
 
 | class | item |
 |---|---|
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
-| timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps (scripts/trunk_slew.tcl), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
-| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Run release_1_4a has another route and was not measured again; its flat setup through both levels passes (+9.7 ps at SS). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
+| timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps, run release_1_4's up to 57.2 and 47.2 ps (scripts/trunk_slew.tcl on its final database and extraction), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
+| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a and release_1_4 have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
