@@ -7,7 +7,7 @@ and keeps estimating the three from its own corrected output. It is built on
 ASAP7 as the tile `tiac_tile`, placed eight times, and the top `tiac_top`
 with six two-port SRAMs.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
 Release 1.4 fixes the interface specification's findings F-1 to F-3
 (doc/interface.rst, section 6) and mends three defects of the top's RTL:
@@ -28,8 +28,8 @@ layout, section 8.5 for the release run).
 | release run | run release_1_4: `make signoff THREADS=8` at commit 3fc09eb in a clean clone with an empty build, 2026-12-27 19:03 UTC to 2026-12-28 00:47 UTC, stopped at the end of the session in the own checks (GDS of both levels at 22:42) |
 | layout | the top from the patched sources by release 1.3's scripts (`make top`) with two changes: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png; 5 gcell edges one track over after the full route; detailed route 17,972 to 0 violations in 8 iterations); the ECO stage enlarges a data driver whose net reads over 300 ps of slew at SS at any pin, in both rounds (4 drivers; doc/plan.rst, section 7). 47,881 cells at synthesis (release 1.3: 47,646), 54,128 after finishing (54,774), SLVT 12.2%; ECO: SS setup +8.8 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
 | `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW, release 1.3's figures), in run release_1_4 |
-| `tiac_top` | release run (`make signoff`, the levels judged side by side): **SIGNOFF FAIL**, 27 checks passed; electrical failed only on the stale row tiac_top:electrical of signoff/pending (every slew item passes: the ECO's data-driver rule mended the three pins of run release_1_4a); levels and record failed because the top's run read the tile's unfinished run (power 70.36 mW without the tiles, against 199.49 mW recorded). Setup +11.0 ps, hold +12.1 ps at SS; bench, gatesim, equiv, rtl, coverage, mutants, crossings, lvs, drc, ir, routing, goals PASS. A second run on the same build at commit 31f3cc7 (row removed), after the tile's run: no verdict: the run did not end before the session's end; 25 checks had passed by then (electrical, and power with the tiles at 16.14 mW each, among them; bench, coverage, mutants, gatesim, equiv, ir, lvs, routing, crossings, slack), and rtl, drc, levels, goals and record were still running |
-| own checks on run release_1_4 (`make figures`) | flat timing through both levels PASS in both modes at SS and FF (func SS setup +10.0 ps, hold +22.7 ps; func FF setup +262.0 ps, hold +11.5 ps; shift SS +617.6 ps, shift FF +742.8 ps); insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.6 ps; utilization 58.8% (tile); spare cells (tile 240, 1.07%; top 938, 1.89%); SLVT share (tile 20.9% of 24,164; top 12.2% of 54,307); clock cells (clk 999 cells, 56 delay buffers; ring_clk 33, 0); clock over tiles; floorplan and scan targets; tile scan flush (4 chains, 2,904 flops): all PASS. Not finished when the session ended, no figure: the top's scan flush, the idle ratio, the four-state check and the commit alignment on the netlists. The IR split read the top's first sign-off report, whose power left the tiles out (0.883% for the top): that figure is void, and the split on the second run's report was not made |
+| `tiac_top` | release run (`make signoff`, the levels judged side by side): **SIGNOFF FAIL**, 27 checks passed; electrical failed only on the stale row tiac_top:electrical of signoff/pending (every slew item passes: the ECO's data-driver rule mended the three pins of run release_1_4a); levels and record failed because the top's run read the tile's unfinished run (power 70.36 mW without the tiles, against 199.49 mW recorded). Setup +11.0 ps, hold +12.1 ps at SS; bench, gatesim, equiv, rtl, coverage, mutants, crossings, lvs, drc, ir, routing, goals PASS. A second run on the same build at commit 31f3cc7 (row removed), after the tile's run: **SIGNOFF PASS**, 29 checks (`signoff run signoff/tiac_top.toml -j 8 --record`, 23:47 to 00:49 UTC): setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW at TT with the tiles, electrical, levels and power PASS; `--record` wrote its figures to runs/signoff.csv (record N/A in that run) |
+| own checks on run release_1_4 (`make figures`) | flat timing through both levels PASS in both modes at SS and FF (func SS setup +10.0 ps, hold +22.7 ps; func FF setup +262.0 ps, hold +11.5 ps; shift SS +617.6 ps, shift FF +742.8 ps); insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.6 ps; utilization 58.8% (tile); spare cells (tile 240, 1.07%; top 938, 1.89%); SLVT share (tile 20.9% of 24,164; top 12.2% of 54,307); clock cells (clk 999 cells, 56 delay buffers; ring_clk 33, 0); clock over tiles; floorplan and scan targets; tile scan flush (4 chains, 2,904 flops): all PASS. Not finished when the session ended, no figure: the idle ratio, the four-state check and the commit alignment on the netlists. The IR split on the first sign-off report read 0.883% for the top, whose power left the tiles out; on the second run's report: tile 0.243%, top 1.323%, PASS. The top's scan flush PASS (40 chains, 30,461 flops, longest 1,017, 227 spare flops apart) |
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
 | `signoff/pending` | no rows |
 
@@ -95,7 +95,7 @@ Each is buildable from its commit with `make signoff` from an empty build.
 | commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_2 bench; per-lane alignment on the RTL and on the final netlists of release_1_2 (doc/verification.rst, section 8.2) |
 | estimator hold spread | 0 samples | 0 | release_1_3, bench (overload) |
 | tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 28 checks | release_1_4 (release_1_3: the same figures) |
-| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4: FAIL in `make signoff` (a stale pending row, and levels and record from a top judged beside the tile's unfinished run), setup +11.0 ps, hold +12.1 ps; second run on the same build: no verdict: the run did not end before the session's end; 25 checks had passed by then (electrical, and power with the tiles at 16.14 mW each, among them; bench, coverage, mutants, gatesim, equiv, ir, lvs, routing, crossings, slack), and rtl, drc, levels, goals and record were still running | release_1_3, release_1_4 |
+| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4: FAIL in `make signoff` (a stale pending row, and levels and record from a top judged beside the tile's unfinished run), setup +11.0 ps, hold +12.1 ps; second run on the same build: **SIGNOFF PASS**, 29 checks (`signoff run signoff/tiac_top.toml -j 8 --record`, 23:47 to 00:49 UTC): setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW at TT with the tiles, electrical, levels and power PASS; `--record` wrote its figures to runs/signoff.csv (record N/A in that run) | release_1_3, release_1_4 |
 | compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +10.0 ps (func SS), hold +22.7 ps (SS) and +11.5 ps (FF) (checks/flat_timing.tcl) | release_1_4 (release_1_3: +10.0, +24.9, +11.8 ps) |
 | clock skew through both levels | 100 ps | 46.2 ps at SS; 37.6 ps at FF (release_1_3: 36.2 and 36.0 ps) | release_1_4 |
 | insertion delay through both levels | 595 ps | 468.8 ps at SS with the late derate; 298.8 ps at FF (release_1_3: 466.2 and 298.7 ps) | release_1_4 |
@@ -196,7 +196,8 @@ final databases).
 Both levels sign off in run release_1_3 (from an empty build), and every
 own check passes on its netlists. In release 1.4's release run
 (release_1_4) the tile signs off; the top's sign-off on that build has
-no SIGNOFF PASS yet (section "Release 1.4"). These items stay open by decision or
+SIGNOFF PASS in a second run on the same build, after the tile's run
+(section "Release 1.4"). These items stay open by decision or
 as a known margin:
 
 | class | item |
