@@ -1,6 +1,15 @@
 --- a/rtl/tiac_ring.sv
 +++ b/rtl/tiac_ring.sv
-@@ -85,6 +85,35 @@
+@@ -7,6 +7,8 @@
+   input  logic         clk,
+   input  logic         ring_rst,
+   input  logic         rst,
++  input  logic         ring_rst_cross,
++  input  logic         rst_cross,
+   input  logic [1:0]   ring_node_id,
+   input  logic         ring_in_valid,
+   input  logic [15:0]  ring_in_data,
+@@ -85,6 +87,21 @@
    );
  
    // ==========================================================================
@@ -12,31 +21,17 @@
 +  // a register that the other domain reads at different edges. Those
 +  // registers (req_ring, settings_ring and toggle_ring; ack_compute and
 +  // read_compute, with the access registers that share their block) take
-+  // ring_rst_cross and rst_cross instead: the reset ANDed with its copy
-+  // registered once more in the same domain. Each asserts one edge after
-+  // the reset, from a register of its own clock, and releases with it,
-+  // where tiac_rst_sync releases the reset at an edge of that clock.
-+  logic ring_rst_q;
-+  logic rst_q;
-+  logic ring_rst_cross;
-+  logic rst_cross;
-+
-+  always_ff @(posedge ring_clk) begin
-+    ring_rst_q <= ring_rst;
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    rst_q <= rst;
-+  end
-+
-+  assign ring_rst_cross = ring_rst & ring_rst_q;
-+  assign rst_cross      = rst & rst_q;
++  // ring_rst_cross and rst_cross instead: each comes from one register of
++  // its own clock without an asynchronous clear (tiac_rst_sync, rst_n_cross),
++  // so it asserts at an edge, one edge after the reset, and every bit of
++  // such a register takes it at the same edge. It releases at the same edge
++  // as the reset.
 +
 +  // ==========================================================================
    // Ring side: word tracking and forwarding
    // ==========================================================================
  
-@@ -113,6 +142,15 @@
+@@ -113,6 +130,15 @@
      end
    end
  
@@ -52,7 +47,7 @@
    // ==========================================================================
    // Ring side: request service
    // ==========================================================================
-@@ -156,7 +194,6 @@
+@@ -156,7 +182,6 @@
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
        state    <= IDLE;
@@ -60,7 +55,7 @@
        response <= '0;
        ctrl     <= CTRL_RESET;
        step     <= STEP_RESET;
-@@ -213,18 +250,40 @@
+@@ -213,18 +238,40 @@
            state <= IDLE;
          end
        endcase
@@ -103,7 +98,7 @@
        ring_out_valid <= 1'b1;
        ring_out_data  <= response;
      end else if (is_header && !names_node) begin
-@@ -251,7 +310,7 @@
+@@ -251,7 +298,7 @@
    logic [SET_W-1:0] settings_ring;
  
    always_ff @(posedge ring_clk) begin
@@ -112,7 +107,7 @@
        settings_ring <= SET_RESET;
        toggle_ring   <= 1'b0;
      end else if (toggle_back == toggle_ring) begin
-@@ -266,6 +325,8 @@
+@@ -266,6 +313,8 @@
  
    // In reset the side follows the toggle without taking the snapshot, so
    // after reset it takes only a snapshot launched after its last look.
@@ -121,7 +116,7 @@
    logic [SET_W-1:0] settings_compute;
  
    always_ff @(posedge clk) begin
-@@ -300,7 +361,7 @@
+@@ -300,7 +349,7 @@
    logic withdrawn;
  
    always_ff @(posedge clk) begin
@@ -179,7 +174,63 @@
        end
 --- a/rtl/tiac_top.sv
 +++ b/rtl/tiac_top.sv
-@@ -417,7 +417,9 @@
+@@ -90,15 +90,20 @@
+   logic       rst_feed;
+   logic       rst_seq;
+   logic       rst_spur;
++  logic       rst_n_cross;
++  logic       ring_rst_n_cross;
++  logic       rst_cross;
++  logic       ring_rst_cross;
+ 
+   // Copies of the compute reset: tiles, time base and ring node; feeders;
+   // sequencer; spur monitor
+   tiac_rst_sync #(
+     .COPIES (4)
+   ) u_rst_sync (
+-    .clk    (clk_free),
+-    .arst_n (rst_n),
+-    .rst_n  (rst_n_copies)
++    .clk         (clk_free),
++    .arst_n      (rst_n),
++    .rst_n       (rst_n_copies),
++    .rst_n_cross (rst_n_cross)
+   );
+ 
+   assign rst_n_sync = rst_n_copies[0];
+@@ -107,14 +112,19 @@
+   assign rst_spur   = !rst_n_copies[3];
+ 
+   tiac_rst_sync u_ring_rst_sync (
+-    .clk    (ring_clk_free),
+-    .arst_n (ring_rst_n),
+-    .rst_n  (ring_rst_n_sync)
++    .clk         (ring_clk_free),
++    .arst_n      (ring_rst_n),
++    .rst_n       (ring_rst_n_sync),
++    .rst_n_cross (ring_rst_n_cross)
+   );
+ 
+   assign rst      = !rst_n_sync;
+   assign ring_rst = !ring_rst_n_sync;
+ 
++  // Resets of the ring node's crossing source registers (tiac_ring)
++  assign rst_cross      = !rst_n_cross;
++  assign ring_rst_cross = !ring_rst_n_cross;
++
+   // ==========================================================================
+   // Feeders
+   // ==========================================================================
+@@ -224,6 +234,8 @@
+     .clk            (clk_free),
+     .ring_rst       (ring_rst),
+     .rst            (rst),
++    .ring_rst_cross (ring_rst_cross),
++    .rst_cross      (rst_cross),
+     .ring_node_id   (ring_node_id),
+     .ring_in_valid  (ring_in_valid),
+     .ring_in_data   (ring_in_data),
+@@ -417,7 +429,9 @@
  
    assign cor_valid = q_valid[4];
  
@@ -190,7 +241,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd0),
-@@ -447,7 +449,9 @@
+@@ -447,7 +461,9 @@
      .scan_out   (scan_out[3:0])
    );
  
@@ -201,7 +252,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd1),
-@@ -477,7 +481,9 @@
+@@ -477,7 +493,9 @@
      .scan_out   (scan_out[7:4])
    );
  
@@ -212,7 +263,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd2),
-@@ -507,7 +513,9 @@
+@@ -507,7 +525,9 @@
      .scan_out   (scan_out[11:8])
    );
  
@@ -223,7 +274,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd3),
-@@ -537,7 +545,9 @@
+@@ -537,7 +557,9 @@
      .scan_out   (scan_out[15:12])
    );
  
@@ -234,7 +285,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd4),
-@@ -567,7 +577,9 @@
+@@ -567,7 +589,9 @@
      .scan_out   (scan_out[19:16])
    );
  
@@ -245,7 +296,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd5),
-@@ -597,7 +609,9 @@
+@@ -597,7 +621,9 @@
      .scan_out   (scan_out[23:20])
    );
  
@@ -256,7 +307,7 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd6),
-@@ -627,7 +641,9 @@
+@@ -627,7 +653,9 @@
      .scan_out   (scan_out[27:24])
    );
  
@@ -267,3 +318,47 @@
      .clk        (clk),
      .rst_n      (rst_n_sync),
      .tile_id    (3'd7),
+--- a/rtl/tiac_rst_sync.sv
++++ b/rtl/tiac_rst_sync.sv
+@@ -6,14 +6,23 @@
+ // flop drives the whole die. The copies sample the second stage, so the
+ // first stage feeds exactly one flop, and every copy leaves reset in the same
+ // cycle. Release latency: two cycles of clk with COPIES = 1, three with
+-// COPIES above 1. Every stage is asserted asynchronously.
++// COPIES above 1. Every stage but the crossing copy is asserted
++// asynchronously.
++//
++// Crossing copy (rst_n_cross): one register without an asynchronous clear
++// that samples the stage that rst_n samples. It releases at the same edge
++// as rst_n and asserts at the first edge after arst_n falls, so a register
++// that it resets takes the reset at one edge for every bit. It serves the
++// registers that another clock domain reads. An assertion inside its setup
++// window resolves to the old or the new value of this one flop.
+ 
+ module tiac_rst_sync #(
+   parameter int COPIES = 1
+ ) (
+   input  logic              clk,
+   input  logic              arst_n,
+-  output logic [COPIES-1:0] rst_n
++  output logic [COPIES-1:0] rst_n,
++  output logic              rst_n_cross
+ );
+ 
+   logic meta;
+@@ -31,7 +40,15 @@
+ 
+   if (COPIES == 1) begin : g_single
+     assign rst_n = sync;
++
++    always_ff @(posedge clk) begin
++      rst_n_cross <= meta;
++    end
+   end else begin : g_copies
++    always_ff @(posedge clk) begin
++      rst_n_cross <= sync;
++    end
++
+     // keep on each copy stops synthesis from merging them
+     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+       (* keep *)

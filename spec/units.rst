@@ -228,11 +228,14 @@ on a request that it has seen low since its own reset ended.
 The registers that the other domain reads (``req_ring``, ``settings_ring``
 and ``toggle_ring`` on the ring side; ``ack_compute``, ``read_compute`` and
 the access registers of their block on the compute side) take their
-domain's reset ANDed with its copy registered once more in that domain
-(``ring_rst_cross``, ``rst_cross``). Each asserts at the first edge after
-the reset has been sampled high, from a register of its own clock, so every
-bit of such a register takes the reset at the same edge; it releases with
-the reset. ``toggle_compute`` takes ``toggle_seen`` in and out of reset.
+domain's crossing reset (``ring_rst_cross``, ``rst_cross``): the output
+of one register of that domain without an asynchronous clear
+(``tiac_rst_sync``, ``rst_n_cross``), which samples the stage that the
+synchronized reset samples. It asserts at the first edge after the reset's
+asynchronous assertion, from a register of its own clock, so every bit of
+such a register takes the reset at the same edge. It releases at the same
+edge as the synchronized reset. ``toggle_compute`` takes ``toggle_seen`` in
+and out of reset.
 
 8. Rules settled during integration
 ===================================
