@@ -224,40 +224,10 @@ tiles' M5 supply pins from M6 and M7. Each SRAM is taken at 1.5 mW for the
 drop analysis. With the link down and ``clk`` running, the feeders, tiles,
 sequencer and spur monitor stop their clocks after a drain of 16 cycles.
 
-6. Metal-only ECO of the top (release 1.4)
-==========================================
+6. Release 1.4
+==============
 
-Release 1.4 changes the top's function (findings F-1 to F-3 of the
-interface specification, section 6) on release 1.3's routed top with
-spare cells only. The ECO's build folder is ``build/tiac_top_eco``; its
-sign-off configuration is ``signoff/tiac_top_eco.toml``, whose ``[frozen]``
-table starts at release 1.3's final database.
-
-================================  ==============================================
-item                              ECO against release 1.3
-================================  ==============================================
-cells (base layers: active,       unchanged: no cell added, removed, moved or
-poly, implants, V0 and below)     resized; fill unchanged
-masks that change                 M1 to M4 and the vias between them (V1 to V3),
-                                  where the changed nets are routed; the target
-                                  is that V4 and above keep release 1.3's masks
-masks that do not change          the base layers, V4, M5 to M7 and above (the
-                                  grid's straps and the clock trunk)
-tile ``tiac_tile``                unchanged, all views of release 1.3
-top LEF (``tiac_top.lef``)        unchanged: outline, pins and obstructions
-top GDS                           new (M1 to M4 and V1 to V3 differ)
-top netlist                       new: 65 spares take a function; the skid flop
-                                  ``spare_ring0_dff_1`` clocks on ``ring_clk``
-                                  and sits on scan chain 39 (114 flops)
-top SPEF, Liberty, SDC            new: extracted and characterized again; the
-                                  SDC of each mode is written again from the
-                                  same constraints
-scan chain list                   new: chain 39 grows by one flop, so its scan
-                                  output no longer inverts; test patterns come
-                                  from the ECO's chain list
-================================  ==============================================
-
-A chip team that holds release 1.3's base layers takes the ECO's GDS for
-M1 to M4 and V1 to V3 only, and the ECO's netlist, SPEF, Liberty and SDC
-for timing and verification. The ECO is not yet signed off
-(runs/release_1_4.rst).
+The top of release 1.4 is synthesized and laid out again from release 1.3's
+RTL with the release 1.4 patch. All its views (GDS, every layer; LEF,
+netlist, SPEF, Liberty, SDC and scan chain list) replace release 1.3's, and
+come from the release run. The tile and its views do not change.

@@ -132,7 +132,7 @@ The project needs these installed tools:
 | `bash .ci/run` | the test command: model tests, vectors, bench, coverage and mutants at both levels (the top's on the patched sources), the unit tests of the mends with their bad inputs (`tests/unit/top/mends.sh`), the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks and the commit alignment on the patched RTL, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
 | `make top` | the top from the patched sources (`build/eco/src`) to GDS: synthesis, floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
-| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (doc/integration.rst) |
+| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (integration notes, section 1) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
 | `make clock-probes` | the top's clock robustness probes on the flow's tree database: a base and three perturbed placements through the route stage's global route, four runs of 2 threads, in `build/clock_probe/` (13 minutes in run release_1_3a, 26 minutes beside sign-off on run release_1_3's build) |
