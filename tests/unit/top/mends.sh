@@ -11,10 +11,13 @@
 #   nstat.sh       tiac_top at N_STAT = 4 and 2: every lane's window sums
 #                  (the tiles take the top's N_STAT)
 #   ring_reset.sh  tiac_ring's crossing source registers against a reset
-#                  that rises in an edge's setup window (they take the reset
-#                  registered once more in their own domain)
-# Each must pass on the patched RTL and fail on it with its bad input of
-# tests/cases/mends/ applied. The third mend (the totals' lane select in a
+#                  that rises in an edge's setup window, also in the cycle
+#                  after a release (they take the crossing reset of
+#                  tiac_rst_sync, a register without asynchronous clear)
+# Each must pass on the patched RTL and fail on it with each of its bad
+# inputs of tests/cases/mends/ applied: ring_reset_async.patch (the
+# synchronized reset itself) and ring_reset_and.patch (the reset ANDed with
+# its registered copy). The third mend (the totals' lane select in a
 # window update that restarts a ring commit) is tested by sign-off's bench;
 # its bad input is tests/cases/eco/seq_rd_lane_tick.patch (eco/bench_bad.sh).
 
@@ -72,6 +75,8 @@ expect_fail nstat_bad  sh tests/unit/top/nstat.sh "$work/bad_nstat/rtl" "$work/n
 expect_pass ring_reset sh tests/unit/top/ring_reset.sh "$src" "$work/ring_reset"
 expect_fail ring_reset_bad env RING_RESET_PATCH="$cases/ring_reset_async.patch" \
   sh tests/unit/top/ring_reset.sh "$src" "$work/ring_reset_bad"
+expect_fail ring_reset_and env RING_RESET_PATCH="$cases/ring_reset_and.patch" \
+  sh tests/unit/top/ring_reset.sh "$src" "$work/ring_reset_and"
 
 if [ $failed = 0 ]; then
   echo "mends: PASS"

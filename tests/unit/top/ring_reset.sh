@@ -4,17 +4,19 @@
 # ============================================================================
 # Usage: sh tests/unit/top/ring_reset.sh [RTL_DIR [WORK_DIR]]
 #   (from the project's root)
-#   RTL_DIR           folder with tiac_sync.sv and tiac_ring.sv (default
-#                     build/eco/src/rtl, written by make eco-src)
+#   RTL_DIR           folder with tiac_sync.sv, tiac_rst_sync.sv and
+#                     tiac_ring.sv (default build/eco/src/rtl, written by
+#                     make eco-src)
 #   WORK_DIR          build folder (default build/topctl/ring_reset)
 #   RING_RESET_PATCH  one more patch (a bad input such as
 #                     tests/cases/mends/ring_reset_async.patch), applied with
 #                     -p1 to a copy of RTL_DIR in WORK_DIR/src/rtl
 #
-# Builds tests/unit/top/ring_reset_tb.sv over tiac_ring with Verilator and
-# plays it at the clock ratios and ring phases of the ring bench. Each run
-# passes on its TEST PASS line. The script exits 0 only when every run
-# passes; a run or build that cannot be done is a failure.
+# Builds tests/unit/top/ring_reset_tb.sv over tiac_ring and the reset
+# synchronizers with Verilator, and plays it at the clock ratios and ring
+# phases of the ring bench. Each run passes on its TEST PASS line. The
+# script exits 0 only when every run passes; a run or build that cannot be
+# done is a failure.
 
 set -u
 
@@ -33,7 +35,7 @@ fail() {
 }
 
 [ -f "$bench" ] || fail "no $bench (run from the project's root)"
-for file in tiac_sync.sv tiac_ring.sv; do
+for file in tiac_sync.sv tiac_rst_sync.sv tiac_ring.sv; do
   [ -f "$rtl/$file" ] || fail "no $rtl/$file (make eco-src writes build/eco/src/rtl)"
 done
 mkdir -p "$work" || fail "cannot make $work"
@@ -57,7 +59,7 @@ fi
 rm -rf "$work/obj"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ring_reset_tb --Mdir "$work/obj" -o ring_reset_tb \
-  "$rtl/tiac_sync.sv" "$rtl/tiac_ring.sv" "$bench" \
+  "$rtl/tiac_sync.sv" "$rtl/tiac_rst_sync.sv" "$rtl/tiac_ring.sv" "$bench" \
   > "$work/build.log" 2>&1 || fail "build failed; see $work/build.log"
 
 failed=0

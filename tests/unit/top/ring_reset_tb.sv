@@ -12,12 +12,19 @@
 //   word.
 // - Compute reset: the response to the access in flight carries the whole
 //   answer or 0 (acknowledged in reset with data 0), never a mix.
+// - Compute reset asserted again in the cycle after its release, with the
+//   request seen (req_seen rising) at the release edge e: the response
+//   carries 0 (the access reaches the compute domain in reset).
 //
-// Model. ring_rst and rst are asserted asynchronously, so each can rise
-// anywhere in a cycle of its clock. RTL simulation samples a reset cleanly
-// at the edge, so this bench models the race:
-// - The bench raises ring_rst (rst) RACE_PS before an edge E of ring_clk
-//   (clk), inside the setup window of E.
+// Model. The bench drives the reset pins ring_rst_n and rst_n through the
+// top's reset synchronizers (tiac_rst_sync: one copy on the ring side, four
+// on the compute side, as in tiac_top), which give tiac_ring ring_rst, rst
+// and the crossing resets ring_rst_cross and rst_cross. ring_rst and rst
+// are asserted asynchronously, so each can rise anywhere in a cycle of its
+// clock. RTL simulation samples a reset cleanly at the edge, so this bench
+// models the race:
+// - The bench lowers ring_rst_n (rst_n) RACE_PS before an edge E of
+//   ring_clk (clk), so ring_rst (rst) rises inside the setup window of E.
 // - A source register of a crossing that takes its reset value at E could
 //   split bit by bit: its reset rose inside its setup window. A register
 //   that resets only at a later edge cannot split: its reset term comes
@@ -37,25 +44,35 @@
 //   low and high before E in turn. For the compute reset, E is the first to
 //   fourth clk edge of an access in flight (acc_req high, ack_compute low,
 //   acc_ack low) whose previous access read a nonzero value.
+// - Reset asserted again: the previous access reads a nonzero value; rst_n
+//   is held low for RST_CY cycles or more while the ring master sends a
+//   read, and is released so that rst falls at the clk edge e at which
+//   req_seen rises. E is e+1: rst_n falls again RACE_PS before it.
 // The bench reads only registers and ports that the RTL has with and
 // without the mend, and names no reset term of the RTL, so the same bench
 // runs on both.
 //
 // What the model shows: with a crossing's source register reset by ring_rst
 // or rst directly, a split at E reaches the other domain as a mixed settings
-// copy or a mixed response. With the reset term that asserts one edge later
-// from a register of the same clock (ring_rst_cross = ring_rst & ring_rst_q,
-// rst_cross = rst & rst_q), no source register takes its reset value at E,
-// so the model finds nothing to split and the outcomes are whole.
+// copy or a mixed response. With a reset term that follows the asynchronous
+// reset while a registered copy holds 1 (the reset ANDed with its copy
+// registered once more), the reset asserted again at e+1 is split in the
+// same way. With the crossing resets from the synchronizers' register
+// without an asynchronous clear (rst_n_cross), no source register takes its
+// reset value at E, so the model finds nothing to split and the outcomes are
+// whole.
 //
 // What it cannot show: the bench models the race; it does not prove the
 // timing. It does not show whether a real reset meets or misses a setup
 // window, nor which bits split; the split pattern is the bench's choice.
 // The model lets a register that resets at a later edge take its reset
 // cleanly. That holds only because the reset term asserts from a register
-// output (ring_rst_q, rst_q) of the register's own clock: its assertion path
-// is then a register-to-register path that static timing analysis covers,
-// and only static timing analysis shows that it meets setup and hold.
+// output (rst_n_cross of tiac_rst_sync) of the register's own clock: its
+// assertion path is then a register-to-register path that static timing
+// analysis covers, and only static timing analysis shows that it meets setup
+// and hold. That register samples a stage cleared asynchronously, so it can
+// itself meet the race; the bench lets it take the new value at E, and the
+// old value would move the reset one edge later, a single bit either way.
 // Registers that the other domain does not read (state, ctrl, step, avg,
 // acc_req and the others) are not split, nor is req_ring, a single bit into
 // a two-flop synchronizer.
@@ -78,6 +95,7 @@ module ring_reset_tb;
   // compute resets
   localparam int          RING_CASES  = 8;
   localparam int          ACC_CASES   = 8;
+  localparam int          AGAIN_CASES = 4;
   localparam logic [11:0] ADDR_CTRL   = 12'h001;
   localparam logic [11:0] ADDR_STEP   = 12'h002;
   localparam logic [11:0] ADDR_AVG    = 12'h003;
@@ -88,8 +106,12 @@ module ring_reset_tb;
 
   logic         ring_clk;
   logic         clk;
+  logic         ring_rst_n;
+  logic         rst_n;
   logic         ring_rst;
   logic         rst;
+  logic         ring_rst_cross;
+  logic         rst_cross;
   logic [1:0]   ring_node_id;
   logic         ring_in_valid;
   logic [15:0]  ring_in_data;
@@ -107,6 +129,33 @@ module ring_reset_tb;
   logic         acc_ack;
   logic [15:0]  acc_rdata;
   logic         acc_pending;
+
+  // Reset synchronizers as in tiac_top
+  logic [3:0]   rst_n_copies;
+  logic         rst_n_cross;
+  logic         ring_rst_n_sync;
+  logic         ring_rst_n_cross;
+
+  tiac_rst_sync #(
+    .COPIES (4)
+  ) u_rst_sync (
+    .clk         (clk),
+    .arst_n      (rst_n),
+    .rst_n       (rst_n_copies),
+    .rst_n_cross (rst_n_cross)
+  );
+
+  tiac_rst_sync u_ring_rst_sync (
+    .clk         (ring_clk),
+    .arst_n      (ring_rst_n),
+    .rst_n       (ring_rst_n_sync),
+    .rst_n_cross (ring_rst_n_cross)
+  );
+
+  assign rst            = !rst_n_copies[0];
+  assign ring_rst       = !ring_rst_n_sync;
+  assign rst_cross      = !rst_n_cross;
+  assign ring_rst_cross = !ring_rst_n_cross;
 
   tiac_ring dut (.*);
 
@@ -397,7 +446,7 @@ module ring_reset_tb;
     launch          = (dut.toggle_back === dut.toggle_ring);
     settings_free   = launch ? launch_word : settings_before;
     toggle_free     = launch ? !toggle_before : toggle_before;
-    ring_rst        = 1'b1;
+    ring_rst_n      = 1'b0;
     @(posedge ring_clk);
     #1;
 
@@ -420,8 +469,10 @@ module ring_reset_tb;
       fail($sformatf("settings_ring %s, toggle_ring %0d at the end of the ring reset",
                      word_text(dut.settings_ring), dut.toggle_ring));
     end
-    #100 ring_rst = 1'b0;
-    ring_wait(SETTLE);
+    // q is the cycle that ends at the first edge after the release; the copy
+    // is checked at the end of cycle q+12
+    #100 ring_rst_n = 1'b1;
+    ring_wait(SETTLE + 1);
     if (copy_word !== SET_RESET) begin
       fail($sformatf("settings copy %s %0d ring cycles after the ring reset", word_text(copy_word), SETTLE));
     end
@@ -548,7 +599,7 @@ module ring_reset_tb;
           ack_reset  = req_seen_before;
           read_reset = (req_seen_before && !ack_before) ? 16'h0 : read_before;
 
-          rst = 1'b1;
+          rst_n = 1'b0;
           @(posedge clk);
           #1;
           if ((dut.ack_compute === ack_reset && ack_reset !== ack_free)
@@ -566,7 +617,7 @@ module ring_reset_tb;
           if (acc_req !== 1'b0) begin
             fail($sformatf("acc_req high at the end of compute reset case %0d", index));
           end
-          #100 rst = 1'b0;
+          #100 rst_n = 1'b1;
         end
       end
     join
@@ -590,6 +641,142 @@ module ring_reset_tb;
   endtask
 
   // ==========================================================================
+  // Compute reset asserted again in the cycle after its release
+  // ==========================================================================
+
+  int again_cases;
+  int again_splits;
+  int again_later;
+  int again_zero;
+  int again_other;
+
+  task automatic again_case(int index);
+    logic [11:0] prev_addr;
+    logic [11:0] target;
+    logic [15:0] prev_data;
+    logic [15:0] answer;
+    logic [15:0] mask;
+    longint      ring_edge;
+    bit          found;
+    logic        ack_before;
+    logic [15:0] read_before;
+    logic        req_seen_before;
+    logic        ack_free;
+    logic [15:0] read_free;
+    logic        ack_reset;
+    logic [15:0] read_reset;
+    bit          got;
+    logic [15:0] header;
+    logic [15:0] data;
+
+    prev_addr = 12'h600 + 12'(index);
+    target    = 12'hA00 + 12'(index);
+    case (index % 4)
+      0:       mask = 16'h5555;
+      1:       mask = 16'hAAAA;
+      2:       mask = 16'h00FF;
+      default: mask = 16'hFF00;
+    endcase
+    do begin
+      prev_data = 16'($urandom);
+    end while ((prev_data & mask) == 16'h0 || (prev_data & ~mask) == 16'h0);
+    do begin
+      answer = 16'($urandom);
+    end while (answer == 16'h0 || answer == (prev_data & mask));
+    memory[prev_addr] = prev_data;
+    memory[target]    = answer;
+
+    // The previous access reads a nonzero value
+    response_delay = 3;
+    access(1'b0, prev_addr, 16'h0, prev_data);
+    if (dut.read_compute !== prev_data) begin
+      fail($sformatf("read_compute %h after the previous access, expected %h", dut.read_compute, prev_data));
+      return;
+    end
+
+    // rst_n low for RST_CY cycles before the request is sent
+    @(posedge clk);
+    #(clk_ps / 2);
+    rst_n = 1'b0;
+    clk_wait(RST_CY);
+    fork
+      send(header_of(1'b0, target), 16'h0);
+      begin
+        // The node takes the header at the first ring edge after it is
+        // driven and the data word at the next (state CROSS); req_ring rises
+        // at the edge after that, ring_edge.
+        while (ring_in_valid !== 1'b1) begin
+          @(negedge ring_clk);
+        end
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_edge = $time + RING_PS;
+        // req_seen rises at the second clk edge after ring_edge, e. rst
+        // falls at the third clk edge after rst_n rises, so rst_n rises in
+        // the clk cycle that ends two edges before e.
+        found = 1'b0;
+        while (!found) begin
+          @(posedge clk);
+          found = ($time + clk_ps <= ring_edge) && (ring_edge < $time + 2 * clk_ps);
+        end
+        #(clk_ps / 2);
+        rst_n = 1'b1;
+        clk_wait(3);
+        #1;
+        if (dut.req_seen !== 1'b1 || rst !== 1'b0 || dut.ack_compute !== 1'b0) begin
+          fail($sformatf("case %0d: at the release edge req_seen %0d, rst %0d, ack_compute %0d; expected 1, 0, 0",
+                         index, dut.req_seen, rst, dut.ack_compute));
+        end
+
+        // E = e+1: rst_n falls again RACE_PS before it
+        #(clk_ps - RACE_PS - 1);
+        ack_before      = dut.ack_compute;
+        read_before     = dut.read_compute;
+        req_seen_before = dut.req_seen;
+        // Without reset: acc_req low and a request seen, not acknowledged,
+        // so the access starts and the answer register keeps its value
+        ack_free  = ack_before;
+        read_free = read_before;
+        // In reset: the acknowledge follows the request, the answer is 0
+        // for a request not yet acknowledged
+        ack_reset  = req_seen_before;
+        read_reset = (req_seen_before && !ack_before) ? 16'h0 : read_before;
+        rst_n = 1'b0;
+        @(posedge clk);
+        #1;
+        if ((dut.ack_compute === ack_reset && ack_reset !== ack_free)
+            || (dut.read_compute === read_reset && read_reset !== read_free)) begin
+          split_ack  = ack_reset;
+          split_read = (read_free & mask) | (read_reset & ~mask);
+          split_access();
+          again_splits++;
+          $display("reset again %0d at %0t ps: ack_compute %0d, read_compute split to %h (previous answer %h)",
+                   index, $time, split_ack, split_read, read_free);
+        end else begin
+          again_later++;
+        end
+        clk_wait(RST_CY - 1);
+        #100 rst_n = 1'b1;
+      end
+    join
+
+    receive(got, header, data);
+    if (!got) begin
+      fail($sformatf("no response in reset-again case %0d", index));
+    end else if (header !== {NODE, 1'b0, 1'b1, target}) begin
+      fail($sformatf("response header %h in reset-again case %0d", header, index));
+    end else if (data === 16'h0) begin
+      again_zero++;
+    end else begin
+      again_other++;
+      fail($sformatf("reset again %0d: response %h, expected 0 (previous answer %h, answer %h)",
+                     index, data, prev_data, answer));
+    end
+    again_cases++;
+    ring_wait(SETTLE);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -607,6 +794,11 @@ module ring_reset_tb;
     answered_whole = 0;
     answered_zero  = 0;
     answered_mixed = 0;
+    again_cases    = 0;
+    again_splits   = 0;
+    again_later    = 0;
+    again_zero     = 0;
+    again_other    = 0;
     response_delay = 3;
     serving        = 1'b0;
     acc_ack        = 1'b0;
@@ -619,16 +811,16 @@ module ring_reset_tb;
     end
 
     // Both resets at their minimum lengths
-    ring_rst = 1'b1;
-    rst      = 1'b1;
+    ring_rst_n = 1'b0;
+    rst_n      = 1'b0;
     fork
       begin
         ring_wait(4);
-        #100 ring_rst = 1'b0;
+        #100 ring_rst_n = 1'b1;
       end
       begin
         clk_wait(24);
-        #100 rst = 1'b0;
+        #100 rst_n = 1'b1;
       end
     join
     ring_wait(SETTLE);
@@ -643,6 +835,11 @@ module ring_reset_tb;
       compute_reset_case(k);
     end
 
+    // Compute reset asserted again at the edge after its release
+    for (int k = 0; k < AGAIN_CASES; k++) begin
+      again_case(k);
+    end
+
     $display("ring resets        %0d of %0d; split at the race edge %0d, reset at a later edge %0d",
              ring_cases, RING_CASES, ring_splits, ring_later);
     $display("settings copy      %0d clk edges checked, %0d mixed words", copy_edges, copy_mixed);
@@ -650,15 +847,17 @@ module ring_reset_tb;
              acc_cases, ACC_CASES, acc_splits, acc_later);
     $display("responses          %0d whole answer, %0d data 0, %0d mixed",
              answered_whole, answered_zero, answered_mixed);
-    if (ring_cases != RING_CASES || acc_cases != ACC_CASES) begin
+    $display("reset again        %0d of %0d; split at e+1 %0d, reset at a later edge %0d; responses %0d data 0, %0d other",
+             again_cases, AGAIN_CASES, again_splits, again_later, again_zero, again_other);
+    if (ring_cases != RING_CASES || acc_cases != ACC_CASES || again_cases != AGAIN_CASES) begin
       fail("not every case ran");
     end
     if (errors == 0) begin
-      $display("TEST PASS ring_reset: %0d ring resets, %0d copy edges, no mixed word; %0d compute resets, no mixed response",
-               ring_cases, copy_edges, acc_cases);
+      $display("TEST PASS ring_reset: %0d ring resets, %0d copy edges, no mixed word; %0d compute resets, no mixed response; %0d resets asserted again, data 0",
+               ring_cases, copy_edges, acc_cases, again_cases);
     end else begin
-      $display("TEST FAIL ring_reset: %0d mismatches; %0d mixed settings words in %0d copy edges of %0d ring resets, %0d mixed responses in %0d compute resets",
-               errors, copy_mixed, copy_edges, ring_cases, answered_mixed, acc_cases);
+      $display("TEST FAIL ring_reset: %0d mismatches; %0d mixed settings words in %0d copy edges of %0d ring resets, %0d mixed responses in %0d compute resets, %0d responses other than 0 in %0d resets asserted again",
+               errors, copy_mixed, copy_edges, ring_cases, answered_mixed, acc_cases, again_other, again_cases);
     end
     $finish;
   end
