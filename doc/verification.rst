@@ -517,11 +517,15 @@ lane 0 in the             ``smallsignal``, tests         all 32 lanes and COMMIT
                           CTRL = 7                       (whose law the vector run
                                                          compares with the model)
 ``tiac_ring``'s crossing  tests/unit/top/                compute copy whole (old or     tests/cases/mends/
-source registers take     ``ring_reset.sh``: reset       reset word) at every ``clk``   ring_reset_async.patch
-the reset registered      rising 5 ps before a launch    edge; the response to an       (6 of 6 runs fail: mixed
-once more                 edge (ring) or an access       access in flight whole or 0    words and responses)
-(specification 8,         edge (compute), 6 clock
-interface 5.5)            settings
+source registers take     ``ring_reset.sh``: the reset   reset word) at every ``clk``   ring_reset_async.patch
+the crossing reset of     pins through the top's         edge; the response to an       (6 of 6 runs fail: mixed
+``tiac_rst_sync``, a      synchronizers; reset rising    access in flight whole or 0;   words and responses) and
+register without          5 ps before a launch edge      the response 0 when the        ring_reset_and.patch (6 of
+asynchronous clear        (ring), an access edge         compute reset is asserted      6 runs fail: 4 of 4
+(specification 8,         (compute), or the edge after   again in the cycle after its   responses other than 0
+interface 5.5)            the compute reset's release    release                        after a reset asserted
+                          with the request seen there;                                  again)
+                          6 clock settings
 ========================  =============================  =============================  ===========================
 
 The values k = 3 to 20 cannot occur: a sample is accepted only with the
@@ -533,10 +537,13 @@ The reset test models the race: where a source register takes its reset
 value at the edge whose setup window holds the reset's rise, the bench
 forces some of its bits to the value they would take without the reset.
 With the mend no source register resets at that edge, because its reset
-term comes from a register of its own clock; the test does not prove the
-timing of that term, which sign-off's timing check covers as a register
-to register path. ``req_ring`` is a single bit into a synchronizer and is
-not split. ``tests/unit/top/mends.sh`` runs the two unit tests and their
+term comes from a register of its own clock that has no asynchronous
+clear; the test does not prove the timing of that term, which sign-off's
+timing check covers as a register to register path. That register samples
+a stage cleared asynchronously, so it meets the race itself; the bench lets
+it take the new value, and the old one would move the reset one edge later
+for every bit alike. ``req_ring`` is a single bit into a synchronizer and
+is not split. ``tests/unit/top/mends.sh`` runs the two unit tests and their
 bad inputs in CI; eco/bench_bad.sh plays the sign-off bench's bad inputs.
 
 12. Not run
