@@ -60,7 +60,8 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	$(STAMP) $@ $< flow/pdn.tcl flow/$(notdir $*)/pdn.tcl
 %/place.key: %/pdn.key FORCE
 	$(STAMP) $@ $< flow/place.tcl flow/$(notdir $*)/scan.tcl scripts/scan_stitch.tcl \
-	  scripts/place_gates.tcl scripts/spare_cells.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clone_gates.tcl)
+	  scripts/place_gates.tcl scripts/spare_cells.tcl \
+	  $(if $(filter tiac_top,$(notdir $*)),scripts/clone_gates.tcl scripts/pull_into_rows.tcl)
 %/cts.key: %/place.key FORCE
 	$(STAMP) $@ $< flow/cts.tcl flow/$(notdir $*)/cts.tcl scripts/balance_clock.tcl \
 	  scripts/pull_into_rows.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/clock_trunk.tcl scripts/leaf_report.tcl)

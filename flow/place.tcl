@@ -54,6 +54,16 @@ report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_c
   -fields {fanout} -digits 1 > $build/reports/place_before_repair.rpt
 repair_timing -setup -setup_margin 0
 adopt_region_cells
+# At the top the tiles reach the core's upper edge, and a long-wire buffer
+# of repair_design can stand over a tile more than 500 sites from a free
+# one: in run release_1_4b u_feed/wire8244, a BUFx16f 6 um under tile 3's
+# upper edge and 24 um from its channel, stopped the detailed placer
+# (DPL-0036). Such cells move beside the macro first, as in the tree and
+# route stages.
+if {$level eq "tiac_top"} {
+  source $project/scripts/pull_into_rows.tcl
+  pull_into_rows
+}
 detailed_placement
 check_placement -verbose
 global_connect
