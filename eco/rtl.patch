@@ -24,8 +24,8 @@
 +  // ring_rst_cross and rst_cross instead: each comes from one register of
 +  // its own clock without an asynchronous clear (tiac_rst_sync, rst_n_cross),
 +  // so it asserts at an edge, one edge after the reset, and every bit of
-+  // such a register takes it at the same edge. It releases at the same edge
-+  // as the reset.
++  // such a register takes it at the same edge. rst_cross releases at the
++  // same edge as rst, ring_rst_cross one ring_clk edge after ring_rst.
 +
 +  // ==========================================================================
    // Ring side: word tracking and forwarding
@@ -320,7 +320,7 @@
      .tile_id    (3'd7),
 --- a/rtl/tiac_rst_sync.sv
 +++ b/rtl/tiac_rst_sync.sv
-@@ -6,14 +6,23 @@
+@@ -6,14 +6,25 @@
  // flop drives the whole die. The copies sample the second stage, so the
  // first stage feeds exactly one flop, and every copy leaves reset in the same
  // cycle. Release latency: two cycles of clk with COPIES = 1, three with
@@ -329,11 +329,13 @@
 +// asynchronously.
 +//
 +// Crossing copy (rst_n_cross): one register without an asynchronous clear
-+// that samples the stage that rst_n samples. It releases at the same edge
-+// as rst_n and asserts at the first edge after arst_n falls, so a register
-+// that it resets takes the reset at one edge for every bit. It serves the
-+// registers that another clock domain reads. An assertion inside its setup
-+// window resolves to the old or the new value of this one flop.
++// that samples the second stage, so the first stage still feeds one flop
++// only. It asserts at the first edge after arst_n falls, so a register that
++// it resets takes the reset at one edge for every bit; it serves the
++// registers that another clock domain reads. With COPIES above 1 it
++// releases at the same edge as rst_n; with COPIES = 1 one edge after it. An
++// assertion inside its setup window resolves to the old or the new value of
++// this one flop.
  
  module tiac_rst_sync #(
    parameter int COPIES = 1
@@ -346,19 +348,14 @@
  );
  
    logic meta;
-@@ -31,7 +40,15 @@
+@@ -29,6 +40,10 @@
+     end
+   end
  
++  always_ff @(posedge clk) begin
++    rst_n_cross <= sync;
++  end
++
    if (COPIES == 1) begin : g_single
      assign rst_n = sync;
-+
-+    always_ff @(posedge clk) begin
-+      rst_n_cross <= meta;
-+    end
    end else begin : g_copies
-+    always_ff @(posedge clk) begin
-+      rst_n_cross <= sync;
-+    end
-+
-     // keep on each copy stops synthesis from merging them
-     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-       (* keep *)

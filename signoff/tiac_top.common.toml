@@ -37,7 +37,7 @@ reason = "scan chains are stitched after placement by the project's own script, 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "the specification's resets are asserted asynchronously and released at an edge of their own clock through tiac_rst_sync; the registers that the other domain reads (req_ring, settings_ring, toggle_ring; ack_compute, read_compute and their access block) take the crossing reset of their domain, the output of one register of that clock without an asynchronous clear that samples the stage before the synchronized reset (tiac_rst_sync, rst_n_cross), so their reset asserts at an edge from a register of their own clock, is timed like their data, and releases at the same edge as the synchronized reset"
+reason = "the specification's resets are asserted asynchronously and released at an edge of their own clock through tiac_rst_sync; the registers that the other domain reads (req_ring, settings_ring, toggle_ring; ack_compute, read_compute and their access block) take the crossing reset of their domain, the output of one register of that clock without an asynchronous clear that samples the synchronizer's second stage (tiac_rst_sync, rst_n_cross), so their reset asserts at an edge from a register of their own clock and is timed like their data; it releases with the synchronized reset (compute) or one ring_clk edge after it (ring)"
 
 # Handshake strobes between ring_clk and clk
 [[crossing]]

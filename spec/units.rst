@@ -230,11 +230,13 @@ and ``toggle_ring`` on the ring side; ``ack_compute``, ``read_compute`` and
 the access registers of their block on the compute side) take their
 domain's crossing reset (``ring_rst_cross``, ``rst_cross``): the output
 of one register of that domain without an asynchronous clear
-(``tiac_rst_sync``, ``rst_n_cross``), which samples the stage that the
-synchronized reset samples. It asserts at the first edge after the reset's
-asynchronous assertion, from a register of its own clock, so every bit of
-such a register takes the reset at the same edge. It releases at the same
-edge as the synchronized reset. ``toggle_compute`` takes ``toggle_seen`` in
+(``tiac_rst_sync``, ``rst_n_cross``), which samples the synchronizer's
+second stage. It asserts at the first edge after the reset's asynchronous
+assertion, from a register of its own clock, so every bit of such a
+register takes the reset at the same edge. ``rst_cross`` releases at the
+same edge as ``rst``; ``ring_rst_cross`` one ``ring_clk`` edge after
+``ring_rst``, since the ring's synchronizer has no copy stage and its first
+stage feeds the second alone. ``toggle_compute`` takes ``toggle_seen`` in
 and out of reset.
 
 8. Rules settled during integration

@@ -23,7 +23,7 @@ layout, section 8.5 for the release run).
 
 | item | state |
 |---|---|
-| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`), which asserts at an edge and releases with the synchronized reset |
+| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`), which asserts at an edge and releases with the synchronized reset (compute) or one `ring_clk` edge after it (ring) |
 | tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch, tests/cases/mends/) and passes on the patched RTL (runs/release_1_4.rst, section 8.2); eco/bench_bad.sh: 10 bad inputs, 0 missed |
 | release run | run release_1_4: `make signoff THREADS=8` at commit 3fc09eb in a clean clone with an empty build, 2026-12-27 19:03 UTC to 2026-12-28 00:47 UTC, stopped at the end of the session in the own checks (GDS of both levels at 22:42) |
 | layout | the top from the patched sources by release 1.3's scripts (`make top`) with two changes: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png; 5 gcell edges one track over after the full route; detailed route 17,972 to 0 violations in 8 iterations); the ECO stage enlarges a data driver whose net reads over 300 ps of slew at SS at any pin, in both rounds (4 drivers; doc/plan.rst, section 7). 47,881 cells at synthesis (release 1.3: 47,646), 54,128 after finishing (54,774), SLVT 12.2%; ECO: SS setup +8.8 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
