@@ -14,26 +14,32 @@ Release 1.4 fixes the interface specification's findings F-1 to F-3
 the tiles took the package's N_STAT, not the top's; a window update that
 restarts a ring commit summed the wrong lanes; the registers that feed a
 clock crossing took an asynchronously asserted reset as a synchronous one.
-F-4 and F-5 are settled in the specification. Release 1.3's RTL, bench,
-model, scenarios and constraints stay locked; the changes are patches in
-eco/ applied to a copy of the tree (`make eco-src`), and the top is
-synthesized and laid out again from that copy. The tile does not change.
-The record is runs/release_1_4.rst (section 8 for the mends and the new
-layout, section 8.5 for the release run).
+Those registers now take a crossing reset from a register of their own
+domain without an asynchronous clear. F-4 and F-5 are settled in the
+specification. Release 1.3's RTL, bench, model, scenarios and constraints
+stay locked; the changes are patches in eco/ applied to a copy of the tree
+(`make eco-src`), and the top is synthesized and laid out again from that
+copy. The tile does not change. The record is runs/release_1_4.rst
+(section 8 for the mends and the layouts).
+
+The RTL at commit 302db0d has not been laid out. Its last layout run,
+release_1_4b, failed one sign-off check at the top, which that commit
+mends in the RTL; the last layout with SIGNOFF PASS at both levels, run
+release_1_4, predates the crossing-reset mend.
 
 | item | state |
 |---|---|
-| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`), which asserts at an edge and releases with the synchronized reset (compute) or one `ring_clk` edge after it (ring) |
-| tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch, tests/cases/mends/) and passes on the patched RTL (runs/release_1_4.rst, section 8.2); eco/bench_bad.sh: 10 bad inputs, 0 missed |
-| release run | run release_1_4: `make signoff THREADS=8` at commit 3fc09eb in a clean clone with an empty build, 2026-12-27 19:03 UTC to 2026-12-28 00:47 UTC, stopped at the end of the session in the own checks (GDS of both levels at 22:42) |
-| layout | the top from the patched sources by release 1.3's scripts (`make top`) with two changes: the route stage routes every net again when the incremental global route after repair ends congested (GRT-0116: the strip of the band under tiles 4 to 7, doc/images/tiac_top_congestion.png; 5 gcell edges one track over after the full route; detailed route 17,972 to 0 violations in 8 iterations); the ECO stage enlarges a data driver whose net reads over 300 ps of slew at SS at any pin, in both rounds (4 drivers; doc/plan.rst, section 7). 47,881 cells at synthesis (release 1.3: 47,646), 54,128 after finishing (54,774), SLVT 12.2%; ECO: SS setup +8.8 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
-| `tiac_tile` | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW, release 1.3's figures), in run release_1_4 |
-| `tiac_top` | release run (`make signoff`, the levels judged side by side): **SIGNOFF FAIL**, 27 checks passed; electrical failed only on the stale row tiac_top:electrical of signoff/pending (every slew item passes: the ECO's data-driver rule mended the three pins of run release_1_4a); levels and record failed because the top's run read the tile's unfinished run (power 70.36 mW without the tiles, against 199.49 mW recorded). Setup +11.0 ps, hold +12.1 ps at SS; bench, gatesim, equiv, rtl, coverage, mutants, crossings, lvs, drc, ir, routing, goals PASS. A second run on the same build at commit 31f3cc7 (row removed), after the tile's run: **SIGNOFF PASS**, 29 checks (`signoff run signoff/tiac_top.toml -j 8 --record`, 23:47 to 00:49 UTC): setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW at TT with the tiles, electrical, levels and power PASS; `--record` wrote its figures to runs/signoff.csv (record N/A in that run) |
-| own checks on run release_1_4 (`make figures`) | flat timing through both levels PASS in both modes at SS and FF (func SS setup +10.0 ps, hold +22.7 ps; func FF setup +262.0 ps, hold +11.5 ps; shift SS +617.6 ps, shift FF +742.8 ps); insertion 468.8 ps at SS and 298.8 ps at FF, skew 46.2 and 37.6 ps; utilization 58.8% (tile); spare cells (tile 240, 1.07%; top 938, 1.89%); SLVT share (tile 20.9% of 24,164; top 12.2% of 54,307); clock cells (clk 999 cells, 56 delay buffers; ring_clk 33, 0); clock over tiles; floorplan and scan targets; tile scan flush (4 chains, 2,904 flops): all PASS. Not finished when the session ended, no figure: the idle ratio, the four-state check and the commit alignment on the netlists. The IR split on the first sign-off report read 0.883% for the top, whose power left the tiles out; on the second run's report: tile 0.243%, top 1.323%, PASS. The top's scan flush PASS (40 chains, 30,461 flops, longest 1,017, 227 spare flops apart) |
+| RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`, which samples the synchronizer's second stage), which asserts at an edge and releases with the synchronized reset (compute) or one `ring_clk` edge after it (ring) |
+| tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); ring_reset.sh drives the reset pins through the synchronizers and covers a compute reset asserted again in the cycle after its release; each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch; tests/cases/mends/: top_nstat_default, ring_reset_async and ring_reset_and) and passes on the patched RTL (runs/release_1_4.rst, sections 8.2, 8.6 and 8.8); eco/bench_bad.sh: 10 bad inputs, 0 missed |
+| run release_1_4b (commit ab41b38) | the top laid out with the crossing reset sampling the ring synchronizer's first stage: `make top THREADS=8` in a clean clone, 2026-12-28 02:54 to 06:22 UTC; the tile's stages at that commit equal run release_1_4's byte for byte (a second clean clone). The place stage moves cells over a macro beside it before legalization (DPL-0036 without it). 54,119 cells after finishing, SLVT 12.2%; ECO end: SS setup +15.1 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
+| `tiac_tile` on run release_1_4b's build | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
+| `tiac_top` on run release_1_4b | **SIGNOFF FAIL**, 28 checks passed, failed: crossings (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 06:23 to 07:22 UTC): the ring synchronizer's first stage `u_ring_rst_sync.meta` fed two flops, `sync` and the crossing copy; commit 302db0d mends it in the RTL. Setup +15.1 ps, hold +12.1 ps at SS, 200.17 mW at TT with the tiles; electrical, levels, power, ir, drc, lvs, equiv, rtl, gatesim, mutants PASS. runs/signoff.csv keeps run release_1_4's figures |
+| own checks on run release_1_4b (`make figures`) | flat timing through both levels PASS in both modes at SS and FF (func SS setup +14.6 ps, hold +25.8 ps; func FF setup +264.1 ps, hold +11.5 ps; shift SS +612.0 ps, shift FF +739.0 ps); insertion 466.4 ps at SS and 293.6 ps at FF, skew 52.1 and 42.8 ps; utilization 58.8% (tile); spare cells (tile 240, 1.07%; top 938, 1.90%); SLVT share (tile 20.9% of 24,164; top 12.1% of 54,298); clock cells (clk 1,138 cells, 61 delay buffers; ring_clk 32, 0); clock over tiles; floorplan and scan targets; scan flush (top 40 chains, 30,461 flops); IR split (tile 0.243%, top 1.323%): all PASS. Stopped unfinished at the end of the session, no figure: the idle ratio, the four-state check and the commit alignment on the netlists |
+| run release_1_4 (commit 3fc09eb) | tile and top **SIGNOFF PASS** (the top in a second run after the tile's; setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW with the tiles); every own check PASS, the idle ratio (8.1%), the four-state check and the commit alignment on its netlists included (runs/release_1_4.rst, section 8.5); its crossing reset is the reset ANDed with its registered copy |
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
 | `signoff/pending` | no rows |
 
-![Routed top of release 1.4, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes (run release_1_4)](doc/images/tiac_top_final.png)
+![Routed top of run release_1_4b, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes](doc/images/tiac_top_final.png)
 
 ## Release 1.3
 
@@ -95,7 +101,7 @@ Each is buildable from its commit with `make signoff` from an empty build.
 | commit spread over the 32 lanes | 0 samples | 0; per lane at the ports: 31 commits, every fixed lane at W + 120, CHECK alignment PASS (tests/unit/top/alignment.sh) | release_1_2 bench; per-lane alignment on the RTL and on the final netlists of release_1_2 (doc/verification.rst, section 8.2) |
 | estimator hold spread | 0 samples | 0 | release_1_3, bench (overload) |
 | tile sign-off | SIGNOFF PASS | PASS: setup +50.6 ps (SS), hold +13.1 ps, 16.14 mW (TT), 28 checks | release_1_4 (release_1_3: the same figures) |
-| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4: FAIL in `make signoff` (a stale pending row, and levels and record from a top judged beside the tile's unfinished run), setup +11.0 ps, hold +12.1 ps; second run on the same build: **SIGNOFF PASS**, 29 checks (`signoff run signoff/tiac_top.toml -j 8 --record`, 23:47 to 00:49 UTC): setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW at TT with the tiles, electrical, levels and power PASS; `--record` wrote its figures to runs/signoff.csv (record N/A in that run) | release_1_3, release_1_4 |
+| top sign-off | SIGNOFF PASS | release_1_3: PASS, setup +10.0 ps (SS), hold +12.0 ps, 200.43 mW (TT) with the tiles, 29 checks; release_1_4: FAIL in `make signoff` (a stale pending row, and levels and record from a top judged beside the tile's unfinished run), setup +11.0 ps, hold +12.1 ps; second run on the same build: **SIGNOFF PASS**, 29 checks (`signoff run signoff/tiac_top.toml -j 8 --record`, 23:47 to 00:49 UTC): setup +11.0 ps, hold +12.1 ps at SS, 199.49 mW at TT with the tiles, electrical, levels and power PASS; `--record` wrote its figures to runs/signoff.csv (record N/A in that run); release_1_4b (crossing reset from a flop without clear): FAIL on crossings alone, setup +15.1 ps, hold +12.1 ps, 200.17 mW, mended in the RTL at 302db0d, not laid out | release_1_3, release_1_4, release_1_4b |
 | compute clock through both levels | 888.9 ps at SS with OCV, setup and hold | PASS in func and shift at SS and FF: setup +10.0 ps (func SS), hold +22.7 ps (SS) and +11.5 ps (FF) (checks/flat_timing.tcl) | release_1_4 (release_1_3: +10.0, +24.9, +11.8 ps) |
 | clock skew through both levels | 100 ps | 46.2 ps at SS; 37.6 ps at FF (release_1_3: 36.2 and 36.0 ps) | release_1_4 |
 | insertion delay through both levels | 595 ps | 468.8 ps at SS with the late derate; 298.8 ps at FF (release_1_3: 466.2 and 298.7 ps) | release_1_4 |
@@ -194,17 +200,19 @@ final databases).
 ## Open items
 
 Both levels sign off in run release_1_3 (from an empty build), and every
-own check passes on its netlists. In release 1.4's release run
-(release_1_4) the tile signs off; the top's sign-off on that build has
-SIGNOFF PASS in a second run on the same build, after the tile's run
-(section "Release 1.4"). These items stay open by decision or
-as a known margin:
+own check passes on its netlists. Run release_1_4 signs off at both levels
+and passes every own check, but predates the crossing-reset mend. Run
+release_1_4b laid out that mend: the tile signs off, the top fails the
+crossings check, and the RTL mend of commit 302db0d has no layout yet
+(section "Release 1.4"). These items stay open by decision or as a known
+margin:
 
 | class | item |
 |---|---|
+| release | the RTL of commit 302db0d (crossing copy from the ring synchronizer's second stage) has no layout and no sign-off; run release_1_4b's top failed the crossings check alone, and the idle ratio, the four-state check and the commit alignment on its netlists were stopped unfinished |
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
 | timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps, run release_1_4's up to 57.2 and 47.2 ps (scripts/trunk_slew.tcl on its final database and extraction), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
-| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a and release_1_4 have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
+| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a, release_1_4 and release_1_4b have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4, +14.6 ps in run release_1_4b). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
