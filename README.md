@@ -22,15 +22,20 @@ stay locked; the changes are patches in eco/ applied to a copy of the tree
 copy. The tile does not change. The record is runs/release_1_4.rst
 (section 8 for the mends and the layouts).
 
-The RTL at commit 302db0d has not been laid out. Its last layout run,
-release_1_4b, failed one sign-off check at the top, which that commit
-mends in the RTL; the last layout with SIGNOFF PASS at both levels, run
-release_1_4, predates the crossing-reset mend.
+Run release_1_4c lays out the RTL of commit 302db0d. The tile signs off;
+the top fails one sign-off check, electrical (one input port's net 3 ps
+over the 0.32 ns slew limit), and the own check of clock wire over the
+tiles (7.4 um). The crossings check passes. The last layout with SIGNOFF
+PASS at both levels, run release_1_4, predates the crossing-reset mend.
 
 | item | state |
 |---|---|
 | RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`, which samples the synchronizer's second stage), which asserts at an edge and releases with the synchronized reset (compute) or one `ring_clk` edge after it (ring) |
 | tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); ring_reset.sh drives the reset pins through the synchronizers and covers a compute reset asserted again in the cycle after its release; each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch; tests/cases/mends/: top_nstat_default, ring_reset_async and ring_reset_and) and passes on the patched RTL (runs/release_1_4.rst, sections 8.2, 8.6 and 8.8); eco/bench_bad.sh: 10 bad inputs, 0 missed |
+| run release_1_4c (commit 302db0d) | the top laid out with the crossing copy from the synchronizers' second stage: `make top THREADS=8` in a clean clone, 2026-12-28 07:55 to 11:32 UTC, the tile's stages kept from run release_1_4b (equal keys). 54,461 cells after finishing, SLVT 12.2%; ECO end: SS setup +10.7 ps, FF hold +12.0 ps, 1 pin over the slew limit at SS |
+| `tiac_tile` on run release_1_4c's build | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
+| `tiac_top` on run release_1_4c | **SIGNOFF FAIL**, 28 checks passed, failed: electrical (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 11:32 to 12:24 UTC): `place6146/A`, the input buffer of port `cb_data[21]`, 0.323 ns against 0.32 ns at SS in both modes; the ECO's slew pass enlarges INV and BUF drivers only, not a port's net. Crossings PASS. Setup +10.7 ps, hold +12.0 ps at SS, 200.39 mW at TT with the tiles. runs/signoff.csv keeps run release_1_4's figures |
+| own checks on run release_1_4c (runs/release_1_4.rst, section 8.9) | flat timing PASS in both modes at SS and FF (func SS setup +10.7 ps, hold +27.1 ps; func FF hold +11.4 ps); insertion 475.8 / 302.8 ps, skew 48.6 / 40.2 ps (SS / FF); utilization 58.8%; spares; SLVT (top 12.2% of 54,640); clock cells (61 delay buffers); targets; scan flush; idle ratio 8.0%; four-state check; commit alignment on the netlists; IR split (top 1.323%): PASS. Clock over tiles FAIL: `clknet_0_u_icg_feed/u_icg_c3_gclk` runs 7.4 um over a tile |
 | run release_1_4b (commit ab41b38) | the top laid out with the crossing reset sampling the ring synchronizer's first stage: `make top THREADS=8` in a clean clone, 2026-12-28 02:54 to 06:22 UTC; the tile's stages at that commit equal run release_1_4's byte for byte (a second clean clone). The place stage moves cells over a macro beside it before legalization (DPL-0036 without it). 54,119 cells after finishing, SLVT 12.2%; ECO end: SS setup +15.1 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
 | `tiac_tile` on run release_1_4b's build | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
 | `tiac_top` on run release_1_4b | **SIGNOFF FAIL**, 28 checks passed, failed: crossings (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 06:23 to 07:22 UTC): the ring synchronizer's first stage `u_ring_rst_sync.meta` fed two flops, `sync` and the crossing copy; commit 302db0d mends it in the RTL. Setup +15.1 ps, hold +12.1 ps at SS, 200.17 mW at TT with the tiles; electrical, levels, power, ir, drc, lvs, equiv, rtl, gatesim, mutants PASS. runs/signoff.csv keeps run release_1_4's figures |
@@ -39,7 +44,7 @@ release_1_4, predates the crossing-reset mend.
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
 | `signoff/pending` | no rows |
 
-![Routed top of run release_1_4b, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes](doc/images/tiac_top_final.png)
+![Routed top of run release_1_4c, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes](doc/images/tiac_top_final.png)
 
 ## Release 1.3
 
@@ -202,14 +207,14 @@ final databases).
 Both levels sign off in run release_1_3 (from an empty build), and every
 own check passes on its netlists. Run release_1_4 signs off at both levels
 and passes every own check, but predates the crossing-reset mend. Run
-release_1_4b laid out that mend: the tile signs off, the top fails the
-crossings check, and the RTL mend of commit 302db0d has no layout yet
-(section "Release 1.4"). These items stay open by decision or as a known
+release_1_4c lays out the RTL of commit 302db0d: the tile signs off, the
+top fails the electrical check on one port net and the clock-over-tiles
+check (section "Release 1.4"). These items stay open by decision or as a known
 margin:
 
 | class | item |
 |---|---|
-| release | the RTL of commit 302db0d (crossing copy from the ring synchronizer's second stage) has no layout and no sign-off; run release_1_4b's top failed the crossings check alone, and the idle ratio, the four-state check and the commit alignment on its netlists were stopped unfinished |
+| release | run release_1_4c (the RTL of commit 302db0d) fails the top's electrical check on one port net (0.323 ns against 0.32 ns at `place6146/A`) and the own clock-over-tiles check (7.4 um of `clknet_0_u_icg_feed/u_icg_c3_gclk`); both need an ECO step on its routed database and sign-off again |
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
 | timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps, run release_1_4's up to 57.2 and 47.2 ps (scripts/trunk_slew.tcl on its final database and extraction), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
 | timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a, release_1_4 and release_1_4b have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4, +14.6 ps in run release_1_4b). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
