@@ -70,6 +70,11 @@ $(TOP)/floorplan.key: $(TILE)/views/tiac_tile.lef
 	  $(if $(filter tiac_top,$(notdir $*)),scripts/leaf_report.tcl)
 %/eco.key: %/route.key FORCE
 	$(STAMP) $@ $< flow/eco.tcl flow/load.tcl $(if $(filter tiac_top,$(notdir $*)),scripts/scan_out_gate.tcl flow/tiac_top/boundary_setup.tcl)
+# The top takes a last ECO step (flow/mend.tcl) between its ECO and finish
+$(TOP)/mend.key: %/mend.key: %/eco.key FORCE
+	$(STAMP) $@ $< flow/mend.tcl flow/load.tcl scripts/clock_over_tiles.tcl
+$(TOP)/final.key: %/final.key: %/mend.key FORCE
+	$(STAMP) $@ $< flow/finish.tcl
 %/final.key: %/eco.key FORCE
 	$(STAMP) $@ $< flow/finish.tcl
 %/views.key: %/final.key FORCE
@@ -126,6 +131,9 @@ endef
 	$(call stage,route,route)
 %/eco.odb: %/eco.key %/route.odb
 	$(call stage,eco,eco)
+$(TOP)/mend.odb: %/mend.odb: %/mend.key %/eco.odb
+	$(call stage,mend,mend)
+$(TOP)/final.odb: $(TOP)/mend.odb
 %/final.odb: %/final.key %/eco.odb
 	$(call stage,finish,final)
 

@@ -6,7 +6,12 @@ source [file dirname [info script]]/load.tcl
 # The tree is built: the constraints propagate the clocks and count port
 # budgets from the registers' mean clock arrival
 set ::clock_tree_built 1
-load_stage eco
+# The top finishes on its last ECO step (flow/mend.tcl), the tile on its ECO
+if {$level eq "tiac_top"} {
+  load_stage mend
+} else {
+  load_stage eco
+}
 file mkdir $build/reports
 set block [ord::get_db_block]
 
