@@ -16,7 +16,7 @@
 #    run release_1_4c clknet_0_u_icg_feed/u_icg_c3_gclk ran 7.4 um on M6
 #    along tile 3's south edge, 16 nm inside its outline. Every clock net
 #    but the trunk's that scripts/clock_over_tiles.tcl finds over a tile
-#    loses its wire and is routed again on M4 and M5 only. The tiles'
+#    loses its wire and is routed again on M5 and below. The tiles'
 #    abstract blocks M1 to M5 over each tile, so the new wire stays off it.
 #
 # The stage runs in sub-sessions (PASS), one corner each, as the ECO stage
@@ -121,6 +121,7 @@ proc run_passes {} {
   }
   set left [clock_nets_over_tiles $build/mend.odb $build/mend_clock_over_tiles.log]
   puts "mend: after, [llength $left] clock nets other than the trunk's over a tile"
+  if {[llength $left]} { error "mend: clock wire over a tile remains, see $build/mend_clock_over_tiles.log" }
 }
 
 if {$level ne "tiac_top"} { error "mend: the stage is the top's" }
@@ -139,10 +140,13 @@ switch $pass {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-    # The clock range applies to the nets routed again here alone: the
-    # clock nets found over a tile, and the nets of an instance named by a
-    # DRT-1231 retry
-    set_routing_layers -signal M2-M7 -clock M4-M5
+    # The ranges apply to the nets routed again here alone. A clock net
+    # over a tile is made again as a new net (below), which the global
+    # router takes as a signal net, so the signal range ends at M5 too. In
+    # a probe on run release_1_4c's ECO database, the clock net's new guide
+    # lay on M6 with the signal range at M2 to M7, and on M1 to M4 with it
+    # at M2 to M5.
+    set_routing_layers -signal M2-M5 -clock M4-M5
     set_global_routing_layer_adjustment M2-M7 0.25
 
     # Clock nets over the tiles
@@ -151,7 +155,7 @@ switch $pass {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "mend: clock net $name not found" }
       lappend clock_nets $net
-      puts "mend: clock net $name over a tile, routed again on M4 and M5"
+      puts "mend: clock net $name over a tile, routed again on M5 and below"
     }
 
     # Input pins over the guard at SS, by net. A pin of a tile counts as a
@@ -293,8 +297,39 @@ switch $pass {
         incr destroyed
       }
     }
+    # The incremental global route takes a net again only when its pins
+    # move; a destroyed wire, or a pin disconnected and connected again,
+    # keeps the old guide. In this stage's first trial the clock net kept
+    # its M6 guide and the detailed route put 6.8 um over tile 3 again.
+    # Each clock net over a tile is therefore made again under its own
+    # name, with the same pins and signal type, and is routed as a new net.
+    set remade {}
+    foreach net $clock_nets {
+      set name [$net getName]
+      set iterms [$net getITerms]
+      foreach iterm $iterms { $iterm disconnect }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach iterm $iterms { $iterm connect $net }
+      lappend remade $net
+    }
+    set clock_nets $remade
     puts "mend: $index repeaters, [llength $clock_nets] clock nets, [llength $changed] instances changed, $destroyed nets to route again"
     global_route -end_incremental -congestion_report_file $build/reports/congestion_mend.rpt
+    # The clock nets' new guides must lie on M5 and below: a guide on M6
+    # or M7 can put wire over a tile again
+    foreach net $clock_nets {
+      set layers {}
+      foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni $layers} { lappend layers $layer }
+      }
+      puts "mend: clock net [$net getName] guides on [lsort $layers]"
+      if {"M6" in $layers || "M7" in $layers} {
+        error "mend: clock net [$net getName] still has a guide on M6 or M7"
+      }
+    }
     detailed_route -output_drc $build/reports/mend_drc.rpt -verbose 1
     report_cell_mix
     save_stage mend
