@@ -226,6 +226,12 @@ switch $pass {
       exit 0
     }
 
+    # The gate ties are restored before the incremental window opens: a
+    # net that changes inside it is routed again, and the global router
+    # first removes the old wire's usage, which stops (an assertion in
+    # removeWireUsage) on a wire above the session's top layer, M5 here
+    restore_gate_ties
+
     # Every instance's master and location before the edits
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -244,7 +250,6 @@ switch $pass {
       insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
         -location [list $x $y] -buffer_name mend_slew_buf_$index -net_name mend_slew_net_$index
     }
-    restore_gate_ties
     # Supplies of the new cells
     global_connect
 
