@@ -322,6 +322,10 @@ switch $pass {
     set clock_nets $remade
     puts "mend: $index repeaters, [llength $clock_nets] clock nets, [llength $changed] instances changed, $destroyed nets to route again"
     global_route -end_incremental -congestion_report_file $build/reports/congestion_mend.rpt
+    # The detailed router takes its layer range from the same setting and
+    # stops (DRT-0155) on a kept guide above it, such as the tile_id ties'
+    # on M6: the route stage's ranges hold again for it
+    set_routing_layers -signal M2-M7 -clock M4-M7
     # The clock nets' new guides must lie on M5 and below: a guide on M6
     # or M7 can put wire over a tile again
     foreach net $clock_nets {
