@@ -1193,6 +1193,9 @@ and tried where noted:
   remove_buffers of scripts/balance_clock.tcl names its own delay buffers.
 - Finish (flow/finish.tcl): its SLVT-to-RVT swap takes SLVT cells only,
   and no spare is SLVT.
+- Last ECO step of the top (flow/mend.tcl): every placed cell is LOCKED
+  while its repeaters are legalized, and it routes again only the nets of
+  those repeaters and the clock nets over a tile.
 
 The project's own checks count the spares as follows.
 
@@ -1374,3 +1377,29 @@ own output stayed under 300 ps; sign-off's electrical check failed on it.
 In the release run round 1 enlarges three data drivers by this rule and
 round 2 one (``u_ctl/wire12217``, BUFx2 to BUFx6f), and the stage ends
 with no pin over the slew limit at SS (runs/release_1_4.rst, section 8.5).
+
+A last ECO step of the top (flow/mend.tcl), between the ECO stage and
+finishing, takes the two misses that the ECO stage can leave on a new
+route. It works on the ECO's routed database and extraction, and is kept
+when neither is found.
+
+- A data net whose pins read over 300 ps of slew at SS after the ECO gets
+  a repeater (BUFx6f, SLVT) halfway between its driver and those pins,
+  and the repeater drives them alone. In run release_1_4c the ECO took
+  ``u_seq/_24762_`` from INVx4 to INVx6 over its two rounds, and
+  ``place6146/A``, 92 um away on ``cb_data[21]``, still read 0.323 ns
+  against sign-off's 0.32 ns. The wire, not the driver, set that slew.
+  Nets driven by a tie cell are constants and are left out.
+- A clock net other than the trunk's with wire over a tile (by
+  scripts/clock_over_tiles.tcl) is made again under its own name and
+  routed as a new net on M5 and below, which the tiles' abstract blocks
+  over each tile. In run release_1_4c the gated clock
+  ``clknet_0_u_icg_feed/u_icg_c3_gclk`` ran 7.4 um on M6 along tile 3's
+  south edge, 16 nm inside the outline: the route stage's global cells
+  straddle the tile's edge there, and M6 is free over the tiles. The
+  incremental global route takes a net again only when its pins move, so
+  a destroyed wire alone kept the old guide (the step's first trial).
+
+The step stops with an error when a clock net still has a guide on M6 or
+M7, or when clock wire over a tile remains after its route. Its detailed
+route retries on DRT-1231 as the ECO stage's does.

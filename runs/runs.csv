@@ -73,4 +73,5 @@ release_1_3_final,final (make signoff from an empty build at 369aaba: SIGNOFF PA
 release_1_4a_final,final (top from the patched sources: mends and F-1 to F-3; build begun empty; top stages at 0390dfd and 948708e; route's incremental global route congested then a full route; detailed route 0 violations; flat timing PASS all four: setup +9.7 ps func SS; hold +22.8 ps SS and +11.4 ps FF; skew 46.2 ps; insertion 468.8 ps; 56 delay buffers; sign-off electrical open: 3 slew pins at SS),9.3,0,12.0,5 edges one track over (full route),0,7488
 release_1_4_final,final (release run: make signoff at 3fc09eb from an empty build; the ECO enlarges 4 data drivers by their nets' worst slew (u_ctl/wire12217 BUFx2 to BUFx6f); 0 slew pins at SS; tile SIGNOFF PASS 28; flat timing PASS all four: setup +10.0 ps func SS; hold +22.7 ps SS and +11.5 ps FF; skew 46.2 ps; insertion 468.8 ps; 56 delay buffers),9.3,0,12.1,5 edges one track over (full route),0,7489
 release_1_4b_final,final (top at ab41b38 with the crossing reset from a flop without clear; place stage pulls cells out of macro halos; tile stages equal release_1_4 byte for byte; tile SIGNOFF PASS 28; top SIGNOFF FAIL on crossings alone (ring synchronizer first stage feeds two flops); 200.17 mW; flat timing PASS all four: setup +14.6 ps func SS; hold +25.8 ps SS and +11.5 ps FF; skew 52.1 ps; insertion 466.4 ps; 61 delay buffers),15.1,0,12.1,6 edges one track over (full route),0,7506
-release_1_4c_final,final (top at 302db0d with the crossing copy from the synchronizer's second stage; tile stages kept from release_1_4b; tile SIGNOFF PASS 28; top SIGNOFF FAIL on electrical alone (place6146/A 0.323 ns against 0.32 ns; port cb_data[21]); crossings PASS; 200.39 mW; flat timing PASS all four: setup +10.7 ps func SS; hold +27.1 ps SS and +11.4 ps FF; skew 48.6 ps; insertion 475.8 ps; clock over tiles FAIL 7.4 um),10.7,0,12.0,full route after GRT-0116,0,7531
+release_1_4c_final,final (top at 302db0d with the crossing copy from the synchronizer's second stage; tile stages kept from release_1_4b; tile SIGNOFF PASS 28; top SIGNOFF FAIL on electrical alone (place6146/A 0.323 ns against 0.32 ns; net cb_data[21] of u_seq); crossings PASS; 200.39 mW; flat timing PASS all four: setup +10.7 ps func SS; hold +27.1 ps SS and +11.4 ps FF; skew 48.6 ps; insertion 475.8 ps; clock over tiles FAIL 7.4 um),10.7,0,12.0,full route after GRT-0116,0,7531
+release_1_4d_final,final (run release_1_4c's build through the last ECO step at bebffa0: repeater on cb_data[21]; clknet_0_u_icg_feed/u_icg_c3_gclk routed again off the tiles; tile SIGNOFF PASS 27; top SIGNOFF PASS 29; 200.39 mW; flat timing PASS all four: setup +10.7 ps func SS; hold +27.1 ps SS and +11.1 ps FF; skew 48.6 ps; insertion 475.8 ps; clock over tiles PASS),10.7,0,11.1,kept from release_1_4c (full route after GRT-0116),0,7531

@@ -21,16 +21,16 @@ tiac_top,bench_commit_spread_samples,0
 tiac_top,bench_hold_spread_samples,0
 tiac_top,bench_latency_cycles,11
 tiac_top,bench_samples_per_cycle,32
-tiac_top,cell_area_um2,7496.51
+tiac_top,cell_area_um2,7531.49
 tiac_top,core_area_um2,83418.1
 tiac_top,die_area_um2,86322
 tiac_top,excepted_endpoints,312
 tiac_top,exceptions,13
-tiac_top,hold_slack_ns,0.012072
+tiac_top,hold_slack_ns,0.011065
 tiac_top,max_delays_ns,0.8889
 tiac_top,period_ns,0.8889
-tiac_top,power_mw,199.495
-tiac_top,setup_slack_ns,0.010991
-tiac_top,synth_cells,47867
-tiac_top,timed_endpoints,33262
-tiac_top,wire_length_um,556762
+tiac_top,power_mw,200.39
+tiac_top,setup_slack_ns,0.01074
+tiac_top,synth_cells,47714
+tiac_top,timed_endpoints,33266
+tiac_top,wire_length_um,557661

@@ -22,19 +22,22 @@ stay locked; the changes are patches in eco/ applied to a copy of the tree
 copy. The tile does not change. The record is runs/release_1_4.rst
 (section 8 for the mends and the layouts).
 
-Run release_1_4c lays out the RTL of commit 302db0d. The tile signs off;
-the top fails one sign-off check, electrical (one input port's net 3 ps
-over the 0.32 ns slew limit), and the own check of clock wire over the
-tiles (7.4 um). The crossings check passes. The last layout with SIGNOFF
-PASS at both levels, run release_1_4, predates the crossing-reset mend.
+Run release_1_4d lays out the RTL of commit 302db0d, with the top's last
+ECO step (flow/mend.tcl) on run release_1_4c's route: both levels give
+SIGNOFF PASS, and every own check passes, the commit alignment on its
+netlists included.
 
 | item | state |
 |---|---|
 | RTL patch | eco/rtl.patch: skid word in `tiac_ring` (F-1), reset of `holding[45:16]` (F-2), a dropped ring commit pending again (F-3); N_STAT passed to the tiles; lane 0 selected for the totals in the `seq_start` cycle; the crossings' source registers reset by a register of their domain without asynchronous clear (`tiac_rst_sync`, `rst_n_cross`, which samples the synchronizer's second stage), which asserts at an edge and releases with the synchronized reset (compute) or one `ring_clk` edge after it (ring) |
 | tests | eco/bench.patch: 55 tests in the locked bench's runs (19 of them the restart cases x+1, x+2, x+21 to x+37); tests/unit/top/nstat.sh and ring_reset.sh for the two mends that sign-off's bench cannot reach (no parameter override, no view inside the design); ring_reset.sh drives the reset pins through the synchronizers and covers a compute reset asserted again in the cycle after its release; each new test fails on its bad input (tests/cases/eco/seq_rd_lane_tick.patch; tests/cases/mends/: top_nstat_default, ring_reset_async and ring_reset_and) and passes on the patched RTL (runs/release_1_4.rst, sections 8.2, 8.6 and 8.8); eco/bench_bad.sh: 10 bad inputs, 0 missed |
+| run release_1_4d (commit bebffa0) | run release_1_4c's build through the top's last ECO step (flow/mend.tcl): a repeater on `cb_data[21]` for `place6146/A` (323.0 ps at SS), and `clknet_0_u_icg_feed/u_icg_c3_gclk` routed again on M4 and below; `make top THREADS=8` in a clean clone, 2026-12-28 16:42 to 17:09 UTC, every stage up to the ECO kept (equal keys); the tile's finish and views equal to run release_1_4c's byte for byte. 54,462 cells after finishing, SLVT 12.2%; step end: SS setup +10.7 ps, FF hold +11.1 ps, 0 pins over the slew limit at SS (runs/release_1_4.rst, section 8.10) |
+| `tiac_tile` on run release_1_4d's build | **SIGNOFF PASS**, 27 checks passed, figures recorded (`signoff run signoff/tiac_tile.toml -j 4 --record`, 16:09 to 16:30 UTC; setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
+| `tiac_top` on run release_1_4d | **SIGNOFF PASS**, 29 checks passed, figures recorded (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 17:09 to 18:01 UTC): setup +10.7 ps, hold +11.1 ps at SS, 200.39 mW at TT with the tiles, 7,531.5 um2 of cells, 557,661 um of wire; electrical and crossings PASS |
+| own checks on run release_1_4d (runs/release_1_4.rst, section 8.10) | flat timing PASS in both modes at SS and FF (func SS setup +10.7 ps, hold +27.1 ps; func FF hold +11.1 ps); insertion 475.8 / 302.8 ps, skew 48.6 / 40.2 ps (SS / FF); utilization 58.8%; spares; SLVT (top 12.2% of 54,641); clock cells (61 delay buffers); clock over tiles; targets; scan flush; idle ratio 8.0%; four-state check; IR split (top 1.323%); commit alignment on the netlists (workload and overload, 17:10 to 18:37 UTC): PASS |
 | run release_1_4c (commit 302db0d) | the top laid out with the crossing copy from the synchronizers' second stage: `make top THREADS=8` in a clean clone, 2026-12-28 07:55 to 11:32 UTC, the tile's stages kept from run release_1_4b (equal keys). 54,461 cells after finishing, SLVT 12.2%; ECO end: SS setup +10.7 ps, FF hold +12.0 ps, 1 pin over the slew limit at SS |
 | `tiac_tile` on run release_1_4c's build | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
-| `tiac_top` on run release_1_4c | **SIGNOFF FAIL**, 28 checks passed, failed: electrical (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 11:32 to 12:24 UTC): `place6146/A`, the input buffer of port `cb_data[21]`, 0.323 ns against 0.32 ns at SS in both modes; the ECO's slew pass enlarges INV and BUF drivers only, not a port's net. Crossings PASS. Setup +10.7 ps, hold +12.0 ps at SS, 200.39 mW at TT with the tiles. runs/signoff.csv keeps run release_1_4's figures |
+| `tiac_top` on run release_1_4c | **SIGNOFF FAIL**, 28 checks passed, failed: electrical (`signoff run signoff/tiac_top.toml -j 8 --record` after the tile's run, 11:32 to 12:24 UTC): `place6146/A`, a repeater 92 um from `u_seq`'s driver of `cb_data[21]`, 0.323 ns against 0.32 ns at SS in both modes; the ECO's slew pass had enlarged the driver to INVx6, and the wire set the slew. Crossings PASS. Setup +10.7 ps, hold +12.0 ps at SS, 200.39 mW at TT with the tiles. runs/signoff.csv keeps run release_1_4's figures |
 | own checks on run release_1_4c (runs/release_1_4.rst, section 8.9) | flat timing PASS in both modes at SS and FF (func SS setup +10.7 ps, hold +27.1 ps; func FF hold +11.4 ps); insertion 475.8 / 302.8 ps, skew 48.6 / 40.2 ps (SS / FF); utilization 58.8%; spares; SLVT (top 12.2% of 54,640); clock cells (61 delay buffers); targets; scan flush; idle ratio 8.0%; four-state check; commit alignment on the netlists; IR split (top 1.323%): PASS. Clock over tiles FAIL: `clknet_0_u_icg_feed/u_icg_c3_gclk` runs 7.4 um over a tile |
 | run release_1_4b (commit ab41b38) | the top laid out with the crossing reset sampling the ring synchronizer's first stage: `make top THREADS=8` in a clean clone, 2026-12-28 02:54 to 06:22 UTC; the tile's stages at that commit equal run release_1_4's byte for byte (a second clean clone). The place stage moves cells over a macro beside it before legalization (DPL-0036 without it). 54,119 cells after finishing, SLVT 12.2%; ECO end: SS setup +15.1 ps, FF hold +12.1 ps, 0 pins over the slew limit at SS |
 | `tiac_tile` on run release_1_4b's build | **SIGNOFF PASS**, 28 checks, record included (setup +50.6 ps, hold +13.1 ps, 16.14 mW) |
@@ -44,7 +47,7 @@ PASS at both levels, run release_1_4, predates the crossing-reset mend.
 | metal-only ECO | release 1.3's top with F-1 to F-3 on spare cells (flow/eco_fn.tcl, signoff/tiac_top_eco.toml) runs at commit ffb806f; its sign-off there had two items open (routing, slew; runs/release_1_4.rst, section 5). The mends need two flops on two clock trees and new reset terms in the D logic of about 60 registers, so the top is laid out again instead (doc/plan.rst, section 7) |
 | `signoff/pending` | no rows |
 
-![Routed top of run release_1_4c, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes](doc/images/tiac_top_final.png)
+![Routed top of run release_1_4d, cells coloured by unit: u_seq green, u_spur orange, u_feed blue, u_ring purple, u_ctl red, other cells, spare groups among them, grey; tiles and SRAMs as outlined boxes](doc/images/tiac_top_final.png)
 
 ## Release 1.3
 
@@ -142,7 +145,7 @@ The project needs these installed tools:
 |---|---|
 | `bash .ci/run` | the test command: model tests, vectors, bench, coverage and mutants at both levels (the top's on the patched sources), the unit tests of the mends with their bad inputs (`tests/unit/top/mends.sh`), the own checks' bad inputs, the four-state check, the clock-gate and SRAM read checks and the commit alignment on the patched RTL, the tile through placement, early sign-off of both levels |
 | `make tile` | the tile to GDS, LEF and Liberty views (8 threads, as the recorded runs; a stage whose inputs' content is unchanged is kept) |
-| `make top` | the top from the patched sources (`build/eco/src`) to GDS: synthesis, floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
+| `make top` | the top from the patched sources (`build/eco/src`) to GDS: synthesis, floorplan, grid, placement, tree with the scripted trunk, routing, ECO (threshold swaps for clock, hold and setup; hold buffers, clock leaf splits and larger drivers, routed incrementally), a last ECO step (flow/mend.tcl: a repeater for data pins over 300 ps of slew at SS, clock nets over a tile routed again on M5 and below; 25 min in run release_1_4d), finish (1 h 35 min at 8 threads in run release_1_1: route 49 min, 24 of them in detailed routing; ECO 35 min; the ECO took 37.7 min in run release_1_2) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode (integration notes, section 1) |
 | `make lane-columns` | the lane-column probe of run tile_10: the tile's placement with each lane fenced in its column, against the flow's own, with the wire of each unit and port group (about 7 minutes a probe at 4 threads, in `build/lane_columns/`) |
 | `make view-probe` | the tile's fast timing view written with an ideal clock pin, with the clock pin's slew in flat timing, and with the top's derate as well; prints the hold and setup arcs of the pins of the flat hold misses (about 2 minutes a view, in `build/view_probe/`) |
@@ -184,7 +187,7 @@ committed, so that every release run starts empty.
 
 ![Top, global route congestion after the tree stage (run release_1_4a, scripts/congestion_image.tcl; run release_1_4's route log is the same); the tiles read as full because their abstract blocks M1 to M5; the strip under the tiles' south edges is the congested one](doc/images/tiac_top_congestion.png)
 
-Report excerpts of run release_1_4 (`make excerpts RUN=release_1_4`; the top's sign-off excerpt is that of `make signoff`'s run, with its three failed checks): `runs/tiac_tile_signoff.txt`,
+Report excerpts of run release_1_4d (`make excerpts RUN=release_1_4d THREADS=4` on its build and sign-off folders): `runs/tiac_tile_signoff.txt`,
 `runs/tiac_top_signoff.txt` (sign-off checks and worst paths),
 `runs/tiac_*_final_paths.txt`, `_area.txt` and `_power.txt` (the flow's
 final databases).
@@ -205,19 +208,18 @@ final databases).
 ## Open items
 
 Both levels sign off in run release_1_3 (from an empty build), and every
-own check passes on its netlists. Run release_1_4 signs off at both levels
-and passes every own check, but predates the crossing-reset mend. Run
-release_1_4c lays out the RTL of commit 302db0d: the tile signs off, the
-top fails the electrical check on one port net and the clock-over-tiles
-check (section "Release 1.4"). These items stay open by decision or as a known
-margin:
+own check passes on its netlists. Run release_1_4d lays out release 1.4's
+RTL (commit 302db0d): both levels sign off and every own check passes
+(section "Release 1.4"). Run release_1_4d is not a run from an empty build:
+it takes the stages up to the ECO from runs release_1_4b and
+release_1_4c by equal keys. These items stay open by decision or as a
+known margin:
 
 | class | item |
 |---|---|
-| release | run release_1_4c (the RTL of commit 302db0d) fails the top's electrical check on one port net (0.323 ns against 0.32 ns at `place6146/A`) and the own clock-over-tiles check (7.4 um of `clknet_0_u_icg_feed/u_icg_c3_gclk`); both need an ECO step on its routed database and sign-off again |
 | clock tree, top | the global route still moves the trunk: re-routing a trial after 37 small buffers moved the tile pins by about 11 ps and a column's gates by up to 25 ps (design review, row R4-3); the probes compare the latest leaf before the balance only |
 | timing, boundary | the views carry the trunk's slew from release 1.2's routed top (largest 52.9 ps at SS, 44.3 ps at FF); run release_1_3's trunk gives up to 58.5 and 48.7 ps, run release_1_4's up to 57.2 and 47.2 ps (scripts/trunk_slew.tcl on its final database and extraction), so the views understate the hold arcs at u_tile_4's inputs by about 0.7 ps at SS and 0.5 ps at FF, within the inputs' room under the hold margins (4.6 and 1.1 ps); flat hold, which times the real slews, reads +24.9 and +11.8 ps. A new slew table changes the tile's views and repeats the top from its floorplan (design review, row R4-10) |
-| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a, release_1_4 and release_1_4b have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4, +14.6 ps in run release_1_4b). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
+| timing, boundary | the ECO's setup margin at the tile's inputs is measured on run release_1_3b's route stage, which run release_1_3 repeats; a top with another route must measure it again (`make boundary-table`). Runs release_1_4a, release_1_4, release_1_4b and release_1_4c (whose route run release_1_4d keeps) have another route and were not measured again; flat setup through both levels passes (+10.0 ps at SS in run release_1_4, +14.6 ps in run release_1_4b, +10.7 ps in run release_1_4d). The views' setup arcs are scalars taken at the tile's own input slew, so only flat timing shows a slow edge at a tile pin (doc/plan.rst, section 4.5) |
 | floorplan | the tile's lanes 1 and 2 each lie in two clusters, not in the four lane columns that doc/plan.rst section 2.3 draws; each lane's median x is in its column (scripts/check_targets.tcl, lane medians 7.8, 18.0, 39.5 and 43.7 um in the release run). Run tile_10 (`make lane-columns`) fenced each lane in its column during global placement: 14.5 to 26.4% more global-route wire, 3.5 to 4.4% more cell area and 60.3 to 60.8% utilization, outside 58% +- 1 point. The tile keeps the placement by connectivity (runs/tile_10.rst) |
 | code | the carry-save tree is written out in the lane, the statistics unit, the spur monitor and the sequencer |
 
@@ -243,6 +245,13 @@ margin:
   release_1_0, release_1_1 and release_1_2 (round 1 stopped once in runs
   release_1_1 and release_1_2 too). Round 1 also adds the top's 40
   scan-output gates and test_mode's buffers (scripts/scan_out_gate.tcl).
+- The ECO's data slew pass enlarges a driver by one or two sizes a round;
+  where the wire sets the slew, a pin can stay over the limit, as in run
+  release_1_4c. The top's last ECO step (flow/mend.tcl) puts a repeater
+  on such a net. A clock net that the route puts over a tile on M6 or M7
+  is routed again by that step, not kept off the tiles by the route stage
+  itself: the route stage's clock range stays M4 to M7, which the trunk
+  needs (doc/plan.rst, section 7).
 - The ECO's clock pass oscillates between two states from its fourth
   round (runs top_7 and release_1_0: 51.8 ps and 71.0 ps spreads at the
   top's view); it keeps the best state measured.
